@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only
+the requirements and the plan and who worked concrete cases through it.
+Findings DR-1 to DR-10 come from the first review, R2-1 to R2-6 from the
+second, and OWN-1 to OWN-3 were found while the specification was
+written. Each row gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. The bench runs
+are those of the verification plan (``verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The kit's SRAM model ORs a write into the old word, so rewriting a
+       row slot corrupts it, and ``rd_out`` is X after an idle edge.
+     - high
+     - Simulations use an overwriting model of the macro with the same
+       pins. ``smu_bank`` loads its read register only after a read.
+     - ``directed`` (more than four rows per view rewritten), every run;
+       the four-state Icarus run
+   * - DR-2
+     - ``presetn`` alone clears the request toggle and the core copies
+       reset values; ``rst_n`` alone loses the configuration.
+     - high
+     - Each side synchronizes the other's reset and follows the other's
+       toggle during either reset. After ``rst_n`` the committed copy is
+       sent again, and both ready outputs wait for it.
+     - ``rst_apb`` (presetn in each cycle of a commit, same values
+       recommitted), ``rst_core``
+   * - DR-3
+     - The last keypoint of a frame never gets a reverse slot, and with
+       little output room admission deadlocks.
+     - high
+     - Reverse-only slots of 6 cycles. Admission needs room for the match
+       beat among the admitted keypoints.
+     - ``frames`` (frame ended by ``kp_tlast`` and then silence),
+       ``backpressure`` (``match_tready`` held low)
+   * - DR-4
+     - A new frame's rows overwrite rows that queued keypoints need, and a
+       keypoint ahead of its rows is walked masked.
+     - high
+     - Residency by frame and row, availability decided at admission,
+       pins until the reverse walk issues, the stream order stated in the
+       specification.
+     - ``map_ahead``, ``kp_ahead``, ``frames``
+   * - DR-5
+     - A stream transfer completes on the edge that applies the reset.
+     - medium
+     - Superseded by R2-3: the reset is synchronized on both edges, the
+       port registers clear one cycle before the core reset.
+     - ``rst_core`` (reset in each cycle of a transfer)
+   * - DR-6
+     - Two rows of four banks do not fit a 162 um quadrant.
+     - medium
+     - Four MY/R0 bank pairs sharing pin channels, in an L around the
+       crossbar; quadrant about 180 um.
+     - placed top floorplan and its picture in ``runs/``
+   * - DR-7
+     - The crossbar budget under-derated the SRAM and left out skew and
+       OCV.
+     - medium
+     - Superseded by R2-4: the bank read register takes the SRAM delay out
+       of the crossbar cycle. Skew and OCV stay in the budget.
+     - flat-timing crossbar table at SS and FF
+   * - DR-8
+     - ``PRODUCTS = 8`` cannot keep the 24-cycle slot.
+     - medium
+     - The slot is ``4 + 320 / PRODUCTS`` cycles and the walker follows
+       the parameter; only 16 meets the throughput.
+     - ``workload`` (``FIGURE keypoint_cycles``); cell counts at both
+       settings in ``runs/``
+   * - DR-9
+     - Stream inputs fail hold at FF with a 0 ps minimum input delay.
+     - medium
+     - About 600 hold buffers counted in the top's estimate.
+     - hold at FF in the top's sign-off run, hold cell count in ``runs/``
+   * - DR-10
+     - A pending reverse walk and the next keypoint's forward walk need
+       the same row slot, and either waiting deadlocks or writing corrupts.
+     - high
+     - Pins until the reverse walk issues, reverse-only slots, frame
+       starts wait for the frame's reverse walks.
+     - ``directed`` (the two-keypoint case)
+   * - R2-1
+     - Pairing keypoint frames with map frames by count goes wrong for good
+       after a core reset or an empty map frame.
+     - high
+     - Both streams carry a frame number (``map_tuser[14:11]``,
+       ``kp_tid``). Keypoints of an earlier frame are walked masked, those
+       of a later frame wait, and a later keypoint closes an empty frame.
+     - ``frames`` (empty frame, keypoints of an earlier frame),
+       ``rst_core``
+   * - R2-2
+     - A line across five rows, or off the map, waits for a row that can
+       never be written and stops both streams.
+     - high
+     - Each walk has a window of three rows centred on its middle sample,
+       clamped to the map. Only those rows are waited for and pinned, and
+       samples outside are masked.
+     - ``directed`` (steep and invalid lines, keypoint outside the map)
+   * - R2-3
+     - An asynchronously asserted reset clears the input registers on the
+       edge on which the neighbour still sees ready high.
+     - high
+     - The reset synchronizer takes assertion on a clock edge too. Ready
+       and valid clear one cycle before the domain's synchronous reset.
+     - ``rst_core`` (reset in each cycle of a transfer)
+   * - R2-4
+     - The SRAM drives the crossbar directly, so sign-off's 240 ps
+       clock-to-output hides 65 ps of the planned 305 ps.
+     - medium
+     - A bank read register beside each macro starts the crossbar cycle.
+       Address issue to tile operand becomes 5 cycles, the limit.
+     - the assertion in ``smu_top``; crossbar table
+   * - R2-5
+     - Map data accepted before the configuration arrives deadlocks the
+       core after a reset.
+     - high
+     - ``map_tready`` and ``kp_tready`` stay low until the core has a
+       configuration, and the first one is applied at once.
+     - ``rst_core`` (access in the first cycle after the reset),
+       ``rst_both``
+   * - R2-6
+     - A ``presetn`` pulse while a commit waits for a frame start loads
+       reset values into the core.
+     - high
+     - The core copies a commit into its pending set when the toggle
+       arrives, only while its synchronized ``presetn`` is high, and the
+       pending set is kept through ``presetn``.
+     - ``rst_apb`` (commit, ``presetn``, then the frame start)
+   * - OWN-1
+     - With a four-row window every slot of a view is pinned, so the next
+       row can be written only after the whole row's keypoints finish,
+       about 256 idle cycles a row, 12% over the throughput target.
+     - medium
+     - Three-row windows leave one slot of each view free to be written
+       during the walks.
+     - ``workload`` (``FIGURE keypoint_cycles``)
+   * - OWN-2
+     - Between its acceptance and its admission a keypoint pins nothing,
+       so its rows could be overwritten and the result would depend on
+       timing.
+     - medium
+     - A beat that starts a row waits while a current-frame keypoint waits
+       for its line.
+     - ``backpressure``, ``map_ahead`` (same matches under any stalls)
+   * - OWN-3
+     - A clock-domain copy of status data reset by ``rst_n`` can be taken
+       by the APB side while it changes.
+     - low
+     - The core's status snapshot registers have no reset and change only
+       when a transfer starts.
+     - ``rst_core`` (counters after the reset)

@@ -1,0 +1,514 @@
+SUWANNEE-SMU specification
+==========================
+
+SUWANNEE-SMU matches keypoint descriptors along epipolar lines for the
+three stereo camera pairs of a headset SoC. For every keypoint of view 0
+it walks 64 samples along the epipolar line in the descriptor map of
+view 1, scores each sample against the keypoint's descriptor, and turns
+the scores into a subpixel column by an online softmax. It then walks 16
+samples back along the reverse line in view 0 and keeps the match when
+the reverse position lands within one map pixel of the keypoint.
+
+The block is hardened on ASAP7 as two levels. The top ``smu_top`` holds
+the stream inputs, the walker, eight SRAM banks, the crossbar, the merge,
+the match output and the APB registers. The scoring tile ``smu_tile`` is
+hardened once and placed eight times as ``u_tile0`` to ``u_tile7``.
+
+The SoC has one SUWANNEE-SMU. It serves three camera pairs at 90 Hz, so
+270 frames a second, each with up to 8,192 keypoints. A frame's matches
+are due 1.5 ms after its last map row. At one keypoint per 24 cycles of
+the 1.066 GHz clock a full frame of keypoints takes 196,608 cycles
+(184 us), and the three pairs together use 50 ms of every second, about
+5% of the clock.
+
+Ports and registers are listed in the interface description
+(``interface.rst``). This document gives the function, the number
+formats, the schedule, the clocks and resets, the floorplan and the
+budgets.
+
+Data formats
+------------
+
+==================  =========================================================
+item                format
+==================  =========================================================
+descriptor          32 channels of INT8, two's complement; channel ``k`` is
+                    bits ``[8k+7:8k]`` of the 256-bit word
+half                channels 0 to 15 (half 0, bits ``[127:0]``) or 16 to 31
+                    (half 1, bits ``[255:128]``)
+keypoint position   ``x``, ``y`` in unsigned 12.4 image pixels
+map coordinate      one map pixel is 8 image pixels; ``x`` in 12.4 pixels is
+                    the map column in U9.7, bit for bit
+score               20-bit signed, saturating
+softmax weight      unsigned, 14 fractional bits (1.0 is 16384)
+temperature         8-bit unsigned ``T``
+match position      UQ7.6 map column (13 bits), rounded half to even
+matrix entry        24-bit signed, 20 fractional bits
+==================  =========================================================
+
+The map is 128 columns wide and ``ROWS`` rows high (register ``ROWS``,
+4 to 128). A keypoint lies inside the map when ``x < 1024`` pixels and
+``y < 8 * ROWS`` pixels, that is ``x16 < 16384`` and ``y16 < 128 * ROWS``
+for the raw 16-bit fields ``x16`` and ``y16``.
+
+Descriptor map storage
+----------------------
+
+A map word is one half of one column's descriptor, 128 bits. The eight
+banks ``u_bank0`` to ``u_bank7`` each hold one ``fakeram_256x128``. The
+word of view ``v``, row slot ``r`` (map row mod 4), column ``c`` and half
+``h`` is held in
+
+* bank ``(c + 4h) mod 8``
+* address ``{v, r[1:0], h, c[6:3]}`` (8 bits: ``v`` is bit 7)
+
+Each bank therefore holds 32 words per view and row slot, four rows of
+both views in all. One map beat carries both halves of one column and
+writes them into banks ``c mod 8`` and ``(c + 4) mod 8``, which always
+differ. Any eight consecutive columns read the same half from eight
+different banks, and the bank of column ``x0 + i`` and half ``h`` is
+``(x0 + i + 4h) mod 8``. A walk that starts at column ``x0`` therefore
+needs one crossbar rotation per half, ``(x0 + 4h) mod 8``.
+
+The kit's behavioural model of ``fakeram_256x128`` ORs a write into the
+old word and drives ``rd_out`` to X after a clock edge with ``ce_in`` low.
+Row slots are rewritten every four rows, so every simulation of the
+project uses an overwriting model of the macro with the same pins
+(``tb/fakeram_256x128.sv``). ``smu_bank`` registers ``rd_out`` only in the
+cycle after a read, so no X from an idle edge reaches the crossbar.
+
+Epipolar lines
+--------------
+
+The frame's camera pair (``map_tuser``) selects one of three fundamental
+matrices ``F``, each of nine entries ``f[i][j]``. For a keypoint with raw
+coordinates ``x16`` and ``y16`` the forward line is
+
+``L[i] = f[i][0] * x16 + f[i][1] * y16 + f[i][2] * 128``   (exact, 42 bits)
+
+and the line in view 1 is ``L[0] * u + L[1] * v + L[2] = 0`` in map
+columns ``u`` and map rows ``v``. Scaling ``F`` does not change the line,
+so software scales it to fill the 24-bit entries.
+
+The walker turns a line into a slope and an intercept, both with 16
+fractional bits, by floor division::
+
+    s = floor(-L[0] * 65536 / L[1])
+    t = floor(-L[2] * 65536 / L[1])
+
+The line is valid when ``L[1]`` is not zero, ``-65536 < s < 65536`` and
+``-2**24 <= t < 2**24``. The row of column ``c`` is
+
+``row(c) = floor((t + s * c + 32768) / 65536)``
+
+that is, the line's row rounded half up. An invalid line masks every
+sample of its walk.
+
+Forward walk
+------------
+
+The forward walk has 64 samples in view 1. It starts at column
+
+``x0 = clamp((x16 >> 7) + FWD_OFFSET, 0, 64)``
+
+with the signed register ``FWD_OFFSET``, and sample ``i`` (0 to 63) reads
+column ``x0 + i`` and goes to tile ``i mod 8``. Its row window holds three
+rows centred on the middle column ``x0 + 32``::
+
+    Rf  = row(x0 + 32)
+    lof = clamp(Rf - 1, 0, ROWS - 3)
+
+and covers rows ``lof`` to ``lof + 2``. A sample is masked when the line
+is invalid, the keypoint lies outside the map, its row lies outside the
+window, or that window row was not available when the keypoint was
+admitted (see Row residency). A masked sample is still sent to its tile,
+with ``op_masked`` set, and does not change the tile's state.
+
+Reverse walk
+------------
+
+The reverse walk starts from the forward match. With the forward position
+``pf`` (UQ7.6) the match column and row are::
+
+    cq = min((pf + 32) >> 6, 127)
+    rq = clamp(row(cq), lof, lof + 2)
+
+The reverse query is the view-1 descriptor at ``(rq, cq)``. The reverse
+line is ``F`` transposed applied to the rounded match,
+
+``L'[j] = f[0][j] * (cq * 128) + f[1][j] * (rq * 128) + f[2][j] * 128``
+
+with slope ``s'``, intercept ``t'`` and row ``row'(c)`` as above. It has 16
+samples in view 0 from column
+
+``xr = clamp((x16 >> 7) - 8, 0, 112)``
+
+and sample ``i`` (0 to 15) reads column ``xr + i`` and goes to tile
+``i mod 8``. Its window is centred on the keypoint's own row, because the
+reverse line of a true match passes through the keypoint::
+
+    Ra  = (y16 + 64) >> 7
+    lor = clamp(Ra - 1, 0, ROWS - 3)
+
+A reverse sample is masked when the forward walk found nothing, the row
+``rq`` was not available, the reverse line is invalid, its row lies
+outside ``lor`` to ``lor + 2``, or that row was not available.
+
+Scoring
+-------
+
+A tile scores a sample against the query of its walk::
+
+    score = sat20( sum over k = 0..31 of q[k] * m[k] )
+
+where ``q`` is the query descriptor and ``m`` the sample's descriptor,
+both INT8. The sum of 32 products lies in ``[-520192, 524288]``, so the
+only value that saturates is ``524288`` (every product ``-128 * -128``),
+which becomes ``524287``.
+
+Weights
+-------
+
+The weight of a score difference ``d >= 0`` at temperature ``T`` is::
+
+    e = (d * T) >> 4        # exponent with 6 fractional bits
+    n = e >> 6
+    f = e & 63
+    w(d) = TABLE[f] >> n    # zero when n >= 15
+
+with ``TABLE[f] = floor(16384 * 2 ** (-f / 64))`` for ``f`` from 0 to 63.
+The weight is ``2 ** -(d * T / 1024)``, truncated at every step.
+``TABLE[0]`` is 16384 and ``TABLE[63]`` is 8281. ``T = 0`` gives every
+sample the weight 16384, a plain mean.
+
+Online softmax in the tile
+--------------------------
+
+Each tile keeps one state per walk kind (forward, reverse): a running
+maximum ``M`` (20-bit signed), a weight sum ``S`` (18-bit unsigned) and a
+weighted position sum ``P`` (24-bit unsigned). An empty state has
+``M = -524288``, ``S = 0`` and ``P = 0``. An unmasked sample with score
+``x`` at column ``c`` updates it as follows.
+
+================  ==========================================================
+condition         update
+================  ==========================================================
+state empty       ``M = x``, ``S = 16384``, ``P = 16384 * c``
+``x > M``         ``w = w(x - M)``, ``S = (S * w >> 14) + 16384``,
+                  ``P = (P * w >> 14) + 16384 * c``, ``M = x``
+otherwise         ``w = w(M - x)``, ``S = S + w``, ``P = P + w * c``
+================  ==========================================================
+
+A tile takes at most 8 forward samples and 2 reverse samples of one
+walk, so ``S <= 131072`` and ``P <= 127 * 131072`` fit their widths.
+After the tile's last sample of a walk (``op_last``) it sends the state on
+``res_data`` as ``{M[19:0], S[17:0], P[23:0]}`` (62 bits) with
+``res_walk`` set for the reverse walk, and empties that state.
+
+Merge
+-----
+
+The merge combines the eight tile states of one walk. Tiles with
+``S = 0`` take no part. With none left, the walk found nothing and its
+position is 0. Otherwise::
+
+    Mx = maximum of M over the tiles that take part
+    S  = sum of (S_k * w(Mx - M_k)) >> 14
+    P  = sum of (P_k * w(Mx - M_k)) >> 14
+    position = round_half_even(P * 64 / S), at most 8191
+
+Each term is truncated before the sum. The tile that holds ``Mx`` adds
+its own ``S_k`` unchanged, so ``S`` is never zero here. A walk is
+``found`` when some tile took part and ``Mx >= SCORE_MIN`` (signed 20-bit
+register).
+
+A match is kept when the forward and the reverse walk were both found
+and ``|pr - (x16 >> 1)| <= 64``, where ``pr`` is the reverse position in
+UQ7.6 and ``x16 >> 1`` is the keypoint's column in the same units.
+
+Every keypoint that the core accepts gives exactly one match beat, in the
+order of acceptance, whatever its walks found. The beat's fields are in
+the interface description.
+
+Frames
+------
+
+Both streams carry a 4-bit frame number, ``map_tuser[14:11]`` on the map
+and ``kp_tid`` on the keypoints. A map frame starts with a beat whose
+frame-start bit ``map_tuser[10]`` is set. That beat also gives the camera
+pair and is row 0, column 0 of view 0. The core keeps the number ``FM``
+of the current map frame. A keypoint's frame ``FK`` compares with it by
+``(FK - FM) mod 16``:
+
+===========  =================================================================
+difference   the keypoint
+===========  =================================================================
+0            belongs to the current frame and is walked
+1 to 7       belongs to a later frame and waits in the keypoint input
+             register until that frame starts
+8 to 15      belongs to an earlier frame whose rows are gone, and is walked
+             with every sample masked (``found`` is 0)
+===========  =================================================================
+
+Before the first frame start after ``rst_n`` there is no current frame,
+and every keypoint waits. Map beats before the first frame start are
+accepted and dropped.
+
+A frame-start beat for a new frame waits until the keypoints of the
+current frame are finished: a keypoint with ``kp_tlast`` of the current
+frame has been accepted, or a keypoint of another frame is waiting in the
+keypoint input register, and every accepted keypoint of the current frame
+has issued its reverse walk. A map frame without keypoints is therefore
+closed by the first keypoint of a later frame, and a core reset in the
+middle of a frame loses only that frame's keypoints.
+
+Row residency
+-------------
+
+For each view the core counts the map rows of the current frame that
+have been written completely. Rows of a view arrive in order from row 0,
+each as 128 beats in column order with ``map_tlast`` on column 127. The
+newest complete row ``N`` of a view has slot ``N mod 4``. A row ``R`` of
+the current frame is
+
+* resident when ``N - 3 <= R <= N``, except that row ``N - 3`` is no
+  longer resident once the first beat of row ``N + 1`` has been written
+* pending when ``R > N`` (it has not arrived yet)
+* missing when it is older than the resident rows
+
+A keypoint of the current frame is admitted to the keypoint FIFO once
+its line is computed. At that moment each of its six window rows (three
+forward rows in view 1, three reverse rows in view 0) is marked available
+when it is resident or pending, and not available when it is missing. An
+admitted keypoint pins its available rows: a map beat that would start
+row ``R + 4`` in the slot of a pinned row ``R`` waits until every keypoint
+that pins ``R`` has issued its reverse walk. While a keypoint of the
+current frame waits in the input register for its line, a beat that starts
+a new row waits too, so a keypoint's rows cannot be overwritten between
+its acceptance and its admission.
+
+The keypoint at the head of the FIFO issues its forward walk once each of
+its available rows is resident. A window never holds more than three of
+the four slots of a view, so the map can always write the row that a
+waiting head keypoint needs, and the two waits cannot deadlock.
+
+Stream order
+------------
+
+Matches are only correct when the map has not run ahead of the keypoints.
+The sources must keep this order:
+
+* a map row ``R`` of either view may start only after every keypoint whose
+  window holds row ``R - 4`` of that view has been accepted
+  (``kp_tvalid`` and ``kp_tready`` high)
+* the keypoints of frame ``f``, up to the one with ``kp_tlast``, or the
+  first keypoint of a later frame, must be sent without waiting for map
+  beats of frame ``f + 1``
+* the map rows of frame ``f`` must be sent without waiting for later
+  keypoints of frame ``f``
+
+A keypoint that arrives after its rows were overwritten is walked with
+those rows masked. Keypoints normally arrive sorted by row. With the map
+held one row ahead of the keypoints, three rows of each view are in use
+and the fourth slot is written during the walks.
+
+Schedule
+--------
+
+One keypoint takes a slot of 24 issue cycles at ``PRODUCTS = 16``.
+
+==========  =================================================================
+cycles      issue
+==========  =================================================================
+0, 1        forward query, half 0 then half 1, broadcast from the query
+            register through the crossbar to all tiles
+2 to 17     forward samples: cycle ``2 + 2j + h`` sends column
+            ``x0 + 8j + i``, half ``h``, to tile ``i``
+18, 19      reverse query of an earlier keypoint, half 0 then half 1, read
+            from banks ``cq mod 8`` and ``(cq + 4) mod 8`` and broadcast
+20 to 23    reverse samples: cycle ``20 + 2j + h`` sends column
+            ``xr + 8j + i``, half ``h``, to tile ``i``
+==========  =================================================================
+
+A sample takes ``32 / PRODUCTS`` cycles per tile, so the walker sends one
+word per tile every ``16 / PRODUCTS`` cycles and a slot is
+``4 + 320 / PRODUCTS`` cycles: 24 at 16 products and 44 at 8. Only 16
+products meet the throughput of one keypoint per 24 cycles.
+
+The reverse walk of a keypoint runs in a later slot, once its forward
+merge and its reverse line are done. Each slot takes the oldest ready
+reverse walk. When a reverse walk is ready and no keypoint can issue
+(the end of a frame, an empty FIFO, or a head waiting for rows), the
+walker issues a reverse-only slot of 6 cycles (2 query and 4 sample
+cycles, at 16 products), so no match waits for a later keypoint.
+
+A keypoint is admitted only when the match output has room for its beat,
+counting every admitted keypoint that has not yet sent one, so admission
+never depends on a later keypoint.
+
+Map writes use cycles in which their two banks are not read: the two
+forward query cycles of every slot, the reverse query cycles when the
+reverse query reads another pair of banks (``c mod 4`` differs from
+``cq mod 4``), and every cycle in which no walk issues. A frame of 8,192
+keypoints over 96 rows has about 85 keypoints a row, whose slots give
+about 300 write cycles for the 256 beats that the next row of both views
+needs.
+
+Pipeline
+--------
+
+==========  =================================================================
+stage       register
+==========  =================================================================
+E0          walker issue register: bank addresses, crossbar selects, tile
+            control
+E1          bank input registers in ``smu_bank``, next to each macro
+E2          SRAM read; ``rd_out`` is valid about 218 ps after the edge
+            (typical-only model, so figures on this path are estimates)
+E3          bank read register in ``smu_bank``, beside the macro's output
+            pins
+E4          crossbar and route to the tile; tile input register ``op_*``
+E5          tile operand stage
+==========  =================================================================
+
+Address issue to tile operand therefore takes 5 cycles (E0 to E5), the
+limit of the requirements. The crossbar cycle runs from the bank read
+registers to every tile's input register, so the SRAM's clock-to-output
+lies in the E2 cycle and never in the crossbar's budget.
+
+The tile pipeline is: input register, operand stage, 16 INT8 products,
+adder tree, half accumulation into the 20-bit saturating score, then the
+online softmax. The softmax update of one walk state is a loop, and a
+sample arrives every two cycles, so the loop is given two cycles.
+
+Clocks
+------
+
+=========  ========  =====================================================
+clock      period    source
+=========  ========  =====================================================
+``clk``    938 ps    the SoC's distributed LPDDR5X-8533 command clock; the
+                     map, keypoint and match streams are synchronous to it
+``pclk``   10 ns     APB clock, asynchronous to ``clk``
+=========  ========  =====================================================
+
+In scan shift both clocks run at 10 ns. Setup uncertainty is 28 ps and
+hold uncertainty 8 ps at every corner, with 5% on-chip variation.
+
+Resets
+------
+
+``rst_n`` resets the core domain (``clk``) and ``presetn`` the APB domain
+(``pclk``). Both are active low and asynchronous to their clocks. Each is
+synchronized in its own domain by ``smu_reset_sync``, whose two flip-flops
+take both its assertion and its release on clock edges. One cycle after
+the synchronized reset asserts, the ready and valid outputs of the
+domain's ports are low. One cycle later still the domain's synchronous
+reset begins. A transfer that completes before then is taken by logic
+that is not yet in reset, and none completes while the logic is in reset.
+Every register except the synchronizer flops uses a synchronous reset or
+none, so every register can be a scan flop.
+
+=========  ==================================================================
+reset      minimum length
+=========  ==================================================================
+``rst_n``  64 ``clk`` cycles (60 ns): the core's synchronizer and port stage
+           take 3 cycles, and the APB side must see the reset through its
+           own two-flop synchronizer, 3 ``pclk`` cycles (30 ns), before the
+           core's handshake toggles may move
+``presetn`` 4 ``pclk`` cycles (40 ns): the APB synchronizer and port stage
+           take 3 cycles, and the core sees the reset within 3 ``clk``
+           cycles, long before any APB register changes
+=========  ==================================================================
+
+A reset of one domain alone behaves as follows.
+
+``rst_n`` alone
+   Every accepted keypoint, queued match and map row is lost. The core
+   drops ``map_tready``, ``kp_tready`` and ``match_tvalid``, and after the
+   reset it has no configuration and no current frame. The APB side sees
+   the reset and, once it ends, sends the committed configuration again.
+   Both ready outputs stay low until it has arrived, so no map row is
+   written before the core can walk it. APB accesses that need the core
+   (a commit, and reads of the counters) complete with ``apb_pslverr``
+   while the core is in reset.
+
+``presetn`` alone
+   The APB registers, including the committed copy, return to their reset
+   values without a commit. The core keeps its configuration, including a
+   commit that has already reached it and waits for a frame start, and
+   keeps matching. No APB access completes while the APB side is in
+   reset (``apb_pready`` is low).
+
+Configuration crossing
+----------------------
+
+Software writes the APB registers and then commits them (``CTRL.COMMIT``).
+A commit copies the registers into the committed copy in the pclk domain
+and toggles a request. The core copies the committed copy into a pending
+register set in the cycle in which it sees the synchronized toggle, and
+toggles its acknowledge. The committed copy does not change while a
+request is outstanding, and a commit during that time completes with
+``apb_pslverr``. The pending set becomes the active configuration at the
+next frame start, or at once when the core has no configuration, so a
+frame is always walked with one configuration.
+
+Status and counters cross the other way by the same kind of handshake.
+The core loads a snapshot, toggles a request, and holds the snapshot
+until the APB side acknowledges it.
+
+Each side synchronizes the other side's reset. While its own reset or the
+other side's synchronized reset is asserted, a side's acknowledge register
+follows the other side's synchronized request toggle, and its request
+register follows the other side's synchronized acknowledge, so a reset
+neither makes a request nor answers one. The core copies a request only
+while its synchronized ``presetn`` is high. The APB side's registers change
+at least two ``pclk`` edges after ``presetn`` falls, while the core sees
+the fall within three ``clk`` cycles, so every copy the core takes is of
+stable data.
+
+Test
+----
+
+Full scan uses the ASAP7 scan flip-flop ``SDFHx1`` and its sizes. Flops
+are swapped and chains stitched by location in the flow. ``clk`` and
+``pclk`` flops lie on separate chains, no chain ends on a synchronizer's
+first stage, and no chain is longer than 2,000 flops. Each tile has two
+chains of its own (``scan_in[1:0]``, ``scan_out[1:0]``). The top has 17
+chains: chains 0 to 15 each run through top ``clk`` flops and then one
+chain of tile ``j / 2``, and chain 16 holds the ``pclk`` flops. The scan
+enable ``scan_en`` drives every scan flop's ``SE`` pin and the test enable
+of every clock gate.
+
+Clock gates are ``smu_clock_gate`` instances (an ASAP7 ``ICG`` cell) on
+register groups that load rarely: the keypoint FIFO entries, the query
+registers in the tiles, and the configuration and status registers.
+
+Units
+-----
+
+=================  =======  =====================================================
+unit               level    function
+=================  =======  =====================================================
+``smu_map_in``     top      input register of the map stream, column count,
+                            frame and row tracking
+``smu_kp_in``      top      input register of the keypoint stream
+``smu_line``       top      one epipolar line (three products and two floor
+                            divisions), used for forward and reverse lines
+``smu_walker``     top      keypoint FIFO, row residency and pins, slot
+                            schedule, bank addresses, crossbar selects and
+                            tile control, reverse queue, match assembly
+``smu_bank``       top      address, enable and write-data registers, the
+                            macro ``u_sram``, and the read register
+``smu_xbar``       top      nine 128-bit sources (eight banks and the query
+                            register) to eight tiles
+``smu_tile``       tile     products, adder tree, score, online softmax
+``smu_merge``      top      combines the eight states of a walk into a
+                            position
+``smu_match_out``  top      match stream output register with a skid buffer
+``smu_apb_regs``   top      APB3 slave, registers and committed copy
+``smu_cfg_sync``   top      configuration and status handshakes
+``smu_sync``       both     two-flop synchronizer
+``smu_reset_sync`` both     reset synchronizer with port and core outputs
+``smu_clock_gate`` both     ICG wrapper
+=================  =======  =====================================================
