@@ -1,0 +1,222 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import smu_model as model  # noqa: E402
+
+
+# weight table
+
+def test_table_ends():
+    assert model.TABLE[0] == 16384
+    assert model.TABLE[63] == 8281
+    assert all(a > b for a, b in zip(model.TABLE, model.TABLE[1:]))
+
+
+def test_weight_steps():
+    assert model.weight(0, 200) == 16384
+    assert model.weight(123456, 0) == 16384
+    assert model.weight(16, 1) == model.TABLE[1]
+    assert model.weight(1023, 1) == model.TABLE[63]
+    assert model.weight(1024, 1) == 8192
+    assert model.weight(14 * 1024, 1) == 1
+    assert model.weight(14 * 1024 + 16, 1) == 0
+    assert model.weight(15 * 1024, 1) == 0
+
+
+# scores
+
+def test_score_saturates_only_at_the_top():
+    lowest = [-128] * 32
+    assert model.score(lowest, lowest) == 524287
+    assert model.score(lowest, [127] * 32) == -520192
+    assert model.score([127] * 32, [127] * 32) == 516128
+    assert model.saturate_score(-600000) == -524288
+
+
+def test_descriptor_channel_order():
+    channels = list(range(-16, 16))
+    word = model.pack_descriptor(channels)
+    assert word & 0xFF == 0xF0
+    assert word >> 248 == 15
+    assert model.unpack_descriptor(word) == channels
+
+
+# merge rounding
+
+def merged_position(weights, positions):
+    state = model.TileState(1000, weights, positions)
+    return model.merge([state] + [model.TileState() for _ in range(7)], 3, -524288).position
+
+
+def test_round_half_even_ties():
+    assert merged_position(128, 128 * 10 + 1) == 640
+    assert merged_position(128, 128 * 10 + 3) == 642
+    assert merged_position(128, 128 * 10 + 2) == 641
+    assert model.round_half_even(5, 2) == 2
+    assert model.round_half_even(7, 2) == 4
+    assert model.round_half_even(11, 4) == 3
+
+
+def test_merge_truncates_each_term():
+    top = model.TileState(5000, 16384, 16384 * 20)
+    lower = model.TileState(5000 - 64, 16384 + 3, 16384 * 30 + 3 * 31)
+    result = model.merge([top, lower] + [model.TileState()] * 6, 16, -524288)
+    w = model.weight(64, 16)
+    assert w == 8192
+    assert result.weights == 16384 + ((16384 + 3) * w >> 14)
+    assert result.positions == 16384 * 20 + ((16384 * 30 + 93) * w >> 14)
+    assert result.found
+
+
+def test_merge_empty_and_threshold():
+    empty = model.merge([model.TileState()] * 8, 3, -524288)
+    assert not empty.taking_part and not empty.found and empty.position == 0
+    state = model.TileState(700, 16384, 16384 * 5)
+    assert model.merge([state], 3, 700).found
+    assert not model.merge([state], 3, 701).found
+
+
+def test_position_limit():
+    state = model.TileState(0, 1, 127)
+    assert merged_position(1, 127) == 8128
+    assert model.merge([model.TileState(0, 1, 200)], 3, 0).position == 8191
+    assert state.result_word() == 1 << 24 | 127
+
+
+# lines
+
+def test_floor_division_signs():
+    line = model.make_line([1, -3, 1])
+    assert (line.slope, line.intercept) == (21845, 21845)
+    line = model.make_line([1, 3, 1])
+    assert (line.slope, line.intercept) == (-21846, -21846)
+    line = model.make_line([-1, -3, -2])
+    assert (line.slope, line.intercept) == (-21846, -43691)
+
+
+def test_line_validity_bounds():
+    assert not model.make_line([0, 0, 5]).valid
+    assert model.make_line([65535, -65536, 0]).valid
+    assert not model.make_line([65536, -65536, 0]).valid
+    assert model.make_line([-65535, -65536, 0]).valid
+    assert not model.make_line([-65536, -65536, 0]).valid
+    assert model.make_line([0, -65536, (1 << 24) - 1]).valid
+    assert not model.make_line([0, -65536, 1 << 24]).valid
+    assert model.make_line([0, -65536, -(1 << 24)]).valid
+    assert not model.make_line([0, -65536, -(1 << 24) - 1]).valid
+
+
+def test_row_rounds_half_up():
+    line = model.make_line([0, -65536, 3 * 65536 + 32768])
+    assert line.row(0) == 4
+    line = model.make_line([0, -65536, -32768])
+    assert line.row(0) == 0
+    line = model.make_line([0, -65536, -32769])
+    assert line.row(0) == -1
+
+
+# windows
+
+def test_window_clamps():
+    assert model.forward_start(0, -32) == 0
+    assert model.forward_start(127 * 128 + 127, -32) == 64
+    assert model.forward_start(50 * 128, -32) == 18
+    assert model.forward_start(10 * 128, 100) == 64
+    assert model.reverse_start(5 * 128) == 0
+    assert model.reverse_start(127 * 128) == 112
+    assert model.reverse_start(60 * 128 + 100) == 52
+    assert model.reverse_low_row(0, 12) == 0
+    assert model.reverse_low_row(5 * 128 + 63, 12) == 4
+    assert model.reverse_low_row(5 * 128 + 64, 12) == 5
+    assert model.reverse_low_row(11 * 128, 12) == 9
+    flat = model.make_line([0, -65536, 7 * 65536])
+    assert model.forward_low_row(flat, 0, 12) == 6
+    assert model.forward_low_row(flat, 0, 8) == 5
+    assert model.forward_low_row(model.make_line([0, -65536, -5 * 65536]), 0, 8) == 0
+    assert model.inside_map(16383, 767, 6)
+    assert not model.inside_map(16384, 0, 6)
+    assert not model.inside_map(0, 768, 6)
+
+
+# registers
+
+def test_register_fields():
+    config = model.config_from_writes([(0x010, 2), (0x00C, 0x7F), (0x014, 0xFFFFF), (0x100, 0x800000),
+                                       (0x184, 0x7FFFFF), (0x000, 1)])
+    assert config.rows == 4 and config.forward_offset == 127 and config.score_min == -1
+    assert config.matrices[0][0][0] == -(1 << 23)
+    assert config.matrices[2][0][1] == (1 << 23) - 1
+    assert config.matrix(3) is config.matrices[2]
+    config = model.config_from_writes([(0x010, 200), (0x000, 1), (0x010, 50)])
+    assert config.rows == 128
+    default = model.config_from_writes([(0x000, 1)])
+    assert (default.temperature, default.forward_offset, default.rows, default.score_min) == (16, -32, 96, -524288)
+
+
+# match beat
+
+def test_match_beat_packing():
+    kp = model.Keypoint(0, 0, 9, 0xBEEF << 32 | 3 << 16 | 5, 0)
+    frame = model.Frame(9, 2, 0)
+    forward = model.Walk(result=model.MergeResult(True, 0, 1, 1, 0x1ABC, True))
+    reverse = model.Walk(result=model.MergeResult(True, 0, 1, 1, 0x0123, True))
+    result = model.MatchResult(kp, frame, True, True, forward, reverse, 0, 0x55, True)
+    word = model.match_word(result)
+    assert word & 0xFFFF == 0xBEEF
+    assert word >> 16 & 0x1FFF == 0x1ABC
+    assert word >> 29 & 0x7F == 0x55
+    assert word >> 36 & 0x1FFF == 0x0123
+    assert word >> 49 & 7 == 7
+    assert word >> 52 & 15 == 9
+    assert word >> 56 == 2
+
+    forward.result.found = False
+    reverse.result.found = False
+    result.kept = False
+    assert model.match_word(result) == 0xBEEF | 9 << 52 | 2 << 56
+    assert model.match_word(model.MatchResult(kp, frame, False)) == 0xBEEF | 9 << 52 | 2 << 56
+
+
+# stream order
+
+RECTIFIED = [[0, 0, 0], [0, 0, -(1 << 20)], [0, 1 << 20, 0]]
+
+
+def small_case(keypoint_wait, view0_wait, view1_wait):
+    writes = [(0x010, 5), (0x008, 3)] + [(0x100 + 4 * (3 * i + j), RECTIFIED[i][j] & 0xFFFFFF)
+                                         for i in range(3) for j in range(3)] + [(0x000, 1)]
+    beats = []
+    for row in range(5):
+        for view in (0, 1):
+            for column in range(128):
+                user = view << 2 | row << 3 | int(row == view == column == 0) << 10
+                wait = (view1_wait if view else view0_wait) if row == 4 else 0
+                beats.append(model.MapBeat(wait, int(column == 127), user, model.pack_descriptor([1] * 32)))
+    keypoint = model.Keypoint(keypoint_wait, 1, 0, 7 << 32 | 128 << 16 | 40 * 128, model.pack_descriptor([1] * 32))
+    return model.run_case(writes, beats, [keypoint])[2][0]
+
+
+def test_race_is_refused():
+    with pytest.raises(model.CaseError):
+        small_case(0, 0, 0)
+    with pytest.raises(model.CaseError):
+        small_case(4 * 256 + 1, 0, 0)
+
+
+def test_overwritten_rows_are_masked():
+    assert small_case(0, 1, 1).reverse.available == [True, True, True]
+    late = small_case(4 * 256 + 1, 0, 1)
+    assert late.forward.available == [True, True, True]
+    assert late.reverse.available == [False, True, True]
+    late = small_case(4 * 256 + 129, 0, 0)
+    assert late.forward.available == [False, True, True]
+    assert late.forward.result.found and late.reverse.result.found
+
+
+def test_deadlocked_waits_are_refused():
+    with pytest.raises(model.CaseError):
+        small_case(4 * 256 + 1, 1, 1)
