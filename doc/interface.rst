@@ -90,7 +90,7 @@ bits       field
 [50]       reverse walk found
 [51]       kept
 [55:52]    frame number of the keypoint
-[57:56]    camera pair of the frame
+[57:56]    camera pair of the map frame current at the keypoint's admission
 [63:58]    0
 =========  ====================================================================
 

@@ -256,8 +256,8 @@ accepted and dropped.
 
 A frame-start beat for a new frame waits until the keypoints of the
 current frame are finished: a keypoint with ``kp_tlast`` of the current
-frame has been accepted, or a keypoint of another frame is waiting in the
-keypoint input register, and every accepted keypoint of the current frame
+frame has been accepted, or a keypoint of a later frame is waiting in
+the keypoint input register, and every accepted keypoint of the current frame
 has issued its reverse walk. A map frame without keypoints is therefore
 closed by the first keypoint of a later frame, and a core reset in the
 middle of a frame loses only that frame's keypoints.
@@ -267,7 +267,9 @@ Row residency
 
 For each view the core counts the map rows of the current frame that
 have been written completely. Rows of a view arrive in order from row 0,
-each as 128 beats in column order with ``map_tlast`` on column 127. The
+each as 128 beats in column order with ``map_tlast`` on column 127.
+The core counts columns itself, from 0 at a frame-start beat and after
+each beat with ``map_tlast``. The
 newest complete row ``N`` of a view has slot ``N mod 4``. A row ``R`` of
 the current frame is
 
@@ -286,6 +288,10 @@ that pins ``R`` has issued its reverse walk. While a keypoint of the
 current frame waits in the input register for its line, a beat that starts
 a new row waits too, so a keypoint's rows cannot be overwritten between
 its acceptance and its admission.
+
+A keypoint whose walks are masked entirely (an earlier frame, outside the
+map, or an invalid forward line) has no available rows, so it pins nothing
+and waits for nothing.
 
 The keypoint at the head of the FIFO issues its forward walk once each of
 its available rows is resident. A window never holds more than three of
