@@ -24,26 +24,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "smu_tb",
-    "files": ["tb/ICGx1_ASAP7_75t_L.sv", "tb/fakeram_256x128.sv", "tb/smu_tb.sv"],
+    "files": [
+      "tb/smu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=directed", "+test=frames", "+test=backpressure",
-                 "+test=map_ahead", "+test=kp_ahead", "+test=rst_core", "+test=rst_apb",
-                 "+test=rst_both", "+test=apb"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=frames",
+      "+test=backpressure",
+      "+test=map_ahead",
+      "+test=kp_ahead",
+      "+test=rst_core",
+      "+test=rst_apb",
+      "+test=rst_both",
+      "+test=apb"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/smu_model.py",
-  "macros": ["fakeram_256x128", "smu_tile"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/smu_top_func.sdc"]},
-  "goal": {"figure": "bench_keypoint_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/smu_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_keypoint_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

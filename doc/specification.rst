@@ -463,15 +463,24 @@ Status and counters cross the other way by the same kind of handshake.
 The core loads a snapshot, toggles a request, and holds the snapshot
 until the APB side acknowledges it.
 
-Each side synchronizes the other side's reset. While its own reset or the
-other side's synchronized reset is asserted, a side's acknowledge register
-follows the other side's synchronized request toggle, and its request
-register follows the other side's synchronized acknowledge, so a reset
-neither makes a request nor answers one. The core copies a request only
-while its synchronized ``presetn`` is high. The APB side's registers change
-at least two ``pclk`` edges after ``presetn`` falls, while the core sees
-the fall within three ``clk`` cycles, so every copy the core takes is of
+Each side synchronizes the other side's reset. The core's acknowledge
+register always follows the synchronized request toggle, and the core
+copies a request only while it is out of reset and its synchronized
+``presetn`` is high. While either reset is asserted, the APB side holds
+its configuration request at zero instead. A request toggle that both
+sides followed during a reset could pass back and forth between the
+domains and be taken as a request once the reset ends, with reset values
+in the committed copy. The APB side's registers change at least two
+``pclk`` edges after ``presetn`` falls, while the core sees the fall
+within three ``clk`` cycles, so every copy that the core takes is of
 stable data.
+
+The status request holds through a reset of one domain and is cleared
+only while both are in reset, because the APB side may not yet have seen
+``rst_n`` when the core's own reset starts. The APB side copies a snapshot
+only while neither reset is asserted, and clears its copy while either is,
+so ``STATUS`` and the counters read 0 until a new snapshot arrives after a
+reset.
 
 Test
 ----

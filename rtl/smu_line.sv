@@ -13,7 +13,7 @@ module smu_line (
   output logic [24:0]  t
 );
 
-  localparam logic [4:0] LAST = 5'd18;
+  localparam logic [4:0] LAST = 5'd17;
 
   logic        [4:0]  phase;
   logic signed [23:0] entry [3][3];
@@ -54,17 +54,17 @@ module smu_line (
     end
   end
 
-  // L1 is computed first because both divisions need it, then L0 and L2
+  // L1 first because both divisions need it, then L2 for the longer division
   always_comb begin
     load_x[0] = transpose ? entry[0][1] : entry[1][0];
     load_y[0] = entry[1][1];
     load_c[0] = transpose ? entry[2][1] : entry[1][2];
-    load_x[1] = entry[0][0];
-    load_y[1] = transpose ? entry[1][0] : entry[0][1];
-    load_c[1] = transpose ? entry[2][0] : entry[0][2];
-    load_x[2] = transpose ? entry[0][2] : entry[2][0];
-    load_y[2] = transpose ? entry[1][2] : entry[2][1];
-    load_c[2] = entry[2][2];
+    load_x[1] = transpose ? entry[0][2] : entry[2][0];
+    load_y[1] = transpose ? entry[1][2] : entry[2][1];
+    load_c[1] = entry[2][2];
+    load_x[2] = entry[0][0];
+    load_y[2] = transpose ? entry[1][0] : entry[0][1];
+    load_c[2] = transpose ? entry[2][0] : entry[0][2];
   end
 
   // coefficient rows, shifted one row a cycle into the multipliers
@@ -111,10 +111,10 @@ module smu_line (
     end
     if (phase == 5'd4) begin
       divisor_triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
-      negative_s <= oriented[41];
+      negative_t <= oriented[41];
     end
     if (phase == 5'd5) begin
-      negative_t <= oriented[41];
+      negative_s <= oriented[41];
     end
   end
 
@@ -123,9 +123,9 @@ module smu_line (
     .STEPS(8)
   ) u_divider_s (
     .clk            (clk),
-    .load           (phase == 5'd4),
-    .advance        (phase >= 5'd5 && phase <= 5'd12),
-    .check          (phase == 5'd5),
+    .load           (phase == 5'd5),
+    .advance        (phase >= 5'd6 && phase <= 5'd13),
+    .check          (phase == 5'd6),
     .divisor        (divisor),
     .divisor_triple (divisor_triple),
     .remainder_init (magnitude),
@@ -139,9 +139,9 @@ module smu_line (
     .STEPS(12)
   ) u_divider_t (
     .clk            (clk),
-    .load           (phase == 5'd5),
-    .advance        (phase >= 5'd6 && phase <= 5'd17),
-    .check          (phase == 5'd6),
+    .load           (phase == 5'd4),
+    .advance        (phase >= 5'd5 && phase <= 5'd16),
+    .check          (phase == 5'd5),
     .divisor        (divisor),
     .divisor_triple (divisor_triple),
     .remainder_init ({8'd0, magnitude[40:8]}),

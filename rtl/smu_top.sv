@@ -643,7 +643,7 @@ module smu_top (
 
   assign scan_out[16] = 1'b0;
 
-  // Every word issued to a tile in E0 must reach the tile's input port three
+  // every word issued to a tile in E0 must reach the tile's input port three
   // edges later, so that its input register (E4) feeds the operand stage in E5.
   operand_delay0 : assert property (@(posedge clk) disable iff (!rst_core_n)
     op_valid[0] == $past(xctl_valid[0], 3)

@@ -139,7 +139,7 @@ module smu_walker (
   logic [2:0]        adm_ravail;
   logic [12:0]       adm_kcol;
 
-  // keypoint table, one entry per admitted keypoint until its match is assembled
+  // keypoint table
   logic [3:0]        adm_ptr;
   logic [3:0]        fwd_ptr;
   logic [3:0]        fres_ptr;
@@ -396,7 +396,7 @@ module smu_walker (
   assign kp_inside = (kp_x[15:14] == 2'd0) && (kp_y[15:7] < {1'b0, cfg_rows});
   assign kp_masked_only = kp_earlier || (kp_current && !kp_inside);
 
-  // walk geometry of the held keypoint, registered for the window stages
+  // walk geometry of the held keypoint
   assign start_sum = {2'b00, kp_x[15:7]} + {{3{cfg_fwd_offset[7]}}, cfg_fwd_offset};
   assign review_sum = {1'b0, kp_x[15:7]} - 10'd8;
   assign row_sum_y = 10'(({1'b0, kp_y} + 17'd64) >> 7);
@@ -457,7 +457,7 @@ module smu_walker (
     .t         (lf_t)
   );
 
-  // window stage 1: products for the first and the middle column
+  // window products
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w1_valid <= 1'b0;
@@ -472,7 +472,7 @@ module smu_walker (
     w1_p63 <= $signed(lf_s) * $signed({1'b0, geo_x0 + 7'd63});
   end
 
-  // window stage 2: intercept at the first column and row of the middle column
+  // intercept at the first column, row of the middle column
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w2_valid <= 1'b0;
@@ -486,7 +486,7 @@ module smu_walker (
     w2_end <= 10'((26'(w1_t) + 26'(w1_p63) + 26'sd32768) >>> 16);
   end
 
-  // window stage 3: low rows and availability against the rows seen before the keypoint
+  // low rows and availability
   assign lof_raw = 11'(w2_rf) - 11'sd1;
 
   always_comb begin
@@ -503,7 +503,7 @@ module smu_walker (
     end
   end
 
-  // window rows that the forward line crosses, first to last column
+  // rows crossed by the forward line
   assign w3_first = w2_base[25:16];
   assign w3_low_touch = (w3_first < w2_end) ? w3_first : w2_end;
   assign w3_high_touch = (w3_first < w2_end) ? w2_end : w3_first;
@@ -516,7 +516,8 @@ module smu_walker (
     end
   end
 
-  // admission stage: the held keypoint's window, which pins its rows until it is admitted
+  // admission stage
+  // the held keypoint's window pins its rows until the keypoint is admitted.
   assign noline_known = kp_masked_only && !adm_known && !adm_go;
 
   always_ff @(posedge clk) begin
@@ -557,8 +558,8 @@ module smu_walker (
     end
   end
 
-  // Admission is decided a cycle ahead so that the input register can take the
-  // next keypoint in the cycle in which this one leaves. The window, queue space
+  // admission is decided a cycle ahead so that the input register can take the
+  // next keypoint in the cycle in which this one leaves. the window, queue space
   // and output credit cannot be lost in between.
   assign adm_known_next = adm_known || w2_valid || noline_known;
   assign adm_go_next = kp_valid && adm_known_next && !adm_go && (desc_count < 3'd4) && (credit < 4'd8);
@@ -608,7 +609,7 @@ module smu_walker (
     end
   end
 
-  // Pins hold from admission until the reverse samples issue. They start as
+  // pins hold from admission until the reverse samples issue. they start as
   // every available window row and narrow to the match row once the forward
   // result is known, and to the rows that the reverse line crosses once it is.
   always_ff @(posedge clk) begin
@@ -677,7 +678,7 @@ module smu_walker (
     end
   end
 
-  // descriptor queue; entry 0 is the head and drives the crossbar's query register
+  // descriptor queue, head in entry 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_count <= '0;
@@ -743,7 +744,7 @@ module smu_walker (
 
   assign qry_desc = desc0;
 
-  // head and reverse readiness: the rows that each walk reads must be complete
+  // head and reverse readiness
   always_comb begin
     head_rows = 1'b1;
     rev_rows = !(|e_fpin[rsel_idx]) || ($signed({2'b00, e_rq[rsel_idx]}) <= 9'(row_done[1]));
@@ -770,8 +771,9 @@ module smu_walker (
     end
   end
 
-  // segment sequencer: a forward segment of 18 words is always followed by a
-  // reverse segment of 6, which stays empty when no reverse walk is ready
+  // segment sequencer
+  // a forward segment of 18 words is always followed by a reverse segment of 6,
+  // which stays empty when no reverse walk is ready.
   assign seg_end = (seg == SEG_IDLE) || (seg == SEG_REV && seg_count == 5'd5);
   assign fwd_end = (seg == SEG_FWD) && (seg_count == 5'd17);
   assign take_fwd = seg_end && head_ready;
@@ -837,7 +839,7 @@ module smu_walker (
     end
   end
 
-  // slope multiples for the eight tiles, settled one cycle after the latch
+  // slope multiples for the eight tiles
   always_ff @(posedge clk) begin
     f_mult[0] <= '0;
     f_mult[1] <= 20'(f_s);
@@ -1010,7 +1012,7 @@ module smu_walker (
     end
   end
 
-  // pins against the row that a new row would overwrite
+  // pins against the row that a new row overwrites
   assign pin_target = $signed({2'b00, beat_row}) - 9'sd4;
 
   always_comb begin
@@ -1026,11 +1028,11 @@ module smu_walker (
     adm_hit = kp_current && adm_known && adm_offset >= 0 && adm_offset <= 2 && adm_avail[adm_offset[1:0]];
   end
 
-  // a held keypoint whose window is not known yet protects every row started after it
+  // a held keypoint whose window is not known yet protects every row started after it.
   assign unknown_hit = kp_current && !adm_known
     && ($signed({1'b0, beat_row}) > (beat_view ? $signed(kp_seen1) : $signed(kp_seen0)));
 
-  // a new frame waits for every keypoint of the current one
+  // frame start gate
   assign table_empty = (adm_ptr == rres_ptr);
   assign closing = last_seen || (kp_valid && (kp_wait || kp_later));
 
@@ -1044,7 +1046,7 @@ module smu_walker (
     end
   end
 
-  // forward result: match column, then its row on the forward line
+  // match column and its row on the forward line
   assign cq_sum = 8'(({1'b0, mrg_pos} + 14'd32) >> 6);
 
   always_ff @(posedge clk) begin
@@ -1162,7 +1164,7 @@ module smu_walker (
     d2_end <= 10'((26'(d1_t) + 26'(d1_prod15) + 26'sd32768) >>> 16);
   end
 
-  // reverse window rows that the reverse line crosses
+  // rows crossed by the reverse line
   assign d2_first = d2_base[25:16];
   assign d2_low_touch = (d2_first < d2_end) ? d2_first : d2_end;
   assign d2_high_touch = (d2_first < d2_end) ? d2_end : d2_first;

@@ -122,6 +122,7 @@ module smu_tb;
   int match_total;
   int apb_total;
   int kept_total;
+  int first_frame_start;
 
   // stream drivers and scoreboard
   bit streams_on;
@@ -273,6 +274,12 @@ module smu_tb;
     end
     if (case_apb[apb_total-1] != {REG_CTRL, 32'h1}) begin
       fail($sformatf("case %s: apb.hex does not end with the commit", name));
+    end
+    first_frame_start = map_total;
+    for (int i = map_total - 1; i >= 0; i--) begin
+      if (map_frame_start(i)) begin
+        first_frame_start = i;
+      end
     end
     kept_total = 0;
     for (int i = 0; i < match_total; i++) begin
@@ -446,7 +453,7 @@ module smu_tb;
     map_new = 0;
     if (!map_keep && streams_on && !map_hold && map_index < map_total) begin
       if (kp_accepted >= map_wait(map_index)) begin
-        if (gate_frame_starts && map_index > 0 && map_frame_start(map_index) && frame_start_pass != map_index) begin
+        if (gate_frame_starts && map_index > first_frame_start && map_frame_start(map_index) && frame_start_pass != map_index) begin
           map_at_gate = 1;
         end else if (!(map_gaps && random_below(100) < gap_percent)) begin
           map_new = 1;
@@ -666,11 +673,11 @@ module smu_tb;
     fail($sformatf("STATUS %h (pslverr %b) never matched %h under mask %h: %s", data, slverr, expected, mask, reason));
   endtask
 
-  task automatic check_counters();
+  task automatic check_counters(logic [31:0] status = STATUS_CONFIGURED | STATUS_COPY);
     #(300.0);
     apb_check(REG_KP_COUNT, beats_since_reset, 32'hFFFFFFFF, 0);
     apb_check(REG_KEPT_COUNT, kept_since_reset, 32'hFFFFFFFF, 0);
-    apb_check(REG_STATUS, STATUS_CONFIGURED | STATUS_COPY, STATUS_ALL, 0);
+    apb_check(REG_STATUS, status, STATUS_ALL, 0);
   endtask
 
   // stream control
@@ -726,7 +733,6 @@ module smu_tb;
   endtask
 
   task automatic release_gate();
-    $display("DEBUG release gate at %0d t=%0.1f", map_index, $realtime);
     frame_start_pass = map_index;
     map_at_gate = 0;
   endtask
@@ -904,18 +910,17 @@ module smu_tb;
     real release_time;
     real lead;
     bit keypoint_ready;
-    kp_hold = 1;
     slave_hold = 1;
-    keypoint_ready = 0;
-    for (int tries = 0; tries < 3000; tries++) begin
+    for (int tries = 0; tries < 2000 && !match_tvalid; tries++) begin
       @(posedge clk);
       #(clk_period * 0.3);
-      if (!kp_tvalid && sampled_kp_tready && kp_index < kp_total && map_accepted >= kp_wait(kp_index)) begin
-        keypoint_ready = 1;
-      end
-      if (keypoint_ready && match_tvalid) begin
-        break;
-      end
+    end
+    kp_hold = 1;
+    keypoint_ready = 0;
+    for (int tries = 0; tries < 2000 && !keypoint_ready; tries++) begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      keypoint_ready = !kp_tvalid && sampled_kp_tready && kp_index < kp_total && map_accepted >= kp_wait(kp_index);
     end
     edge_time = $realtime - clk_period * 0.3;
     lead = random_real(0.15, 0.6) * clk_period;
@@ -1183,7 +1188,7 @@ module smu_tb;
     apb_reset_and_check();
     release_gate();
     wait_case_done();
-    check_counters();
+    check_counters(STATUS_CONFIGURED);
   endtask
 
   // writes the case's configuration again and pulses presetn at an offset from the commit's access edge
