@@ -77,7 +77,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top/config.mk",
+    "config": "flow/synth_top.mk",
     "sdc": [
       "constraints/smu_top_func.sdc"
     ]

@@ -257,8 +257,9 @@ accepted and dropped.
 A frame-start beat for a new frame waits until the keypoints of the
 current frame are finished: a keypoint with ``kp_tlast`` of the current
 frame has been accepted, or a keypoint of a later frame is waiting in
-the keypoint input register, and every accepted keypoint of the current frame
-has issued its reverse walk. A map frame without keypoints is therefore
+the keypoint input register, and every admitted keypoint of the current frame
+has its reverse merge result, so a configuration applied at the frame
+start never reaches the previous frame's work. A map frame without keypoints is therefore
 closed by the first keypoint of a later frame, and a core reset in the
 middle of a frame loses only that frame's keypoints.
 
@@ -278,25 +279,33 @@ the current frame is
 * pending when ``R > N`` (it has not arrived yet)
 * missing when it is older than the resident rows
 
-A keypoint of the current frame is admitted to the keypoint FIFO once
-its line is computed. At that moment each of its six window rows (three
-forward rows in view 1, three reverse rows in view 0) is marked available
-when it is resident or pending, and not available when it is missing. An
-admitted keypoint pins its available rows: a map beat that would start
-row ``R + 4`` in the slot of a pinned row ``R`` waits until every keypoint
-that pins ``R`` has issued its reverse walk. While a keypoint of the
-current frame waits in the input register for its line, a beat that starts
-a new row waits too, so a keypoint's rows cannot be overwritten between
-its acceptance and its admission.
+When a keypoint of the current frame is accepted at the port, the core
+records for each view the newest row that has started. Once its line is
+computed, each of its six window rows (three forward rows in view 1,
+three reverse rows in view 0) is marked available when it was resident or
+pending at that moment, and not available when it was missing. A keypoint
+whose walks are masked entirely (an earlier frame, outside the map, or an
+invalid forward line) has no available rows, so it pins nothing and waits
+for nothing.
 
-A keypoint whose walks are masked entirely (an earlier frame, outside the
-map, or an invalid forward line) has no available rows, so it pins nothing
-and waits for nothing.
+A keypoint pins its available rows from the moment its window is known:
+a map beat that would start row ``R + 4`` in the slot of a pinned row
+``R`` waits until every keypoint that pins ``R`` has issued the walk that
+needs it. While a keypoint's window is not yet known, every beat that
+starts a row after the keypoint's acceptance waits, so a keypoint's rows
+cannot be overwritten between its acceptance and its admission.
 
-The keypoint at the head of the FIFO issues its forward walk once each of
-its available rows is resident. A window never holds more than three of
-the four slots of a view, so the map can always write the row that a
-waiting head keypoint needs, and the two waits cannot deadlock.
+A walk waits only for the available window rows that its line crosses.
+The forward walk issues once those rows are resident. After the forward
+merge a keypoint pins only the match row ``rq`` in view 1, and after its
+reverse line only the view-0 rows that the reverse line crosses. The
+reverse walk issues once those rows and ``rq`` are resident. A window
+never holds more than three of the four slots of a view, so the map can
+always write a row that a waiting walk needs. A keypoint whose two walks
+need rows in both views that the map order cannot give together (its
+forward line crossing a view-1 row that comes after the view-0 row which
+overwrites a row of its reverse window) would wait for good, and the
+stream order below excludes it.
 
 Stream order
 ------------
@@ -312,6 +321,11 @@ The sources must keep this order:
   beats of frame ``f + 1``
 * the map rows of frame ``f`` must be sent without waiting for later
   keypoints of frame ``f``
+* the forward line of a keypoint must not cross a view-1 row numbered
+  ``lor + 4`` or higher, where ``lor`` is the first row of its reverse
+  window; for
+  near-rectified pairs the forward rows lie within a row of the
+  keypoint's own row, far inside this bound
 
 A keypoint that arrives after its rows were overwritten is walked with
 those rows masked. Keypoints normally arrive sorted by row. With the map

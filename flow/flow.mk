@@ -1,0 +1,96 @@
+# Physical flow of both levels. Paths are relative to the repository root, where make runs.
+
+FLOW_OUT := build/flow
+OPENROAD := openroad -no_init -threads 4 -exit
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# A stage reruns when the content of its inputs changes: its .hash file is rewritten only then.
+define content_hash
+	@mkdir -p $(dir $1)
+	@sha256sum $2 | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+# $(call stage,LEVEL,STAGE,SCRIPT,INPUTS,OUTPUT)
+define stage
+$(FLOW_OUT)/$1/$2.hash: $4 $3 flow/load.tcl FORCE
+	$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
+$(FLOW_OUT)/$1/$(or $5,$2.odb): $(FLOW_OUT)/$1/$2.hash
+	@echo "flow: $1 $2"
+	@FLOW_LEVEL=$1 $(OPENROAD) $3 > $(FLOW_OUT)/$1/$2.log 2>&1 || (tail -30 $(FLOW_OUT)/$1/$2.log; exit 1)
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# tile synthesis
+TILE_RTL := rtl/smu_tile.sv $(sort $(wildcard rtl/smu_tile_*.sv)) rtl/smu_weight.sv rtl/smu_clock_gate.sv
+TILE_ORFS := $(abspath $(FLOW_OUT)/tile/orfs)
+
+$(FLOW_OUT)/tile/synth.hash: $(TILE_RTL) flow/synth_tile.mk constraints/smu_tile_func.sdc FORCE
+	$(call content_hash,$@,$(filter-out FORCE,$^))
+$(FLOW_OUT)/tile/synth.v: $(FLOW_OUT)/tile/synth.hash
+	@echo "flow: tile synthesis"
+	@rm -rf $(TILE_ORFS)
+	@$(ORFS) DESIGN_CONFIG=$(abspath flow/synth_tile.mk) WORK_HOME=$(TILE_ORFS) synth > $(FLOW_OUT)/tile/synth.log 2>&1 \
+		|| (tail -30 $(FLOW_OUT)/tile/synth.log; exit 1)
+	@cp $(TILE_ORFS)/results/asap7/smu_tile/base/1_2_yosys.v $@
+
+# tile stages
+TILE_SDC := constraints/smu_tile_func.sdc constraints/smu_tile_shift.sdc flow/stage_setup.tcl
+$(eval $(call stage,tile,floorplan,flow/tile_floorplan.tcl,$(FLOW_OUT)/tile/synth.v))
+$(eval $(call stage,tile,pdn,flow/tile_pdn.tcl,$(FLOW_OUT)/tile/floorplan.odb))
+$(eval $(call stage,tile,scan,flow/scan_swap.tcl,$(FLOW_OUT)/tile/pdn.odb))
+$(eval $(call stage,tile,global_place,flow/global_place.tcl,$(FLOW_OUT)/tile/scan.odb $(TILE_SDC)))
+$(eval $(call stage,tile,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/tile/global_place.odb))
+$(eval $(call stage,tile,place,flow/place.tcl,$(FLOW_OUT)/tile/scan_stitch.odb))
+$(eval $(call stage,tile,report,flow/report.tcl,$(FLOW_OUT)/tile/place.odb flow/layout_png.py,place_report.txt))
+
+# tile views for the top: the abstract, then a timing model at each corner in a session of its own
+$(FLOW_OUT)/tile/views.hash: $(FLOW_OUT)/tile/place.odb flow/views.tcl flow/load.tcl $(TILE_SDC) FORCE
+	$(call content_hash,$@,$(filter-out FORCE,$^))
+$(FLOW_OUT)/tile/smu_tile.lef: $(FLOW_OUT)/tile/views.hash
+	@echo "flow: tile views"
+	@for corners in "ss ff" ss ff; do \
+		FLOW_LEVEL=tile FLOW_CORNERS="$$corners" $(OPENROAD) flow/views.tcl >> $(FLOW_OUT)/tile/views.log 2>&1 \
+			|| { tail -30 $(FLOW_OUT)/tile/views.log; exit 1; }; \
+	done
+$(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib: $(FLOW_OUT)/tile/smu_tile.lef
+
+.PHONY: tile-synth tile-place tile-report tile-views check-floorplan-tile check-floorplan-tile-fault ci-tile-gpl
+tile-synth: $(FLOW_OUT)/tile/synth.v
+tile-place: $(FLOW_OUT)/tile/place.odb
+tile-report: $(FLOW_OUT)/tile/place_report.txt
+tile-views: $(FLOW_OUT)/tile/smu_tile.lef
+
+check-floorplan-tile: $(FLOW_OUT)/tile/place.odb
+	FLOW_LEVEL=tile FLOW_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+
+# the check must refuse a tile with one pin moved off the west edge
+check-floorplan-tile-fault: $(FLOW_OUT)/tile/place.odb
+	FLOW_LEVEL=tile $(OPENROAD) flow/fault_pin.tcl > $(FLOW_OUT)/tile/fault_pin.log 2>&1
+	! FLOW_LEVEL=tile FLOW_DB=$(FLOW_OUT)/tile/fault_pin.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_OUT)/tile/fault_check.log 2>&1
+	grep "tile pin res_valid is on the east edge" $(FLOW_OUT)/tile/fault_check.log
+
+# CI: the tile through global placement and chain stitching, then constraints, macros and supplies in each mode
+ci-tile-gpl: $(FLOW_OUT)/tile/scan_stitch.odb
+	FLOW_LEVEL=tile FLOW_MODE=func $(OPENROAD) flow/ci_checks.tcl
+	FLOW_LEVEL=tile FLOW_MODE=shift $(OPENROAD) flow/ci_checks.tcl
+
+# top synthesis, with the tile and the banks' SRAMs as macros
+TOP_RTL := $(filter-out rtl/smu_tile%,$(sort $(wildcard rtl/*.sv)))
+TOP_ORFS := $(abspath $(FLOW_OUT)/top/orfs)
+TILE_VIEWS := $(FLOW_OUT)/tile/smu_tile.lef $(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib
+
+$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) flow/synth_top.mk constraints/smu_top_func.sdc $(TILE_VIEWS) FORCE
+	$(call content_hash,$@,$(filter-out FORCE,$^))
+$(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash
+	@echo "flow: top synthesis"
+	@rm -rf $(TOP_ORFS)
+	@$(ORFS) DESIGN_CONFIG=$(abspath flow/synth_top.mk) WORK_HOME=$(TOP_ORFS) synth > $(FLOW_OUT)/top/synth.log 2>&1 \
+		|| (tail -30 $(FLOW_OUT)/top/synth.log; exit 1)
+	@cp $(TOP_ORFS)/results/asap7/smu_top/base/1_2_yosys.v $@
+
+.PHONY: top-synth
+top-synth: $(FLOW_OUT)/top/synth.v
