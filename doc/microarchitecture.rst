@@ -44,12 +44,18 @@ For status it takes ``kp_count[31:0]`` and ``kept_count[31:0]`` from
 Map input and walker
 --------------------
 
-``smu_map_in`` holds the map input register and presents one beat:
+``smu_map_in`` holds the accepted map beats in a queue of four entries,
+with the oldest in entry 0. The map port takes at most one beat a cycle,
+and the two forward query cycles of a slot write up to four, so the queue
+is filled during the sample cycles. ``map_tready`` is registered and is
+high while the queue has room for one more beat after the walker's takes
+of the cycle. The unit presents the two oldest beats and the first row
+start among entries 0 to 2:
 
 ==================  ========================================================
 signal              meaning
 ==================  ========================================================
-``beat_valid``      a beat is held
+``beat_valid``      entry 0 holds a beat
 ``beat_data[255:0]`` its descriptor
 ``beat_col[6:0]``   its column, counted by the unit
 ``beat_view``       its view
@@ -58,10 +64,29 @@ signal              meaning
 ``beat_frame[3:0]`` frame number
 ``beat_pair[1:0]``  camera pair
 ``beat_last``       ``map_tlast``
+``next_valid``      entry 1 holds a beat
+``next_data[255:0]`` its descriptor
+``next_col[6:0]``   its column
+``next_last``       ``map_tlast``
+``row_valid``       entry 0, 1 or 2 holds a beat of column 0
+``row_view``        the view of the first such beat
+``row_number[6:0]`` its row
 ==================  ========================================================
 
-The walker answers with ``beat_take`` (combinational, the beat is written
-or dropped in this cycle).
+These are entry registers, apart from the valid flags (a compare on the
+entry count) and the row start (a priority select of three entries).
+The walker answers with ``beat_take`` (entry 0 is written or dropped in
+this cycle) and ``next_take`` (entry 1 is written with it), both
+combinational. Entry 1 is taken only with entry 0 and only when its column
+is not 0, so a pair never crosses a row boundary or a frame start.
+
+The walker checks the pins for the row start that ``row_view`` and
+``row_number`` name and registers the result with that view and row. A
+row start at the head is written when the registered check names its view
+and row, so the check is always made in the cycle before the write, and a
+row start that moves up to the head does not wait a cycle for it. A
+frame-start beat still waits one cycle at the head for the frame-start
+check.
 
 Bank interface
 --------------
@@ -74,12 +99,16 @@ signal                  meaning
 ``bank_en[b]``          read or write in E2
 ``bank_we[b]``          write
 ``bank_addr[b][7:0]``   ``{v, slot, h, c[6:3]}``
-``bank_wsel[b]``        write half 1 (else half 0) of ``bank_wdata``
-``bank_wdata[255:0]``   the map beat, shared by all banks
+``bank_wsel[b]``        write half 1 (else half 0) of the bank's write bus
+``bank_wdata[511:0]``   the even column of the write cycle in ``[255:0]``,
+                        the odd column in ``[511:256]``
 ======================  =====================================================
 
-``smu_bank`` registers these in E1, drives the macro in E2, and loads its
-read register ``rdata[127:0]`` in E3 only after a read.
+Column ``c`` is held in banks ``c mod 8`` and ``(c + 4) mod 8``, which are
+even for an even column. The even banks therefore take ``bank_wdata[255:0]``
+and the odd banks ``bank_wdata[511:256]``, and ``smu_bank`` keeps a 256-bit
+write input. ``smu_bank`` registers these in E1, drives the macro in E2,
+and loads its read register ``rdata[127:0]`` in E3 only after a read.
 
 Crossbar and tile control
 -------------------------

@@ -366,13 +366,20 @@ A keypoint is admitted only when the match output has room for its beat,
 counting every admitted keypoint that has not yet sent one, so admission
 never depends on a later keypoint.
 
-Map writes use cycles in which their two banks are not read: the two
-forward query cycles of every slot, the reverse query cycles when the
-reverse query reads another pair of banks (``c mod 4`` differs from
-``cq mod 4``), and every cycle in which no walk issues. A frame of 8,192
-keypoints over 96 rows has about 85 keypoints a row, whose slots give
-about 300 write cycles for the 256 beats that the next row of both views
-needs.
+Map writes use cycles in which their banks are not read: the two forward
+query cycles of every slot, the reverse query cycles when the reverse
+query reads another pair of banks (``c mod 4`` differs from ``cq mod 4``),
+and every cycle in which no walk issues. Such a cycle writes two
+consecutive columns ``c`` and ``c + 1`` of one row when both of their bank
+pairs are free, and column ``c`` alone when only its own pair is. The pairs
+``c mod 4`` and ``(c + 1) mod 4`` never meet, and columns are written in
+order. A slot therefore writes 4 beats in its forward query cycles and 1.5
+on average in its reverse query cycles. The next row of both views (256
+beats) can start only once the keypoints of the previous row have issued
+their reverse walks, a few slots into the row, and must be complete a
+little before the first keypoint that needs it. A frame of 8,192
+keypoints over 96 rows has about 85 keypoints a row, so the row has about
+60 slots, which give about 330 writes.
 
 Pipeline
 --------

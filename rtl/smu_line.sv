@@ -92,14 +92,14 @@ module smu_line (
     product_c <= coef_c[0];
   end
 
-  // line coefficient
+  // line sum
   always_ff @(posedge clk) begin
     line <= 42'(product_x) + 42'(product_y) + (42'(product_c) <<< 7);
   end
 
-  // The divisions run on |L1| with the dividend's sign taken from -L * sign(L1).
-  // A negative quotient is floored by dividing |X| * 65536 - 1 and inverting the
-  // result, and |X| - 1 of a negative X is simply ~X.
+  // Both divisions divide by |L1|, and the dividend is X = -L * sign(L1). A negative
+  // quotient is floored as ~floor((|X| * 65536 - 1) / |L1|), so no remainder test is
+  // needed, and |X| - 1 of a negative X is ~X.
   assign invert = (phase == 5'd3) ? line[41] : !line_negative;
   assign oriented = (line ^ {42{invert}}) + 42'(invert);
   assign magnitude = oriented[40:0] ^ {41{oriented[41]}};

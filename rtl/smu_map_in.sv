@@ -20,7 +20,15 @@ module smu_map_in (
   output logic [3:0]   beat_frame,
   output logic [1:0]   beat_pair,
   output logic         beat_last,
+  output logic         next_valid,
+  output logic [255:0] next_data,
+  output logic [6:0]   next_col,
+  output logic         next_last,
+  output logic         row_valid,
+  output logic         row_view,
+  output logic [6:0]   row_number,
   input  logic         beat_take,
+  input  logic         next_take,
   output logic         seen_frame_valid,
   output logic [3:0]   seen_frame,
   output logic [7:0]   seen_row0,
@@ -37,17 +45,18 @@ module smu_map_in (
   logic [6:0]   column;
   logic [6:0]   port_col;
   logic         framed;
-  logic         main_free;
-  logic         skid_valid;
-  logic         skid_valid_next;
-  logic [255:0] skid_data;
-  logic [6:0]   skid_col;
-  logic         skid_view;
-  logic [6:0]   skid_row;
-  logic         skid_start;
-  logic [3:0]   skid_frame;
-  logic [1:0]   skid_pair;
-  logic         skid_last;
+  logic [2:0]   fill;
+  logic [2:0]   fill_next;
+  logic [1:0]   shift;
+  logic [2:0]   port_slot;
+  logic [255:0] entry_data [4];
+  logic [6:0]   entry_col [4];
+  logic         entry_view [4];
+  logic [6:0]   entry_row [4];
+  logic         entry_start [4];
+  logic [3:0]   entry_frame [4];
+  logic [1:0]   entry_pair [4];
+  logic         entry_last [4];
 
   assign accept = map_tvalid && map_tready;
   assign port_start = map_tuser[10];
@@ -56,16 +65,10 @@ module smu_map_in (
   // beats ahead of the first frame start are accepted and dropped
   assign keep = accept && (framed || port_start);
 
-  assign main_free = !beat_valid || beat_take;
-
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (main_free) begin
-      skid_valid_next = skid_valid && keep;
-    end else if (keep) begin
-      skid_valid_next = 1'b1;
-    end
-  end
+  // the walker takes the head alone or the head and the next beat together
+  assign shift = 2'(beat_take) + 2'(beat_take && next_take);
+  assign port_slot = fill - 3'(shift);
+  assign fill_next = port_slot + 3'(keep);
 
   // column count and frame tracking at the port
   always_ff @(posedge clk) begin
@@ -100,67 +103,97 @@ module smu_map_in (
     end
   end
 
-  // skid buffer valids
+  // beat queue, head in entry 0
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      beat_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      fill <= '0;
     end else begin
-      if (main_free) begin
-        beat_valid <= skid_valid || keep;
-      end
-      skid_valid <= skid_valid_next;
+      fill <= fill_next;
     end
   end
 
-  // main register, presented to the walker
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_valid) begin
-        beat_data <= skid_data;
-        beat_col <= skid_col;
-        beat_view <= skid_view;
-        beat_row <= skid_row;
-        beat_start <= skid_start;
-        beat_frame <= skid_frame;
-        beat_pair <= skid_pair;
-        beat_last <= skid_last;
-      end else begin
-        beat_data <= map_tdata;
-        beat_col <= port_col;
-        beat_view <= map_tuser[2];
-        beat_row <= map_tuser[9:3];
-        beat_start <= port_start;
-        beat_frame <= map_tuser[14:11];
-        beat_pair <= map_tuser[1:0];
-        beat_last <= map_tlast;
+    for (int k = 0; k < 4; k++) begin
+      if (keep && port_slot == 3'(k)) begin
+        entry_data[k] <= map_tdata;
+        entry_col[k] <= port_col;
+        entry_view[k] <= map_tuser[2];
+        entry_row[k] <= map_tuser[9:3];
+        entry_start[k] <= port_start;
+        entry_frame[k] <= map_tuser[14:11];
+        entry_pair[k] <= map_tuser[1:0];
+        entry_last[k] <= map_tlast;
+      end else if (shift == 2'd1 && k < 3) begin
+        entry_data[k] <= entry_data[k + 1];
+        entry_col[k] <= entry_col[k + 1];
+        entry_view[k] <= entry_view[k + 1];
+        entry_row[k] <= entry_row[k + 1];
+        entry_start[k] <= entry_start[k + 1];
+        entry_frame[k] <= entry_frame[k + 1];
+        entry_pair[k] <= entry_pair[k + 1];
+        entry_last[k] <= entry_last[k + 1];
+      end else if (shift == 2'd2 && k < 2) begin
+        entry_data[k] <= entry_data[k + 2];
+        entry_col[k] <= entry_col[k + 2];
+        entry_view[k] <= entry_view[k + 2];
+        entry_row[k] <= entry_row[k + 2];
+        entry_start[k] <= entry_start[k + 2];
+        entry_frame[k] <= entry_frame[k + 2];
+        entry_pair[k] <= entry_pair[k + 2];
+        entry_last[k] <= entry_last[k + 2];
       end
     end
   end
 
-  // skid register
-  always_ff @(posedge clk) begin
-    if (keep && !(main_free && !skid_valid)) begin
-      skid_data <= map_tdata;
-      skid_col <= port_col;
-      skid_view <= map_tuser[2];
-      skid_row <= map_tuser[9:3];
-      skid_start <= port_start;
-      skid_frame <= map_tuser[14:11];
-      skid_pair <= map_tuser[1:0];
-      skid_last <= map_tlast;
+  assign beat_valid = (fill != 3'd0);
+  assign beat_data = entry_data[0];
+  assign beat_col = entry_col[0];
+  assign beat_view = entry_view[0];
+  assign beat_row = entry_row[0];
+  assign beat_start = entry_start[0];
+  assign beat_frame = entry_frame[0];
+  assign beat_pair = entry_pair[0];
+  assign beat_last = entry_last[0];
+
+  assign next_valid = (fill > 3'd1);
+  assign next_data = entry_data[1];
+  assign next_col = entry_col[1];
+  assign next_last = entry_last[1];
+
+  // first row start among the beats that can reach the head in one cycle
+  always_comb begin
+    row_valid = 1'b0;
+    row_view = entry_view[2];
+    row_number = entry_row[2];
+    if (fill != 3'd0 && entry_col[0] == 7'd0) begin
+      row_valid = 1'b1;
+      row_view = entry_view[0];
+      row_number = entry_row[0];
+    end else if (fill > 3'd1 && entry_col[1] == 7'd0) begin
+      row_valid = 1'b1;
+      row_view = entry_view[1];
+      row_number = entry_row[1];
+    end else if (fill > 3'd2 && entry_col[2] == 7'd0) begin
+      row_valid = 1'b1;
     end
   end
 
-  // ready is low while the skid register will hold a beat
+  // ready is registered, so it leaves room for the beat that it admits
   always_ff @(posedge clk) begin
     if (!rst_ports_n) begin
       map_tready <= 1'b0;
     end else begin
-      map_tready <= cfg_valid && !skid_valid_next;
+      map_tready <= cfg_valid && (fill_next < 3'd4);
     end
   end
 
-  assign start_held = (beat_valid && beat_start) || (skid_valid && skid_start);
+  always_comb begin
+    start_held = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < fill && entry_start[k]) begin
+        start_held = 1'b1;
+      end
+    end
+  end
 
 endmodule

@@ -74,7 +74,15 @@ module smu_top (
   logic [3:0]    beat_frame;
   logic [1:0]    beat_pair;
   logic          beat_last;
+  logic          next_valid;
+  logic [255:0]  next_data;
+  logic [6:0]    next_col;
+  logic          next_last;
+  logic          row_valid;
+  logic          row_view;
+  logic [6:0]    row_number;
   logic          beat_take;
+  logic          next_take;
   logic          seen_frame_valid;
   logic [3:0]    seen_frame;
   logic [7:0]    seen_row0;
@@ -104,7 +112,7 @@ module smu_top (
   logic [7:0]    bank_we;
   logic [63:0]   bank_addr;
   logic [7:0]    bank_wsel;
-  logic [255:0]  bank_wdata;
+  logic [511:0]  bank_wdata;
   logic [1023:0] bank_rdata;
 
   // crossbar
@@ -237,7 +245,15 @@ module smu_top (
     .beat_frame       (beat_frame),
     .beat_pair        (beat_pair),
     .beat_last        (beat_last),
+    .next_valid       (next_valid),
+    .next_data        (next_data),
+    .next_col         (next_col),
+    .next_last        (next_last),
+    .row_valid        (row_valid),
+    .row_view         (row_view),
+    .row_number       (row_number),
     .beat_take        (beat_take),
+    .next_take        (next_take),
     .seen_frame_valid (seen_frame_valid),
     .seen_frame       (seen_frame),
     .seen_row0        (seen_row0),
@@ -299,7 +315,15 @@ module smu_top (
     .beat_frame     (beat_frame),
     .beat_pair      (beat_pair),
     .beat_last      (beat_last),
+    .next_valid     (next_valid),
+    .next_data      (next_data),
+    .next_col       (next_col),
+    .next_last      (next_last),
+    .row_valid      (row_valid),
+    .row_view       (row_view),
+    .row_number     (row_number),
     .beat_take      (beat_take),
+    .next_take      (next_take),
     .frame_start    (frame_start),
     .frame_closed   (frame_closed),
     .kp_valid       (kp_valid),
@@ -346,7 +370,7 @@ module smu_top (
     .we    (bank_we[0]),
     .addr  (bank_addr[7:0]),
     .wsel  (bank_wsel[0]),
-    .wdata (bank_wdata),
+    .wdata (bank_wdata[255:0]),
     .rdata (bank_rdata[127:0])
   );
 
@@ -357,7 +381,7 @@ module smu_top (
     .we    (bank_we[1]),
     .addr  (bank_addr[15:8]),
     .wsel  (bank_wsel[1]),
-    .wdata (bank_wdata),
+    .wdata (bank_wdata[511:256]),
     .rdata (bank_rdata[255:128])
   );
 
@@ -368,7 +392,7 @@ module smu_top (
     .we    (bank_we[2]),
     .addr  (bank_addr[23:16]),
     .wsel  (bank_wsel[2]),
-    .wdata (bank_wdata),
+    .wdata (bank_wdata[255:0]),
     .rdata (bank_rdata[383:256])
   );
 
@@ -379,7 +403,7 @@ module smu_top (
     .we    (bank_we[3]),
     .addr  (bank_addr[31:24]),
     .wsel  (bank_wsel[3]),
-    .wdata (bank_wdata),
+    .wdata (bank_wdata[511:256]),
     .rdata (bank_rdata[511:384])
   );
 
@@ -390,7 +414,7 @@ module smu_top (
     .we    (bank_we[4]),
     .addr  (bank_addr[39:32]),
     .wsel  (bank_wsel[4]),
-    .wdata (bank_wdata),
+    .wdata (bank_wdata[255:0]),
     .rdata (bank_rdata[639:512])
   );
 
@@ -401,7 +425,7 @@ module smu_top (
     .we    (bank_we[5]),
     .addr  (bank_addr[47:40]),
     .wsel  (bank_wsel[5]),
-    .wdata (bank_wdata),
+    .wdata (bank_wdata[511:256]),
     .rdata (bank_rdata[767:640])
   );
 
@@ -412,7 +436,7 @@ module smu_top (
     .we    (bank_we[6]),
     .addr  (bank_addr[55:48]),
     .wsel  (bank_wsel[6]),
-    .wdata (bank_wdata),
+    .wdata (bank_wdata[255:0]),
     .rdata (bank_rdata[895:768])
   );
 
@@ -423,7 +447,7 @@ module smu_top (
     .we    (bank_we[7]),
     .addr  (bank_addr[63:56]),
     .wsel  (bank_wsel[7]),
-    .wdata (bank_wdata),
+    .wdata (bank_wdata[511:256]),
     .rdata (bank_rdata[1023:896])
   );
 

@@ -14,7 +14,15 @@ module smu_walker (
   input  logic [3:0]   beat_frame,
   input  logic [1:0]   beat_pair,
   input  logic         beat_last,
+  input  logic         next_valid,
+  input  logic [255:0] next_data,
+  input  logic [6:0]   next_col,
+  input  logic         next_last,
+  input  logic         row_valid,
+  input  logic         row_view,
+  input  logic [6:0]   row_number,
   output logic         beat_take,
+  output logic         next_take,
   output logic         frame_start,
   output logic         frame_closed,
   input  logic         kp_valid,
@@ -33,7 +41,7 @@ module smu_walker (
   output logic [7:0]   bank_we,
   output logic [63:0]  bank_addr,
   output logic [7:0]   bank_wsel,
-  output logic [255:0] bank_wdata,
+  output logic [511:0] bank_wdata,
   output logic [31:0]  xsel,
   output logic [7:0]   xctl_valid,
   output logic [7:0]   xctl_half,
@@ -250,11 +258,17 @@ module smu_walker (
   // map writes
   logic              beat_old;
   logic              row_ok;
+  logic              row_ok_valid;
+  logic              row_ok_view;
+  logic [6:0]        row_ok_number;
+  logic              row_checked;
   logic              start_ok;
   logic              bank_free;
+  logic              next_free;
   logic              gate_ok;
-  logic [2:0]        write_bank0;
-  logic [2:0]        write_bank1;
+  logic [7:0]        write_head;
+  logic [7:0]        write_next;
+  logic [6:0]        write_col [8];
   logic [2:0]        bank_tile [8];
 
   // pins
@@ -376,7 +390,7 @@ module smu_walker (
         row_done[0] <= -8'sd1;
         row_done[1] <= -8'sd1;
       end else begin
-        if (beat_take && beat_last) begin
+        if ((beat_take && beat_last) || (next_take && next_last)) begin
           row_done[beat_view] <= $signed({1'b0, beat_row});
         end
         if (adm_go && kp_current && kp_last) begin
@@ -943,11 +957,23 @@ module smu_walker (
   assign b_sample = (b_kind == WORD_FS) || (b_kind == WORD_RS);
 
   // map beat admission to the banks
-  assign write_bank0 = beat_col[2:0];
-  assign write_bank1 = beat_col[2:0] ^ 3'd4;
+  // the next beat is written with the head when it continues the head's row.
+  // columns c and c + 1 use the bank pairs c mod 4 and (c + 1) mod 4, which never
+  // meet, and even columns always go to the even banks.
   assign bank_free = !b_sample && !(b_kind == WORD_RQ && b_rot[1:0] == beat_col[1:0]);
-  assign gate_ok = (beat_col != 7'd0) || (beat_old && (beat_start ? start_ok : row_ok));
+  assign next_free = !b_sample && !(b_kind == WORD_RQ && b_rot[1:0] == next_col[1:0]);
+  assign row_checked = row_ok_valid && row_ok_view == beat_view && row_ok_number == beat_row;
+  assign gate_ok = (beat_col != 7'd0) || (beat_start ? (beat_old && start_ok) : (row_checked && row_ok));
   assign beat_take = beat_valid && bank_free && gate_ok;
+  assign next_take = beat_take && next_valid && (next_col != 7'd0) && next_free;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      write_head[b] = beat_take && (beat_col[1:0] == 2'(b));
+      write_next[b] = next_take && (next_col[1:0] == 2'(b));
+      write_col[b] = (beat_col[0] == 1'(b)) ? beat_col : next_col;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -970,20 +996,29 @@ module smu_walker (
         bank_en[b] <= 1'b0;
         bank_we[b] <= 1'b0;
       end else begin
-        bank_en[b] <= b_sample || (b_kind == WORD_RQ && b_rot == 3'(b))
-          || (beat_take && (write_bank0 == 3'(b) || write_bank1 == 3'(b)));
-        bank_we[b] <= beat_take && (write_bank0 == 3'(b) || write_bank1 == 3'(b));
+        bank_en[b] <= b_sample || (b_kind == WORD_RQ && b_rot == 3'(b)) || write_head[b] || write_next[b];
+        bank_we[b] <= write_head[b] || write_next[b];
       end
-      bank_wsel[b] <= (write_bank1 == 3'(b));
+      bank_wsel[b] <= (write_col[b][2] != 1'(b >> 2));
       if (b_sample) begin
         bank_addr[8*b +: 8] <= {b_view, b_slot[bank_tile[b]], b_half, b_col[bank_tile[b]][6:3]};
       end else if (b_kind == WORD_RQ && b_rot == 3'(b)) begin
         bank_addr[8*b +: 8] <= b_qaddr;
       end else begin
-        bank_addr[8*b +: 8] <= {beat_view, beat_row[1:0], write_bank1 == 3'(b), beat_col[6:3]};
+        bank_addr[8*b +: 8] <= {beat_view, beat_row[1:0], write_col[b][2] != 1'(b >> 2), write_col[b][6:3]};
       end
     end
-    bank_wdata <= beat_data;
+  end
+
+  // write data, even columns on the low bus and odd columns on the high bus
+  always_ff @(posedge clk) begin
+    if (beat_col[0]) begin
+      bank_wdata[255:0] <= next_data;
+      bank_wdata[511:256] <= beat_data;
+    end else begin
+      bank_wdata[255:0] <= beat_data;
+      bank_wdata[511:256] <= next_data;
+    end
   end
 
   // issue register (E0): crossbar and tiles
@@ -1013,24 +1048,26 @@ module smu_walker (
   end
 
   // pins against the row that a new row overwrites
-  assign pin_target = $signed({2'b00, beat_row}) - 9'sd4;
+  // the check is made for the first row start in the map queue, one cycle
+  // ahead of its write, so a row start that reaches the head is not held back.
+  assign pin_target = $signed({2'b00, row_number}) - 9'sd4;
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      pin_low[e] = beat_view ? e_lof[e] : e_lor[e];
-      pin_avail[e] = beat_view ? e_fpin[e] : e_rpin[e];
+      pin_low[e] = row_view ? e_lof[e] : e_lor[e];
+      pin_avail[e] = row_view ? e_fpin[e] : e_rpin[e];
       pin_offset[e] = 10'(pin_target) - $signed({3'b000, pin_low[e]});
       pin_hit[e] = e_pin[e] && pin_offset[e] >= 0 && pin_offset[e] <= 2 && pin_avail[e][pin_offset[e][1:0]];
     end
-    adm_low = beat_view ? adm_lof : adm_lor;
-    adm_avail = beat_view ? adm_favail : adm_ravail;
+    adm_low = row_view ? adm_lof : adm_lor;
+    adm_avail = row_view ? adm_favail : adm_ravail;
     adm_offset = 10'(pin_target) - $signed({3'b000, adm_low});
     adm_hit = kp_current && adm_known && adm_offset >= 0 && adm_offset <= 2 && adm_avail[adm_offset[1:0]];
   end
 
   // a held keypoint whose window is not known yet protects every row started after it.
   assign unknown_hit = kp_current && !adm_known
-    && ($signed({1'b0, beat_row}) > (beat_view ? $signed(kp_seen1) : $signed(kp_seen0)));
+    && ($signed({1'b0, row_number}) > (row_view ? $signed(kp_seen1) : $signed(kp_seen0)));
 
   // frame start gate
   assign table_empty = (adm_ptr == rres_ptr);
@@ -1039,11 +1076,18 @@ module smu_walker (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_ok <= 1'b0;
+      row_ok_valid <= 1'b0;
       start_ok <= 1'b0;
     end else begin
       row_ok <= !(|pin_hit) && !adm_hit && !unknown_hit;
+      row_ok_valid <= row_valid;
       start_ok <= !have_frame || (closing && table_empty && !(kp_ready && !kp_later));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    row_ok_view <= row_view;
+    row_ok_number <= row_number;
   end
 
   // match column and its row on the forward line

@@ -1,0 +1,37 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CORES ?= 4
+
+.PHONY: all test ci cases model-test bench signoff-function early floorplan-check clean
+
+all: tile-place top-place
+
+include flow/flow.mk
+
+# reference model and cases
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# bench, coverage and mutants of both levels
+signoff-function:
+	signoff run signoff/smu_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/smu_tile -j $(SIGNOFF_CORES)
+	signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out build/ci/smu_top -j $(SIGNOFF_CORES)
+
+# constraints and taps before routing, on each level's placed database or netlist
+early: build/flow/tile/global_place.odb build/flow/top/synth.v
+	signoff run signoff/smu_tile.toml --early build/flow/tile/global_place.odb --out build/ci/smu_tile.early -j $(SIGNOFF_CORES)
+	signoff run signoff/smu_top.toml --early build/flow/top/synth.v --out build/ci/smu_top.early -j $(SIGNOFF_CORES)
+
+floorplan-check: build/flow/tile/global_place.odb
+	FLOW_LEVEL=tile FLOW_DB=build/flow/tile/global_place.odb $(OPENROAD) flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-floorplan-tile-fault
+
+test: model-test signoff-function
+
+ci: model-test signoff-function ci-tile-gpl early floorplan-check
+
+clean:
+	rm -rf build/flow build/ci
