@@ -36,6 +36,7 @@ module smu_cfg_sync (
   logic                   rst_n_pclk;
   logic                   rst_n_pclk_last;
   logic                   presetn_clk;
+  logic                   prst_core_n_clk;
   logic                   config_request;
   logic                   config_request_clk;
   logic                   config_ack;
@@ -94,6 +95,14 @@ module smu_cfg_sync (
     .clk (clk),
     .d   (presetn),
     .q   (presetn_clk)
+  );
+
+  smu_sync #(
+    .WIDTH (1)
+  ) u_prst_core_sync (
+    .clk (clk),
+    .d   (prst_core_n),
+    .q   (prst_core_n_clk)
   );
 
   smu_sync #(
@@ -187,11 +196,14 @@ module smu_cfg_sync (
   // pending set
   // The committed copy is stable from its request toggle until the
   // acknowledge returns, so it is sampled here without a synchronizer.
+  // The APB side clears its request and copy up to four pclk edges after
+  // presetn falls, which can be after a short presetn has ended, so a
+  // request is taken only once the APB side's own reset has ended too.
   always_ff @(posedge clk) begin
     config_ack <= config_request_clk;
   end
 
-  assign load = (config_request_clk != config_ack) && rst_core_n && presetn_clk;
+  assign load = (config_request_clk != config_ack) && rst_core_n && presetn_clk && prst_core_n_clk;
 
   smu_clock_gate u_pending_gate (
     .clk         (clk),

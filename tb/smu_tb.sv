@@ -154,7 +154,6 @@ module smu_tb;
   bit match_waiting;
   logic [64:0] match_waiting_beat;
   bit rst_n_previous;
-  bit sampled_map_tready;
   bit sampled_kp_tready;
 
   // reset observation
@@ -174,7 +173,6 @@ module smu_tb;
 
   // apb master
   real apb_last_end;
-  real apb_last_edge;
 
   // messages
   function automatic void fail(string message);
@@ -208,7 +206,7 @@ module smu_tb;
   function automatic int random_below(int bound);
     logic [63:0] value;
     value = random_next();
-    return int'(value[62:32] % bound);
+    return int'({1'b0, value[62:32]} % bound);
   endfunction
 
   function automatic real random_real(real low, real high);
@@ -351,7 +349,6 @@ module smu_tb;
     map_fire = map_tvalid && map_tready;
     kp_fire = kp_tvalid && kp_tready;
     match_fire = match_tvalid && match_tready;
-    sampled_map_tready = map_tready;
     sampled_kp_tready = kp_tready;
     beat = {match_tlast, match_tdata};
 
@@ -411,11 +408,9 @@ module smu_tb;
         fail($sformatf("case %s: match beat %0d beyond the %0d expected: tdata %h tlast %b (%s)",
                        case_name, match_index, match_total, beat[63:0], beat[64], match_fields(beat)));
       end else if (beat !== case_match[match_index]) begin
-        fail($sformatf("case %s: match beat %0d expected tdata %h tlast %b, got tdata %h tlast %b",
+        fail($sformatf("case %s: match beat %0d expected tdata %h tlast %b, got tdata %h tlast %b\n  expected %s\n  actual   %s",
                        case_name, match_index, case_match[match_index][63:0], case_match[match_index][64],
-                       beat[63:0], beat[64]));
-        $display("  expected %s", match_fields(case_match[match_index]));
-        $display("  actual   %s", match_fields(beat));
+                       beat[63:0], beat[64], match_fields(case_match[match_index]), match_fields(beat)));
       end
       if (match_index == 0) begin
         first_match_cycle = cycle_count;
@@ -566,7 +561,6 @@ module smu_tb;
     end
     rdata = apb_prdata;
     slverr = apb_pslverr;
-    apb_last_edge = $realtime;
     #(APB_DRIVE);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -620,7 +614,7 @@ module smu_tb;
   endfunction
 
   function automatic logic [11:0] matrix_address(int pair, int entry);
-    return 12'(12'h100 + 12'h40 * pair + 4 * entry);
+    return 12'(32'h100 + 32'h40 * pair + 4 * entry);
   endfunction
 
   task automatic check_reset_registers();
@@ -643,7 +637,7 @@ module smu_tb;
       address = case_apb[i][43:32];
       data = case_apb[i][31:0];
       if (perturb && address != REG_CTRL) begin
-        data = data ^ 32'h0000_0035;
+        data = data ^ 32'h0040_0035;
       end
       if (address == REG_CTRL) begin
         expect_not_ready = 0;
@@ -737,7 +731,6 @@ module smu_tb;
     map_at_gate = 0;
   endtask
 
-
   // resets
   task automatic power_up(bit early_first_kp);
     repeat (4) @(posedge clk);
@@ -753,12 +746,12 @@ module smu_tb;
     wait_status(STATUS_ALL, 32'h0, "after power-up");
   endtask
 
-  task automatic restart_case(string name);
+  task automatic restart_case(string name, bit early_first_kp);
     stop_streams();
     if (name != case_name) begin
       load_case(name);
     end
-    start_streams(1);
+    start_streams(early_first_kp);
   endtask
 
   // rst_n alone for its minimum length, with one APB access while the APB side sees it
@@ -779,7 +772,7 @@ module smu_tb;
       begin
         if (next_case != "") begin
           clk_wait(8);
-          restart_case(next_case);
+          restart_case(next_case, 1);
         end
       end
     join
@@ -799,13 +792,14 @@ module smu_tb;
   endtask
 
   task automatic apb_reset_pulse();
+    $display("presetn pulse at %0.3f ns", $realtime);
     presetn = 1'b0;
     #(PCLK_PERIOD * APB_RESET_CYCLES);
     presetn = 1'b1;
   endtask
 
   // both resets at their minimum lengths; no configuration is left anywhere
-  task automatic both_reset_pulse(string next_case);
+  task automatic both_reset_pulse(string next_case, bit early_first_kp);
     fork
       begin
         rst_n = 1'b0;
@@ -817,7 +811,7 @@ module smu_tb;
         clk_wait(8);
         random_traffic = 0;
         expect_not_ready = 1;
-        restart_case(next_case);
+        restart_case(next_case, early_first_kp);
       end
     join
     clk_wait(200);
@@ -894,7 +888,7 @@ module smu_tb;
     power_up(0);
     foreach (names[i]) begin
       if (i > 0) begin
-        both_reset_pulse(names[i]);
+        both_reset_pulse(names[i], 0);
       end
       configure(0);
       wait_case_done();
@@ -1003,7 +997,7 @@ module smu_tb;
         end
       join
       #(random_real(0.0, 10.0));
-      both_reset_pulse("short");
+      both_reset_pulse("short", 1);
       scoreboard_on = 1;
       match_backpressure = 0;
       check_reset_registers();
@@ -1034,7 +1028,6 @@ module smu_tb;
 
   task automatic run_apb();
     logic [11:0] bad_addresses [$];
-    logic [31:0] pattern;
     int rows_in [8];
     int rows_out [8];
 
@@ -1124,6 +1117,27 @@ module smu_tb;
     wait_case_done();
     check_counters();
     check_case_registers();
+
+    // back-to-back CTRL writes without bit 0 at a new pclk to clk phase in each round, then
+    // the case's commit and, once it is active, the case's first frame
+    for (int round = 0; round < 8; round++) begin
+      both_reset_pulse("short", 1);
+      repeat (round) @(posedge pclk);
+      apb_write(REG_CTRL, 32'h0, 0);
+      apb_write(REG_CTRL, 32'hFFFFFFFE, 0);
+      #(300.0);
+      apb_check(REG_STATUS, 32'h0, 32'hFFFFFFFF, 0);
+      stop_streams();
+      configure(0);
+      wait_status(STATUS_ALL, STATUS_CONFIGURED | STATUS_COPY, "after the commit");
+      start_streams(0);
+      if (round < 7) begin
+        wait_matches(4);
+      end else begin
+        wait_case_done();
+        check_counters();
+      end
+    end
   endtask
 
   function automatic logic [31:0] matrix_pattern(int pair, int entry);
@@ -1145,16 +1159,22 @@ module smu_tb;
   // presetn that the core took as a commit would load reset values at the next frame start, so
   // every case below is followed by a frame start with found matches before the next commit.
   task automatic run_rst_apb();
+    real pclk_offsets [$];
+    pclk_offsets = '{0.3, 0.6, 0.9, 1.8, 3.7, 6.2, 8.9};
     load_case("frames");
     power_up(0);
     configure(0);
     gate_frame_starts = 1;
 
-    // frame 14 and the gate before frame 15, shown by frame 0
+    // frame 14 and the gate before frame 15, at several points of the pclk cycle, shown by frame 0
     clk_wait(300 + random_below(900));
     apb_reset_and_check();
     wait_gate();
-    apb_reset_and_check();
+    foreach (pclk_offsets[i]) begin
+      @(posedge pclk);
+      #(pclk_offsets[i]);
+      apb_reset_and_check();
+    end
     release_gate();
     wait_gate();
     release_gate();
@@ -1166,7 +1186,7 @@ module smu_tb;
     wait_case_done();
 
     // presetn during the commit's crossing, shown by frames 3 and 4
-    restart_case("short");
+    restart_case("short", 0);
     streams_on = 0;
     commit_with_apb_reset(1.3);
     streams_on = 1;
@@ -1176,15 +1196,18 @@ module smu_tb;
     wait_case_done();
 
     // presetn during the acknowledge, shown by frame 5
-    restart_case("short2");
+    restart_case("short2", 0);
     streams_on = 0;
     commit_with_apb_reset(14.1);
     streams_on = 1;
 
-    // a commit that reached the core, then presetn, then its frame start, shown by frame 6
+    // a commit that reached the core, then presetn just after a pclk edge, then its frame
+    // start, shown by frame 6
     wait_gate();
     configure(0);
     wait_status(STATUS_ALL, STATUS_CONFIGURED | STATUS_COPY, "before presetn");
+    @(posedge pclk);
+    #(0.1);
     apb_reset_and_check();
     release_gate();
     wait_case_done();
@@ -1282,7 +1305,6 @@ module smu_tb;
     beats_since_reset = 0;
     kept_since_reset = 0;
     apb_last_end = -100.0;
-    apb_last_edge = 0.0;
     case_name = "";
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1296,7 +1318,7 @@ module smu_tb;
       random_state = random_state ^ text_hash($sformatf("%0d", seed));
     end
     pclk_phase = random_real(0.05, 9.95);
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 200.0e3;
     $display("test %s: clk %0.3f ns, pclk 10 ns from %0.3f ns", test_name, clk_period, pclk_phase);
     fork
       run_clk();
