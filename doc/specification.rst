@@ -486,8 +486,11 @@ until the APB side acknowledges it.
 
 Each side synchronizes the other side's reset. The core's acknowledge
 register always follows the synchronized request toggle, and the core
-copies a request only while it is out of reset and its synchronized
-``presetn`` is high. While either reset is asserted, the APB side holds
+copies a request only while it is out of reset, its synchronized
+``presetn`` is high, and the APB side's own synchronous reset, which it
+also synchronizes, has ended. The APB side clears its request up to four
+``pclk`` edges after ``presetn`` falls, which can be after a short
+``presetn`` has already risen again. While either reset is asserted, the APB side holds
 its configuration request at zero instead. A request toggle that both
 sides followed during a reset could pass back and forth between the
 domains and be taken as a request once the reset ends, with reset values

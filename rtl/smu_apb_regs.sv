@@ -31,6 +31,8 @@ module smu_apb_regs (
 
   logic [9:0]  word;
   logic        access;
+  logic        setup;
+  logic        waiting;
   logic        is_ctrl;
   logic        is_status;
   logic        is_temp;
@@ -62,7 +64,12 @@ module smu_apb_regs (
   assign read_only = is_status || is_kp_count || is_kept_count;
 
   // access checks
+  // The address, direction and write data are stable from the setup phase
+  // on, so the response is decided there and drives the access phase from
+  // registers. Each APB port then has a whole pclk cycle outside the block.
+  assign setup = apb_psel && !apb_penable;
   assign access = apb_psel && apb_penable && apb_pready;
+  assign waiting = apb_psel && apb_penable && !apb_pready;
 
   always_comb begin
     error = 1'b0;
@@ -79,9 +86,18 @@ module smu_apb_regs (
     end
   end
 
-  assign write = access && apb_pwrite && !error;
+  assign write = access && apb_pwrite && !apb_pslverr;
   assign commit = write && is_ctrl && apb_pwdata[0];
-  assign apb_pslverr = access && error;
+
+  always_ff @(posedge pclk) begin
+    if (!prst_ports_n) begin
+      apb_pslverr <= 1'b0;
+    end else if (setup) begin
+      apb_pslverr <= error;
+    end else if (!waiting) begin
+      apb_pslverr <= 1'b0;
+    end
+  end
 
   // ready
   always_ff @(posedge pclk) begin
@@ -151,6 +167,14 @@ module smu_apb_regs (
     end
   end
 
-  assign apb_prdata = (access && !apb_pwrite && !error) ? read_data : 32'd0;
+  always_ff @(posedge pclk) begin
+    if (!prst_ports_n) begin
+      apb_prdata <= 32'd0;
+    end else if (setup) begin
+      apb_prdata <= (apb_pwrite || error) ? 32'd0 : read_data;
+    end else if (!waiting) begin
+      apb_prdata <= 32'd0;
+    end
+  end
 
 endmodule
