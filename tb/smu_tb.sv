@@ -126,6 +126,7 @@ module smu_tb;
 
   // stream drivers and scoreboard
   bit streams_on;
+  int stop_count;
   bit slave_on;
   bit slave_hold;
   bit map_hold;
@@ -344,6 +345,7 @@ module smu_tb;
     bit kp_new;
     bit ready_next;
     logic [64:0] beat;
+    int stops_before;
 
     cycle_count++;
     map_fire = map_tvalid && map_tready;
@@ -482,7 +484,14 @@ module smu_tb;
       ready_next = random_below(100) < 60;
     end
 
+    stops_before = stop_count;
     #(clk_period * 0.1);
+    if (stop_count != stops_before) begin
+      map_keep = 0;
+      kp_keep = 0;
+      map_new = 0;
+      kp_new = 0;
+    end
     if (map_new && random_traffic) begin
       map_tdata = random_word256();
       map_tuser = 16'(random_next());
@@ -690,6 +699,7 @@ module smu_tb;
   endtask
 
   task automatic stop_streams();
+    stop_count++;
     streams_on = 0;
     map_tvalid = 1'b0;
     kp_tvalid = 1'b0;
