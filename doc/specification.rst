@@ -323,9 +323,11 @@ The sources must keep this order:
   keypoints of frame ``f``
 * the forward line of a keypoint must not cross a view-1 row numbered
   ``lor + 4`` or higher, where ``lor`` is the first row of its reverse
-  window; for
-  near-rectified pairs the forward rows lie within a row of the
-  keypoint's own row, far inside this bound
+  window, and its reverse window must not reach a view-0 row numbered
+  ``rq + 5`` or higher, because the map writes view-1 row ``rq + 4``
+  over the pinned match row first; for near-rectified pairs the forward
+  rows lie within a row of the keypoint's own row, far inside these
+  bounds
 
 A keypoint that arrives after its rows were overwritten is walked with
 those rows masked. Keypoints normally arrive sorted by row. With the map

@@ -50,7 +50,9 @@ run               what it covers
 ``directed``      two keypoints of the row-slot case (DR-10), rows rewritten
                   more than four times (DR-1), saturation, ``T = 0``,
                   ``SCORE_MIN``, invalid lines, keypoints outside the map,
-                  late keypoints
+                  late keypoints, and a pair whose view 1 lies four rows
+                  above view 0, so the map waits on forward rows that are
+                  released at the forward merge
 ``frames``        back-to-back frames of different pairs, an empty frame,
                   keypoints of an earlier frame, a frame ended by
                   ``kp_tlast`` and then silence (DR-3)

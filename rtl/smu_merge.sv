@@ -47,6 +47,7 @@ module smu_merge (
 
   logic [14:0] weight [2];
   logic        b_valid;
+  logic [7:0]  local_temp;
   logic        b_first;
   logic        b_last;
   logic        b_walk;
@@ -223,15 +224,22 @@ module smu_merge (
   end
 
   // stage b: weights
+  // The temperature register feeds all eight tiles across the die, so the
+  // merge keeps a local copy next to its weight multipliers. The temperature
+  // changes only at a frame start, long after the last merge of a frame.
+  always_ff @(posedge clk) begin
+    local_temp <= cfg_temp;
+  end
+
   smu_weight u_weight0 (
     .diff   (a_diff[0]),
-    .temp   (cfg_temp),
+    .temp   (local_temp),
     .weight (weight[0])
   );
 
   smu_weight u_weight1 (
     .diff   (a_diff[1]),
-    .temp   (cfg_temp),
+    .temp   (local_temp),
     .weight (weight[1])
   );
 

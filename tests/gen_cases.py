@@ -549,6 +549,35 @@ def directed_e():
     return make_case("directed_e", apb_writes(3, -32, 8, model.SCORE_LOW, default_matrices()), [frame])
 
 
+# view 1 four rows above view 0 at a small matrix scale
+SHIFTED_MATRIX = [[0, 0, 0], [0, 0, -4096], [0, 4096, -16384]]
+
+
+def directed_f():
+    rng = random.Random(2006)
+    scene = Scene(rng, 0, 10, 0.7)
+    scene.pair = Pair(rotation(0.0, 0.0), rotation(0.0, -4.0), 1)
+    frame = FrameSpec(6, 0, 10, scene.maps())
+    ident = 0x5100
+    for row in range(5, 9):
+        found = scene.keypoint_row(row, 4, ident, 6, unmatched=0.0)
+        frame.keypoints.extend(found)
+        ident += len(found)
+
+    # keypoints outside the map among those of row 6, while earlier reverse walks wait
+    for x16 in (16384, 20000):
+        kp = scene.keypoint(60.0, 6.0, 0, 6)
+        kp.x16 = x16
+        kp.early = True
+        frame.keypoints.insert(5, kp)
+    for offset, kp in enumerate(frame.keypoints):
+        kp.ident = 0x5100 + offset
+        kp.last = int(offset == len(frame.keypoints) - 1)
+    matrices = default_matrices()
+    matrices[0] = SHIFTED_MATRIX
+    return make_case("directed_f", apb_writes(3, -32, 10, model.SCORE_LOW, matrices), [frame])
+
+
 def frames_case():
     rng = random.Random(3001)
     _, first = scene_frame(rng, 14, 0, 6, range(1, 5), 5, 0x6000)
@@ -585,6 +614,7 @@ def all_cases():
         directed_c(),
         directed_d(),
         directed_e(),
+        directed_f(),
         frames_case(),
         two_frames("map_ahead", 4001, (0, 1), (1, 2), 8, range(1, 7), 10, 0x7000, "map_ahead"),
         two_frames("kp_ahead", 4002, (0, 1), (2, 0), 8, range(1, 7), 10, 0x8000, "kp_ahead"),
@@ -671,6 +701,15 @@ Case contents
    and their samples there are masked. ``0x500f`` loses every reverse
    sample and is not found in reverse.
 
+``directed_f``
+   View 1 lies four rows above view 0 (matrix ``[[0, 0, 0], [0, 0,
+   -4096], [0, 4096, -16384]]``), so the forward rows of a keypoint are
+   rows ``v - 5`` to ``v - 3`` of view 1 and its reverse walk needs view-0
+   row ``v``. The view-1 row that overwrites the lowest forward row can
+   start only once that row is released after the forward merge, and the
+   match row stays pinned until the reverse walk. Two keypoints outside
+   the map sit among those of row 6 while earlier reverse walks wait.
+
 ``frames``
    128 beats of a row before the first frame start, which are dropped.
    Then frames 14 (pair 0), 15 (pair 1, no keypoints), 0 (pair 2) and 1
@@ -699,7 +738,7 @@ Running the cases
 -----------------
 
 ``frames`` must start right after ``rst_n``, because its first beats come
-before any frame start. ``directed_a`` to ``directed_e`` run in this order
+before any frame start. ``directed_a`` to ``directed_f`` run in this order
 in one simulation without a reset. Their frame numbers follow one
 another, so the first keypoints of a case wait for its own frame start.
 Each case's ``apb.hex`` is written and committed after the last match beat
