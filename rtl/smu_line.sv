@@ -13,7 +13,7 @@ module smu_line (
   output logic [24:0]  t
 );
 
-  localparam logic [4:0] LAST = 5'd17;
+  localparam logic [4:0] LAST = 5'd18;
 
   logic        [4:0]  phase;
   logic signed [23:0] entry [3][3];
@@ -25,6 +25,11 @@ module smu_line (
   logic signed [23:0] coef_c [3];
   logic        [15:0] point_x;
   logic        [15:0] point_y;
+  logic signed [32:0] partial_x_low;
+  logic signed [32:0] partial_x_high;
+  logic signed [32:0] partial_y_low;
+  logic signed [32:0] partial_y_high;
+  logic signed [23:0] partial_c;
   logic signed [39:0] product_x;
   logic signed [39:0] product_y;
   logic signed [23:0] product_c;
@@ -85,11 +90,19 @@ module smu_line (
     end
   end
 
-  // products
+  // products, split into byte halves of the point over two cycles
   always_ff @(posedge clk) begin
-    product_x <= 40'(coef_x[0]) * 40'($signed({1'b0, point_x}));
-    product_y <= 40'(coef_y[0]) * 40'($signed({1'b0, point_y}));
-    product_c <= coef_c[0];
+    partial_x_low <= 33'(coef_x[0]) * 33'($signed({1'b0, point_x[7:0]}));
+    partial_x_high <= 33'(coef_x[0]) * 33'($signed({1'b0, point_x[15:8]}));
+    partial_y_low <= 33'(coef_y[0]) * 33'($signed({1'b0, point_y[7:0]}));
+    partial_y_high <= 33'(coef_y[0]) * 33'($signed({1'b0, point_y[15:8]}));
+    partial_c <= coef_c[0];
+  end
+
+  always_ff @(posedge clk) begin
+    product_x <= 40'(partial_x_low) + (40'(partial_x_high) <<< 8);
+    product_y <= 40'(partial_y_low) + (40'(partial_y_high) <<< 8);
+    product_c <= partial_c;
   end
 
   // line sum
@@ -100,20 +113,20 @@ module smu_line (
   // Both divisions divide by |L1|, and the dividend is X = -L * sign(L1). A negative
   // quotient is floored as ~floor((|X| * 65536 - 1) / |L1|), so no remainder test is
   // needed, and |X| - 1 of a negative X is ~X.
-  assign invert = (phase == 5'd3) ? line[41] : !line_negative;
+  assign invert = (phase == 5'd4) ? line[41] : !line_negative;
   assign oriented = (line ^ {42{invert}}) + 42'(invert);
   assign magnitude = oriented[40:0] ^ {41{oriented[41]}};
 
   always_ff @(posedge clk) begin
-    if (phase == 5'd3) begin
+    if (phase == 5'd4) begin
       divisor <= magnitude;
       line_negative <= line[41];
     end
-    if (phase == 5'd4) begin
+    if (phase == 5'd5) begin
       divisor_triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
       negative_t <= oriented[41];
     end
-    if (phase == 5'd5) begin
+    if (phase == 5'd6) begin
       negative_s <= oriented[41];
     end
   end
@@ -123,9 +136,9 @@ module smu_line (
     .STEPS(8)
   ) u_divider_s (
     .clk            (clk),
-    .load           (phase == 5'd5),
-    .advance        (phase >= 5'd6 && phase <= 5'd13),
-    .check          (phase == 5'd6),
+    .load           (phase == 5'd6),
+    .advance        (phase >= 5'd7 && phase <= 5'd14),
+    .check          (phase == 5'd7),
     .divisor        (divisor),
     .divisor_triple (divisor_triple),
     .remainder_init (magnitude),
@@ -139,9 +152,9 @@ module smu_line (
     .STEPS(12)
   ) u_divider_t (
     .clk            (clk),
-    .load           (phase == 5'd4),
-    .advance        (phase >= 5'd5 && phase <= 5'd16),
-    .check          (phase == 5'd5),
+    .load           (phase == 5'd5),
+    .advance        (phase >= 5'd6 && phase <= 5'd17),
+    .check          (phase == 5'd6),
     .divisor        (divisor),
     .divisor_triple (divisor_triple),
     .remainder_init ({8'd0, magnitude[40:8]}),

@@ -95,6 +95,8 @@ module smu_walker (
   logic [9:0]        lor_raw;
   logic [6:0]        rows_top;
   logic [6:0]        geo_x0;
+  logic [6:0]        geo_x32;
+  logic [6:0]        geo_x63;
   logic [6:0]        geo_xr;
   logic [6:0]        geo_lor;
   logic [12:0]       geo_kcol;
@@ -297,17 +299,26 @@ module smu_walker (
   logic              p2_found;
   logic [12:0]       p2_pos;
   logic [6:0]        p2_cq;
-  logic signed [24:0] p2_prod;
+  logic signed [16:0] p2_s;
+  logic signed [7:0] p2_step;
+  logic signed [25:0] p2_base;
   logic              p3_valid;
   logic [2:0]        p3_tag;
   logic              p3_found;
   logic [12:0]       p3_pos;
   logic [6:0]        p3_cq;
-  logic signed [9:0] p3_row;
-  logic signed [9:0] p3_low;
-  logic [6:0]        p3_rq;
-  logic [1:0]        p3_offset;
-  logic              p3_avail;
+  logic signed [24:0] p3_prod;
+  logic signed [25:0] p3_base;
+  logic              p4_valid;
+  logic [2:0]        p4_tag;
+  logic              p4_found;
+  logic [12:0]       p4_pos;
+  logic [6:0]        p4_cq;
+  logic signed [9:0] p4_row;
+  logic signed [9:0] p4_low;
+  logic [6:0]        p4_rq;
+  logic [1:0]        p4_offset;
+  logic              p4_avail;
 
   // reverse lines
   logic [2:0]        lr_idx;
@@ -318,6 +329,8 @@ module smu_walker (
   logic              lr_start;
   logic [15:0]       lr_px;
   logic [15:0]       lr_py;
+  logic [6:0]        lr_xr;
+  logic [6:0]        lr_xr15;
   logic              lr_done;
   logic              lr_line_ok;
   logic [16:0]       lr_s;
@@ -340,7 +353,7 @@ module smu_walker (
   logic signed [9:0] d2_low_touch;
   logic signed [9:0] d2_high_touch;
   logic [2:0]        d2_rneed;
-  logic [2:0]        p3_pin;
+  logic [2:0]        p4_pin;
 
   // match beats
   logic              m1_valid;
@@ -442,6 +455,12 @@ module smu_walker (
     geo_kcol <= kp_x[13:1];
   end
 
+  // column offsets, settled long before the line is done
+  always_ff @(posedge clk) begin
+    geo_x32 <= geo_x0 + 7'd32;
+    geo_x63 <= geo_x0 + 7'd63;
+  end
+
   // forward line of the held keypoint
 
   assign lf_start = kp_current && kp_inside && !lf_started && !lf_busy;
@@ -482,8 +501,8 @@ module smu_walker (
     w1_s <= $signed(lf_s);
     w1_t <= $signed(lf_t);
     w1_p0 <= $signed(lf_s) * $signed({1'b0, geo_x0});
-    w1_p32 <= $signed(lf_s) * $signed({1'b0, geo_x0 + 7'd32});
-    w1_p63 <= $signed(lf_s) * $signed({1'b0, geo_x0 + 7'd63});
+    w1_p32 <= $signed(lf_s) * $signed({1'b0, geo_x32});
+    w1_p63 <= $signed(lf_s) * $signed({1'b0, geo_x63});
   end
 
   // intercept at the first column, row of the middle column
@@ -637,8 +656,8 @@ module smu_walker (
       end
       if (adm_go && adm_ptr[2:0] == 3'(e)) begin
         e_fpin[e] <= adm_favail;
-      end else if (p3_valid && p3_tag == 3'(e)) begin
-        e_fpin[e] <= p3_pin;
+      end else if (p4_valid && p4_tag == 3'(e)) begin
+        e_fpin[e] <= p4_pin;
       end
       if (adm_go && adm_ptr[2:0] == 3'(e)) begin
         e_rpin[e] <= adm_ravail;
@@ -657,16 +676,16 @@ module smu_walker (
         e_pre[e] <= 1'b0;
       end else if (adm_go && adm_ptr[2:0] == 3'(e)) begin
         e_pre[e] <= 1'b0;
-      end else if (p3_valid && p3_tag == 3'(e)) begin
+      end else if (p4_valid && p4_tag == 3'(e)) begin
         e_pre[e] <= 1'b1;
       end
     end
-    if (p3_valid) begin
-      e_ffound[p3_tag] <= p3_found;
-      e_fpos[p3_tag] <= p3_pos;
-      e_cq[p3_tag] <= p3_cq;
-      e_rq[p3_tag] <= p3_rq;
-      e_need[p3_tag] <= p3_found && p3_avail;
+    if (p4_valid) begin
+      e_ffound[p4_tag] <= p4_found;
+      e_fpos[p4_tag] <= p4_pos;
+      e_cq[p4_tag] <= p4_cq;
+      e_rq[p4_tag] <= p4_rq;
+      e_need[p4_tag] <= p4_found && p4_avail;
     end
   end
 
@@ -1099,6 +1118,7 @@ module smu_walker (
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
       p3_valid <= 1'b0;
+      p4_valid <= 1'b0;
     end else begin
       if (mrg_valid && !mrg_walk) begin
         fres_ptr <= fres_ptr + 4'd1;
@@ -1106,6 +1126,7 @@ module smu_walker (
       p1_valid <= mrg_valid && !mrg_walk;
       p2_valid <= p1_valid;
       p3_valid <= p2_valid;
+      p4_valid <= p3_valid;
     end
     p1_tag <= fres_ptr[2:0];
     p1_found <= mrg_found;
@@ -1115,27 +1136,35 @@ module smu_walker (
     p2_found <= p1_found;
     p2_pos <= p1_pos;
     p2_cq <= p1_cq;
-    p2_prod <= e_s[p1_tag] * 25'($signed({1'b0, p1_cq}) - $signed({1'b0, e_x0[p1_tag]}));
+    p2_s <= e_s[p1_tag];
+    p2_step <= $signed({1'b0, p1_cq}) - $signed({1'b0, e_x0[p1_tag]});
+    p2_base <= e_base[p1_tag];
     p3_tag <= p2_tag;
     p3_found <= p2_found;
     p3_pos <= p2_pos;
     p3_cq <= p2_cq;
-    p3_row <= 10'((e_base[p2_tag] + 26'(p2_prod)) >>> 16);
+    p3_prod <= p2_s * 25'(p2_step);
+    p3_base <= p2_base;
+    p4_tag <= p3_tag;
+    p4_found <= p3_found;
+    p4_pos <= p3_pos;
+    p4_cq <= p3_cq;
+    p4_row <= 10'((p3_base + 26'(p3_prod)) >>> 16);
   end
 
-  assign p3_low = $signed({3'b000, e_lof[p3_tag]});
+  assign p4_low = $signed({3'b000, e_lof[p4_tag]});
 
   always_comb begin
-    if (p3_row < p3_low) begin
-      p3_rq = e_lof[p3_tag];
-    end else if (p3_row > p3_low + 10'sd2) begin
-      p3_rq = e_lof[p3_tag] + 7'd2;
+    if (p4_row < p4_low) begin
+      p4_rq = e_lof[p4_tag];
+    end else if (p4_row > p4_low + 10'sd2) begin
+      p4_rq = e_lof[p4_tag] + 7'd2;
     end else begin
-      p3_rq = p3_row[6:0];
+      p4_rq = p4_row[6:0];
     end
-    p3_offset = 2'(p3_rq - e_lof[p3_tag]);
-    p3_avail = e_favail[p3_tag][p3_offset];
-    p3_pin = (p3_found && p3_avail) ? (3'd1 << p3_offset) : 3'd0;
+    p4_offset = 2'(p4_rq - e_lof[p4_tag]);
+    p4_avail = e_favail[p4_tag][p4_offset];
+    p4_pin = (p4_found && p4_avail) ? (3'd1 << p4_offset) : 3'd0;
   end
 
   // reverse lines, one at a time in keypoint order
@@ -1163,7 +1192,9 @@ module smu_walker (
       lr_tag <= lr_idx;
       lr_px <= {2'b00, e_cq[lr_idx], 7'd0};
       lr_py <= {2'b00, e_rq[lr_idx], 7'd0};
+      lr_xr <= e_xr[lr_idx];
     end
+    lr_xr15 <= lr_xr + 7'd15;
   end
 
   smu_line u_line_rev (
@@ -1191,8 +1222,8 @@ module smu_walker (
     d1_s <= $signed(lr_s);
     d1_t <= $signed(lr_t);
     d1_ok <= lr_line_ok;
-    d1_prod <= $signed(lr_s) * $signed({1'b0, e_xr[lr_tag]});
-    d1_prod15 <= $signed(lr_s) * $signed({1'b0, e_xr[lr_tag] + 7'd15});
+    d1_prod <= $signed(lr_s) * $signed({1'b0, lr_xr});
+    d1_prod15 <= $signed(lr_s) * $signed({1'b0, lr_xr15});
   end
 
   always_ff @(posedge clk) begin
