@@ -92,5 +92,20 @@ $(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash
 		|| (tail -30 $(FLOW_OUT)/top/synth.log; exit 1)
 	@cp $(TOP_ORFS)/results/asap7/smu_top/base/1_2_yosys.v $@
 
-.PHONY: top-synth
+# top stages
+TOP_SDC := constraints/smu_top_func.sdc constraints/smu_top_shift.sdc flow/stage_setup.tcl
+$(eval $(call stage,top,floorplan,flow/top_floorplan.tcl,$(FLOW_OUT)/top/synth.v $(TILE_VIEWS)))
+$(eval $(call stage,top,pdn,flow/top_pdn.tcl,$(FLOW_OUT)/top/floorplan.odb))
+$(eval $(call stage,top,scan,flow/scan_swap.tcl,$(FLOW_OUT)/top/pdn.odb))
+$(eval $(call stage,top,global_place,flow/global_place.tcl,$(FLOW_OUT)/top/scan.odb $(TOP_SDC)))
+$(eval $(call stage,top,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/top/global_place.odb))
+$(eval $(call stage,top,place,flow/place.tcl,$(FLOW_OUT)/top/scan_stitch.odb))
+$(eval $(call stage,top,report,flow/report.tcl,$(FLOW_OUT)/top/place.odb flow/layout_png.py,place_report.txt))
+
+.PHONY: top-synth top-place top-report check-floorplan-top
 top-synth: $(FLOW_OUT)/top/synth.v
+top-place: $(FLOW_OUT)/top/place.odb
+top-report: $(FLOW_OUT)/top/place_report.txt
+
+check-floorplan-top: $(FLOW_OUT)/top/place.odb
+	FLOW_LEVEL=top FLOW_DB=$< $(OPENROAD) flow/check_floorplan.tcl

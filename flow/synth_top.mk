@@ -1,5 +1,5 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT := $(FLOW_HOME)/platforms/asap7
 
 export DESIGN_NAME = smu_top
 export DESIGN_NICKNAME = smu_top
@@ -9,8 +9,8 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(filter-out $(ROOT)/rtl/smu_tile%, $(sort $(wildcard $(ROOT)/rtl/*.sv)))
 export SDC_FILE = $(ROOT)/constraints/smu_top_func.sdc
 export SYNTH_HDL_FRONTEND = slang
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(ROOT)/build/flow/tile/smu_tile.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ROOT)/build/flow/tile/smu_tile_ss.lib
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x128.lef $(ROOT)/build/flow/tile/smu_tile.lef
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x128.lib $(ROOT)/build/flow/tile/smu_tile_ss.lib
 
 # slow corner, LVT first so flops and clock buffers are LVT
 export CORNER = WC
