@@ -21,17 +21,15 @@ signoff-function:
 	signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out build/ci/smu_top -j $(SIGNOFF_CORES)
 
 # constraints and taps before routing, on each level's placed database or netlist
-early: build/flow/tile/global_place.odb build/flow/top/synth.v
-	signoff run signoff/smu_tile.toml --early build/flow/tile/global_place.odb --out build/ci/smu_tile.early -j $(SIGNOFF_CORES)
+early: build/flow/tile/place.odb build/flow/top/synth.v
+	signoff run signoff/smu_tile.toml --early build/flow/tile/place.odb --out build/ci/smu_tile.early -j $(SIGNOFF_CORES)
 	signoff run signoff/smu_top.toml --early build/flow/top/synth.v --out build/ci/smu_top.early -j $(SIGNOFF_CORES)
 
-floorplan-check: build/flow/tile/global_place.odb
-	FLOW_LEVEL=tile FLOW_DB=build/flow/tile/global_place.odb $(OPENROAD) flow/check_floorplan.tcl
-	$(MAKE) --no-print-directory check-floorplan-tile-fault
+floorplan-check: check-floorplan-tile check-floorplan-tile-fault
 
 test: model-test signoff-function
 
-ci: model-test signoff-function ci-tile-gpl early floorplan-check
+ci: model-test ci-tile-gpl tile-views early signoff-function floorplan-check
 
 clean:
 	rm -rf build/flow build/ci

@@ -1,4 +1,4 @@
-# Physical flow of both levels. Paths are relative to the repository root, where make runs.
+# paths count from the repository root, where make runs
 
 FLOW_OUT := build/flow
 OPENROAD := openroad -no_init -threads 4 -exit
@@ -6,6 +6,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # A stage reruns when the content of its inputs changes: its .hash file is rewritten only then.
+# Stages of one level write in place, so two runs of a level take turns on its lock file.
 define content_hash
 	@mkdir -p $(dir $1)
 	@sha256sum $2 | sha256sum > $1.new
@@ -14,26 +15,27 @@ endef
 
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS,OUTPUT)
 define stage
-$(FLOW_OUT)/$1/$2.hash: $4 $3 flow/load.tcl FORCE
-	$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
+$(FLOW_OUT)/$1/$2.hash: $4 $3 flow/load.tcl FLOW_FORCE
+	$$(call content_hash,$$@,$$(filter-out FLOW_FORCE,$$^))
 $(FLOW_OUT)/$1/$(or $5,$2.odb): $(FLOW_OUT)/$1/$2.hash
 	@echo "flow: $1 $2"
-	@FLOW_LEVEL=$1 $(OPENROAD) $3 > $(FLOW_OUT)/$1/$2.log 2>&1 || (tail -30 $(FLOW_OUT)/$1/$2.log; exit 1)
+	@FLOW_LEVEL=$1 flock $(FLOW_OUT)/$1/.lock $(OPENROAD) $3 > $(FLOW_OUT)/$1/$2.log 2>&1 \
+		|| (tail -30 $(FLOW_OUT)/$1/$2.log; exit 1)
 endef
 
-.PHONY: FORCE
-FORCE:
+.PHONY: FLOW_FORCE
+FLOW_FORCE:
 
 # tile synthesis
 TILE_RTL := rtl/smu_tile.sv $(sort $(wildcard rtl/smu_tile_*.sv)) rtl/smu_weight.sv rtl/smu_clock_gate.sv
 TILE_ORFS := $(abspath $(FLOW_OUT)/tile/orfs)
 
-$(FLOW_OUT)/tile/synth.hash: $(TILE_RTL) flow/synth_tile.mk constraints/smu_tile_func.sdc FORCE
-	$(call content_hash,$@,$(filter-out FORCE,$^))
+$(FLOW_OUT)/tile/synth.hash: $(TILE_RTL) flow/synth_tile.mk constraints/smu_tile_func.sdc FLOW_FORCE
+	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/tile/synth.v: $(FLOW_OUT)/tile/synth.hash
 	@echo "flow: tile synthesis"
-	@rm -rf $(TILE_ORFS)
-	@$(ORFS) DESIGN_CONFIG=$(abspath flow/synth_tile.mk) WORK_HOME=$(TILE_ORFS) synth > $(FLOW_OUT)/tile/synth.log 2>&1 \
+	@mkdir -p $(FLOW_OUT)/tile && rm -rf $(TILE_ORFS)
+	@flock $(FLOW_OUT)/tile/.lock $(ORFS) DESIGN_CONFIG=$(abspath flow/synth_tile.mk) WORK_HOME=$(TILE_ORFS) synth > $(FLOW_OUT)/tile/synth.log 2>&1 \
 		|| (tail -30 $(FLOW_OUT)/tile/synth.log; exit 1)
 	@cp $(TILE_ORFS)/results/asap7/smu_tile/base/1_2_yosys.v $@
 
@@ -43,20 +45,20 @@ $(eval $(call stage,tile,floorplan,flow/tile_floorplan.tcl,$(FLOW_OUT)/tile/synt
 $(eval $(call stage,tile,pdn,flow/tile_pdn.tcl,$(FLOW_OUT)/tile/floorplan.odb))
 $(eval $(call stage,tile,scan,flow/scan_swap.tcl,$(FLOW_OUT)/tile/pdn.odb))
 $(eval $(call stage,tile,global_place,flow/global_place.tcl,$(FLOW_OUT)/tile/scan.odb $(TILE_SDC)))
-$(eval $(call stage,tile,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/tile/global_place.odb))
-$(eval $(call stage,tile,place,flow/place.tcl,$(FLOW_OUT)/tile/scan_stitch.odb))
-$(eval $(call stage,tile,report,flow/report.tcl,$(FLOW_OUT)/tile/place.odb flow/layout_png.py,place_report.txt))
+$(eval $(call stage,tile,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/tile/global_place.odb $(TILE_SDC)))
+$(eval $(call stage,tile,place,flow/place.tcl,$(FLOW_OUT)/tile/scan_stitch.odb $(TILE_SDC)))
+$(eval $(call stage,tile,report,flow/report.tcl,$(FLOW_OUT)/tile/place.odb $(TILE_SDC) flow/layout_png.py,place_report.txt))
 
 # tile views for the top: the abstract, then a timing model at each corner in a session of its own
-$(FLOW_OUT)/tile/views.hash: $(FLOW_OUT)/tile/place.odb flow/views.tcl flow/load.tcl $(TILE_SDC) FORCE
-	$(call content_hash,$@,$(filter-out FORCE,$^))
+$(FLOW_OUT)/tile/views.hash: $(FLOW_OUT)/tile/place.odb flow/views.tcl flow/load.tcl $(TILE_SDC) FLOW_FORCE
+	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/tile/smu_tile.lef: $(FLOW_OUT)/tile/views.hash
 	@echo "flow: tile views"
-	@for corners in "ss ff" ss ff; do \
-		FLOW_LEVEL=tile FLOW_CORNERS="$$corners" $(OPENROAD) flow/views.tcl >> $(FLOW_OUT)/tile/views.log 2>&1 \
+	@for corners in "ss ff" ss ff tt; do \
+		FLOW_LEVEL=tile FLOW_CORNERS="$$corners" flock $(FLOW_OUT)/tile/.lock $(OPENROAD) flow/views.tcl >> $(FLOW_OUT)/tile/views.log 2>&1 \
 			|| { tail -30 $(FLOW_OUT)/tile/views.log; exit 1; }; \
 	done
-$(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib: $(FLOW_OUT)/tile/smu_tile.lef
+$(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib $(FLOW_OUT)/tile/smu_tile_tt.lib: $(FLOW_OUT)/tile/smu_tile.lef
 
 .PHONY: tile-synth tile-place tile-report tile-views check-floorplan-tile check-floorplan-tile-fault ci-tile-gpl
 tile-synth: $(FLOW_OUT)/tile/synth.v
@@ -83,12 +85,12 @@ TOP_RTL := $(filter-out rtl/smu_tile%,$(sort $(wildcard rtl/*.sv)))
 TOP_ORFS := $(abspath $(FLOW_OUT)/top/orfs)
 TILE_VIEWS := $(FLOW_OUT)/tile/smu_tile.lef $(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib
 
-$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) flow/synth_top.mk constraints/smu_top_func.sdc $(TILE_VIEWS) FORCE
-	$(call content_hash,$@,$(filter-out FORCE,$^))
+$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) flow/synth_top.mk constraints/smu_top_func.sdc $(TILE_VIEWS) FLOW_FORCE
+	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash
 	@echo "flow: top synthesis"
-	@rm -rf $(TOP_ORFS)
-	@$(ORFS) DESIGN_CONFIG=$(abspath flow/synth_top.mk) WORK_HOME=$(TOP_ORFS) synth > $(FLOW_OUT)/top/synth.log 2>&1 \
+	@mkdir -p $(FLOW_OUT)/top && rm -rf $(TOP_ORFS)
+	@flock $(FLOW_OUT)/top/.lock $(ORFS) DESIGN_CONFIG=$(abspath flow/synth_top.mk) WORK_HOME=$(TOP_ORFS) synth > $(FLOW_OUT)/top/synth.log 2>&1 \
 		|| (tail -30 $(FLOW_OUT)/top/synth.log; exit 1)
 	@cp $(TOP_ORFS)/results/asap7/smu_top/base/1_2_yosys.v $@
 
@@ -98,9 +100,9 @@ $(eval $(call stage,top,floorplan,flow/top_floorplan.tcl,$(FLOW_OUT)/top/synth.v
 $(eval $(call stage,top,pdn,flow/top_pdn.tcl,$(FLOW_OUT)/top/floorplan.odb))
 $(eval $(call stage,top,scan,flow/scan_swap.tcl,$(FLOW_OUT)/top/pdn.odb))
 $(eval $(call stage,top,global_place,flow/global_place.tcl,$(FLOW_OUT)/top/scan.odb $(TOP_SDC)))
-$(eval $(call stage,top,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/top/global_place.odb))
-$(eval $(call stage,top,place,flow/place.tcl,$(FLOW_OUT)/top/scan_stitch.odb))
-$(eval $(call stage,top,report,flow/report.tcl,$(FLOW_OUT)/top/place.odb flow/layout_png.py,place_report.txt))
+$(eval $(call stage,top,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/top/global_place.odb $(TOP_SDC)))
+$(eval $(call stage,top,place,flow/place.tcl,$(FLOW_OUT)/top/scan_stitch.odb $(TOP_SDC)))
+$(eval $(call stage,top,report,flow/report.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) flow/layout_png.py,place_report.txt))
 
 .PHONY: top-synth top-place top-report check-floorplan-top
 top-synth: $(FLOW_OUT)/top/synth.v

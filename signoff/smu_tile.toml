@@ -16,3 +16,59 @@ sdc = ["constraints/smu_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/smu_tile_shift.sdc"]
+
+# port budgets of the tile, derived from the crossbar cycle in doc/specification.rst
+[[timing.port]]
+name = "op_*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.469]
+output_ns = [0.0, 0.469]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
