@@ -20,8 +20,15 @@ foreach corner {ss ff} {
 }
 
 # cells, area and Vt mix; taps and fill are physical only
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+# the core may be a polygon (the top's L), so its area comes from its outline
+set points [[$block getCoreAreaPolygon] getPoints]
+set twice 0.0
+for {set i 0} {$i < [$points size]} {incr i} {
+  set here [$points get $i]
+  set next [$points get [expr {($i + 1) % [$points size]}]]
+  set twice [expr {$twice + double([$here x]) * [$next y] - double([$next x]) * [$here y]}]
+}
+set core_area [expr {abs($twice) / 2 / double($dbu * $dbu)}]
 set cells 0
 set slvt 0
 set taps 0

@@ -45,9 +45,11 @@ if {$level eq "tile"} {
     lappend chains [list "scan_in\[$index\]" $part [list port "scan_out\[$index\]"]]
   }
 } else {
-  foreach part [split_even $flops(clk) 16] index [lsearch -all [lrepeat 16 x] x] {
+  set parts [split_even $flops(clk) 16]
+  for {set index 0} {$index < 16} {incr index} {
     set tile [$block findInst u_tile[expr {$index / 2}]]
-    lappend chains [list "scan_in\[$index\]" $part [list pin [$tile findITerm "scan_in\[[expr {$index % 2}]\]"]]]
+    set tile_input [$tile findITerm "scan_in\[[expr {$index % 2}]\]"]
+    lappend chains [list "scan_in\[$index\]" [lindex $parts $index] [list pin $tile_input]]
   }
   lappend chains [list "scan_in\[16\]" $flops(pclk) [list port "scan_out\[16\]"]]
 }
@@ -58,10 +60,11 @@ foreach chain $chains {
 
   # keep a first stage off the end
   set last [expr {[llength $part] - 1}]
-  for {set i $last} {$i > 0 && [regexp $first_stage [[lindex $part $last] getName]]} {incr i -1} {
-    if {![regexp $first_stage [[lindex $part $i] getName]]} {
-      set part [lreplace $part $i $i [lindex $part $last]]
-      set part [lreplace $part $last $last [lindex $part $i]]
+  for {set i $last} {$i > 0 && [regexp $first_stage [[lindex $part end] getName]]} {incr i -1} {
+    set other [lindex $part $i]
+    if {![regexp $first_stage [$other getName]]} {
+      set part [lreplace $part $i $i [lindex $part end]]
+      set part [lreplace $part end end $other]
     }
   }
 
