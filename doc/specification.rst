@@ -525,6 +525,57 @@ Clock gates are ``smu_clock_gate`` instances (an ASAP7 ``ICG`` cell) on
 register groups that load rarely: the keypoint FIFO entries, the query
 registers in the tiles, and the configuration and status registers.
 
+Floorplan
+---------
+
+The tile's 19,816 synthesized cells take 2,486 um2. At the utilization of
+58%, with room for the scan flops and the repairs of placement, the core
+is 4,556 um2, so the tile is 69.66 um square. Its signal pins lie on M4
+and M5 on the west edge near the north end, which faces the crossbar in
+the R0 placement of the southeast quadrant and, turned by 180 degrees, in
+the northwest quadrant. Its supply pins are its M5 straps.
+
+Two tiles and a channel of 12 um take 151 um, so each tile quadrant holds
+its 2 by 2 group with the tiles toward the inner corner of the L. A bank
+pair is two 16.72 um by 84 um macros with a shared pin channel, about
+44 um by 84 um, so two rows of pairs beside the crossbar need about 180 um
+of the southwest quadrant. The die is 360.72 um square, with its
+northeast quarter outside the core for the camera interface block.
+
+=================  ===================================================
+item               placement
+=================  ===================================================
+``u_tile0`` to 3   northwest quadrant, R180
+``u_tile4`` to 7   southeast quadrant, R0
+banks              southwest quadrant, four MY/R0 pairs in two rows
+stream pins        west edge
+other pins         south edge, ``clk`` and ``rst_n`` near the middle of
+                   the south leg; none on the notch edges
+=================  ===================================================
+
+Tile port budgets
+-----------------
+
+The crossbar cycle runs from a bank read register to a tile's input
+register. Its parts at SS are about 55 ps of clock to output, 90 ps for
+the 9:1 crossbar, 280 ps of repeated M6 and M7 route from the far bank to
+the far tile, 50 ps of clock skew and 25 ps of variation, 500 ps in all.
+The top is given 700 ps of the cycle at the tile's input pins, which
+leaves the tile 210 ps for its input register after the 28 ps of
+uncertainty. The tile's result registers drive ``res_*`` straight from
+flops, and the route to the merge at the south edge crosses the die, so
+the tile keeps 310 ps after its clock and the top gets 600 ps.
+
+=============  ==================  ==================
+tile ports     input delay (max)   output delay (max)
+=============  ==================  ==================
+``op_*``,      700 ps              .
+``cfg_temp``,
+``rst_n``
+``res_*``      .                   600 ps
+``scan_*``     469 ps              469 ps
+=============  ==================  ==================
+
 Units
 -----
 

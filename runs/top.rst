@@ -1,0 +1,83 @@
+Top runs
+========
+
+The top is placed from its netlist with the tile as a hardened block
+(abstract and timing views written from the placed tile) and the eight
+``fakeram_256x128`` macros. The die is 360.72 um square with the
+northeast quarter outside the core polygon. Banks sit in the southwest
+quadrant as MY/R0 pairs whose pin edges face one channel, tiles 2 by 2 in
+the northwest (R180) and southeast (R0) quadrants.
+
+top-place-a: APB read data was combinational
+--------------------------------------------
+
+The first placement (RTL a674974, flow files not yet committed) ended
+with a WNS of -579 ps and 12,148 failing endpoints::
+
+   0* | ... | -579.221 |  -125007.2 | -1314789.2 |  12148 | apb_prdata[4]
+
+``apb_prdata`` and ``apb_pslverr`` were decoded from ``apb_paddr`` in the
+access phase, so one path carried both 5 ns APB budgets in a 10 ns cycle.
+The response is now decided in the setup phase and driven from registers
+(0e0e100). The same report showed the flow timing ``scan_en`` at the
+function period through every SE pin, which the flow now times from the
+clock edge, and the walker's multipliers fed by table reads and adds in
+one cycle (about -200 ps).
+
+top-place-b: weight stage behind a die-wide register
+----------------------------------------------------
+
+With the APB fixed (RTL 0e0e100, flow files not yet committed)::
+
+   setup_wns_ss_ps   -401.9
+   setup_tns_ss_ps   -96843.9
+   -401.9  26  tile_temp[1]$_DFF_P_/QN   u_merge/b_weight[0][16]$_DFFE_PP_/D
+   -376.7  33  u_walker/p1_tag[1]$_DFF_P_/QN   u_walker/p2_prod[22]$_DFF_P_/D
+
+The merge's weight stage started at the temperature register that also
+feeds the eight tiles across the die. The merge now keeps a local copy
+(f690abf). The walker's and line unit's multipliers now take registered
+operands, and the 24x17 line products are split into two halves
+(5f599d3).
+
+top-place-c: within 77 ps
+-------------------------
+
+From commit 19456e1 (``make top-report``; the floorplan stage ran with
+``flow/top_floorplan.tcl`` of that commit)::
+
+   setup_wns_ss_ps   -76.9
+   setup_tns_ss_ps   -6078.6
+   hold_wns_ss_ps    24.2
+   hold_wns_ff_ps    -14.2
+   hold_tns_ff_ps    -4610.3
+   cells             114292
+   slvt_pct          14.5
+   core_area_um2     96035.5
+   utilization_pct   68.9
+
+   -76.9  24  u_merge/b_sum[0][1]$_DFFE_PP_/QN        u_merge/h_sum_low[0][22]$_DFFE_PP_/D
+   -73.3  24  u_merge/local_temp[4]$_DFF_P_/QN        u_merge/b_weight[0][2]$_DFFE_PP_/D
+   -71.4  25  u_merge/h_pos_high[0][2]$_DFFE_PP_/QN   u_merge/c_pos[0][23]$_DFFE_PP_/D
+   -67.9  27  u_walker/u_line_fwd/s[3]$_SDFFCE_PN0P_/QN   u_walker/w1_p32[22]$_DFF_P_/D
+
+The target of -47 ps (5% of the period) is missed by 30 ps. The worst
+paths are the merge's 18x8 partial products of S and P by the weight
+halves, its weight function, the accumulation of the products, and the
+walker's middle-column product. Each is one register stage from closing,
+and the merge has 19 spare cycles of its 40-cycle latency budget. Hold at
+FF fails on 4.6 ns of endpoints before any hold repair, mostly the stream
+inputs with their 0 ps minimum delay (DR-9); hold repair comes with the
+clock tree.
+
+The channels between tiles measure 12.00 um and 11.99 um in the
+southeast quadrant and 12.00 um and 12.04 um in the northwest: the
+vertical channel between ``u_tile0`` and ``u_tile1`` is 36 nm over the
+12 um limit, from the row grid. The top's own logic is 114,292 cells
+against the specification's estimate of 20,000, so the synthesized
+netlist is far over the 60,000 (1.5 x 40,000) that sign-off's size check
+allows: the walker with its two line units (about 29,000 cells), the
+merge (15,000), the crossbar (9,000), the banks' registers (8,900), the
+map queue (7,400) and the configuration registers on both sides of the
+crossing (9,500). Not run: clock tree, routing, GDS, sign-off beyond
+``--early``.
