@@ -73,7 +73,8 @@
   "spec": "doc/specification.rst",
   "model": "model/smu_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "smu_tile"
   ],
   "platform": "asap7",
   "flow": {

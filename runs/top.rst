@@ -66,9 +66,9 @@ paths are the merge's 18x8 partial products of S and P by the weight
 halves, its weight function, the accumulation of the products, and the
 walker's middle-column product. Each is one register stage from closing,
 and the merge has 19 spare cycles of its 40-cycle latency budget. Hold at
-FF fails on 4.6 ns of endpoints before any hold repair, mostly the stream
-inputs with their 0 ps minimum delay (DR-9); hold repair comes with the
-clock tree.
+FF fails by 4.6 ns in all before any hold repair. Which endpoints they
+are, and how many of them are the stream inputs with their 0 ps minimum
+delay (DR-9), was not read; hold repair comes with the clock tree.
 
 The channels between tiles measure 12.00 um and 11.99 um in the
 southeast quadrant and 12.00 um and 12.04 um in the northwest: the

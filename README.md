@@ -15,7 +15,7 @@ Figures from commit 19456e1 (tile placement from c4032fa, whose tile files are u
 | target | limit | tile | top |
 |---|---|---|---|
 | clock, setup WNS at SS after placement | 938 ps, no worse than -47 ps (5%) | +2.7 ps, TNS 0 | **-76.9 ps**, TNS -6,079 ps (open) |
-| hold at FF after placement, before hold repair | 0 ps | -0.3 ps | -14.2 ps (stream inputs, DR-9) |
+| hold at FF after placement, before hold repair | 0 ps | -0.3 ps | -14.2 ps, TNS -4,610 ps |
 | cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,885 placed (19,816 synthesized) | **114,292 placed** (open) |
 | SLVT share | at most 25% of cells | 10.2% | 14.5% |
 | tile utilization | 58% | 58.7% | . |
@@ -42,7 +42,7 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
 - Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). They are listed, and the bars pass with them.
 - Not done at either level: clock trees, routing, GDS, the tile's hand-off views beyond the placed abstract and timing models, flat timing and the crossbar table, the scan shift simulation, the four-state Icarus run, and the whole `signoff run`. RTL freeze has not been declared, and `make signoff` does not exist yet.
 - SRAM timing rests on the kit's typical-only `fakeram_256x128` view with a 10% derate, so figures on bank paths are estimates.
-- `make ci` takes about 30 minutes on this machine, over its 20-minute aim, because the top's early check needs the top synthesized against the placed tile's views.
+- `make ci` took 22 minutes from a fresh clone on this machine, over its 20-minute aim, because the top's early check needs the top synthesized against the placed tile's views. That run (at 30580df) failed in the top's design check because `designs/smu_top.json` did not list `smu_tile` among its macros, fixed in the next commit and rerun alone (lock, design, bench pass). Its other steps passed.
 
 ## Tools
 
