@@ -13,9 +13,9 @@ foreach line [split $text \n] {
 }
 
 # every endpoint constrained, every register clocked, no loop
-utl::teeStringBegin
+utl::redirectStringBegin
 check_setup -verbose
-set text [string trim [utl::teeStringEnd]]
+set text [string trim [utl::redirectStringEnd]]
 
 # OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift mode the registers behind clock
 # gates, and the scan inputs that they feed, read as unconstrained; sign-off times them, so they are set aside

@@ -22,11 +22,20 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [expr {int($middle * $dbu)}] [expr {int($middle * $dbu)}] [expr {int($side * $dbu)}] [expr {int($side * $dbu)}]
 }
 
+# macros by master
+set banks {}
+set tiles {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend banks [$inst getName] }
+    smu_tile { lappend tiles [$inst getName] }
+  }
+}
+set banks [lsort -dictionary $banks]
+set tiles [lsort -dictionary $tiles]
+
 # banks in four pairs around the crossbar at the inner corner: each pair an MY bank and an R0 bank whose
 # pin edges face one channel, two pairs west of the crossbar and two south of it
-set banks [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [$inst getName] : [continue]}
-}]]
 set bank_width 16.72
 set bank_height 84.0
 set pin_channel 20.0
@@ -48,12 +57,9 @@ foreach pair {0 1 2 3} right $pair_right y $pair_y {
 }
 
 # tiles 2 by 2 toward the inner corner: R180 in the northwest with pins east near the south end,
-# R0 in the southeast with pins west near the north end, 12 um channels
-set tiles [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "smu_tile" ? [$inst getName] : [continue]}
-}]]
+# R0 in the southeast with pins west near the north end; channels under 12 um after snapping to the rows
 set tile [expr {[[[$block findInst [lindex $tiles 0]] getMaster] getWidth] / double($dbu)}]
-set channel 12.0
+set channel 11.8
 set notch_margin 8.0
 set corner_gap 8.0
 set east_x [expr {$middle - $notch_margin - $tile}]
@@ -81,11 +87,12 @@ proc place_group {patterns layer edge from to} {
     lappend ports {*}[lsort -dictionary [lsearch -all -inline -glob [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }] $pattern]]
   }
   set step [expr {($to - $from) / max(1, [llength $ports] - 1)}]
-  foreach port $ports index [lsearch -all $ports *] {
-    set along [expr {$from + $index * $step}]
+  set along $from
+  foreach port $ports {
     set location [expr {$edge eq "west" ? [list 0 $along] : [list $along 0]}]
     set size [expr {$edge eq "west" ? {0.24 0.024} : {0.024 0.24}}]
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set along [expr {$along + $step}]
   }
 }
 place_group {kp_*} M4 west 4 92

@@ -24,8 +24,8 @@ Figures from commit 19456e1 (tile placement from c4032fa, whose tile files are u
 | `PRODUCTS` | 8 to 16 | 16 | . |
 | throughput, `FIGURE keypoint_cycles` | at most 24 | . | **25** (mean 24.20; open) |
 | bench runs | 10 runs, BENCH PASS | all pass (tested in place, `dut.u_tile0` to `u_tile7`) | all pass, 1.8 s |
-| coverage, 90% of lines and branches | from RTL freeze | pass | not run yet |
-| mutants, 85% of 30 and 70% of 20 control | | pass (3 survivors) | pass, 27 of 30 and 19 of 20 |
+| coverage, 90% of lines and branches | from RTL freeze | 100% lines, 100% branches | not run yet |
+| mutants, 85% of 30 and 70% of 20 control | | 28 of 30, 19 of 20 (CI run at 30580df) | 27 of 30, 19 of 20 (CI run at 30580df) |
 | `signoff run --early` | | PARTIAL, no failure | PARTIAL, no failure |
 | clock tree, routing, GDS, DRC, LVS, IR drop, crossbar table | | not run | not run |
 
