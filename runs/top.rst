@@ -81,3 +81,8 @@ merge (15,000), the crossbar (9,000), the banks' registers (8,900), the
 map queue (7,400) and the configuration registers on both sides of the
 crossing (9,500). Not run: clock tree, routing, GDS, sign-off beyond
 ``--early``.
+
+``flow/top_floorplan.tcl`` was changed after this run (b00699b) to keep
+the tile channels under 12 um once the tiles snap to the rows. The top
+has not been placed again with it, so the channel figure above is still
+the one measured.
