@@ -77,6 +77,17 @@ overflow and DRC counts do not exist.
      - not run
      - 114,292
      - 96,036
+   * - top-place-d
+     - top
+     - b00699b
+     - placement
+     - -116.6
+     - -20,346
+     - -14.2
+     - not run
+     - not run
+     - 114,025
+     - 96,036
 
 Records
 -------

@@ -86,3 +86,23 @@ crossing (9,500). Not run: clock tree, routing, GDS, sign-off beyond
 the tile channels under 12 um once the tiles snap to the rows. The top
 has not been placed again with it, so the channel figure above is still
 the one measured.
+
+top-place-d: the same RTL with the changed floorplan
+----------------------------------------------------
+
+A clean rebuild with the files of b00699b (the floorplan script with the
+channels under 12 um) gave a worse placement::
+
+   setup_wns_ss_ps   -116.6
+   setup_tns_ss_ps   -20346.4
+   hold_wns_ff_ps    -14.2
+   cells             114025
+   slvt_pct          14.7
+
+The worst paths are again the merge's partial products (``b_pos``,
+``b_sum``, ``b_weight`` to ``h_pos``/``h_sum``, down to -117 ps), its
+weight multiply (-94 ps) and the walker's admission logic from the active
+configuration (``u_cfg_sync/active`` to ``adm_fneed``, -91 ps). The 40 ps
+spread between this run and top-place-c comes from the floorplan change
+alone, so the margin is not robust to placement, and the RTL stages named
+above are the fix.

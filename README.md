@@ -14,7 +14,7 @@ Figures from commit 19456e1 (tile placement from c4032fa, whose tile files are u
 
 | target | limit | tile | top |
 |---|---|---|---|
-| clock, setup WNS at SS after placement | 938 ps, no worse than -47 ps (5%) | +2.7 ps, TNS 0 | **-76.9 ps**, TNS -6,079 ps (open) |
+| clock, setup WNS at SS after placement | 938 ps, no worse than -47 ps (5%) | +2.7 ps, TNS 0 | **-76.9 ps**, TNS -6,079 ps (open); -116.6 ps on a rebuild with the floorplan of b00699b (`runs/top.rst`) |
 | hold at FF after placement, before hold repair | 0 ps | -0.3 ps | -14.2 ps, TNS -4,610 ps |
 | cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,885 placed (19,816 synthesized) | **114,292 placed** (open) |
 | SLVT share | at most 25% of cells | 10.2% | 14.5% |
