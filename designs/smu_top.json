@@ -5,6 +5,7 @@
     "rtl/smu_reset_sync.sv",
     "rtl/smu_clock_gate.sv",
     "rtl/smu_weight.sv",
+    "rtl/smu_weight_table.sv",
     "rtl/smu_tile_query.sv",
     "rtl/smu_tile_score.sv",
     "rtl/smu_tile_softmax.sv",

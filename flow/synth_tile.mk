@@ -7,6 +7,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(ROOT)/rtl/smu_tile.sv \
                        $(sort $(wildcard $(ROOT)/rtl/smu_tile_*.sv)) \
                        $(ROOT)/rtl/smu_weight.sv \
+                       $(ROOT)/rtl/smu_weight_table.sv \
                        $(ROOT)/rtl/smu_clock_gate.sv
 export SDC_FILE = $(ROOT)/constraints/smu_tile_func.sdc
 export SYNTH_HDL_FRONTEND = slang

@@ -21,5 +21,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 938
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# The speed script's area recovery leaves the top's wide adders as ripple chains (19 bits in
+# 680 ps at SS before wires); the area script maps to the clock target and takes them to 430 ps.
+export ABC_AREA = 1
+
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

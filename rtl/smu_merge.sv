@@ -45,9 +45,19 @@ module smu_merge (
   logic [17:0] a_sum [2];
   logic [23:0] a_pos [2];
 
+  logic [7:0]  local_temp;
+  logic [27:0] x_product [2];
+  logic        x_valid;
+  logic        x_first;
+  logic        x_last;
+  logic        x_walk;
+  logic        x_found;
+  logic [23:0] x_exponent [2];
+  logic [17:0] x_sum [2];
+  logic [23:0] x_pos [2];
+
   logic [14:0] weight [2];
   logic        b_valid;
-  logic [7:0]  local_temp;
   logic        b_first;
   logic        b_last;
   logic        b_walk;
@@ -61,10 +71,18 @@ module smu_merge (
   logic        h_last;
   logic        h_walk;
   logic        h_found;
-  logic [25:0] h_sum_high [2];
-  logic [24:0] h_sum_low [2];
-  logic [31:0] h_pos_high [2];
-  logic [30:0] h_pos_low [2];
+  logic [22:0] h_sum_part [2][3];
+  logic [28:0] h_pos_part [2][3];
+
+  logic        g_valid;
+  logic        g_first;
+  logic        g_last;
+  logic        g_walk;
+  logic        g_found;
+  logic [27:0] g_sum_high [2];
+  logic [22:0] g_sum_low [2];
+  logic [33:0] g_pos_high [2];
+  logic [28:0] g_pos_low [2];
 
   logic [32:0] sum_product [2];
   logic [38:0] pos_product [2];
@@ -223,7 +241,7 @@ module smu_merge (
     end
   end
 
-  // stage b: weights
+  // stage x: weight exponents
   // The temperature register feeds all eight tiles across the die, so the
   // merge keeps a local copy next to its weight multipliers. The temperature
   // changes only at a frame start, long after the last merge of a frame.
@@ -231,41 +249,68 @@ module smu_merge (
     local_temp <= cfg_temp;
   end
 
-  smu_weight u_weight0 (
-    .diff   (a_diff[0]),
-    .temp   (local_temp),
-    .weight (weight[0])
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      x_product[i] = a_diff[i] * local_temp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x_valid <= 1'b0;
+    end else begin
+      x_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid) begin
+      x_first <= a_first;
+      x_last <= a_last;
+      x_walk <= a_walk;
+      x_found <= a_found;
+      for (int i = 0; i < 2; i++) begin
+        x_exponent[i] <= x_product[i][27:4];
+        x_sum[i] <= a_sum[i];
+        x_pos[i] <= a_pos[i];
+      end
+    end
+  end
+
+  // stage b: weights
+  smu_weight_table u_table0 (
+    .exponent (x_exponent[0]),
+    .weight   (weight[0])
   );
 
-  smu_weight u_weight1 (
-    .diff   (a_diff[1]),
-    .temp   (local_temp),
-    .weight (weight[1])
+  smu_weight_table u_table1 (
+    .exponent (x_exponent[1]),
+    .weight   (weight[1])
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= a_valid;
+      b_valid <= x_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (a_valid) begin
-      b_first <= a_first;
-      b_last <= a_last;
-      b_walk <= a_walk;
-      b_found <= a_found;
+    if (x_valid) begin
+      b_first <= x_first;
+      b_last <= x_last;
+      b_walk <= x_walk;
+      b_found <= x_found;
       for (int i = 0; i < 2; i++) begin
         b_weight[i] <= weight[i];
-        b_sum[i] <= a_sum[i];
-        b_pos[i] <= a_pos[i];
+        b_sum[i] <= x_sum[i];
+        b_pos[i] <= x_pos[i];
       end
     end
   end
 
-  // stage h: partial products over the two weight halves
+  // stage h: partial products over three 5-bit weight slices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h_valid <= 1'b0;
@@ -281,10 +326,34 @@ module smu_merge (
       h_walk <= b_walk;
       h_found <= b_found;
       for (int i = 0; i < 2; i++) begin
-        h_sum_high[i] <= b_sum[i] * b_weight[i][14:7];
-        h_sum_low[i] <= b_sum[i] * b_weight[i][6:0];
-        h_pos_high[i] <= b_pos[i] * b_weight[i][14:7];
-        h_pos_low[i] <= b_pos[i] * b_weight[i][6:0];
+        for (int j = 0; j < 3; j++) begin
+          h_sum_part[i][j] <= b_sum[i] * b_weight[i][5*j +: 5];
+          h_pos_part[i][j] <= b_pos[i] * b_weight[i][5*j +: 5];
+        end
+      end
+    end
+  end
+
+  // stage g: upper two slices joined
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      g_valid <= 1'b0;
+    end else begin
+      g_valid <= h_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h_valid) begin
+      g_first <= h_first;
+      g_last <= h_last;
+      g_walk <= h_walk;
+      g_found <= h_found;
+      for (int i = 0; i < 2; i++) begin
+        g_sum_high[i] <= {h_sum_part[i][2], 5'd0} + 28'(h_sum_part[i][1]);
+        g_sum_low[i] <= h_sum_part[i][0];
+        g_pos_high[i] <= {h_pos_part[i][2], 5'd0} + 34'(h_pos_part[i][1]);
+        g_pos_low[i] <= h_pos_part[i][0];
       end
     end
   end
@@ -292,8 +361,8 @@ module smu_merge (
   // stage c: rescaled terms, truncated
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      sum_product[i] = {h_sum_high[i], 7'd0} + 33'(h_sum_low[i]);
-      pos_product[i] = {h_pos_high[i], 7'd0} + 39'(h_pos_low[i]);
+      sum_product[i] = {g_sum_high[i], 5'd0} + 33'(g_sum_low[i]);
+      pos_product[i] = {g_pos_high[i], 5'd0} + 39'(g_pos_low[i]);
     end
   end
 
@@ -301,16 +370,16 @@ module smu_merge (
     if (!rst_n) begin
       c_valid <= 1'b0;
     end else begin
-      c_valid <= h_valid;
+      c_valid <= g_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (h_valid) begin
-      c_first <= h_first;
-      c_last <= h_last;
-      c_walk <= h_walk;
-      c_found <= h_found;
+    if (g_valid) begin
+      c_first <= g_first;
+      c_last <= g_last;
+      c_walk <= g_walk;
+      c_found <= g_found;
       for (int i = 0; i < 2; i++) begin
         c_sum[i] <= sum_product[i][31:14];
         c_pos[i] <= pos_product[i][37:14];

@@ -122,12 +122,16 @@ module smu_walker (
   logic signed [25:0] w2_base;
   logic signed [9:0] w2_rf;
   logic signed [9:0] w2_end;
-  logic signed [9:0] w3_first;
+  logic signed [9:0] w2_first;
+  logic signed [10:0] lof_raw;
+  logic              w3_valid;
+  logic              w3_ok;
+  logic signed [16:0] w3_s;
+  logic signed [25:0] w3_base;
+  logic [6:0]        w3_lof;
   logic signed [9:0] w3_low_touch;
   logic signed [9:0] w3_high_touch;
   logic [2:0]        w3_fneed;
-  logic signed [10:0] lof_raw;
-  logic [6:0]        w3_lof;
   logic [2:0]        w3_favail;
   logic [2:0]        w3_ravail;
 
@@ -519,30 +523,35 @@ module smu_walker (
     w2_end <= 10'((26'(w1_t) + 26'(w1_p63) + 26'sd32768) >>> 16);
   end
 
-  // low rows and availability
+  // low row of the window and rows crossed by the forward line
   assign lof_raw = 11'(w2_rf) - 11'sd1;
+  assign w2_first = w2_base[25:16];
 
-  always_comb begin
-    if (lof_raw < 0) begin
-      w3_lof = 7'd0;
-    end else if (lof_raw > $signed({4'b0000, rows_top})) begin
-      w3_lof = rows_top;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w3_valid <= 1'b0;
     end else begin
-      w3_lof = lof_raw[6:0];
+      w3_valid <= w2_valid;
     end
-    for (int k = 0; k < 3; k++) begin
-      w3_favail[k] = w2_ok && ($signed({3'b000, w3_lof} + 10'(k + 3)) >= 10'(signed'(kp_seen1)));
-      w3_ravail[k] = w2_ok && ($signed({3'b000, geo_lor} + 10'(k + 3)) >= 10'(signed'(kp_seen0)));
+    w3_ok <= w2_ok;
+    w3_s <= w2_s;
+    w3_base <= w2_base;
+    if (lof_raw < 0) begin
+      w3_lof <= 7'd0;
+    end else if (lof_raw > $signed({4'b0000, rows_top})) begin
+      w3_lof <= rows_top;
+    end else begin
+      w3_lof <= lof_raw[6:0];
     end
+    w3_low_touch <= (w2_first < w2_end) ? w2_first : w2_end;
+    w3_high_touch <= (w2_first < w2_end) ? w2_end : w2_first;
   end
 
-  // rows crossed by the forward line
-  assign w3_first = w2_base[25:16];
-  assign w3_low_touch = (w3_first < w2_end) ? w3_first : w2_end;
-  assign w3_high_touch = (w3_first < w2_end) ? w2_end : w3_first;
-
+  // window rows still to come, and rows the line needs
   always_comb begin
     for (int k = 0; k < 3; k++) begin
+      w3_favail[k] = w3_ok && ($signed({3'b000, w3_lof} + 10'(k + 3)) >= 10'(signed'(kp_seen1)));
+      w3_ravail[k] = w3_ok && ($signed({3'b000, geo_lor} + 10'(k + 3)) >= 10'(signed'(kp_seen0)));
       w3_fneed[k] = w3_favail[k]
         && ($signed({3'b000, w3_lof} + 10'(k)) >= w3_low_touch)
         && ($signed({3'b000, w3_lof} + 10'(k)) <= w3_high_touch);
@@ -558,20 +567,20 @@ module smu_walker (
       adm_known <= 1'b0;
     end else if (adm_go) begin
       adm_known <= 1'b0;
-    end else if (w2_valid || noline_known) begin
+    end else if (w3_valid || noline_known) begin
       adm_known <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (w2_valid) begin
-      adm_s <= w2_s;
-      adm_base <= w2_base;
+    if (w3_valid) begin
+      adm_s <= w3_s;
+      adm_base <= w3_base;
       adm_x0 <= geo_x0;
       adm_lof <= w3_lof;
       adm_favail <= w3_favail;
       adm_fneed <= w3_fneed;
-      adm_mask <= !w2_ok;
+      adm_mask <= !w3_ok;
       adm_xr <= geo_xr;
       adm_lor <= geo_lor;
       adm_ravail <= w3_ravail;
@@ -594,7 +603,7 @@ module smu_walker (
   // admission is decided a cycle ahead so that the input register can take the
   // next keypoint in the cycle in which this one leaves. the window, queue space
   // and output credit cannot be lost in between.
-  assign adm_known_next = adm_known || w2_valid || noline_known;
+  assign adm_known_next = adm_known || w3_valid || noline_known;
   assign adm_go_next = kp_valid && adm_known_next && !adm_go && (desc_count < 3'd4) && (credit < 4'd8);
 
   always_ff @(posedge clk) begin
