@@ -33,3 +33,21 @@ ci: model-test ci-tile-gpl tile-views early signoff-function floorplan-check
 
 clean:
 	rm -rf build/flow build/ci
+
+# four-state check of the top's control outputs after reset
+.PHONY: xcheck xcheck-fault
+
+xcheck:
+	flow/xcheck.sh rtl build/xcheck/design
+
+# cfg_valid without its reset must leave both ready outputs unknown
+xcheck-fault:
+	rm -rf build/xcheck/fault
+	mkdir -p build/xcheck/fault/rtl
+	cp rtl/*.sv build/xcheck/fault/rtl/
+	sed -i -f tests/cases/xcheck_fault.sed build/xcheck/fault/rtl/smu_cfg_sync.sv
+	! cmp -s rtl/smu_cfg_sync.sv build/xcheck/fault/rtl/smu_cfg_sync.sv
+	! flow/xcheck.sh build/xcheck/fault/rtl build/xcheck/fault
+	grep -q "^XCHECK FAIL map_tready is x" build/xcheck/fault/xcheck.log
+	grep -q "^XCHECK FAIL kp_tready is x" build/xcheck/fault/xcheck.log
+	grep -q "^XCHECK FAIL with" build/xcheck/fault/xcheck.log

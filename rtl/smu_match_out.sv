@@ -65,9 +65,18 @@ module smu_match_out (
     end
   end
 
+  // tlast is a control output, so it leaves reset low; the data need no reset
+  always_ff @(posedge clk) begin
+    if (!rst_ports_n) begin
+      match_tlast <= 1'b0;
+    end else if (pop) begin
+      match_tlast <= entry[read_index][64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {match_tlast, match_tdata} <= entry[read_index];
+      match_tdata <= entry[read_index][63:0];
     end
   end
 

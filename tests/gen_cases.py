@@ -626,9 +626,11 @@ def all_cases():
 README_HEAD = """Test cases
 ==========
 
-Every file in this folder is written by ``tests/gen_cases.py`` (run
+Every case folder and this page are written by ``tests/gen_cases.py`` (run
 ``python3 tests/gen_cases.py`` from the repository root) and must not be
-edited by hand. The generator uses fixed seeds, so a second run writes the
+edited by hand. The loose files beside them are hand-written fault inputs
+for the project's own checks (``*_fault*``), each named by the make target
+that plants it. The generator uses fixed seeds, so a second run writes the
 same bytes. The expected match beats come from the reference model
 ``model/smu_model.py``, and ``python3 model/smu_model.py tests/cases/*/``
 recomputes every ``match.hex`` from the other files of its case. The file
