@@ -51,3 +51,24 @@ xcheck-fault:
 	grep -q "^XCHECK FAIL map_tready is x" build/xcheck/fault/xcheck.log
 	grep -q "^XCHECK FAIL kp_tready is x" build/xcheck/fault/xcheck.log
 	grep -q "^XCHECK FAIL with" build/xcheck/fault/xcheck.log
+
+# scan shift simulation of both levels, on the routed netlists unless the variables name others
+SCAN_TILE_NETLIST ?= $(FLOW_OUT)/tile/final.v
+SCAN_TOP_NETLIST ?= $(FLOW_OUT)/top/final.v
+SCAN_OUT := build/scan_sim
+
+.PHONY: scan-sim-tile scan-sim-top scan-sim-fault
+
+scan-sim-tile:
+	$(PYTHON) flow/scan_sim.py smu_tile $(SCAN_OUT)/tile $(SCAN_TILE_NETLIST)
+
+scan-sim-top:
+	$(PYTHON) flow/scan_sim.py smu_top $(SCAN_OUT)/top $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) --model tb/fakeram_256x128.sv
+
+# the simulation must refuse a tile with one SI link tied low
+scan-sim-fault:
+	@mkdir -p $(SCAN_OUT)/fault
+	sed -f tests/cases/scan_fault.sed $(SCAN_TILE_NETLIST) > $(SCAN_OUT)/fault/smu_tile.v
+	! $(PYTHON) flow/scan_sim.py smu_tile $(SCAN_OUT)/fault $(SCAN_OUT)/fault/smu_tile.v > $(SCAN_OUT)/fault/scan.log 2>&1
+	grep "reaches no scan input" $(SCAN_OUT)/fault/scan.log
+	grep "SCAN FAIL" $(SCAN_OUT)/fault/scan.log

@@ -84,12 +84,29 @@ foreach chain $chains {
   set old [$term getNet]
   $term disconnect
   $term connect $net
-  set iterms [$old getITerms]
-  if {[llength [$old getBTerms]] == 0 && [llength $iterms] == 1} {
-    set driver [[lindex $iterms 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+
+  # The tail's old driver (a tie cell, often behind a buffer) is left without loads. It is removed
+  # back to the tie, because a dangling net that keeps the port's name would drive the port again
+  # in the written netlist.
+  set unloaded [list $old]
+  while {[llength $unloaded]} {
+    set net_left [lindex $unloaded 0]
+    set unloaded [lrange $unloaded 1 end]
+    if {[llength [$net_left getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net_left getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    foreach iterm [$net_left getITerms] {
+      set driver [$iterm getInst]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend unloaded [$input getNet] }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net_left
   }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
   puts "scan: $head -> [llength $part] flops -> [expr {$kind eq {port} ? $target : [$target getName]}]"
 }
 
