@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+SKEW_TARGET_PS = 100.0
+TILES = [f"u_tile{index}" for index in range(8)]
+BANKS = [f"u_bank{index}" for index in range(8)]
+GROUPS = {"top": "top registers", "sram": "SRAM clock pins", "tile": "tile registers"}
+
+
+def read_corner(path):
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    lines = [line.split("\t") for line in path.read_text().splitlines() if line]
+    if not lines or lines[-1] != ["end"]:
+        raise ValueError(f"{path} is incomplete, so its sta session did not finish")
+    corner = {"crossbar": {}, "net": {}, "read": {}, "inputs": {}, "clock": {}, "design": {}, "netlist": {}}
+    for fields in lines[:-1]:
+        kind = fields[0]
+        if kind in ("corner", "clocks", "extra_sdc", "clock_net"):
+            corner[kind] = fields[1]
+        elif kind == "parasitics":
+            corner[kind] = fields[1:]
+        elif kind == "netlist":
+            corner["netlist"][fields[1]] = fields[2]
+        elif kind == "design":
+            corner["design"][fields[1]] = (float(fields[2]), fields[3], fields[4])
+        elif kind in ("crossbar", "read"):
+            corner[kind][fields[1], fields[2]] = (float(fields[3]), int(fields[4]), fields[5:])
+        elif kind == "net":
+            corner["net"][fields[1], fields[2]] = (float(fields[3]), fields[4])
+        elif kind == "inputs":
+            corner["inputs"][fields[1]] = (float(fields[3]), fields[4])
+        elif kind == "clock":
+            corner["clock"][fields[1]] = (int(fields[2]), float(fields[3]), float(fields[4]))
+    for tile in TILES:
+        for check in ("setup", "hold"):
+            if (tile, check) not in corner["crossbar"]:
+                raise ValueError(f"{path} has no {check} paths for {tile}")
+    return corner
+
+
+def sram_mark(pin):
+    return " (estimate)" if "/u_sram/" in pin else ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--ss", type=Path, required=True)
+    parser.add_argument("--ff", type=Path, required=True)
+    parser.add_argument("--rst", type=Path, required=True)
+    parser.add_argument("--text", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    try:
+        ss = read_corner(arguments.ss)
+        ff = read_corner(arguments.ff)
+    except (ValueError, IndexError) as error:
+        print(f"FLAT FAIL {error}")
+        return 2
+    if ss.get("corner") != "SS" or ff.get("corner") != "FF":
+        print(f"FLAT FAIL the data files hold corners {ss.get('corner')} and {ff.get('corner')}, not SS and FF")
+        return 2
+    if ss["netlist"] != ff["netlist"] or ss.get("clocks") != ff.get("clocks"):
+        print("FLAT FAIL the two corners were timed on different netlists or clocks")
+        return 2
+    corners = {"SS": ss, "FF": ff}
+    failures = []
+    lines = []
+
+    # inputs and conditions
+    lines.append("Flat timing of smu_top in function mode, with u_tile0 to u_tile7 linked as smu_tile modules.")
+    lines.append(f"Top netlist: {ss['netlist']['top']}")
+    lines.append(f"Tile netlist: {ss['netlist']['tile']}")
+    for name, corner in corners.items():
+        parasitics = corner["parasitics"]
+        if parasitics[0] == "none":
+            lines.append(f"{name}: no SPEF, so the timing is wire-load-free (pin capacitance only, no wire delay).")
+        else:
+            lines.append(f"{name}: SPEF {parasitics[4]} on the top and {parasitics[5]} on every tile, with "
+                         f"{parasitics[1]} loaded drivers unannotated ({parasitics[2]} drivers in all, "
+                         f"{parasitics[3]} partially annotated).")
+        if "extra_sdc" in corner:
+            lines.append(f"{name}: extra constraints from {corner['extra_sdc']}.")
+    clocks = ss["clocks"]
+    tree = max(int(ss.get("clock_net", 0)), int(ff.get("clock_net", 0)))
+    lines.append(f"Clocks are {clocks}. The widest clock net drives {tree} register clock pins.")
+    if tree > 200 and clocks == "propagated":
+        lines.append("The netlists have no clock tree, so with propagated clocks every slack and clock figure "
+                     "below is meaningless.")
+    lines.append("")
+
+    # whole design
+    lines.append("Whole design          SS (ps)     FF (ps)")
+    for check in ("setup", "hold"):
+        values = [corner["design"][check] for corner in corners.values()]
+        lines.append(f"worst {check:<15} " + "  ".join(f"{value[0]:>10.1f}" for value in values))
+    for name, corner in corners.items():
+        for check in ("setup", "hold"):
+            slack, start, end = corner["design"][check]
+            lines.append(f"  {name} {check}: {start} to {end}{sram_mark(start + ' ' + end)}")
+    lines.append("")
+
+    # crossbar table
+    worst_setup = min(TILES, key=lambda tile: ss["crossbar"][tile, "setup"][0])
+    worst_hold = min(TILES, key=lambda tile: ff["crossbar"][tile, "hold"][0])
+    rows = []
+    misses = []
+    for tile in TILES:
+        setup = ss["crossbar"][tile, "setup"]
+        hold = ff["crossbar"][tile, "hold"]
+        net = ss["net"][tile, "setup"]
+        marks = [check for check, worst in (("setup", worst_setup), ("hold", worst_hold)) if tile == worst]
+        rows.append({
+            "tile": tile,
+            "setup": setup[0],
+            "hold": hold[0],
+            "setup_ff": ff["crossbar"][tile, "setup"][0],
+            "hold_ss": ss["crossbar"][tile, "hold"][0],
+            "paths": setup[1],
+            "source": setup[2][0].split("/")[0],
+            "capacitance": net[0],
+            "driver": net[1],
+            "worst": ", ".join(marks),
+        })
+        for name, corner in corners.items():
+            for check in ("setup", "hold"):
+                slack = corner["crossbar"][tile, check][0]
+                if slack < 0:
+                    misses.append((slack, f"{tile} {check} at {name}"))
+                    failures.append(f"{tile} crossbar {check} at {name} misses by {-slack:.1f} ps")
+
+    lines.append("Crossbar cycle (E4), bank read registers to the tile input registers")
+    lines.append(f"{'tile':<8} {'setup SS':>9} {'hold FF':>8} {'setup FF':>9} {'hold SS':>8} {'paths':>6} "
+                 f"{'from':<8} {'net fF':>7}  {'net driver':<28} worst")
+    for row in rows:
+        lines.append(f"{row['tile']:<8} {row['setup']:>9.1f} {row['hold']:>8.1f} {row['setup_ff']:>9.1f} "
+                     f"{row['hold_ss']:>8.1f} {row['paths']:>6} {row['source']:<8} {row['capacitance']:>7.2f}  "
+                     f"{row['driver']:<28} {row['worst']}")
+    lines.append("The crossbar cycle starts at the bank read registers, so the SRAM clock-to-output lies in the E2 "
+                 "cycle below and on none of these paths.")
+    lines.append("The netlists carry no wire length, so the longest net is the one with the largest total capacitance.")
+    lines.append("")
+
+    # any source into the tile inputs
+    lines.append("Worst setup into each tile's op_* pins from any register (SS)")
+    for tile in TILES:
+        slack, start = ss["inputs"][tile]
+        lines.append(f"{tile:<8} {slack:>9.1f}  {start}")
+    lines.append("")
+
+    # SRAM read
+    lines.append("SRAM read (E2) into the bank read registers, estimates from the typical-only SRAM model")
+    lines.append(f"{'bank':<8} {'setup SS':>9} {'hold FF':>8}")
+    for bank in BANKS:
+        setup = ss["read"].get((bank, "setup"))
+        hold = ff["read"].get((bank, "hold"))
+        if setup is None or hold is None:
+            failures.append(f"{bank} has no SRAM read path")
+            continue
+        lines.append(f"{bank:<8} {setup[0]:>9.1f} {hold[0]:>8.1f}")
+    lines.append("")
+
+    # clock arrival
+    skew = {}
+    if clocks == "propagated":
+        lines.append("Clock arrival of clk, propagated latency (ps)")
+        lines.append(f"{'group':<32} {'pins':>6} {'SS min':>8} {'SS max':>8} {'FF min':>8} {'FF max':>8}")
+        for group, label in GROUPS.items():
+            if group == "sram":
+                label += " (estimate)"
+            values = [corner["clock"][group] for corner in corners.values()]
+            lines.append(f"{label:<32} {values[0][0]:>6} {values[0][1]:>8.1f} {values[0][2]:>8.1f} "
+                         f"{values[1][1]:>8.1f} {values[1][2]:>8.1f}")
+        for name, corner in corners.items():
+            low = min(value[1] for value in corner["clock"].values())
+            high = max(value[2] for value in corner["clock"].values())
+            skew[name] = high - low
+            lines.append(f"spread at {name}: {skew[name]:.1f} ps against {SKEW_TARGET_PS:.0f} ps")
+            if skew[name] > SKEW_TARGET_PS:
+                failures.append(f"clock spread at {name} is {skew[name]:.1f} ps, over {SKEW_TARGET_PS:.0f} ps")
+    else:
+        lines.append("Clock arrival of clk: not measured, because the clocks are ideal.")
+        failures.append("clock spread not measured with ideal clocks")
+    lines.append("")
+
+    if failures:
+        lines.append("Misses")
+        lines += [f"  {failure}" for failure in failures]
+        lines.append("")
+    summary = []
+    if misses:
+        slack, where = min(misses)
+        summary.append(f"{len(misses)} crossbar entries miss, worst {where} {slack:.1f} ps")
+    summary += [failure for failure in failures if " crossbar " not in failure]
+    verdict = "FLAT PASS" if not failures else "FLAT FAIL " + "; ".join(summary)
+    lines.append(verdict)
+    text = "\n".join(lines) + "\n"
+    arguments.text.write_text(text)
+
+    # reStructuredText table
+    basis = "without SPEF" if ss["parasitics"][0] == "none" else "with extracted parasitics"
+    table = [
+        f".. list-table:: Crossbar paths from the bank read registers to the tile input registers, "
+        f"timed {basis} and with {clocks} clocks",
+        "   :header-rows: 1",
+        "",
+        "   * - Tile",
+        "     - Setup slack at SS (ps)",
+        "     - Hold slack at FF (ps)",
+        "     - Worst source",
+        "     - Largest net (fF)",
+        "     - Net driver",
+        "     - Worst",
+    ]
+    for row in rows:
+        table += [
+            f"   * - ``{row['tile']}``",
+            f"     - {row['setup']:.1f}",
+            f"     - {row['hold']:.1f}",
+            f"     - ``{row['source']}``",
+            f"     - {row['capacitance']:.2f}",
+            f"     - ``{row['driver']}``",
+            f"     - {row['worst']}".rstrip(),
+        ]
+    table += ["", "The crossbar cycle starts at the bank read registers, so the SRAM clock-to-output is on none of "
+                  "these paths. The largest net is taken by total capacitance, because the netlists carry no wire length."]
+    if skew:
+        spread = ", ".join(f"{value:.1f} ps at {name}" for name, value in skew.items())
+        table += ["", f"The clock spread over the top registers, the SRAM clock pins and the tile registers is "
+                      f"{spread}, against {SKEW_TARGET_PS:.0f} ps. The SRAM clock pins rest on the typical-only "
+                      f"SRAM model, so the spread is an estimate."]
+    if tree > 200 and clocks == "propagated":
+        table += ["", "The netlists have no clock tree, so with propagated clocks these figures are meaningless."]
+    elif clocks == "ideal":
+        table += ["", "The clocks are ideal, so the clock spread is not measured."]
+    table += ["", verdict]
+    arguments.rst.write_text("\n".join(table) + "\n")
+
+    print(text, end="")
+    return 0 if not failures else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
