@@ -29,7 +29,9 @@ floorplan-check: check-floorplan-tile check-floorplan-tile-fault
 
 test: model-test signoff-function
 
-ci: model-test ci-tile-gpl tile-views early signoff-function floorplan-check
+# CI takes the tile to placement only, and the top's synthesis and early run read the placed tile's views
+ci: model-test ci-tile-gpl tile-early-views signoff-function floorplan-check
+	$(MAKE) -o $(FLOW_OUT)/tile/smu_tile.lef early
 
 clean:
 	rm -rf build/flow build/ci
@@ -72,3 +74,43 @@ scan-sim-fault:
 	! $(PYTHON) flow/scan_sim.py smu_tile $(SCAN_OUT)/fault $(SCAN_OUT)/fault/smu_tile.v > $(SCAN_OUT)/fault/scan.log 2>&1
 	grep "reaches no scan input" $(SCAN_OUT)/fault/scan.log
 	grep "SCAN FAIL" $(SCAN_OUT)/fault/scan.log
+
+# flat timing of both levels at SS and FF, on the sign-off netlists and parasitics unless the variables name others
+# CORNER in a SPEF path stands for SS or FF. Empty SPEF variables time the netlists without parasitics.
+FLAT_TOP ?= build/signoff/smu_top
+FLAT_TILE ?= build/signoff/smu_tile
+FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
+FLAT_TILE_NETLIST ?= $(FLAT_TILE)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP)/parasitics/CORNER.spef
+FLAT_TILE_SPEF ?= $(FLAT_TILE)/parasitics/CORNER.spef
+FLAT_SDC ?= constraints/smu_top_func.sdc
+FLAT_CLOCKS ?= propagated
+FLAT_OUT ?= build/flat
+
+# $(call flat_sta,OUT,EXTRA_SDC): one sta session for each corner
+define flat_sta
+	@mkdir -p $1
+	@rm -f $1/ss.data $1/ff.data
+	@for corner in SS FF; do \
+		echo "flat timing: $$corner"; \
+		FLAT_CORNER=$$corner FLAT_OUT=$1 FLAT_SDC=$(FLAT_SDC) FLAT_SDC_EXTRA=$2 FLAT_CLOCKS=$(FLAT_CLOCKS) \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+		FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_TILE_SPEF=$(subst CORNER,$$corner,$(FLAT_TILE_SPEF)) \
+		sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $1/$$corner.log 2>&1 \
+			|| { tail -20 $1/$$corner.log; echo "FLAT FAIL sta stopped at $$corner, see $1/$$corner.log"; exit 1; }; \
+	done
+endef
+
+.PHONY: flat-timing flat-timing-fault
+
+flat-timing:
+	$(call flat_sta,$(FLAT_OUT),)
+	$(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/ss.data --ff $(FLAT_OUT)/ff.data \
+		--rst $(FLAT_OUT)/crossbar_ss_ff.rst --text $(FLAT_OUT)/flat_timing.txt
+
+# the table must refuse a crossbar that has lost most of its cycle
+flat-timing-fault:
+	$(call flat_sta,$(FLAT_OUT)/fault,tests/cases/flat_fault_period.sdc)
+	! $(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/fault/ss.data --ff $(FLAT_OUT)/fault/ff.data \
+		--rst $(FLAT_OUT)/fault/crossbar_ss_ff.rst --text $(FLAT_OUT)/fault/flat_timing.txt > $(FLAT_OUT)/fault/table.log
+	grep "^FLAT FAIL [0-9]* crossbar entries miss, worst u_tile[0-7] setup at SS" $(FLAT_OUT)/fault/table.log

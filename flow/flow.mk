@@ -23,11 +23,28 @@ $(FLOW_OUT)/$1/$(or $5,$2.odb): $(FLOW_OUT)/$1/$2.hash
 		|| (tail -30 $(FLOW_OUT)/$1/$2.log; exit 1)
 endef
 
+# $(call gds,LEVEL,DESIGN,GDS_FILES): the final DEF streamed out with the cells' layouts merged in, through
+# a KLayout technology whose LEF paths are written for this level's folder
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+define gds
+$(FLOW_OUT)/$1/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(FLOW_OUT)/$1/final.odb
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $$@ \
+		--lef-files $(KIT_LEFS) $(if $(filter top,$1),$(KIT)/lef/fakeram_256x128.lef $(abspath $(FLOW_OUT)/tile/smu_tile.lef)) \
+		--reference-dir $(abspath $(FLOW_OUT)/$1)
+$(FLOW_OUT)/$1/$2.gds: $(FLOW_OUT)/$1/final.odb $(FLOW_OUT)/$1/klayout.lyt $3
+	@echo "flow: $1 gds"
+	@klayout -zz -rd design_name=$2 -rd in_def=$(FLOW_OUT)/$1/final.def -rd in_files="$3" -rd seal_file="" \
+		-rd out_file=$$@ -rd tech_file=$(FLOW_OUT)/$1/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/$1/gds.log 2>&1 || (tail -30 $(FLOW_OUT)/$1/gds.log; exit 1)
+endef
+
 .PHONY: FLOW_FORCE
 FLOW_FORCE:
 
 # tile synthesis
-TILE_RTL := rtl/smu_tile.sv $(sort $(wildcard rtl/smu_tile_*.sv)) rtl/smu_weight.sv rtl/smu_clock_gate.sv
+TILE_RTL := rtl/smu_tile.sv $(sort $(wildcard rtl/smu_tile_*.sv)) rtl/smu_weight.sv rtl/smu_weight_table.sv rtl/smu_clock_gate.sv
 TILE_ORFS := $(abspath $(FLOW_OUT)/tile/orfs)
 
 $(FLOW_OUT)/tile/synth.hash: $(TILE_RTL) flow/synth_tile.mk constraints/smu_tile_func.sdc FLOW_FORCE
@@ -49,21 +66,48 @@ $(eval $(call stage,tile,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/tile/globa
 $(eval $(call stage,tile,place,flow/place.tcl,$(FLOW_OUT)/tile/scan_stitch.odb $(TILE_SDC)))
 $(eval $(call stage,tile,report,flow/report.tcl,$(FLOW_OUT)/tile/place.odb $(TILE_SDC) flow/layout_png.py,place_report.txt))
 
-# tile views for the top: the abstract, then a timing model at each corner in a session of its own
-$(FLOW_OUT)/tile/views.hash: $(FLOW_OUT)/tile/place.odb flow/views.tcl flow/load.tcl $(TILE_SDC) FLOW_FORCE
+$(eval $(call stage,tile,cts,flow/cts.tcl,$(FLOW_OUT)/tile/place.odb $(TILE_SDC)))
+$(eval $(call stage,tile,groute,flow/groute.tcl,$(FLOW_OUT)/tile/cts.odb $(TILE_SDC)))
+$(eval $(call stage,tile,droute,flow/droute.tcl,$(FLOW_OUT)/tile/groute.odb $(TILE_SDC)))
+$(eval $(call stage,tile,eco,flow/eco.tcl,$(FLOW_OUT)/tile/droute.odb $(TILE_SDC)))
+$(eval $(call stage,tile,finish,flow/finish.tcl,$(FLOW_OUT)/tile/eco.odb $(TILE_SDC),final.odb))
+$(FLOW_OUT)/tile/final_report.hash: $(FLOW_OUT)/tile/final.odb flow/report.tcl flow/load.tcl $(TILE_SDC) flow/layout_png.py FLOW_FORCE
+	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
+$(FLOW_OUT)/tile/final_report.txt: $(FLOW_OUT)/tile/final_report.hash
+	@echo "flow: tile final report"
+	@FLOW_LEVEL=tile FLOW_STAGE=final flock $(FLOW_OUT)/tile/.lock $(OPENROAD) flow/report.tcl > $(FLOW_OUT)/tile/final_report.log 2>&1 \
+		|| (tail -30 $(FLOW_OUT)/tile/final_report.log; exit 1)
+$(eval $(call gds,tile,smu_tile,$(KIT_GDS)))
+
+# tile views for the top, from the routed tile: the abstract, then a timing model at each corner in a
+# session of its own
+$(FLOW_OUT)/tile/views.hash: $(FLOW_OUT)/tile/final.odb flow/views.tcl flow/load.tcl $(TILE_SDC) FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/tile/smu_tile.lef: $(FLOW_OUT)/tile/views.hash
 	@echo "flow: tile views"
+	@rm -f $(FLOW_OUT)/tile/views.log
 	@for corners in "ss ff" ss ff tt; do \
 		FLOW_LEVEL=tile FLOW_CORNERS="$$corners" flock $(FLOW_OUT)/tile/.lock $(OPENROAD) flow/views.tcl >> $(FLOW_OUT)/tile/views.log 2>&1 \
 			|| { tail -30 $(FLOW_OUT)/tile/views.log; exit 1; }; \
 	done
 $(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib $(FLOW_OUT)/tile/smu_tile_tt.lib: $(FLOW_OUT)/tile/smu_tile.lef
 
-.PHONY: tile-synth tile-place tile-report tile-views check-floorplan-tile check-floorplan-tile-fault ci-tile-gpl
+# CI stops the tile at placement, so the top's early run there reads views of the placed tile
+tile-early-views: $(FLOW_OUT)/tile/place.odb
+	@echo "flow: tile early views"
+	@rm -f $(FLOW_OUT)/tile/views.log
+	@for corners in "ss ff" ss ff tt; do \
+		FLOW_LEVEL=tile FLOW_VIEWS_DB=place FLOW_CORNERS="$$corners" flock $(FLOW_OUT)/tile/.lock $(OPENROAD) flow/views.tcl >> $(FLOW_OUT)/tile/views.log 2>&1 \
+			|| { tail -30 $(FLOW_OUT)/tile/views.log; exit 1; }; \
+	done
+
+.PHONY: tile-synth tile-place tile-early-views tile-report tile-route tile-final tile-gds tile-views check-floorplan-tile check-floorplan-tile-fault ci-tile-gpl
 tile-synth: $(FLOW_OUT)/tile/synth.v
 tile-place: $(FLOW_OUT)/tile/place.odb
 tile-report: $(FLOW_OUT)/tile/place_report.txt
+tile-route: $(FLOW_OUT)/tile/droute.odb
+tile-final: $(FLOW_OUT)/tile/final_report.txt
+tile-gds: $(FLOW_OUT)/tile/smu_tile.gds
 tile-views: $(FLOW_OUT)/tile/smu_tile.lef
 
 check-floorplan-tile: $(FLOW_OUT)/tile/place.odb
@@ -85,7 +129,9 @@ TOP_RTL := $(filter-out rtl/smu_tile%,$(sort $(wildcard rtl/*.sv)))
 TOP_ORFS := $(abspath $(FLOW_OUT)/top/orfs)
 TILE_VIEWS := $(FLOW_OUT)/tile/smu_tile.lef $(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib
 
-$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) flow/synth_top.mk constraints/smu_top_func.sdc $(TILE_VIEWS) FLOW_FORCE
+# synthesis and the floorplan see the tile as a black box and an outline, so only its abstract can
+# start them again; its timing views are read from the clock tree on
+$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) flow/synth_top.mk constraints/smu_top_func.sdc $(FLOW_OUT)/tile/smu_tile.lef FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash
 	@echo "flow: top synthesis"
@@ -96,7 +142,7 @@ $(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash
 
 # top stages
 TOP_SDC := constraints/smu_top_func.sdc constraints/smu_top_shift.sdc flow/stage_setup.tcl
-$(eval $(call stage,top,floorplan,flow/top_floorplan.tcl,$(FLOW_OUT)/top/synth.v $(TILE_VIEWS)))
+$(eval $(call stage,top,floorplan,flow/top_floorplan.tcl,$(FLOW_OUT)/top/synth.v $(FLOW_OUT)/tile/smu_tile.lef))
 $(eval $(call stage,top,pdn,flow/top_pdn.tcl,$(FLOW_OUT)/top/floorplan.odb))
 $(eval $(call stage,top,scan,flow/scan_swap.tcl,$(FLOW_OUT)/top/pdn.odb))
 $(eval $(call stage,top,global_place,flow/global_place.tcl,$(FLOW_OUT)/top/scan.odb $(TOP_SDC)))
@@ -104,10 +150,29 @@ $(eval $(call stage,top,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/top/global_
 $(eval $(call stage,top,place,flow/place.tcl,$(FLOW_OUT)/top/scan_stitch.odb $(TOP_SDC)))
 $(eval $(call stage,top,report,flow/report.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) flow/layout_png.py,place_report.txt))
 
-.PHONY: top-synth top-place top-report check-floorplan-top
+$(eval $(call stage,top,cts,flow/cts.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) $(TILE_VIEWS)))
+$(eval $(call stage,top,groute,flow/groute.tcl,$(FLOW_OUT)/top/cts.odb $(TOP_SDC)))
+$(eval $(call stage,top,droute,flow/droute.tcl,$(FLOW_OUT)/top/groute.odb $(TOP_SDC)))
+$(eval $(call stage,top,eco,flow/eco.tcl,$(FLOW_OUT)/top/droute.odb $(TOP_SDC)))
+$(eval $(call stage,top,finish,flow/finish.tcl,$(FLOW_OUT)/top/eco.odb $(TOP_SDC),final.odb))
+$(FLOW_OUT)/top/final_report.hash: $(FLOW_OUT)/top/final.odb flow/report.tcl flow/load.tcl $(TOP_SDC) flow/layout_png.py FLOW_FORCE
+	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
+$(FLOW_OUT)/top/final_report.txt: $(FLOW_OUT)/top/final_report.hash
+	@echo "flow: top final report"
+	@FLOW_LEVEL=top FLOW_STAGE=final flock $(FLOW_OUT)/top/.lock $(OPENROAD) flow/report.tcl > $(FLOW_OUT)/top/final_report.log 2>&1 \
+		|| (tail -30 $(FLOW_OUT)/top/final_report.log; exit 1)
+
+# the kit's SRAM abstract has no layout, so its cells stay empty in the stream
+$(FLOW_OUT)/top/smu_top.gds: export GDS_ALLOW_EMPTY = fakeram.*
+$(eval $(call gds,top,smu_top,$(KIT_GDS) $(FLOW_OUT)/tile/smu_tile.gds))
+
+.PHONY: top-synth top-place top-report top-route top-final top-gds check-floorplan-top
 top-synth: $(FLOW_OUT)/top/synth.v
 top-place: $(FLOW_OUT)/top/place.odb
 top-report: $(FLOW_OUT)/top/place_report.txt
+top-route: $(FLOW_OUT)/top/droute.odb
+top-final: $(FLOW_OUT)/top/final_report.txt
+top-gds: $(FLOW_OUT)/top/smu_top.gds
 
 check-floorplan-top: $(FLOW_OUT)/top/place.odb
 	FLOW_LEVEL=top FLOW_DB=$< $(OPENROAD) flow/check_floorplan.tcl

@@ -1,10 +1,22 @@
 source [file dirname [info script]]/load.tcl
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "place"}]
 read_db $build/$stage.odb
-read_sdc $root/constraints/${design}_func.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$stage eq "place"} {
+  read_sdc $root/constraints/${design}_func.sdc
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  # the routed layout: propagated clocks and extracted parasitics, one rule set for both corners
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/${design}_func.sdc
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  define_process_corner -ext_model_index 0 rc
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  foreach corner $corners { read_spef -corner $corner $build/$stage.spef }
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out $build/${stage}_report.txt
@@ -41,9 +53,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} continue
   if {[$master getType] eq "CORE_WELLTAP"} {
     incr taps
-  } elseif {![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
+  } else {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
   }
@@ -55,6 +68,32 @@ dict set metrics slvt_cells $slvt
 dict set metrics slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]
 dict set metrics core_area_um2 [format %.1f $core_area]
 dict set metrics utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# hold buffers, and those between each input port and its first register (the stream inputs' hold
+# at FF costs one or two each)
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_cells }
+}
+dict set metrics hold_buffers $hold_cells
+set port_hold 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(hold|input)\d} [$inst getName]]} continue
+      if {[string match hold* [$inst getName]]} { incr port_hold }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+}
+dict set metrics port_hold_buffers $port_hold
 
 dict for {key value} $metrics { puts $report [format "%-22s %s" $key $value] }
 puts $report ""

@@ -1,9 +1,11 @@
 # function constraints with scan_en left free, so that shift paths are timed and repaired too
 read_sdc $root/constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
-# scan_en is static within either mode, so here it is timed from the clock edge: its tree gets built
-# and buffered, and repair does not chase the function budget through every SE pin
-set_input_delay -clock clk 0 [get_ports scan_en]
+# scan_en is static within either mode. Here it is timed against the mean clock arrival, so that its
+# tree gets built and buffered and its hold is repaired, and its setup, which only the 10 ns shift mode
+# has, is left to the shift mode's timing at sign-off.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

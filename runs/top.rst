@@ -106,3 +106,56 @@ configuration (``u_cfg_sync/active`` to ``adm_fneed``, -91 ps). The 40 ps
 spread between this run and top-place-c comes from the floorplan change
 alone, so the margin is not robust to placement, and the RTL stages named
 above are the fix.
+
+top-place-e: the merge and walker stages, and the area ABC script
+------------------------------------------------------------------
+
+A standalone synthesis of ``smu_merge`` showed where the slack went: its
+weight stage (temperature product, 64-entry table and shift) took 841 ps
+of SS logic before any wire, and its 19- to 39-bit sums 680 to 750 ps,
+mapped as ripple chains of ``MAJx2`` cells::
+
+   b_weight[0][6]$_DFFE_PP_/D   921.95  840.83   81.12 (MET)   no wires, no derate
+   p_sum[18]$_DFFE_PP_/D        920.11  675.88  244.22 (MET)   19-bit add, 17 MAJx2 in a row
+
+The weight exponent and the table now take a cycle each, the S and P
+products use three 5-bit slices of the weight joined over two stages (the
+merge latency goes from 21 to 23 of its 40 cycles), and the walker
+registers the window's low row and the line bounds before the row checks.
+The top is mapped with the area ABC script, which maps to the clock
+target: the same sum takes 430 ps (2356b07). The tile keeps the speed
+script, with which it meets.
+
+``make top-report`` at 2356b07, with the tile views of the placed tile.
+The flow's scan_en setting (``flow/stage_setup.tcl``) changed while this
+run was in global placement, so its later stages timed ``scan_en``
+against the mean clock arrival with its setup left to the shift mode
+(committed with the routing stages)::
+
+   setup_wns_ss_ps        5.5
+   setup_tns_ss_ps        0.0
+   hold_wns_ff_ps         -14.3
+   hold_tns_ff_ps         -7252.2
+   cells                  143391
+   slvt_pct               22.7
+   utilization_pct        71.8
+
+      5.5  21  u_walker/geo_x32[6]$_DFF_P_/QN   u_walker/w1_p32[22]$_DFF_P_/D
+      6.1  20  u_walker/u_line_fwd/phase[0]$_SDFFE_PN0P_/QN   u_walker/u_line_fwd/u_divider_s/remainder[22]$_DFFE_PP_/D
+     12.6  11  map_tvalid   u_map_in/entry_row[1][0]$_DFFE_PP_/D
+
+Placed timing now meets at SS. The price is in cells: 143,391 against
+114,025 in top-place-d (+26%), and the SLVT share rises from 14.7% to
+22.7%, under the 25% limit but with little room. An LVT-only synthesis of
+the same RTL gave 145,125 cells with a worst unplaced slack of +148 ps;
+it was not placed.
+
+=========================  ============  ============
+figure                     top-place-d   top-place-e
+=========================  ============  ============
+setup WNS at SS (ps)       -116.6        +5.5
+setup TNS at SS (ps)       -20,346       0
+hold WNS at FF (ps)        -14.2         -14.3
+cells                      114,025       143,391
+SLVT share                 14.7%         22.7%
+=========================  ============  ============

@@ -3,7 +3,8 @@ design = "designs/smu_tile.json"
 
 [files]
 synth = "build/flow/tile/synth.v"
-odb = "build/flow/tile/place.odb"
+odb = "build/flow/tile/final.odb"
+gds = "build/flow/tile/smu_tile.gds"
 
 [[macro]]
 name = "fakeram_256x128"

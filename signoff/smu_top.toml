@@ -1,6 +1,11 @@
 include = "signoff/smu_top.limits.toml"
 design = "designs/smu_top.json"
 
+[files]
+synth = "build/flow/top/synth.v"
+odb = "build/flow/top/final.odb"
+gds = "build/flow/top/smu_top.gds"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
@@ -8,6 +13,7 @@ model = ["tb/fakeram_256x128.sv"]
 [[macro]]
 name = "smu_tile"
 lef = "build/flow/tile/smu_tile.lef"
+gds = "build/flow/tile/smu_tile.gds"
 lib = { slow = "build/flow/tile/smu_tile_ss.lib", typical = "build/flow/tile/smu_tile_tt.lib", fast = "build/flow/tile/smu_tile_ff.lib" }
 
 # clocks, resets and scan ports: driver and load as for the streams

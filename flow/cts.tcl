@@ -1,0 +1,56 @@
+source [file dirname [info script]]/load.tcl
+read_db $build/place.odb
+source $flow/stage_setup.tcl
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers.
+# Their clock pins are taken off the net here and joined to the leaf net of their own bank registers after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks $inst [$iterm getNet]
+  $iterm disconnect
+}
+
+# one tree from the clock port, BUFx12 at the root, routed on the clock layers of this level
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# each SRAM takes the leaf net that clocks its bank's address register
+foreach {inst net} $sram_clocks {
+  set bank [string range [$inst getName] 0 [string last / [$inst getName]]]
+  set leaf ""
+  foreach candidate [$block getInsts] {
+    if {![string match "${bank}*" [$candidate getName]] || $candidate eq $inst} continue
+    set clock_pin [$candidate findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set leaf [$clock_pin getNet]
+    break
+  }
+  if {$leaf eq ""} { error "no register clock found in $bank" }
+  [$inst findITerm clk] connect $leaf
+  puts "cts: [$inst getName] clk on [$leaf getName]"
+}
+
+# port budgets now count from the mean arrival of the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $flow/stage_setup.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# legalize the tree buffers, then setup and hold repair at both corners
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+global_connect
+write_db $build/cts.odb
