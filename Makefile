@@ -114,3 +114,19 @@ flat-timing-fault:
 	! $(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/fault/ss.data --ff $(FLAT_OUT)/fault/ff.data \
 		--rst $(FLAT_OUT)/fault/crossbar_ss_ff.rst --text $(FLAT_OUT)/fault/flat_timing.txt > $(FLAT_OUT)/fault/table.log
 	grep "^FLAT FAIL [0-9]* crossbar entries miss, worst u_tile[0-7] setup at SS" $(FLAT_OUT)/fault/table.log
+
+# targets that signoff does not measure: SLVT share per level and in all, tile utilization, tile channels
+.PHONY: targets targets-fault
+
+targets:
+	@mkdir -p build/targets
+	FLOW_LEVEL=top TARGETS_TILE_DB=$(FLOW_OUT)/tile/final.odb TARGETS_TILE_PLACED_DB=$(FLOW_OUT)/tile/place.odb \
+		TARGETS_TOP_DB=$(FLOW_OUT)/top/final.odb TARGETS_OUT=build/targets/targets.txt $(OPENROAD) flow/targets.tcl
+
+# the check must refuse a top whose tile u_tile1 stands 0.5 um further north
+targets-fault:
+	@mkdir -p build/targets
+	FLOW_LEVEL=top FAULT_DB=$(FLOW_OUT)/top/final.odb FAULT_OUT=build/targets/fault.odb $(OPENROAD) tests/cases/targets_fault.tcl
+	! FLOW_LEVEL=top TARGETS_TILE_DB=$(FLOW_OUT)/tile/final.odb TARGETS_TILE_PLACED_DB=$(FLOW_OUT)/tile/place.odb \
+		TARGETS_TOP_DB=build/targets/fault.odb TARGETS_OUT=build/targets/fault.txt $(OPENROAD) flow/targets.tcl
+	grep "TARGETS FAIL channel u_tile0 to u_tile1" build/targets/fault.txt
