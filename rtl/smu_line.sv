@@ -198,7 +198,18 @@ module smu_line (
     end
   end
 
+`ifndef SYNTHESIS
+  // armed from the first reset on, since gate-level runs start from random values
+  logic assertion_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assertion_armed <= 1'b1;
+    end
+  end
+
   // the walker waits for busy to fall before it starts a line
-  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
+  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n || !assertion_armed) !(start && busy));
+`endif
 
 endmodule

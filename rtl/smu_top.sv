@@ -667,9 +667,20 @@ module smu_top (
 
   assign scan_out[16] = 1'b0;
 
+`ifndef SYNTHESIS
+  // Gate-level runs start from random register values, so the assertions below
+  // are armed only once the core reset has been seen.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // every word issued to a tile in E0 must reach the tile's input port three
   // edges later, so that its input register (E4) feeds the operand stage in E5.
-  operand_delay0 : assert property (@(posedge clk) disable iff (!rst_core_n)
+  operand_delay0 : assert property (@(posedge clk) disable iff (!rst_core_n || !assertions_armed)
     op_valid[0] == $past(xctl_valid[0], 3)
     && (!op_valid[0] || (op_half[0] == $past(xctl_half[0], 3)
       && op_query[0] == $past(xctl_query[0], 3)
@@ -678,7 +689,7 @@ module smu_top (
       && op_pos[6:0] == $past(xctl_pos[6:0], 3)
       && op_last[0] == $past(xctl_last[0], 3))));
 
-  operand_delay1 : assert property (@(posedge clk) disable iff (!rst_core_n)
+  operand_delay1 : assert property (@(posedge clk) disable iff (!rst_core_n || !assertions_armed)
     op_valid[1] == $past(xctl_valid[1], 3)
     && (!op_valid[1] || (op_half[1] == $past(xctl_half[1], 3)
       && op_query[1] == $past(xctl_query[1], 3)
@@ -687,7 +698,7 @@ module smu_top (
       && op_pos[13:7] == $past(xctl_pos[13:7], 3)
       && op_last[1] == $past(xctl_last[1], 3))));
 
-  operand_delay2 : assert property (@(posedge clk) disable iff (!rst_core_n)
+  operand_delay2 : assert property (@(posedge clk) disable iff (!rst_core_n || !assertions_armed)
     op_valid[2] == $past(xctl_valid[2], 3)
     && (!op_valid[2] || (op_half[2] == $past(xctl_half[2], 3)
       && op_query[2] == $past(xctl_query[2], 3)
@@ -696,7 +707,7 @@ module smu_top (
       && op_pos[20:14] == $past(xctl_pos[20:14], 3)
       && op_last[2] == $past(xctl_last[2], 3))));
 
-  operand_delay3 : assert property (@(posedge clk) disable iff (!rst_core_n)
+  operand_delay3 : assert property (@(posedge clk) disable iff (!rst_core_n || !assertions_armed)
     op_valid[3] == $past(xctl_valid[3], 3)
     && (!op_valid[3] || (op_half[3] == $past(xctl_half[3], 3)
       && op_query[3] == $past(xctl_query[3], 3)
@@ -705,7 +716,7 @@ module smu_top (
       && op_pos[27:21] == $past(xctl_pos[27:21], 3)
       && op_last[3] == $past(xctl_last[3], 3))));
 
-  operand_delay4 : assert property (@(posedge clk) disable iff (!rst_core_n)
+  operand_delay4 : assert property (@(posedge clk) disable iff (!rst_core_n || !assertions_armed)
     op_valid[4] == $past(xctl_valid[4], 3)
     && (!op_valid[4] || (op_half[4] == $past(xctl_half[4], 3)
       && op_query[4] == $past(xctl_query[4], 3)
@@ -714,7 +725,7 @@ module smu_top (
       && op_pos[34:28] == $past(xctl_pos[34:28], 3)
       && op_last[4] == $past(xctl_last[4], 3))));
 
-  operand_delay5 : assert property (@(posedge clk) disable iff (!rst_core_n)
+  operand_delay5 : assert property (@(posedge clk) disable iff (!rst_core_n || !assertions_armed)
     op_valid[5] == $past(xctl_valid[5], 3)
     && (!op_valid[5] || (op_half[5] == $past(xctl_half[5], 3)
       && op_query[5] == $past(xctl_query[5], 3)
@@ -723,7 +734,7 @@ module smu_top (
       && op_pos[41:35] == $past(xctl_pos[41:35], 3)
       && op_last[5] == $past(xctl_last[5], 3))));
 
-  operand_delay6 : assert property (@(posedge clk) disable iff (!rst_core_n)
+  operand_delay6 : assert property (@(posedge clk) disable iff (!rst_core_n || !assertions_armed)
     op_valid[6] == $past(xctl_valid[6], 3)
     && (!op_valid[6] || (op_half[6] == $past(xctl_half[6], 3)
       && op_query[6] == $past(xctl_query[6], 3)
@@ -732,7 +743,7 @@ module smu_top (
       && op_pos[48:42] == $past(xctl_pos[48:42], 3)
       && op_last[6] == $past(xctl_last[6], 3))));
 
-  operand_delay7 : assert property (@(posedge clk) disable iff (!rst_core_n)
+  operand_delay7 : assert property (@(posedge clk) disable iff (!rst_core_n || !assertions_armed)
     op_valid[7] == $past(xctl_valid[7], 3)
     && (!op_valid[7] || (op_half[7] == $past(xctl_half[7], 3)
       && op_query[7] == $past(xctl_query[7], 3)
@@ -740,5 +751,6 @@ module smu_top (
       && op_masked[7] == $past(xctl_masked[7], 3)
       && op_pos[55:49] == $past(xctl_pos[55:49], 3)
       && op_last[7] == $past(xctl_last[7], 3))));
+`endif
 
 endmodule
