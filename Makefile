@@ -33,8 +33,24 @@ test: model-test signoff-function
 ci: model-test ci-tile-gpl tile-early-views signoff-function floorplan-check
 	$(MAKE) -o $(FLOW_OUT)/tile/smu_tile.lef early
 
+# the whole sign-off: both levels from the RTL to GDS, signoff on the tile and then the top, and the
+# project's own checks on the routed databases
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-tile signoff-top signoff-own
+signoff: signoff-tile signoff-top signoff-own
+
+signoff-tile: tile-final tile-gds tile-views
+	signoff run signoff/smu_tile.toml --out $(SIGNOFF_OUT)/smu_tile -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-tile top-final top-gds
+	signoff run signoff/smu_top.toml --out $(SIGNOFF_OUT)/smu_top -j $(SIGNOFF_CORES)
+
+signoff-own: signoff-top
+	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault
+
 clean:
-	rm -rf build/flow build/ci
+	rm -rf build/flow build/ci build/signoff
 
 # four-state check of the top's control outputs after reset
 .PHONY: xcheck xcheck-fault

@@ -424,6 +424,22 @@ clock      period    source
 In scan shift both clocks run at 10 ns. Setup uncertainty is 28 ps and
 hold uncertainty 8 ps at every corner, with 5% on-chip variation.
 
+Clock trees
+-----------
+
+Each level builds its own tree from its ``clk`` port, with a BUFx12f
+root and BUFx4f to BUFx12f buffers, on the clock layers of the level
+(M4 and M5 in the tile, M4 to M7 at the top). The tile's tree is built
+first. Its timing views carry the tree's insertion delay as clock-tree
+path arcs of the ``clk`` pin, and the top's tree builder balances the
+tile clock pins against its own registers by that delay, so a tile's
+registers are clocked with the top's. The SRAM clock pins are taken off
+the clock net before the top's tree is built and joined afterwards to the
+leaf net that clocks their own bank's address register, so each macro is
+clocked with the registers beside it. The skew through the hierarchy (top
+registers, SRAM clock pins and tile registers) is measured by flat timing
+of both levels and must stay within 100 ps.
+
 Resets
 ------
 

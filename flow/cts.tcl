@@ -48,7 +48,7 @@ report_clock_skew
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 4 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 

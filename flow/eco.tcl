@@ -1,15 +1,27 @@
 source [file dirname [info script]]/load.tcl
 read_db $build/droute.odb
+set block [ord::get_db_block]
+
+# parasitics of the routed wires from a session of their own, then the constraints once more, so that
+# the port budgets count from the extracted tree
 set ::clock_tree_built 1
 source $flow/stage_setup.tcl
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 rc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
+exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=droute openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners { read_spef -corner $corner $build/droute.spef }
+read_sdc $root/constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
+if {$setup >= 0 && $hold >= 0} {
+  puts "eco: nothing to repair"
+  write_db $build/eco.odb
+  exit
+}
 
 # where every cell stands before the repair
 set before [dict create]
@@ -17,10 +29,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# setup and hold repair on the extracted wires; only new and changed cells move in legalization
+# The router keeps its state only within a session, so the routed nets get their guides again
+# before the incremental round.
+global_route -allow_congestion
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# only new and changed cells move in legalization
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![$inst isFixed]} { $inst setPlacementStatus LOCKED }
 }

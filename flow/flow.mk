@@ -69,7 +69,7 @@ $(eval $(call stage,tile,report,flow/report.tcl,$(FLOW_OUT)/tile/place.odb $(TIL
 $(eval $(call stage,tile,cts,flow/cts.tcl,$(FLOW_OUT)/tile/place.odb $(TILE_SDC)))
 $(eval $(call stage,tile,groute,flow/groute.tcl,$(FLOW_OUT)/tile/cts.odb $(TILE_SDC)))
 $(eval $(call stage,tile,droute,flow/droute.tcl,$(FLOW_OUT)/tile/groute.odb $(TILE_SDC)))
-$(eval $(call stage,tile,eco,flow/eco.tcl,$(FLOW_OUT)/tile/droute.odb $(TILE_SDC)))
+$(eval $(call stage,tile,eco,flow/eco.tcl,$(FLOW_OUT)/tile/droute.odb flow/extract.tcl $(TILE_SDC)))
 $(eval $(call stage,tile,finish,flow/finish.tcl,$(FLOW_OUT)/tile/eco.odb $(TILE_SDC),final.odb))
 $(FLOW_OUT)/tile/final_report.hash: $(FLOW_OUT)/tile/final.odb flow/report.tcl flow/load.tcl $(TILE_SDC) flow/layout_png.py FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
@@ -129,11 +129,11 @@ TOP_RTL := $(filter-out rtl/smu_tile%,$(sort $(wildcard rtl/*.sv)))
 TOP_ORFS := $(abspath $(FLOW_OUT)/top/orfs)
 TILE_VIEWS := $(FLOW_OUT)/tile/smu_tile.lef $(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib
 
-# synthesis and the floorplan see the tile as a black box and an outline, so only its abstract can
-# start them again; its timing views are read from the clock tree on
-$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) flow/synth_top.mk constraints/smu_top_func.sdc $(FLOW_OUT)/tile/smu_tile.lef FLOW_FORCE
+# synthesis sees the tile as a black box of its RTL's ports and the floorplan as an outline, so only
+# those start them again; the tile's timing views are read from the clock tree on
+$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) rtl/smu_tile.sv flow/synth_top.mk constraints/smu_top_func.sdc FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
-$(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash
+$(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash | $(TILE_VIEWS)
 	@echo "flow: top synthesis"
 	@mkdir -p $(FLOW_OUT)/top && rm -rf $(TOP_ORFS)
 	@flock $(FLOW_OUT)/top/.lock $(ORFS) DESIGN_CONFIG=$(abspath flow/synth_top.mk) WORK_HOME=$(TOP_ORFS) synth > $(FLOW_OUT)/top/synth.log 2>&1 \
@@ -153,7 +153,7 @@ $(eval $(call stage,top,report,flow/report.tcl,$(FLOW_OUT)/top/place.odb $(TOP_S
 $(eval $(call stage,top,cts,flow/cts.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) $(TILE_VIEWS)))
 $(eval $(call stage,top,groute,flow/groute.tcl,$(FLOW_OUT)/top/cts.odb $(TOP_SDC)))
 $(eval $(call stage,top,droute,flow/droute.tcl,$(FLOW_OUT)/top/groute.odb $(TOP_SDC)))
-$(eval $(call stage,top,eco,flow/eco.tcl,$(FLOW_OUT)/top/droute.odb $(TOP_SDC)))
+$(eval $(call stage,top,eco,flow/eco.tcl,$(FLOW_OUT)/top/droute.odb flow/extract.tcl $(TOP_SDC)))
 $(eval $(call stage,top,finish,flow/finish.tcl,$(FLOW_OUT)/top/eco.odb $(TOP_SDC),final.odb))
 $(FLOW_OUT)/top/final_report.hash: $(FLOW_OUT)/top/final.odb flow/report.tcl flow/load.tcl $(TOP_SDC) flow/layout_png.py FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))

@@ -7,15 +7,16 @@ if {$stage eq "place"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
-  # the routed layout: propagated clocks and extracted parasitics, one rule set for both corners
-  set ::clock_tree_built 1
-  read_sdc $root/constraints/${design}_func.sdc
-  set_propagated_clock [all_clocks]
+  # the routed layout: extracted parasitics (one rule set for both corners) before the constraints,
+  # so that the port budgets count from the extracted tree, then propagated clocks
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 rc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$stage.spef
   foreach corner $corners { read_spef -corner $corner $build/$stage.spef }
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/${design}_func.sdc
+  set_propagated_clock [all_clocks]
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -129,6 +130,6 @@ puts $json "\{[join [lmap {key value} $metrics {format {"%s": "%s"} $key $value}
 close $json
 
 # layout picture from the DEF and the kit's LEFs
-write_def $build/$stage.def
-exec klayout -zz -r $flow/layout_png.py -rd def_file=$build/$stage.def -rd png=$build/$stage.png \
+write_def $build/${stage}_picture.def
+exec klayout -zz -r $flow/layout_png.py -rd def_file=$build/${stage}_picture.def -rd png=$build/$stage.png \
   -rd lefs=[join $lefs ,] >@ stdout 2>@ stderr
