@@ -52,3 +52,73 @@ run on a copy with ``res_valid`` moved to the east edge fails with
 check-floorplan-tile-fault``).
 
 Not run: clock tree, routing, GDS, and sign-off beyond ``--early``.
+
+Clock tree and routing
+----------------------
+
+The tile was carried from placement to GDS by ``make tile-final
+tile-gds tile-views`` (stages ``cts``, ``groute``, ``droute``, ``eco``,
+``finish``). Three runs decided the flow.
+
+The first tree run put a chain of 14 hold buffers and 30 slew buffers in
+series on ``scan_en``. The flow timed ``scan_en`` from the clock edge,
+so every SE pin missed hold by the tree's 170 ps latency, and the setup
+of the same path then failed by 180 ps at the function period::
+
+   u_softmax/compare_difference[11]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L) 1032.63 1213.24 -180.61 (VIOLATED)
+
+The flow now times ``scan_en`` against the mean clock arrival and leaves
+its setup to the shift mode, which sign-off times at 10 ns. The next run
+routed with WNS -8.5 ps after global routing and 0 violations after
+detailed routing. Sign-off of that layout, built from the flow files before 4e07bac, then failed
+its routing check with about 9,800 Min_Area and corner-spacing markers,
+because the ECO stage wrote its database after ``extract_parasitics``,
+which drops the router's patches, and the report's picture overwrote the
+DEF that the GDS is streamed from. Its setup failed at SS by 10.2 ps on
+``op_data[52]`` behind four hold buffers, placed there by a hold margin
+of 10 ps at FF.
+
+With extraction in a session of its own, the picture on its own DEF and
+a hold margin of 4 ps (4e07bac)::
+
+   setup_wns_ss_ps        16.1
+   hold_wns_ff_ps         2.1
+   cells                  20803
+   slvt_pct               9.7
+   utilization_pct        61.0
+   hold_buffers           802
+   port_hold_buffers      494
+
+=====================  ============  ===========  ===========
+figure                 place         route, 10 ps route, 4 ps
+=====================  ============  ===========  ===========
+setup WNS at SS (ps)   +2.2          -10.2 (sign-off)  +16.1
+hold WNS at FF (ps)    +0.1          +8.1         +2.1
+cells                  19,692        21,233       20,803
+router violations      .             0            0
+=====================  ============  ===========  ===========
+
+The tile's clock tree has 92 to 119 ps of insertion delay at SS and 56
+to 68 ps at FF, which its timing views carry as clock-tree path arcs of
+``clk``. The abstract's blockages now cover the whole outline on M1 to
+M5, so the abstract does not change with the tile's routing.
+
+Hold repair at FF costs 802 buffers, 494 of them between the tile's input
+ports and their registers, since the crossbar's operands have a minimum
+input delay of 0 ps at the mean clock arrival.
+
+Sign-off
+--------
+
+``signoff run signoff/smu_tile.toml --record`` on the layout of 4e07bac
+gave ``SIGNOFF PASS smu_tile`` (26 checks passed; frozen, macros,
+antenna, rebuilt, levels, goals and faults not applicable) and wrote
+``runs/signoff.csv``::
+
+   setup_slack_ns=0.016121 hold_slack_ns=0.00213 power_mw=8.7604
+   synth_cells=19713 cell_area_um2=2755.9 wire_length_um=69960
+
+DRC ran on 36 of the die's 49 windows, as the command draws them, and
+10,836 markers lie in the 12 rules that stock blocks break too. The scan
+shift simulation of the routed netlist (``make scan-sim-tile``) gives
+SCAN PASS on both chains (942 and 941 flops).
