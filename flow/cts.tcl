@@ -20,20 +20,28 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# each SRAM takes the leaf net that clocks its bank's address register
+# Each SRAM takes the register tree's leaf buffer nearest its clock pin. A leaf chosen by the bank's
+# registers alone could lie across the macro, and the first run put 174 ps of wire on such a pin.
+set leaves {}
+foreach candidate [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk_regs [$candidate getName]]} { lappend leaves $candidate }
+}
+if {![llength $leaves]} { error "the register tree has no leaf buffer" }
 foreach {inst net} $sram_clocks {
-  set bank [string range [$inst getName] 0 [string last / [$inst getName]]]
-  set leaf ""
-  foreach candidate [$block getInsts] {
-    if {![string match "${bank}*" [$candidate getName]] || $candidate eq $inst} continue
-    set clock_pin [$candidate findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set leaf [$clock_pin getNet]
-    break
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set nearest ""
+  set distance 0
+  foreach candidate $leaves {
+    lassign [$candidate getLocation] x y
+    set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $here < $distance} {
+      set nearest $candidate
+      set distance $here
+    }
   }
-  if {$leaf eq ""} { error "no register clock found in $bank" }
+  set leaf [[$nearest findITerm Y] getNet]
   [$inst findITerm clk] connect $leaf
-  puts "cts: [$inst getName] clk on [$leaf getName]"
+  puts [format "cts: %s clk on %s, %.1f um from its buffer" [$inst getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # port budgets now count from the mean arrival of the built tree

@@ -86,7 +86,7 @@ proc place_group {patterns layer edge from to} {
   foreach pattern $patterns {
     lappend ports {*}[lsort -dictionary [lsearch -all -inline -glob [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }] $pattern]]
   }
-  set step [expr {($to - $from) / max(1, [llength $ports] - 1)}]
+  set step [expr {double($to - $from) / max(1, [llength $ports] - 1)}]
   set along $from
   foreach port $ports {
     set location [expr {$edge eq "west" ? [list 0 $along] : [list $along 0]}]
