@@ -569,6 +569,16 @@ other pins         south edge, ``clk`` and ``rst_n`` near the middle of
                    the south leg; none on the notch edges
 =================  ===================================================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 61c0256. The tile's outline is fixed at
+69.66 um square, with its signal pins on M4 and M5 on the west edge near
+the north end and its supply pins on its M5 straps, and the top's die is
+the L of 360.72 um by 360.72 um with its northeast quarter (180.36 um
+square) excluded. A later change to the RTL needs a reason from a report,
+a review or a failing test.
+
 Tile port budgets
 -----------------
 

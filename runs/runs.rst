@@ -1,12 +1,13 @@
 Runs
 ====
 
-Every figure below is from the flow's own placed report
-(``flow/report.tcl``: SS and FF libraries, 5% OCV derates, 28 ps setup and
-8 ps hold uncertainty, ideal clocks, parasitics estimated from placement),
-not from ``signoff``. WNS and TNS are setup at SS; hold is the worst hold
-slack at FF. No run has reached global or detailed routing yet, so
-overflow and DRC counts do not exist.
+Placement figures are from the flow's own report (``flow/report.tcl``: SS
+and FF libraries, 5% OCV derates, 28 ps setup and 8 ps hold uncertainty,
+ideal clocks, parasitics estimated from placement). Routed figures of the
+tile are from the same report on extracted parasitics with propagated
+clocks, and from ``signoff`` where the row says so. WNS and TNS are setup
+at SS; hold is the worst hold slack at FF. Overflow is global routing's;
+DRC is the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +90,68 @@ overflow and DRC counts do not exist.
      - 114,025
      - 96,036
 
+   * - top-place-e
+     - top
+     - 2356b07
+     - placement
+     - +5.5
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 143,391
+     - 96,036
+   * - tile-route-a
+     - tile
+     - flow files before 4e07bac
+     - GDS, sign-off
+     - -10.2 (sign-off)
+     - -11.8
+     - +8.1
+     - 0
+     - 0 (router), 9,800 in sign-off
+     - 21,233
+     - 4,556
+   * - tile-route-b
+     - tile
+     - 4e07bac
+     - GDS, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 20,803
+     - 4,556
+   * - top-place-f
+     - top
+     - 4e07bac (RTL of 725ce33)
+     - placement
+     - +4.2
+     - 0
+     - -14.1
+     - not run
+     - not run
+     - 144,753
+     - 96,036
+   * - top-route-a
+     - top
+     - 9d7b6e7
+     - clock tree; global routing stopped
+     - -38.8
+     - -242 (after repair)
+     - +4.0 (22,597 hold buffers)
+     - not reached
+     - not reached
+     - not read
+     - 96,036
+
 Records
 -------
 
 ``tile.rst``
-   tile synthesis (the choice of ``PRODUCTS``) and placement.
+   tile synthesis (the choice of ``PRODUCTS``), placement, routing and
+   sign-off.
 
 ``top.rst``
-   the three top placements and what each changed.
+   the top placements, the first clock tree, and what each changed.

@@ -159,3 +159,51 @@ hold WNS at FF (ps)        -14.2         -14.3
 cells                      114,025       143,391
 SLVT share                 14.7%         22.7%
 =========================  ============  ============
+
+top-place-f: the same netlist with the routed tile's views
+-----------------------------------------------------------
+
+The top was synthesized again with the ``match_tlast`` reset (725ce33)
+and placed with the abstract of the routed tile, whose blockages now
+cover its whole outline (flow files of 4e07bac)::
+
+   setup_wns_ss_ps        4.2
+   hold_wns_ff_ps         -14.1
+   cells                  144753
+   slvt_pct               21.6
+   utilization_pct        71.9
+
+top-route-a: the first clock tree
+---------------------------------
+
+The tree stage of 9d7b6e7 built the top's tree on 12,492 register sinks
+and the eight tile clock pins, balanced by the tiles' clock-tree path
+arcs. Three faults showed up.
+
+* Each SRAM's clock pin was joined to the leaf net of the first register
+  found in its bank. For ``u_bank1`` that leaf lay across the macro, and
+  the pin took 174 ps of wire after its buffer::
+
+     40.8  302.6 ^ clkbuf_leaf_102_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+    173.8  476.4 ^ u_bank1/u_sram/clk (fakeram_256x128)
+
+  Hold at FF then missed by 241 ps at the SRAM's write data, and hold
+  repair inserted 22,597 buffers (+2.4% of area), most of them on SRAM
+  inputs. Each SRAM now takes the leaf buffer nearest its clock pin
+  (672f3fa).
+* Setup repair after the tree ended at -38.8 ps (TNS -242 ps, 24
+  endpoints), all in the merge's partial products (``h_pos_part``), with
+  a register latency spread of 357 to 478 ps at SS.
+* Global routing stopped at once::
+
+     [ERROR GRT-0209] Pin kp_tid[0] is completely outside the die area and cannot bet routed.
+
+  The floorplan spread each pin group by an integer division, which is
+  0 for the 311 keypoint and 275 map pins, so each group was asked for at
+  one point of the west edge and the pin placer pushed some pins off the
+  die (``kp_tvalid`` at y = -3.46 um). The division is now in floating
+  point (672f3fa). Every top placement before this one had the same
+  crowded pins, so their stream-input paths were timed from pins packed
+  within about 15 um.
+
+The top was rebuilt from its floorplan with both fixes (top-place-g).

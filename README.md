@@ -6,43 +6,49 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top placed](runs/smu_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed. Clock trees, routing, GDS and the whole sign-off run are still open (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac). The top `smu_top` is placed and meets its placed timing, but its first clock tree and routing pass has not reached GDS yet (see Status).
 
 ## Targets and results
 
-Figures from commit 19456e1 (tile placement from c4032fa, whose tile files are unchanged in 19456e1) unless a row says otherwise. Placement figures are at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup uncertainty, ideal clocks and estimated parasitics, from the flow's own report (`build/flow/LEVEL/place_report.txt`), not from `signoff`.
+Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`) unless a row says otherwise. Top figures are from the flow's own placed report (`build/flow/top/place_report.txt`) of the run named in the row: SS (0.63 V, 100 C) with 5% OCV, 28 ps setup uncertainty, ideal clocks and estimated parasitics, not from `signoff`.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| clock, setup WNS at SS after placement | 938 ps, no worse than -47 ps (5%) | +2.7 ps, TNS 0 | **-76.9 ps**, TNS -6,079 ps (open); -116.6 ps on a rebuild with the floorplan of b00699b (`runs/top.rst`) |
-| hold at FF after placement, before hold repair | 0 ps | -0.3 ps | -14.2 ps, TNS -4,610 ps |
-| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,885 placed (19,816 synthesized) | **114,292 placed** (open) |
-| SLVT share | at most 25% of cells | 10.2% | 14.5% |
-| tile utilization | 58% | 58.7% | . |
-| channels between tiles | at most 12 um | . | 11.99 to **12.04 um** (open) |
-| routing layers | tile M1-M5, top M1-M7, M8/M9 power | M5, checked by `flow/check_floorplan.tcl` | M7 signals, M9 supplies |
+| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | +4.2 ps placed, TNS 0 (top-place-f, 4e07bac); -38.8 ps after the first clock tree (top-route-a, open) |
+| hold at FF | 0 ps | +2.1 ps routed (sign-off) | -14.1 ps placed, before hold repair |
+| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | not run on a routed top (open) |
+| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **144,753 placed** (open) |
+| SLVT share (`make targets`) | at most 25% of cells | 9.8% placed, 9.7% routed | 21.6% placed; 16.0% over the whole design with eight tiles, placed |
+| tile utilization | 58% | 57.8% placed, 61.0% routed with tree and hold buffers | . |
+| channels between tiles | at most 12 um | . | 11.796 to 11.800 um |
+| static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | not run |
+| power | | 8.76 mW for one tile on the workload (sign-off) | not run |
+| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | not run |
+| routing layers | tile M1-M5, top M1-M7, M8/M9 power | M5 (sign-off) | M7 signals, M9 supplies in the flow |
 | `PRODUCTS` | 8 to 16 | 16 | . |
 | throughput, `FIGURE keypoint_cycles` | at most 24 | . | **25** (mean 24.20; open) |
-| bench runs | 10 runs, BENCH PASS | all pass (tested in place, `dut.u_tile0` to `u_tile7`) | all pass, 1.8 s |
-| coverage, 90% of lines and branches | from RTL freeze | 100% lines, 100% branches | not run yet |
-| mutants, 85% of 30 and 70% of 20 control | | 28 of 30, 19 of 20 (CI run at 30580df) | 27 of 30, 19 of 20 (CI run at 30580df) |
-| `signoff run --early` | | PARTIAL, no failure | PARTIAL, no failure |
-| clock tree, routing, GDS, DRC, LVS, IR drop, crossbar table | | not run | not run |
+| bench runs | 10 runs, BENCH PASS | all pass, also on the synthesized and routed netlists (gatesim 20 of 20) | all pass |
+| coverage, 90% of lines and branches | from RTL freeze | pass (sign-off) | see Status |
+| mutants, 85% of 30 and 70% of 20 control | | pass (sign-off) | pass (CI) |
+| scan shift simulation (`make scan-sim-tile`, `scan-sim-top`) | every chain | SCAN PASS, chains of 942 and 941 flops, routed netlist | chains of 1,876 and 1,877 flops and 1,496 (pclk) on the placed netlist, with the stitching fix |
+| four-state reset check (`make xcheck`) | no control output unknown after reset | XCHECK PASS on the RTL of both levels | |
+| flat timing and crossbar table (`make flat-timing`) | all crossbar paths met at SS and FF, skew within 100 ps | not run on routed netlists | not run on routed netlists |
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table (`doc/design_review.rst`, DR-1 to DR-10, the second review's R2-1 to R2-6 and three found here), the bit-exact reference model and its cases, the whole RTL, the top testbench with ten runs, the constraints of both levels and modes, and the flow of both levels through placement with scan stitching.
+Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the whole RTL, the top testbench with ten runs, the constraints of both levels and modes, the flow of both levels from synthesis to GDS (floorplan, grid, scan, placement, clock tree, routing, ECO, fill, GDS, hand-off views), and the tile's sign-off.
+
+RTL freeze is declared at 61c0256 (see the specification's Floorplan section): the tile's outline is 69.66 um square with its pins on the west edge, and the top's die is the 360.72 um square L with its northeast quarter excluded. Later RTL changes need a reason from a report, a review or a failing test.
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- Top placement misses the -47 ps target by 30 ps (-76.9 ps). The worst paths are the merge's partial products and weight stage and the walker's middle-column product, each one register stage from closing (`runs/top.rst`).
-- The top's own logic is 114,292 cells, over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried yet.
+- The routed top. The first tree (top-route-a) hung the SRAM clocks 174 ps behind their leaf buffers and the stream pins were crowded off the die by an integer division in the floorplan; both are fixed (672f3fa), and the top is being rebuilt from its floorplan. Its routing, GDS, sign-off, flat timing, crossbar table, skew through the hierarchy and IR drop have not been run.
+- The top's own logic is 144,753 cells, over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
-- One channel between northwest tiles is 12.04 um, 36 nm over the limit.
-- Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). They are listed, and the bars pass with them.
-- Not done at either level: clock trees, routing, GDS, the tile's hand-off views beyond the placed abstract and timing models, flat timing and the crossbar table, the scan shift simulation, the four-state Icarus run, and the whole `signoff run`. RTL freeze has not been declared, and `make signoff` does not exist yet.
+- Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
 - SRAM timing rests on the kit's typical-only `fakeram_256x128` view with a 10% derate, so figures on bank paths are estimates.
-- `make ci` took 22 minutes from a fresh clone on this machine, over its 20-minute aim, because the top's early check needs the top synthesized against the placed tile's views. That run (at 30580df) failed in the top's design check because `designs/smu_top.json` did not list `smu_tile` among its macros, fixed in the next commit and rerun alone (lock, design, bench pass). Its other steps passed.
+- The scan shift simulation keeps only the cells on the scan, enable and clock paths, and its cell models carry no timing, so shift timing and hold are left to sign-off's shift mode.
+- The four-state check covers one reset sequence (both resets at their minimum length) on a flattened netlist of the RTL.
 
 ## Tools
 
@@ -50,26 +56,29 @@ The project needs these installed tools, all on the chip machine image: `signoff
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the tile and `--only lock,design,bench,mutants` on the top, the tile's flow through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the tile's placed database and the top's netlist, and the floorplan and scan target check.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the tile and `--only lock,design,bench,mutants` on the top, the tile's flow through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the tile's placement with the floorplan and scan target check and its planted fault, and `signoff run --early` on the tile's placed database and on the top's netlist, which is synthesized against timing views of the placed tile.
 
 | command | result |
 |---|---|
-| `make tile-place`, `make tile-report` | tile synthesis, floorplan, grid, scan, placement and its report under `build/flow/tile` |
-| `make tile-views` | the tile's LEF and Liberty at SS and FF for the top |
-| `make top-place`, `make top-report` | the same for the top |
-| `make cases` | regenerates `tests/cases` from the reference model |
-| `make model-test` | the model's own tests |
+| `make tile-final tile-gds tile-views` | the tile from RTL to GDS under `build/flow/tile`, its report, and its hand-off LEF and Liberty at SS, FF and TT |
+| `make top-report`, `make top-final top-gds` | the top placed and reported, then routed to GDS under `build/flow/top` |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the tile and then the top, and the project's own checks; hours |
+| `make scan-sim-tile`, `scan-sim-top` | scan shift simulation through every chain of the routed netlists |
+| `make xcheck` | four-state reset check of the top in Icarus |
+| `make targets` | SLVT share per level and in all, tile utilization, tile channels |
+| `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics |
+| `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`build/` is where every stage writes; each stage reruns when the content of its inputs changes.
+Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top testbench, the overwriting SRAM model, the clock-gate cell model |
+| `tb/` | top testbench, four-state and scan benches, the overwriting SRAM model, the clock-gate cell model |
 | `model/` | bit-exact reference model |
-| `tests/` | case generator, generated cases, model tests |
+| `tests/` | case generator, generated cases, model tests, fault inputs of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings, Tcl stages and checks |
 | `designs/`, `signoff/` | sign-off configurations and the locked limits |
