@@ -18,7 +18,7 @@ cases:
 # bench, coverage and mutants of both levels
 signoff-function:
 	signoff run signoff/smu_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/smu_tile -j $(SIGNOFF_CORES)
-	signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out build/ci/smu_top -j $(SIGNOFF_CORES)
+	signoff run signoff/smu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/smu_top -j $(SIGNOFF_CORES)
 
 # constraints and taps before routing, on each level's placed database or netlist
 early: build/flow/tile/place.odb build/flow/top/synth.v

@@ -176,3 +176,11 @@ top-gds: $(FLOW_OUT)/top/smu_top.gds
 
 check-floorplan-top: $(FLOW_OUT)/top/place.odb
 	FLOW_LEVEL=top FLOW_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+
+# routing demand from the global-route guides, per 20 um bin, with the L's inner corner listed
+$(FLOW_OUT)/%/groute_usage.txt: $(FLOW_OUT)/%/groute.odb flow/congestion.tcl
+	FLOW_LEVEL=$* $(OPENROAD) flow/congestion.tcl > $(FLOW_OUT)/$*/congestion.log 2>&1 || (tail -30 $(FLOW_OUT)/$*/congestion.log; exit 1)
+
+.PHONY: tile-congestion top-congestion
+tile-congestion: $(FLOW_OUT)/tile/groute_usage.txt
+top-congestion: $(FLOW_OUT)/top/groute_usage.txt

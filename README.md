@@ -28,7 +28,7 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`) unless a row
 | `PRODUCTS` | 8 to 16 | 16 | . |
 | throughput, `FIGURE keypoint_cycles` | at most 24 | . | **25** (mean 24.20; open) |
 | bench runs | 10 runs, BENCH PASS | all pass, also on the synthesized and routed netlists (gatesim 20 of 20) | all pass |
-| coverage, 90% of lines and branches | from RTL freeze | pass (sign-off) | see Status |
+| coverage, 90% of lines and branches | from RTL freeze, in CI | pass (sign-off and CI) | pass (`--only coverage` at 4957fc8; in CI from then on) |
 | mutants, 85% of 30 and 70% of 20 control | | pass (sign-off) | pass (CI) |
 | scan shift simulation (`make scan-sim-tile`, `scan-sim-top`) | every chain | SCAN PASS, chains of 942 and 941 flops, routed netlist | chains of 1,876 and 1,877 flops and 1,496 (pclk) on the placed netlist, with the stitching fix |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | XCHECK PASS on the RTL of both levels | |
@@ -56,7 +56,7 @@ The project needs these installed tools, all on the chip machine image: `signoff
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the tile and `--only lock,design,bench,mutants` on the top, the tile's flow through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the tile's placement with the floorplan and scan target check and its planted fault, and `signoff run --early` on the tile's placed database and on the top's netlist, which is synthesized against timing views of the placed tile.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the tile's placement with the floorplan and scan target check and its planted fault, and `signoff run --early` on the tile's placed database and on the top's netlist, which is synthesized against timing views of the placed tile.
 
 | command | result |
 |---|---|
