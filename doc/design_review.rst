@@ -62,14 +62,16 @@ are those of the verification plan (``verification.rst``).
      - medium
      - Four MY/R0 bank pairs sharing pin channels, in an L around the
        crossbar; quadrant about 180 um.
-     - placed top floorplan and its picture in ``runs/``
+     - placed top floorplan and its picture in ``runs/``; routing demand
+       per bin at the inner corner from the top's global route
+       (``make top-congestion``)
    * - DR-7
      - The crossbar budget under-derated the SRAM and left out skew and
        OCV.
      - medium
      - Superseded by R2-4: the bank read register takes the SRAM delay out
        of the crossbar cycle. Skew and OCV stay in the budget.
-     - flat-timing crossbar table at SS and FF
+     - flat-timing crossbar table at SS and FF (``make flat-timing``)
    * - DR-8
      - ``PRODUCTS = 8`` cannot keep the 24-cycle slot.
      - medium
@@ -81,7 +83,9 @@ are those of the verification plan (``verification.rst``).
      - Stream inputs fail hold at FF with a 0 ps minimum input delay.
      - medium
      - About 600 hold buffers counted in the top's estimate.
-     - hold at FF in the top's sign-off run, hold cell count in ``runs/``
+     - hold at FF in each level's sign-off run; hold buffers between the
+       input ports and their registers counted by the flow's report
+       (494 in the routed tile, ``runs/tile.rst``)
    * - DR-10
      - A pending reverse walk and the next keypoint's forward walk need
        the same row slot, and either waiting deadlocks or writing corrupts.
