@@ -146,6 +146,29 @@ DRC is the detailed router's violation count.
      - not read
      - 96,036
 
+   * - top-place-g
+     - top
+     - 672f3fa
+     - placement
+     - +4.6
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 144,310
+     - 96,036
+   * - top-route-b
+     - top
+     - 672f3fa
+     - clock tree; global routing stopped, not converging
+     - +0.14 (after the tree)
+     - 0
+     - hold repaired (12,362 buffers)
+     - not read to the end
+     - not reached
+     - not read
+     - 96,036
+
 Records
 -------
 

@@ -207,3 +207,37 @@ arcs. Three faults showed up.
   within about 15 um.
 
 The top was rebuilt from its floorplan with both fixes (top-place-g).
+
+top-place-g and top-route-b: the pins spread, the SRAM clocks near their leaves
+-------------------------------------------------------------------------------
+
+The top rebuilt from its floorplan at 672f3fa (``make top-report`` figures,
+pins now spread over 4 to 92 um and 96 to 178 um of the west edge)::
+
+   setup_wns_ss_ps        4.6
+   setup_tns_ss_ps        0.0
+   hold_wns_ff_ps         -14.3
+   cells                  144310
+   slvt_pct               21.7
+   utilization_pct        71.9
+
+The tree stage then joined each SRAM clock 3.4 to 7.4 um from its leaf
+buffer, and setup repair after the tree reached +0.14 ps (from -57.1 ps,
+805 endpoints, before repair). Hold repair inserted 12,362 buffers, about
+half of top-route-a's 22,597. The register clock latency still spreads
+from about 230 ps at the clock gates to 507 ps at SS.
+
+=====================  ============  ============
+figure                 top-route-a   top-route-b
+=====================  ============  ============
+SRAM clock wire (ps)   up to 174     3.4 to 7.4 um of wire
+setup WNS after tree   -38.8 ps      +0.14 ps
+hold buffers           22,597        12,362
+global routing         stopped, pin  not converged
+                       off the die
+=====================  ============  ============
+
+Global routing of top-route-b found overflow after its first pass and
+was stopped in its 18th of 50 extra iterations, about 25 minutes in, as
+it was not converging. The overflow is read in the next section. No top
+run has reached detailed routing, GDS or sign-off.

@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top placed](runs/smu_top_place.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac). The top `smu_top` is placed and meets its placed timing, but its first clock tree and routing pass has not reached GDS yet (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac). The top `smu_top` is placed and meets its placed timing and its timing after the clock tree, but its global routing did not converge, so it has no routed layout, GDS or sign-off run yet (see Status).
 
 ## Targets and results
 
@@ -14,11 +14,11 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`) unless a row
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | +4.2 ps placed, TNS 0 (top-place-f, 4e07bac); -38.8 ps after the first clock tree (top-route-a, open) |
-| hold at FF | 0 ps | +2.1 ps routed (sign-off) | -14.1 ps placed, before hold repair |
+| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | +4.6 ps placed, TNS 0 (top-place-g, 672f3fa); +0.14 ps after the clock tree and its repair (top-route-b) |
+| hold at FF | 0 ps | +2.1 ps routed (sign-off) | -14.3 ps placed; repaired after the tree with 12,362 buffers |
 | sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | not run on a routed top (open) |
-| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **144,753 placed** (open) |
-| SLVT share (`make targets`) | at most 25% of cells | 9.8% placed, 9.7% routed | 21.6% placed; 16.0% over the whole design with eight tiles, placed |
+| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **144,310 placed** (open) |
+| SLVT share (`make targets`) | at most 25% of cells | 9.8% placed, 9.7% routed | 21.7% placed; 16.0% over the whole design with eight tiles, placed (top-place-e) |
 | tile utilization | 58% | 57.8% placed, 61.0% routed with tree and hold buffers | . |
 | channels between tiles | at most 12 um | . | 11.796 to 11.800 um |
 | static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | not run |
@@ -42,7 +42,8 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan section): t
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- The routed top. The first tree (top-route-a) hung the SRAM clocks 174 ps behind their leaf buffers and the stream pins were crowded off the die by an integer division in the floorplan; both are fixed (672f3fa), and the top is being rebuilt from its floorplan. Its routing, GDS, sign-off, flat timing, crossbar table, skew through the hierarchy and IR drop have not been run.
+- The routed top. The first tree (top-route-a) hung the SRAM clocks 174 ps behind their leaf buffers and the stream pins were crowded off the die by an integer division in the floorplan; both are fixed (672f3fa). The rebuilt top (top-route-b) meets setup after its tree, but its global routing kept overflowing and was stopped (`runs/top.rst`). Its detailed routing, GDS, sign-off, flat timing, crossbar table, skew through the hierarchy, IR drop and power have not been run, and the top's scan shift simulation has run only on a placed netlist.
+- Clock latency at the top spreads from about 230 ps at the clock gates to 507 ps at SS after the tree, so the skew through the hierarchy is likely over its 100 ps; it has not been measured flat.
 - The top's own logic is 144,753 cells, over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
 - Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
