@@ -241,3 +241,32 @@ Global routing of top-route-b found overflow after its first pass and
 was stopped in its 18th of 50 extra iterations, about 25 minutes in, as
 it was not converging. The overflow is read in the next section. No top
 run has reached detailed routing, GDS or sign-off.
+
+Global-route congestion of top-route-b
+--------------------------------------
+
+A global route of the same database with three extra iterations and
+congestion allowed (``global_route -allow_congestion
+-congestion_iterations 3``, 8 minutes) ended with 3,336 overflowed
+edges, 2,299 of them on M6::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1246257        511496           41.04%             3 /  0 / 129
+   M3             1642518        754674           45.95%             0 /  3 / 165
+   M4             1262024        334865           26.53%             3 /  0 / 440
+   M5             1338450        362453           27.08%             1 /  3 / 158
+   M6             1417466        344814           24.33%             4 /  0 / 2299
+   M7             1797637        157440            8.76%             1 /  2 / 145
+
+Summed by 40 um bin from the congestion report, the overflow lies in the
+southwest quadrant: 449 edges at the L's inner corner (160 to 200 um),
+where the crossbar's operand and result buses turn towards both tile
+groups, 685 along the south edge under the merge and the APB and
+configuration registers (80 to 160 um, y under 40 um), and about 1,000
+in the bank channels between 80 and 160 um. The edges named there carry
+``op_data``, ``res_data``, ``sram_rdata`` and the configuration buses.
+That quadrant holds nearly all of the top's 144,000 cells and its 12,362
+hold buffers beside the eight banks, while M7 stays at 9% use. The
+likely fixes are fewer top cells (the size miss), the top logic spread
+into the outer margins of the tile quadrants, and the crossbar buses
+moved up to M7; none has been tried.
