@@ -70,6 +70,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
+`bash .ci/run` passed from a fresh clone with an empty HOME at 515b5ad in 20 minutes on this machine.
+
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
