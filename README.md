@@ -30,7 +30,7 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`) unless a row
 | bench runs | 10 runs, BENCH PASS | all pass, also on the synthesized and routed netlists (gatesim 20 of 20) | all pass |
 | coverage, 90% of lines and branches | from RTL freeze, in CI | pass (sign-off and CI) | pass (`--only coverage` at 4957fc8; in CI from then on) |
 | mutants, 85% of 30 and 70% of 20 control | | pass (sign-off) | pass (CI) |
-| scan shift simulation (`make scan-sim-tile`, `scan-sim-top`) | every chain | SCAN PASS, chains of 942 and 941 flops, routed netlist | chains of 1,876 and 1,877 flops and 1,496 (pclk) on the placed netlist, with the stitching fix |
+| scan shift simulation (`make scan-sim-tile`, `scan-sim-top`) | every chain | SCAN PASS, chains of 942 and 941 flops, routed netlist | SCAN PASS on the placed top (top-place-g) with the routed tile: 16 chains of 1,876 to 1,878 flops and one of 1,496 (pclk), 31,525 scan flops in all |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | XCHECK PASS on the RTL of both levels | |
 | flat timing and crossbar table (`make flat-timing`) | all crossbar paths met at SS and FF, skew within 100 ps | not run on routed netlists | not run on routed netlists |
 
@@ -42,7 +42,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan section): t
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- The routed top. The first tree (top-route-a) hung the SRAM clocks 174 ps behind their leaf buffers and the stream pins were crowded off the die by an integer division in the floorplan; both are fixed (672f3fa). The rebuilt top (top-route-b) meets setup after its tree, but its global routing overflows by 3,336 edges (2,299 on M6), all in the southwest quadrant at the crossbar, the bank channels and the south edge (`runs/top.rst`). Its detailed routing, GDS, sign-off, flat timing, crossbar table, skew through the hierarchy, IR drop and power have not been run, and the top's scan shift simulation has run only on a placed netlist.
+- The routed top. The first tree (top-route-a) hung the SRAM clocks 174 ps behind their leaf buffers and the stream pins were crowded off the die by an integer division in the floorplan; both are fixed (672f3fa). The rebuilt top (top-route-b) meets setup after its tree, but its global routing overflows by 3,336 edges (2,299 on M6), all in the southwest quadrant at the crossbar, the bank channels and the south edge (`runs/top.rst`). Its detailed routing, GDS, sign-off, flat timing, crossbar table, skew through the hierarchy, IR drop and power have not been run, and the top's scan shift simulation has run only on its placed netlist.
 - Clock latency at the top spreads from about 230 ps at the clock gates to 507 ps at SS after the tree, so the skew through the hierarchy is likely over its 100 ps; it has not been measured flat.
 - The top's own logic is 144,753 cells, over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
