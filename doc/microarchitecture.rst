@@ -20,17 +20,17 @@ Configuration bus
 
 ``smu_cfg_sync`` drives the active configuration in the core domain:
 
-=====================  =====================================================
-signal                 meaning
-=====================  =====================================================
-``cfg_valid``          the core has an active configuration
-``cfg_f[647:0]``       pair ``p``, entry ``(i, j)`` in bits
-                       ``[24 * (9p + 3i + j) +: 24]``
-``cfg_temp[7:0]``      temperature
-``cfg_fwd_offset[7:0]`` signed forward offset
-``cfg_rows[7:0]``      map rows, already limited to 4 to 128
-``cfg_score_min[19:0]`` signed
-=====================  =====================================================
+=======================  =====================================================
+signal                   meaning
+=======================  =====================================================
+``cfg_valid``            the core has an active configuration
+``cfg_f[647:0]``         pair ``p``, entry ``(i, j)`` in bits
+                         ``[24 * (9p + 3i + j) +: 24]``
+``cfg_temp[7:0]``        temperature
+``cfg_fwd_offset[7:0]``  signed forward offset
+``cfg_rows[7:0]``        map rows, already limited to 4 to 128
+``cfg_score_min[19:0]``  signed
+=======================  =====================================================
 
 It takes ``frame_start`` (a one-cycle pulse from ``smu_map_in`` in the
 cycle in which a frame-start beat is accepted) and applies a pending
@@ -52,26 +52,26 @@ high while the queue has room for one more beat after the walker's takes
 of the cycle. The unit presents the two oldest beats and the first row
 start among entries 0 to 2:
 
-==================  ========================================================
-signal              meaning
-==================  ========================================================
-``beat_valid``      entry 0 holds a beat
-``beat_data[255:0]`` its descriptor
-``beat_col[6:0]``   its column, counted by the unit
-``beat_view``       its view
-``beat_row[6:0]``   its row
-``beat_start``      frame start
-``beat_frame[3:0]`` frame number
-``beat_pair[1:0]``  camera pair
-``beat_last``       ``map_tlast``
-``next_valid``      entry 1 holds a beat
-``next_data[255:0]`` its descriptor
-``next_col[6:0]``   its column
-``next_last``       ``map_tlast``
-``row_valid``       entry 0, 1 or 2 holds a beat of column 0
-``row_view``        the view of the first such beat
-``row_number[6:0]`` its row
-==================  ========================================================
+======================  ========================================================
+signal                  meaning
+======================  ========================================================
+``beat_valid``          entry 0 holds a beat
+``beat_data[255:0]``    its descriptor
+``beat_col[6:0]``       its column, counted by the unit
+``beat_view``           its view
+``beat_row[6:0]``       its row
+``beat_start``          frame start
+``beat_frame[3:0]``     frame number
+``beat_pair[1:0]``      camera pair
+``beat_last``           ``map_tlast``
+``next_valid``          entry 1 holds a beat
+``next_data[255:0]``    its descriptor
+``next_col[6:0]``       its column
+``next_last``           ``map_tlast``
+``row_valid``           entry 0, 1 or 2 holds a beat of column 0
+``row_view``            the view of the first such beat
+``row_number[6:0]``     its row
+======================  ========================================================
 
 These are entry registers, apart from the valid flags (a compare on the
 entry count) and the row start (a priority select of three entries).

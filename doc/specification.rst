@@ -454,17 +454,17 @@ that is not yet in reset, and none completes while the logic is in reset.
 Every register except the synchronizer flops uses a synchronous reset or
 none, so every register can be a scan flop.
 
-=========  ==================================================================
-reset      minimum length
-=========  ==================================================================
-``rst_n``  64 ``clk`` cycles (60 ns): the core's synchronizer and port stage
-           take 3 cycles, and the APB side must see the reset through its
-           own two-flop synchronizer, 3 ``pclk`` cycles (30 ns), before the
-           core's handshake toggles may move
-``presetn`` 4 ``pclk`` cycles (40 ns): the APB synchronizer and port stage
-           take 3 cycles, and the core sees the reset within 3 ``clk``
-           cycles, long before any APB register changes
-=========  ==================================================================
+===========  ==================================================================
+reset        minimum length
+===========  ==================================================================
+``rst_n``    64 ``clk`` cycles (60 ns): the core's synchronizer and port stage
+             take 3 cycles, and the APB side must see the reset through its
+             own two-flop synchronizer, 3 ``pclk`` cycles (30 ns), before the
+             core's handshake toggles may move
+``presetn``  4 ``pclk`` cycles (40 ns): the APB synchronizer and port stage
+             take 3 cycles, and the core sees the reset within 3 ``clk``
+             cycles, long before any APB register changes
+===========  ==================================================================
 
 A reset of one domain alone behaves as follows.
 
@@ -605,28 +605,28 @@ tile ports     input delay (max)   output delay (max)
 Units
 -----
 
-=================  =======  =====================================================
-unit               level    function
-=================  =======  =====================================================
-``smu_map_in``     top      input register of the map stream, column count,
-                            frame and row tracking
-``smu_kp_in``      top      input register of the keypoint stream
-``smu_line``       top      one epipolar line (three products and two floor
-                            divisions), used for forward and reverse lines
-``smu_walker``     top      keypoint FIFO, row residency and pins, slot
-                            schedule, bank addresses, crossbar selects and
-                            tile control, reverse queue, match assembly
-``smu_bank``       top      address, enable and write-data registers, the
-                            macro ``u_sram``, and the read register
-``smu_xbar``       top      nine 128-bit sources (eight banks and the query
-                            register) to eight tiles
-``smu_tile``       tile     products, adder tree, score, online softmax
-``smu_merge``      top      combines the eight states of a walk into a
-                            position
-``smu_match_out``  top      match stream output register with a skid buffer
-``smu_apb_regs``   top      APB3 slave, registers and committed copy
-``smu_cfg_sync``   top      configuration and status handshakes
-``smu_sync``       both     two-flop synchronizer
-``smu_reset_sync`` both     reset synchronizer with port and core outputs
-``smu_clock_gate`` both     ICG wrapper
-=================  =======  =====================================================
+==================  =======  =====================================================
+unit                level    function
+==================  =======  =====================================================
+``smu_map_in``      top      input register of the map stream, column count,
+                             frame and row tracking
+``smu_kp_in``       top      input register of the keypoint stream
+``smu_line``        top      one epipolar line (three products and two floor
+                             divisions), used for forward and reverse lines
+``smu_walker``      top      keypoint FIFO, row residency and pins, slot
+                             schedule, bank addresses, crossbar selects and
+                             tile control, reverse queue, match assembly
+``smu_bank``        top      address, enable and write-data registers, the
+                             macro ``u_sram``, and the read register
+``smu_xbar``        top      nine 128-bit sources (eight banks and the query
+                             register) to eight tiles
+``smu_tile``        tile     products, adder tree, score, online softmax
+``smu_merge``       top      combines the eight states of a walk into a
+                             position
+``smu_match_out``   top      match stream output register with a skid buffer
+``smu_apb_regs``    top      APB3 slave, registers and committed copy
+``smu_cfg_sync``    top      configuration and status handshakes
+``smu_sync``        both     two-flop synchronizer
+``smu_reset_sync``  both     reset synchronizer with port and core outputs
+``smu_clock_gate``  both     ICG wrapper
+==================  =======  =====================================================

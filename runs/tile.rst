@@ -89,14 +89,14 @@ a hold margin of 4 ps (4e07bac)::
    hold_buffers           802
    port_hold_buffers      494
 
-=====================  ============  ===========  ===========
-figure                 place         route, 10 ps route, 4 ps
-=====================  ============  ===========  ===========
-setup WNS at SS (ps)   +2.2          -10.2 (sign-off)  +16.1
-hold WNS at FF (ps)    +0.1          +8.1         +2.1
-cells                  19,692        21,233       20,803
-router violations      .             0            0
-=====================  ============  ===========  ===========
+=====================  ========  =================  ==========
+figure                 place     route, 10 ps       route, 4 ps
+=====================  ========  =================  ==========
+setup WNS at SS (ps)   +2.2      -10.2 (sign-off)   +16.1
+hold WNS at FF (ps)    +0.1      +8.1               +2.1
+cells                  19,692    21,233             20,803
+router violations      .         0                  0
+=====================  ========  =================  ==========
 
 The tile's clock tree has 92 to 119 ps of insertion delay at SS and 56
 to 68 ps at FF, which its timing views carry as clock-tree path arcs of
