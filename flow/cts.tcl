@@ -52,6 +52,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+# the top's tree spreads wider than skew through the hierarchy allows: early groups get delay buffers
+if {$level eq "top"} {
+  source $flow/clock_balance.tcl
+  report_clock_skew
+}
+
 # legalize the tree buffers, then setup and hold repair at both corners
 detailed_placement
 estimate_parasitics -placement

@@ -4,8 +4,17 @@ set ::clock_tree_built 1
 source $flow/stage_setup.tcl
 set_propagated_clock [all_clocks]
 
-# a quarter of each routing layer kept back, as the kit's own setting
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Capacity kept back for the detailed router. The tile keeps a quarter of each layer, as the kit's own
+# setting. At the top, horizontal routes over a bank or a tile have only M6, and a quarter kept back
+# there overflowed 3,336 edges over the banks (top-route-b); pins crowd M2 and M3, while M6 and M7 carry
+# long buses with few vias, so the top keeps more back low and little on M6 and M7.
+set adjustments [dict get {
+  tile {M2-M5 0.25}
+  top {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.05 M7 0.05}
+} $level]
+foreach {layers adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 global_route -congestion_report_file $build/groute_congestion.rpt -verbose
 

@@ -4,7 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(FLOW_LEVEL)
 set build $root/build/flow/$level
 set design [dict get {tile smu_tile top smu_top} $level]
-set_thread_count 4
+# threads are fixed per level, since runs repeat exactly only at one count: four for the tile, eight for
+# the top, whose placement and routing are seven times the tile's
+set_thread_count [dict get {tile 4 top 8} $level]
 
 # routing layers: tiles end on M5, the top on M7, with M8 and M9 for its supplies
 set signal_layers [dict get {tile M2-M5 top M2-M7} $level]

@@ -5,7 +5,7 @@ link_design $design
 set block [ord::get_db_block]
 
 # an L: the camera interface block owns the northeast quarter, so the die is a polygon around it
-set side 360.72
+set side 388.8
 set middle [expr {$side / 2}]
 set margin 1.08
 set inner [expr {$middle - $margin}]
@@ -34,26 +34,19 @@ foreach inst [$block getInsts] {
 set banks [lsort -dictionary $banks]
 set tiles [lsort -dictionary $tiles]
 
-# banks in four pairs around the crossbar at the inner corner: each pair an MY bank and an R0 bank whose
-# pin edges face one channel, two pairs west of the crossbar and two south of it
+# banks in one row along the south edge of the southwest quadrant: four pairs, each an MY bank and an
+# R0 bank whose pin edges face one channel, pairs back to back. Every channel opens north into the top
+# logic, so no bus crosses a bank on its way to the crossbar at the inner corner, and the only traffic
+# over the banks runs upright on M5 and M7.
 set bank_width 16.72
 set bank_height 84.0
-set pin_channel 20.0
-set pair_gap 5.0
-set crossbar_width 50.0
+set pin_channel 16.0
 set pair_width [expr {2 * $bank_width + $pin_channel}]
-set upper_y [expr {$middle - 2.0 - $bank_height}]
-set lower_y [expr {$upper_y - 8.0 - $bank_height}]
-set pair_right [list \
-  [expr {$middle - $crossbar_width}] \
-  [expr {$middle - $crossbar_width - $pair_width - $pair_gap}] \
-  [expr {$middle - 2.0}] \
-  [expr {$middle - 2.0 - $pair_width - $pair_gap}]]
-set pair_y [list $upper_y $upper_y $lower_y $lower_y]
-foreach pair {0 1 2 3} right $pair_right y $pair_y {
-  set left [expr {$right - $pair_width}]
-  place_macro -macro_name [lindex $banks $pair] -location [list $left $y] -orientation MY
-  place_macro -macro_name [lindex $banks [expr {$pair + 4}]] -location [list [expr {$right - $bank_width}] $y] -orientation R0
+set bank_y [expr {2 * $margin}]
+foreach pair {0 1 2 3} {
+  set left [expr {2 * $margin + (3 - $pair) * $pair_width}]
+  place_macro -macro_name [lindex $banks $pair] -location [list $left $bank_y] -orientation MY
+  place_macro -macro_name [lindex $banks [expr {$pair + 4}]] -location [list [expr {$left + $bank_width + $pin_channel}] $bank_y] -orientation R0
 }
 
 # tiles 2 by 2 toward the inner corner: R180 in the northwest with pins east near the south end,
@@ -79,8 +72,9 @@ foreach name $tiles {x y orient} $places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
-# pins: streams on the west edge beside their input registers, matches and APB on the south edge near the
-# merge, clock and reset at the middle of the south leg, scan east of them; none on the notch edges
+# pins: streams on the west edge above the bank row, map first as it feeds the banks; the clock in the gap
+# between the bank row and the southeast tiles, nearest the middle of the L; matches, APB, reset and scan on
+# the south edge under the southeast tiles; none on the notch edges
 proc place_group {patterns layer edge from to} {
   set ports {}
   foreach pattern $patterns {
@@ -95,13 +89,16 @@ proc place_group {patterns layer edge from to} {
     set along [expr {$along + $step}]
   }
 }
-place_group {kp_*} M4 west 4 92
-place_group {map_*} M4 west 96 178
-place_group {match_*} M5 south 4 40
-place_group {pclk presetn apb_*} M5 south 42 66
-place_group {clk} M5 south [expr {$middle + 1}] [expr {$middle + 1}]
-place_group {rst_n} M5 south [expr {$middle + 2}] [expr {$middle + 2}]
-place_group {scan_*} M5 south [expr {$middle + 6}] [expr {$middle + 40}]
+# the bank row takes the west edge up to its top and the south edge up to its east end
+set row_top [expr {$bank_y + $bank_height}]
+set row_end [expr {2 * $margin + 4 * $pair_width}]
+place_group {map_*} M4 west [expr {$row_top + 6}] [expr {$middle - 6}]
+place_group {kp_*} M4 west [expr {$middle + 4}] [expr {$middle + 106}]
+place_group {clk} M5 south [expr {($row_end + $west_x) / 2}] [expr {($row_end + $west_x) / 2}]
+place_group {rst_n} M5 south [expr {$west_x + 4}] [expr {$west_x + 4}]
+place_group {match_*} M5 south [expr {$west_x + 10}] [expr {$west_x + 46}]
+place_group {pclk presetn apb_*} M5 south [expr {$west_x + 50}] [expr {$west_x + 74}]
+place_group {scan_*} M5 south [expr {$west_x + 84}] [expr {$west_x + 118}]
 
 # well taps, with rows cut 2 um around every macro
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

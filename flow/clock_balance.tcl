@@ -1,0 +1,198 @@
+# Latency balancing of the top's built tree at SS, sourced by cts.tcl with clocks propagated.
+#
+# The tree builder leaves the top's register arrivals spread over about 116 ps at SS (top-route-b): sinks
+# near the clock pin arrive early and those in the far corners late, and the tiles' registers sit early
+# behind their own trees. Skew through the hierarchy is held to 100 ps, so each group of clock pins of clk
+# that arrives early, the sinks of one driving buffer or one tile's clock pin, gets delay buffers right
+# ahead of its driver until its mean arrival lies within half a step of the target. Only the buffers that
+# drive sinks get them, so that no delay is counted twice.
+#
+# A tile's clock pin counts with the tile's own insertion delay, the mean of the clock-tree path arcs of
+# its SS view, so that the tile's registers and not its pin are balanced.
+
+set balance_buffer BUFx4f_ASAP7_75t_L
+set balance_block [ord::get_db_block]
+set balance_dbu [$balance_block getDbUnitsPerMicron]
+
+# the tile's insertion at SS, from its timing view
+proc balance_tile_insertion {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "$lib has no $type arc"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set balance_tile_insertion [balance_tile_insertion $root/build/flow/tile/smu_tile_ss.lib]
+puts [format "clock balance: tile insertion %.1f ps at SS" $balance_tile_insertion]
+
+proc balance_on_clk {pin} {
+  foreach clock [get_property $pin clocks] {
+    if {[get_full_name $clock] eq "clk"} { return 1 }
+  }
+  return 0
+}
+
+# sinks of clk by the pin that drives them: {driver {input pin of the driver} {{sink offset} ...}}
+set balance_mixed [dict create]
+proc balance_groups {} {
+  set groups [dict create]
+  set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(DFF|SDF)} $ref]} { lappend sinks [list $pin 0.0] }
+  }
+  foreach pin [get_pins -hierarchical */clk] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref eq "fakeram_256x128"} { lappend sinks [list $pin 0.0] }
+  }
+  foreach entry $sinks {
+    set pin [lindex $entry 0]
+    if {![balance_on_clk $pin]} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set driver [lindex $drivers 0]
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    # clock buffers have one input; a clock gate's clock input is CLK
+    set input [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]}]
+    if {[llength $input] != 1} continue
+    # a driver that also feeds clock buffers or gates would delay their groups too
+    set key [get_full_name $driver]
+    if {[dict exists $::balance_mixed $key]} continue
+    set mixed 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set load_cell [get_cells -of_objects $load]
+      if {[regexp {^(DFF|SDF|fakeram)} [get_property $load_cell ref_name]]} continue
+      # the tree builder's dummy loads drive nothing
+      foreach output [[sta::sta_to_db_inst $load_cell] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set mixed 1 }
+      }
+    }
+    if {$mixed} {
+      dict set ::balance_mixed $key 1
+      continue
+    }
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list $input {}]
+    }
+    set members [lindex [dict get $groups $key] 1]
+    lappend members $entry
+    dict set groups $key [list $input $members]
+  }
+  # each tile's clock pin on its own, ahead of its tree
+  foreach pin [get_pins -hierarchical */clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "smu_tile"} continue
+    dict set groups "tile:[get_full_name $pin]" [list $pin [list [list $pin $::balance_tile_insertion]]]
+  }
+  return $groups
+}
+
+proc balance_mean {members} {
+  set sum 0.0
+  set count 0
+  foreach member $members {
+    lassign $member pin offset
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set sum [expr {$sum + $arrival + $offset}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc balance_means {groups} {
+  set means [dict create]
+  dict for {key group} $groups {
+    set mean [balance_mean [lindex $group 1]]
+    if {$mean ne ""} { dict set means $key $mean }
+  }
+  return $means
+}
+
+proc balance_summary {means label} {
+  set values [lsort -real [dict values $means]]
+  set count [llength $values]
+  puts [format "clock balance %s: %d groups, mean arrival %.1f to %.1f ps at SS, 5th to 95th percentile %.1f to %.1f ps" \
+    $label $count [lindex $values 0] [lindex $values end] \
+    [lindex $values [expr {$count / 20}]] [lindex $values [expr {$count * 19 / 20}]]]
+}
+
+# one delay buffer right ahead of an input pin, at the pin, made in the database; the timer follows
+set balance_master [[ord::get_db] findMaster $balance_buffer]
+set balance_count 0
+proc balance_insert {input} {
+  set iterm [sta::sta_to_db_pin $input]
+  set feed [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "[get_full_name $input] has no pin shape" }
+  set name clkbal_$::balance_count
+  set buffer [odb::dbInst_create $::balance_block $::balance_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::balance_block ${name}_net]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  incr ::balance_count
+}
+
+# The target is the 95th percentile of the groups' mean arrivals: the few later groups, in the corners
+# farthest from the clock pin, bound the spread from above. Two rounds: the first assumes 20 ps a buffer
+# and rounds to the nearest step, the second adds whole steps of what the first one measured, staying
+# below the target.
+set balance_groups [balance_groups]
+set balance_means [balance_means $balance_groups]
+balance_summary $balance_means before
+set values [lsort -real [dict values $balance_means]]
+set balance_target [lindex $values [expr {[llength $values] * 19 / 20}]]
+puts [format "clock balance: target %.1f ps at SS" $balance_target]
+set step 20.0
+set added [dict create]
+foreach round {1 2} {
+  set inserted 0
+  dict for {key mean} $balance_means {
+    # the first round rounds to the nearest step, the second stays below the target
+    set count [expr {int(floor(($balance_target - $mean) / $step + ($round == 1 ? 0.5 : 0.0)))}]
+    if {$count <= 0} continue
+    set input [lindex [dict get $balance_groups $key] 0]
+    for {set i 0} {$i < $count} {incr i} {
+      balance_insert $input
+    }
+    dict incr added $key $count
+    incr inserted $count
+  }
+  puts "clock balance round $round: $inserted delay buffers"
+  estimate_parasitics -placement
+  set previous $balance_means
+  set balance_means [balance_means $balance_groups]
+  balance_summary $balance_means "after round $round"
+  # the step that the buffers gave, from the groups that got some in this round
+  set gained 0.0
+  set buffers 0
+  dict for {key mean} $balance_means {
+    if {![dict exists $previous $key]} continue
+    set delta [expr {$mean - [dict get $previous $key]}]
+    set count [expr {int(floor(($balance_target - [dict get $previous $key]) / $step + ($round == 1 ? 0.5 : 0.0)))}]
+    if {$count > 0} {
+      set gained [expr {$gained + $delta}]
+      incr buffers $count
+    }
+  }
+  if {$buffers} {
+    set step [expr {max(5.0, $gained / $buffers)}]
+  }
+  puts [format "clock balance round %d: %.1f ps a buffer" $round $step]
+}
+puts "clock balance: $balance_count delay buffers in all, [dict size $balance_mixed] drivers of mixed loads left alone"
+foreach {key mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $balance_means] 0 9] {
+  puts [format "clock balance: late group %s %.1f ps" $key $mean]
+}
