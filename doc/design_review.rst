@@ -60,11 +60,14 @@ are those of the verification plan (``verification.rst``).
    * - DR-6
      - Two rows of four banks do not fit a 162 um quadrant.
      - medium
-     - Four MY/R0 bank pairs sharing pin channels, in an L around the
-       crossbar; quadrant about 180 um.
-     - placed top floorplan and its picture in ``runs/``; routing demand
-       per bin at the inner corner from the top's global route
-       (``make top-congestion``)
+     - Four MY/R0 bank pairs sharing pin channels, first in an L around
+       the crossbar in a 180 um quadrant; after that floorplan overflowed
+       in global route over the pairs (top-route-b), one row of pairs
+       along the south edge in a 194.4 um quadrant.
+     - placed top floorplan and its picture in ``runs/``; the overflow
+       map of top-route-b and the global route of the bank-row
+       floorplan in ``runs/top.rst``; routing demand per bin at the inner
+       corner (``make top-congestion``)
    * - DR-7
      - The crossbar budget under-derated the SRAM and left out skew and
        OCV.

@@ -440,6 +440,17 @@ clocked with the registers beside it. The skew through the hierarchy (top
 registers, SRAM clock pins and tile registers) is measured by flat timing
 of both levels and must stay within 100 ps.
 
+The tree builder leaves the top's arrivals spread by distance from the
+clock pin: on the first floorplan, 446 ps near the pin to 562 ps in the
+far corners at SS. After the tree, ``flow/clock_balance.tcl`` groups the
+clock pins of ``clk`` by the buffer that drives them, and each tile's
+clock pin on its own with the tile's insertion delay (the mean of its
+view's clock-tree path arcs), and puts BUFx4f delay buffers right ahead
+of each early group's driver until its mean arrival reaches the 95th
+percentile of all group means, in two rounds. Only drivers whose loads are
+all sinks get them, so no delay counts twice. Setup and hold repair run
+after it.
+
 Resets
 ------
 
@@ -553,20 +564,30 @@ the northwest quadrant. Its supply pins are its M5 straps.
 
 Two tiles and a channel of 12 um take 151 um, so each tile quadrant holds
 its 2 by 2 group with the tiles toward the inner corner of the L. A bank
-pair is two 16.72 um by 84 um macros with a shared pin channel, about
-44 um by 84 um, so two rows of pairs beside the crossbar need about 180 um
-of the southwest quadrant. The die is 360.72 um square, with its
-northeast quarter outside the core for the camera interface block.
+pair is two 16.72 um by 84 um macros with a shared 16 um pin channel,
+49.44 um wide. A bank blocks M1 to M4, so a route that crosses it sideways
+has only M6; with the pairs in two rows beside the crossbar (the first
+floorplan, 360.72 um square), the crossbar and bank buses crossed the
+pairs and the top's global route overflowed 3,336 edges over them
+(top-route-b in runs/top.rst). The four pairs now stand back to back in
+one row along the south edge of the southwest quadrant, 197.76 um long,
+and every pin channel opens north into the top logic: bank buses leave
+upright on M3, M5 and M7, and only traffic to the south edge crosses the
+row. The row sets the quadrant at 194.4 um, so the die is 388.8 um
+square, with its northeast quarter outside the core for the camera
+interface block.
 
 =================  ===================================================
 item               placement
 =================  ===================================================
 ``u_tile0`` to 3   northwest quadrant, R180
 ``u_tile4`` to 7   southeast quadrant, R0
-banks              southwest quadrant, four MY/R0 pairs in two rows
-stream pins        west edge
-other pins         south edge, ``clk`` and ``rst_n`` near the middle of
-                   the south leg; none on the notch edges
+banks              southwest quadrant, one row of four MY/R0 pairs back
+                   to back along the south edge
+stream pins        west edge above the bank row, map below keypoints
+other pins         south edge: ``clk`` in the gap between the bank row
+                   and the southeast tiles, the rest under those tiles;
+                   none on the notch edges
 =================  ===================================================
 
 RTL freeze
@@ -574,10 +595,12 @@ RTL freeze
 
 The RTL is frozen at commit 61c0256. The tile's outline is fixed at
 69.66 um square, with its signal pins on M4 and M5 on the west edge near
-the north end and its supply pins on its M5 straps, and the top's die is
-the L of 360.72 um by 360.72 um with its northeast quarter (180.36 um
-square) excluded. A later change to the RTL needs a reason from a report,
-a review or a failing test.
+the north end and its supply pins on its M5 straps. The top's die was
+declared with the freeze as the L of 360.72 um by 360.72 um; after the
+global-route report of top-route-b it is the L of 388.8 um by 388.8 um
+with its northeast quarter (194.4 um square) excluded, a floorplan change
+with the RTL unchanged. A later change to the RTL needs a reason from a
+report, a review or a failing test.
 
 Tile port budgets
 -----------------

@@ -168,6 +168,39 @@ DRC is the detailed router's violation count.
      - not reached
      - not read
      - 96,036
+   * - top-route-b, layer adjustments
+     - top
+     - 298a62a flow on the database of 672f3fa
+     - global routing of the same tree, 12 extra iterations
+     - .
+     - .
+     - .
+     - 214 edges (185 on M6)
+     - not reached
+     - .
+     - 96,036
+   * - top-place-h
+     - top
+     - 298a62a
+     - placement (banks in one row, die 388.8 um)
+     - -18.2 (``scan_out`` ports only)
+     - -35.3
+     - -14.3 before repair
+     - 0 (global route without a tree)
+     - not reached
+     - 143,282
+     - 111,699
+   * - top-route-c
+     - top
+     - 298a62a
+     - clock tree, balancing, global routing
+     - -13.4 on global-route parasitics
+     - -33.8
+     - hold repaired (9,647 buffers after the tree)
+     - 0
+     - see ``top.rst``
+     - see ``top.rst``
+     - 111,699
 
 Records
 -------

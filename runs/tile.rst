@@ -122,3 +122,16 @@ DRC ran on 36 of the die's 49 windows, as the command draws them, and
 10,836 markers lie in the 12 rules that stock blocks break too. The scan
 shift simulation of the routed netlist (``make scan-sim-tile``) gives
 SCAN PASS on both chains (942 and 941 flops).
+
+Rebuild at 298a62a
+------------------
+
+The flow's thread count became a per-level setting (four for the tile,
+eight for the top) and the global-route and tree scripts gained top-only
+settings, so every tile stage ran again from its floorplan (``make
+tile-final tile-gds tile-views`` in a separate checkout of 298a62a). The
+final DEF, the netlist, the abstract and the three Liberty views came out
+byte for byte equal to those signed off at 4e07bac, and ``strmcmp`` found
+the two GDS files equal in layout (they differ in their header dates);
+only the SPEF's header date differed. The sign-off of 4e07bac therefore
+stands for the tile of this commit.

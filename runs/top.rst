@@ -270,3 +270,112 @@ hold buffers beside the eight banks, while M7 stays at 9% use. The
 likely fixes are fewer top cells (the size miss), the top logic spread
 into the outer margins of the tile quadrants, and the crossbar buses
 moved up to M7; none has been tried.
+
+Layer adjustments on top-route-b
+--------------------------------
+
+A global route of the same database (top-route-b) with less capacity kept
+back on M6 and M7 (adjustments 0.30 on M2, 0.25 on M3, 0.20 on M4, 0.15 on
+M5 and 0.05 on M6 and M7, in place of 0.25 everywhere; 12 extra
+iterations, congestion allowed, 20 minutes) ended with 214 overflowed
+edges, 185 of them on M6, still in the column of banks between 100 and
+140 um::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             1273791        362951           28.49%             1 /  0 / 23
+   M6             1755279        359566           20.48%             2 /  0 / 185
+   Total          9696768       2535023           26.14%             4 /  3 / 214
+
+Nets whose placed pins lie on both sides of x = 122 um (the east bank of
+the upper row and the lower row's pair gap) numbered 1,436 in the upper
+row's 84 um (bounding boxes of the placed DEF, counted by a one-off script),
+against an estimated 840 M6 tracks over a bank (84 um at a 64 nm pitch,
+less the 0.25 adjustment and about 6% under supply vias): the crossbar's
+inputs from the two western
+pairs, the bank registers and the walker's configuration all cross there.
+
+top-place-h: one row of banks
+-----------------------------
+
+Two floorplans were placed from the netlist of top-place-g and globally
+routed without a clock tree (same adjustments as above), each on a die of
+388.8 um:
+
+* the two rows of pairs kept, with 12 um between pairs and 22 um between
+  the rows: overflow again after the first pass (the run was stopped in
+  its extra iterations);
+* the four pairs back to back in one row along the south edge, each pin
+  channel 16 um and opening north: no overflow, 1.44 m of wire, M6 at 11%
+  and M7 at 5% use, placed HPWL 1.03 m against 1.16 m for top-place-g.
+
+The second is the floorplan from 298a62a on. Its placement with four
+threads ended at -15.5 ps, TNS -27 ps, on three paths from a northwest
+tile's ``scan_out`` to the top's ``scan_out`` ports, which now sit under
+the southeast tiles.
+
+``make top-report`` at 298a62a (eight threads, the flow of record)::
+
+   setup_wns_ss_ps        -18.2
+   setup_tns_ss_ps        -35.3
+   hold_wns_ff_ps         -14.3
+   cells                  143282
+   slvt_pct               21.9
+   core_area_um2          111699.1
+   utilization_pct        61.7
+
+   -18.2   5  u_tile3/scan_out[0]   scan_out[6]
+   -17.1   5  u_tile3/scan_out[1]   scan_out[7]
+    21.1  14  map_tvalid            u_map_in/entry_data[0][51]$_DFFE_PP_/D
+    21.4  21  u_walker/u_line_fwd/coef_y[69]$_DFF_P_/QN   u_walker/u_line_fwd/partial_y_low[29]$_DFF_P_/D
+
+Every function path meets by 21 ps or more. The two misses run from the
+farthest northwest tile (``u_tile3``, its pins about 290 um above the
+south edge) to the ``scan_out`` ports under the southeast tiles, about
+480 um of wire against the 469 ps that the function mode gives a scan
+port. The placer used the southwest logic area above the bank row, the
+channels between tiles, the margin under the southeast tiles and the
+west margin of the northwest quadrant, and left the tile quadrants'
+outer margins empty (``runs/smu_top_place.png``).
+
+top-route-c: tree, balancing and global route on the bank row
+-------------------------------------------------------------
+
+The tree stage (298a62a) built the register tree on 13,194 sinks (depth 8
+to 9, 266 um of average sink wire), joined each SRAM clock 4.2 to 13.6 um
+from a leaf buffer, and balanced the tree::
+
+   clock balance before: 923 groups, mean arrival 420.1 to 590.6 ps at SS, 5th to 95th percentile 497.7 to 549.3 ps
+   clock balance after round 2: 923 groups, mean arrival 534.2 to 590.6 ps at SS, 5th to 95th percentile 538.7 to 554.6 ps
+   clock balance: 1223 delay buffers in all, 1 drivers of mixed loads left alone
+
+Setup repair after the tree ended at -41.5 ps on ``scan_out[6]`` (three
+endpoints, all ``scan_out`` ports); hold repair inserted 9,647 buffers,
+against 12,362 in top-route-b. Global routing then converged after 10
+extra iterations with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1551915        464020           29.90%             0 /  0 /  0
+   M3             2192433        647739           29.54%             0 /  0 /  0
+   M4             1694156        376229           22.21%             0 /  0 /  0
+   M5             1961630        298780           15.23%             0 /  0 /  0
+   M6             2129076        248815           11.69%             0 /  0 /  0
+   M7             2750253        128881            4.69%             0 /  0 /  0
+   Total         12279463       2164464           17.63%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1509123 um
+
+On global-route parasitics setup read -98.0 ps on 1,225 endpoints (the
+walker's line coefficients, ``u_walker/u_line_fwd/coef_c``); repair
+brought it to -13.4 ps on seven endpoints, the map stream's input
+registers (``u_map_in/entry_data``).
+
+Clock balancing
+---------------
+
+``flow/clock_balance.tcl`` was tried on a tree built from the
+top-place-g placement (placement parasitics, SS): group means went from
+432 to 561 ps (5th to 95th percentile 449 to 536 ps) to 515 to 561 ps
+(522 to 539 ps) with 3,117 BUFx4f delay buffers, about 14 to 17 ps each.
+Per pin, top registers then arrive at 515 to 562 ps, the SRAM clock pins
+at 532 to 539 ps, and tile registers at 519 to 552 ps (tile pin arrival
+plus the 91.7 to 118.5 ps clock-tree path arcs of its view): 47 ps from
+first to last, against 116 ps before.

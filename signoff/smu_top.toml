@@ -1,5 +1,7 @@
 include = "signoff/smu_top.limits.toml"
 design = "designs/smu_top.json"
+# the top holds seven times the tile's cells and eight tile copies, so its tools get four times the time
+patience = 4
 
 [files]
 synth = "build/flow/top/synth.v"
