@@ -29,9 +29,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair on the extracted parasitics, with placement estimates for the nets that it makes or changes.
-# A global route ahead of the repair made the repair estimate those nets from global routes, and at
-# the top it stopped on a net whose new route reached one of its three pins (RSZ-0074, top-route-c).
+# The top's repair does not run yet. With a global route in this session the repair estimates the
+# nets that it changes from global routes and stopped on one that reached one of its three pins
+# (RSZ-0074); without one, the router's incremental callbacks crashed on the first pin swap (both in
+# top-route-c). The routed top is kept as it is, and its timing misses stand in signoff/pending.
+if {$level eq "top"} {
+  puts "eco: the top's repair is not run; its routed database stands unrepaired"
+  write_db $build/eco.odb
+  exit
+}
+
+# The router keeps its state only within a session, so the routed nets get their guides again
+# before the incremental round.
+global_route -allow_congestion
+global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
@@ -57,9 +68,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new, resized or moved"
 global_connect
-
-# guides for every net, then the router takes the nets without wires
-global_route -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_antennas
 

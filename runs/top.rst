@@ -379,3 +379,32 @@ Per pin, top registers then arrive at 515 to 562 ps, the SRAM clock pins
 at 532 to 539 ps, and tile registers at 519 to 552 ps (tile pin arrival
 plus the 91.7 to 118.5 ps clock-tree path arcs of its view): 47 ps from
 first to last, against 116 ps before.
+
+Detailed routing of top-route-c showed the router's own count fall from
+30,181 violations after its first pass to 3,234, 2,011, 50, 3 and 0, in
+77 minutes on eight threads (34.6 GB at its peak)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1246021 um.
+   Total number of vias = 1531919.
+
+The ECO stage extracted the routed top and read setup -29.1 ps and hold
+-12.1 ps (84 setup endpoints, the worst again ``u_map_in/entry_data``),
+then stopped in its first repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_walker/frame_pair\[0\]$_SDFFE_PN0P_/QN' and net 'u_walker/_02444_' at grid (35625, 120555): found route to 1 pins, expected 3
+
+The stage had globally routed the routed database before the repair, so
+the repair estimated the nets that it changed from global routes. With
+the repair moved ahead of the global route (a4af096), it crashed on its
+first pin swap, in the global router's incremental callback::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# odb::dbITerm::disconnect() in /usr/local/bin/openroad.bin
+    4# rsz::SwapPinsMove::swapPins(sta::Instance*, sta::LibertyPort*, sta::LibertyPort*) in /usr/local/bin/openroad.bin
+
+The ECO stage now leaves the top unrepaired and says so in its log; the
+tile's stage is the one it was. The routed top goes to fill, GDS and
+sign-off with these misses. Not tried: the repair on placement estimates
+after a global route, or ``repair_timing -skip_pin_swap``.
