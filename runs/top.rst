@@ -408,3 +408,43 @@ The ECO stage now leaves the top unrepaired and says so in its log; the
 tile's stage is the one it was. The routed top goes to fill, GDS and
 sign-off with these misses. Not tried: the repair on placement estimates
 after a global route, or ``repair_timing -skip_pin_swap``.
+
+top-route-c: the routed top, scan, targets and flat timing
+----------------------------------------------------------
+
+The routed top of 2d0c9f0 was filled and streamed (``make top-gds``; the
+SRAM cells stay empty in the stream). On its final netlist:
+
+* ``make scan-sim-top``: SCAN PASS, 31,525 scan flops on 17 chains, 16 of
+  1,876 to 1,878 flops on ``clk`` (the top's part and one tile chain each)
+  and one of 1,496 on ``pclk``;
+* ``make targets``: TARGETS PASS, SLVT 20.38% of the top's 157,334 cells,
+  14.87% over the whole design, channels 11.796 to 11.844 um;
+* the floorplan and scan check on the placed top (top-place-h) passed.
+
+``make flat-timing`` on sign-off's netlists and parasitics of this top
+and of the tile (FLAT FAIL)::
+
+   Whole design          SS (ps)     FF (ps)
+   worst setup                -73.6        74.9
+   worst hold                   0.4       -32.3
+   u_tile5      -73.6    117.5     334.3    197.2    128 u_bank3
+   u_tile7       -2.2     89.2     381.2    190.8    128 u_bank5
+   group                              pins   SS min   SS max   FF min   FF max
+   top registers                     14973    369.7    524.0    244.1    360.0
+   SRAM clock pins (estimate)            8    483.1    492.3    302.9    311.8
+   tile registers                    15064    533.2    608.7    336.4    400.8
+   spread at SS: 239.0 ps against 100 ps
+   spread at FF: 156.7 ps against 100 ps
+
+The balancing of the tree had brought the group means to 534 to 591 ps at
+SS on placement estimates of the clock wires (``set_wire_rc -clock
+-layer M5``). Routed, the top's registers arrive 60 to 170 ps earlier,
+while the tiles' registers, behind the delay buffers put ahead of their
+pins, stay near the target: the tile groups are now the late end of the
+spread, and the balance has to be made on routed or global-route
+parasitics. The two crossbar misses start at ``u_bank3`` (the westernmost pair, its
+channel about 19 um from the west edge) and ``u_bank5`` (the second pair
+from the east) and end at the southeast tiles. The table's largest-net column counts the capture
+clock net, so it names a clock buffer for four tiles; that column needs
+the clock nets left out.

@@ -78,3 +78,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# inputs that the interface leaves unread (doc/interface.rst): APB registers are word-addressed,
+# no register is wider than 24 bits, and map_tuser[15] is unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "map_tuser[15]"]
+reason = "the interface ignores these bits: byte address bits [1:0], write data above bit 23, map_tuser[15]"
+
+# clock-domain crossings between pclk and clk (doc/specification.rst, Configuration crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_ack", "u_cfg_sync.config_request", "u_cfg_sync.status_ack", "u_cfg_sync.status_request"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cfg_sync.u_rst_n_sync.meta", "u_rst_core.u_sync.meta"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted and released through reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_cfg_sync.u_presetn_sync.meta", "u_rst_apb.u_sync.meta"]
+modes = ["func"]
+reason = "asynchronous APB reset, asserted and released through reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_apb.rst_core_n"]
+modes = ["func"]
+reason = "the APB side's internal reset, synchronized into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.committed"]
+to = ["u_cfg_sync.pending"]
+reason = "the committed configuration is held while its request toggle crosses; the core loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.snapshot"]
+to = ["u_cfg_sync.core_has_cfg", "u_cfg_sync.stat_kept_count", "u_cfg_sync.stat_kp_count"]
+reason = "the status snapshot is held while its request toggle crosses; the APB side loads it on the synchronized toggle"

@@ -6,47 +6,51 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top placed](runs/smu_top_place.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac). The top `smu_top` is placed and meets its placed timing and its timing after the clock tree, but its global routing did not converge, so it has no routed layout, GDS or sign-off run yet (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` is routed to GDS on its second floorplan (one row of banks along the south edge, die 388.8 um) with no router violations, but its ECO repair does not run yet, and `signoff run` on it fails on setup and hold, slew and capacitance, and the equivalence of the tiles' scan inputs; flat timing misses two crossbar entries and the 100 ps skew (see Status).
 
 ## Targets and results
 
-Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`) unless a row says otherwise. Top figures are from the flow's own placed report (`build/flow/top/place_report.txt`) of the run named in the row: SS (0.63 V, 100 C) with 5% OCV, 28 ps setup uncertainty, ideal clocks and estimated parasitics, not from `signoff`.
+Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile rebuilt at 298a62a is byte for byte the same) unless a row says otherwise. Top figures are from `signoff run signoff/smu_top.toml` on the routed top of 2d0c9f0 (top-route-c) where the row says sign-off, else from the flow's own reports of the named run.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | +4.6 ps placed, TNS 0 (top-place-g, 672f3fa); +0.14 ps after the clock tree and its repair (top-route-b) |
-| hold at FF | 0 ps | +2.1 ps routed (sign-off) | -14.3 ps placed; repaired after the tree with 12,362 buffers |
-| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | not run on a routed top (open) |
-| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **144,310 placed** (open) |
-| SLVT share (`make targets`) | at most 25% of cells | 9.8% placed, 9.7% routed | 21.7% placed; 16.0% over the whole design with eight tiles, placed (top-place-e) |
-| tile utilization | 58% | 57.8% placed, 61.0% routed with tree and hold buffers | . |
-| channels between tiles | at most 12 um | . | 11.796 to 11.800 um |
-| static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | not run |
-| power | | 8.76 mW for one tile on the workload (sign-off) | not run |
-| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | not run |
-| routing layers | tile M1-M5, top M1-M7, M8/M9 power | M5 (sign-off) | M7 signals, M9 supplies in the flow |
+| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | **-29.2 ps** routed, 84 endpoints, map input registers (sign-off; ECO repair not run); -18.2 ps placed (top-place-h, only two `scan_out` ports) |
+| hold at FF | 0 ps | +2.1 ps routed (sign-off) | **-12.1 ps** routed, 256 endpoints (sign-off); 9,647 hold buffers after the tree, 924 more at global route |
+| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL**: slack, electrical, equiv (tile scan inputs); structure and crossings failed for want of entries, which pass in a rerun of those checks with the entries added; size and goals open |
+| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **about 135,000** counted by sign-off (buffers and ties aside), 157,334 routed (open) |
+| SLVT share (`make targets`) | at most 25% of cells | 9.66% routed | 20.38% routed; 14.87% over the whole design with eight tiles |
+| tile utilization | 58% | 57.83% placed, 60.49% routed with tree and hold buffers | . |
+| channels between tiles | at most 12 um | . | 11.796 to 11.844 um (`make targets`, routed top) |
+| skew through the hierarchy (`make flat-timing`) | 100 ps | . | **239.0 ps at SS, 156.7 ps at FF** (top registers 370 to 524 ps, tile registers 533 to 609 ps at SS) |
+| crossbar table (`make flat-timing`) | all met at SS and FF | . | **u_tile5 -73.6 ps and u_tile7 -2.2 ps setup at SS**; others +45.4 to +174.7 ps; hold at FF +22.3 ps and more (`runs/crossbar_ss_ff.rst`) |
+| static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | see Status |
+| power | | 8.76 mW for one tile on the workload (sign-off) | see Status |
+| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | LVS passes (sign-off: metal traced to pins; tiles not checked inside); DRC see Status; router violations 0 |
+| routing layers | tile M1-M5, top M1-M7, M8/M9 power | M5 (sign-off) | M7 signals, M9 supplies (sign-off grid passes) |
 | `PRODUCTS` | 8 to 16 | 16 | . |
 | throughput, `FIGURE keypoint_cycles` | at most 24 | . | **25** (mean 24.20; open) |
-| bench runs | 10 runs, BENCH PASS | all pass, also on the synthesized and routed netlists (gatesim 20 of 20) | all pass |
-| coverage, 90% of lines and branches | from RTL freeze, in CI | pass (sign-off and CI) | pass (`--only coverage` at 4957fc8; in CI from then on) |
-| mutants, 85% of 30 and 70% of 20 control | | pass (sign-off) | pass (CI) |
-| scan shift simulation (`make scan-sim-tile`, `scan-sim-top`) | every chain | SCAN PASS, chains of 942 and 941 flops, routed netlist | SCAN PASS on the placed top (top-place-g) with the routed tile: 16 chains of 1,876 to 1,878 flops and one of 1,496 (pclk), 31,525 scan flops in all |
+| bench runs | 10 runs, BENCH PASS | all pass, also on the synthesized and routed netlists (gatesim 20 of 20) | all pass, also gatesim 20 of 20 on the routed top (sign-off) |
+| coverage, 90% of lines and branches | from RTL freeze, in CI | pass (sign-off and CI) | pass (sign-off and CI) |
+| mutants, 85% of 30 and 70% of 20 control | | pass (sign-off) | pass (sign-off) |
+| scan shift simulation (`make scan-sim-tile`, `scan-sim-top`) | every chain | SCAN PASS, chains of 942 and 941 flops, routed netlist | SCAN PASS on the routed top with the routed tile: 16 chains of 1,876 to 1,878 flops and one of 1,496 (pclk) |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | XCHECK PASS on the RTL of both levels | |
-| flat timing and crossbar table (`make flat-timing`) | all crossbar paths met at SS and FF, skew within 100 ps | not run on routed netlists | not run on routed netlists |
 
 ## Status
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the whole RTL, the top testbench with ten runs, the constraints of both levels and modes, the flow of both levels from synthesis to GDS (floorplan, grid, scan, placement, clock tree, routing, ECO, fill, GDS, hand-off views), and the tile's sign-off.
 
-RTL freeze is declared at 61c0256 (see the specification's Floorplan section): the tile's outline is 69.66 um square with its pins on the west edge, and the top's die is the 360.72 um square L with its northeast quarter excluded. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL freeze sections): the tile's outline is 69.66 um square with its pins on the west edge. The top's die, declared then as the 360.72 um square L, is the 388.8 um square L with its northeast quarter excluded from 298a62a on, after the global-route report of top-route-b; the RTL did not change. Later RTL changes need a reason from a report, a review or a failing test.
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- The routed top. The first tree (top-route-a) hung the SRAM clocks 174 ps behind their leaf buffers and the stream pins were crowded off the die by an integer division in the floorplan; both are fixed (672f3fa). The rebuilt top (top-route-b) meets setup after its tree, but its global routing overflows by 3,336 edges (2,299 on M6), all in the southwest quadrant at the crossbar, the bank channels and the south edge (`runs/top.rst`). Its detailed routing, GDS, sign-off, flat timing, crossbar table, skew through the hierarchy, IR drop and power have not been run, and the top's scan shift simulation has run only on its placed netlist.
-- Clock latency at the top spreads from about 230 ps at the clock gates to 507 ps at SS after the tree, so the skew through the hierarchy is likely over its 100 ps; it has not been measured flat.
-- The top's own logic is 144,753 cells, over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
+- The routed top is not repaired. Detailed routing ended with no violation, but the ECO stage's repair stopped on the top (RSZ-0074 after a global route in its session, then a crash in the global router's callback without one; `runs/top.rst`), so the stage now passes the routed top on unrepaired. Sign-off finds setup -29.2 ps at SS (84 map-stream input registers), hold -12.1 ps at FF (256 endpoints, keypoint descriptors into the walker's gated descriptor registers), and 59 slew and 11 capacitance pins over their limits. Not tried: the repair on placement estimates, or without pin swaps.
+- Skew through the hierarchy is 239.0 ps at SS and 156.7 ps at FF in flat timing, against 100 ps. The tree was balanced (`flow/clock_balance.tcl`) on placement estimates of the clock wires; after routing the top's registers arrive 370 to 524 ps at SS and the tiles' registers, behind their delay buffers, 533 to 609 ps. The balancing needs the routed or global-route parasitics.
+- Crossbar: u_tile5 misses setup at SS by 73.6 ps and u_tile7 by 2.2 ps, from `u_bank3` (the westernmost pair) and `u_bank5`; the other entries meet (`runs/crossbar_ss_ff.rst`). The table's largest net is by capacitance and counts the capture clock net, so that column names clock buffers for half the tiles.
+- Equivalence: scan stitching drives each tile's `scan_in` from the last top flop of its chain, where the synthesized netlist takes it from the top's `scan_in` port, so sign-off's equivalence fails on those 16 macro inputs. Stitching each chain port, tile, top flops, port would keep the tile inputs and also give the `scan_out` ports (at -18 ps placed from the farthest tile) a top flop near them.
+- `structure` (11 unread APB and `map_tuser` input bits) and `crossings` (no entries for the configuration and status crossings and the resets) failed in the whole run; `signoff/smu_top.toml` now lists them, and a rerun of those two checks alone passes (structure 7 of 7, crossings 8 of 8). The whole run has not been repeated with them.
+- The top's own logic is about 135,000 cells by sign-off's count (143,282 placed), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
-- Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
+- Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, a temperature bit of tile 6's weight product, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
 - SRAM timing rests on the kit's typical-only `fakeram_256x128` view with a 10% derate, so figures on bank paths are estimates.
 - The scan shift simulation keeps only the cells on the scan, enable and clock paths, and its cell models carry no timing, so shift timing and hold are left to sign-off's shift mode.
 - The four-state check covers one reset sequence (both resets at their minimum length) on a flattened netlist of the RTL.
@@ -70,7 +74,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone with an empty HOME at 515b5ad in 20 minutes on this machine.
+`bash .ci/run` passed from a fresh clone with an empty HOME at aaa627f in 21 minutes on this machine.
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
