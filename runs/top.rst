@@ -448,3 +448,22 @@ channel about 19 um from the west edge) and ``u_bank5`` (the second pair
 from the east) and end at the southeast tiles. The table's largest-net column counts the capture
 clock net, so it names a clock buffer for four tiles; that column needs
 the clock nets left out.
+
+Sign-off of top-route-c
+-----------------------
+
+``signoff run signoff/smu_top.toml --record`` on the routed top of
+2d0c9f0 (the tile's PASS of 4e07bac under it), 41 minutes::
+
+   SIGNOFF FAIL smu_top (not signed off): 18 passed; failed: equiv, rtl, structure, crossings, ir, drc, slack, clocks, electrical; open: size, goals
+   figures: power_mw=194.47 setup_slack_ns=-0.02916 hold_slack_ns=-0.012081 wire_length_um=1.246e+06 cell_area_um2=19872
+
+Passed: lock, placement, bench, design, grid, coverage, mutants, gatesim
+(20 of 20), macros, parasitics, corners, power, LVS, exceptions,
+constrained, sdc, routing and levels. The misses, each in
+``signoff/pending``: slack and electrical (the ECO repair not run), one
+clock pin's slew at TT, IR drop 15.7% on VDD and 3.0% on VSS, 585 DRC
+markers of M6.W.2, the tiles' scan inputs in equiv and rtl, the RTL
+comparison of ``u_map_in``'s entry arrays, and structure and crossings for
+want of entries that now exist. The layout picture is
+``runs/smu_top_route.png``.

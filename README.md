@@ -4,7 +4,7 @@ SUWANNEE-SMU is the epipolar descriptor matcher of a stereo headset SoC. For eac
 
 The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu_top` (stream inputs, walker, eight 256x128 SRAM banks, crossbar, merge, match output, APB registers) and the scoring tile `smu_tile` (16 INT8 products a cycle and the online softmax), placed eight times.
 
-![smu_top placed](runs/smu_top_place.png)
+![smu_top routed](runs/smu_top_route.png)
 
 The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` is routed to GDS on its second floorplan (one row of banks along the south edge, die 388.8 um) with no router violations, but its ECO repair does not run yet, and `signoff run` on it fails on setup and hold, slew and capacitance, and the equivalence of the tiles' scan inputs; flat timing misses two crossbar entries and the 100 ps skew (see Status).
 
@@ -16,16 +16,16 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile reb
 |---|---|---|---|
 | setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | **-29.2 ps** routed, 84 endpoints, map input registers (sign-off; ECO repair not run); -18.2 ps placed (top-place-h, only two `scan_out` ports) |
 | hold at FF | 0 ps | +2.1 ps routed (sign-off) | **-12.1 ps** routed, 256 endpoints (sign-off); 9,647 hold buffers after the tree, 924 more at global route |
-| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL**: slack, electrical, equiv (tile scan inputs); structure and crossings failed for want of entries, which pass in a rerun of those checks with the entries added; size and goals open |
+| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL** (18 passed): slack, electrical, clocks (one pin's slew), IR drop, DRC, equiv (tile scan inputs), rtl; structure and crossings failed for want of entries, which pass in a rerun of those checks with the entries added; size and goals open |
 | cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **about 135,000** counted by sign-off (buffers and ties aside), 157,334 routed (open) |
 | SLVT share (`make targets`) | at most 25% of cells | 9.66% routed | 20.38% routed; 14.87% over the whole design with eight tiles |
 | tile utilization | 58% | 57.83% placed, 60.49% routed with tree and hold buffers | . |
 | channels between tiles | at most 12 um | . | 11.796 to 11.844 um (`make targets`, routed top) |
 | skew through the hierarchy (`make flat-timing`) | 100 ps | . | **239.0 ps at SS, 156.7 ps at FF** (top registers 370 to 524 ps, tile registers 533 to 609 ps at SS) |
 | crossbar table (`make flat-timing`) | all met at SS and FF | . | **u_tile5 -73.6 ps and u_tile7 -2.2 ps setup at SS**; others +45.4 to +174.7 ps; hold at FF +22.3 ps and more (`runs/crossbar_ss_ff.rst`) |
-| static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | see Status |
-| power | | 8.76 mW for one tile on the workload (sign-off) | see Status |
-| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | LVS passes (sign-off: metal traced to pins; tiles not checked inside); DRC see Status; router violations 0 |
+| static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | **15.7% VDD, 3.0% VSS** (sign-off, fed at its M9 pins) |
+| power | | 8.76 mW for one tile on the workload (sign-off) | 194.47 mW for the whole top with its eight tiles and 6 mW a bank (sign-off) |
+| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | LVS passes (sign-off: metal traced to pins; tiles not checked inside); **DRC 585 markers of M6.W.2** (305 of 1,521 windows); router violations 0 |
 | routing layers | tile M1-M5, top M1-M7, M8/M9 power | M5 (sign-off) | M7 signals, M9 supplies (sign-off grid passes) |
 | `PRODUCTS` | 8 to 16 | 16 | . |
 | throughput, `FIGURE keypoint_cycles` | at most 24 | . | **25** (mean 24.20; open) |
@@ -47,6 +47,9 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
 - Skew through the hierarchy is 239.0 ps at SS and 156.7 ps at FF in flat timing, against 100 ps. The tree was balanced (`flow/clock_balance.tcl`) on placement estimates of the clock wires; after routing the top's registers arrive 370 to 524 ps at SS and the tiles' registers, behind their delay buffers, 533 to 609 ps. The balancing needs the routed or global-route parasitics.
 - Crossbar: u_tile5 misses setup at SS by 73.6 ps and u_tile7 by 2.2 ps, from `u_bank3` (the westernmost pair) and `u_bank5`; the other entries meet (`runs/crossbar_ss_ff.rst`). The table's largest net is by capacitance and counts the capture clock net, so that column names clock buffers for half the tiles.
 - Equivalence: scan stitching drives each tile's `scan_in` from the last top flop of its chain, where the synthesized netlist takes it from the top's `scan_in` port, so sign-off's equivalence fails on those 16 macro inputs. Stitching each chain port, tile, top flops, port would keep the tile inputs and also give the `scan_out` ports (at -18 ps placed from the farthest tile) a top flop near them.
+- DRC at the top: 585 markers of M6.W.2 (M6 over 640 nm wide) from about (110.6, 92.5) um, just north of the bank row, on the 305 windows that the deck ran; not read yet. One clock pin's slew is 60.9 ps at TT against 60 ps (`u_bank1/sram_write`).
+- Static IR drop at the top is 15.7% on VDD at a clock buffer in the strip between the bank row's east end and the lower southeast tile (110 mV) and 3.0% on VSS at `u_tile1`, against 2% (sign-off, fed over the M9 pins). The grid in that strip has not been read.
+- Sign-off's RTL comparison of the top fails: 2,328 of 16,362 registers differ and 453 RTL registers have no partner, all in `u_map_in`'s entry arrays, whose netlist names (`entry_data[0][256]` and up) the RTL lacks; 272 macro inputs differ or are unmatched (the tile scan inputs above and tile `op_data` bits). Not diagnosed.
 - `structure` (11 unread APB and `map_tuser` input bits) and `crossings` (no entries for the configuration and status crossings and the resets) failed in the whole run; `signoff/smu_top.toml` now lists them, and a rerun of those two checks alone passes (structure 7 of 7, crossings 8 of 8). The whole run has not been repeated with them.
 - The top's own logic is about 135,000 cells by sign-off's count (143,282 placed), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
