@@ -193,13 +193,13 @@ DRC is the detailed router's violation count.
    * - top-route-c
      - top
      - 298a62a
-     - clock tree, balancing, global routing
-     - -13.4 on global-route parasitics
-     - -33.8
-     - hold repaired (9,647 buffers after the tree)
+     - GDS and sign-off (SIGNOFF FAIL, 18 checks passed)
+     - -29.2 (sign-off, unrepaired)
+     - -556 (sign-off)
+     - -12.1 (sign-off)
      - 0
-     - see ``top.rst``
-     - see ``top.rst``
+     - 0 router; 585 M6.W.2 (sign-off deck)
+     - 157,334
      - 111,699
 
 Records
