@@ -175,8 +175,17 @@ for {set index 0} {$index < $chains} {incr index} {
   set flops {}
   set clocks {}
   set end ""
+  set entered ""
   while {[llength $next] == 1} {
     lassign [lindex $next 0] kind object
+    # a top chain passes through its tile, from the tile's scan input to the matching scan output
+    if {$kind eq "block" && $entered eq ""} {
+      set entered "[[$object getInst] getName]/[[$object getMTerm] getName]"
+      set entered_after [llength $flops]
+      set output [[$object getInst] findITerm [string map {scan_in scan_out} [[$object getMTerm] getName]]]
+      set next [successors [$output getNet]]
+      continue
+    }
     if {$kind ne "flop"} { set end [list $kind $object]; break }
     if {[dict exists $on_chain [$object getName]]} { fail "scan_in\[$index\] meets [$object getName] a second time"; break }
     dict set on_chain [$object getName] $index
@@ -191,14 +200,15 @@ for {set index 0} {$index < $chains} {incr index} {
     fail "scan chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
   }
   lassign $end kind object
+  set wanted "scan_out\[$index\]"
+  if {$kind ne "port" || [$object getName] ne $wanted} { fail "scan chain $index does not end at $wanted" }
   if {$level eq "tile" || $index == 16} {
-    set wanted "scan_out\[$index\]"
-    if {$kind ne "port" || [$object getName] ne $wanted} { fail "scan chain $index does not end at $wanted" }
+    if {$entered ne ""} { fail "scan chain $index passes through $entered" }
     if {$index == 16 && [dict keys $clocks] ne "pclk"} { fail "scan chain 16 is not the pclk chain" }
   } else {
     set wanted "u_tile[expr {$index / 2}]/scan_in\[[expr {$index % 2}]\]"
-    set name [expr {$kind eq "block" ? "[[$object getInst] getName]/[[$object getMTerm] getName]" : ""}]
-    if {$name ne $wanted} { fail "scan chain $index does not enter $wanted" }
+    if {$entered ne $wanted} { fail "scan chain $index does not enter $wanted first" }
+    if {$entered ne "" && $entered_after} { fail "scan chain $index has $entered_after top flops ahead of $wanted" }
     if {[dict keys $clocks] ne "clk"} { fail "scan chain $index is not a clk chain" }
   }
   puts "check: scan chain $index, [llength $flops] flops of [dict keys $clocks]"

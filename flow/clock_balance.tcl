@@ -1,11 +1,14 @@
-# Latency balancing of the top's built tree at SS, sourced by cts.tcl with clocks propagated.
+# Latency balancing of the top's built tree at SS, sourced with clocks propagated by cts.tcl on placement
+# estimates and by groute.tcl on global routes, each of which gives balance_estimate.
 #
 # The tree builder leaves the top's register arrivals spread over about 116 ps at SS (top-route-b): sinks
 # near the clock pin arrive early and those in the far corners late, and the tiles' registers sit early
 # behind their own trees. Skew through the hierarchy is held to 100 ps, so each group of clock pins of clk
 # that arrives early, the sinks of one driving buffer or one tile's clock pin, gets delay buffers right
 # ahead of its driver until its mean arrival lies within half a step of the target. Only the buffers that
-# drive sinks get them, so that no delay is counted twice.
+# drive sinks get them, so that no delay is counted twice. A group that arrives late loses the delay
+# buffers that an earlier pass put ahead of it, since the placement estimate of clock wire is short of
+# the routed one (tile registers 533 to 609 ps against top registers 370 to 524 ps at SS, top-route-c).
 #
 # A tile's clock pin counts with the tile's own insertion delay, the mean of the clock-tree path arcs of
 # its SS view, so that the tile's registers and not its pin are balanced.
@@ -126,7 +129,11 @@ proc balance_summary {means label} {
 
 # one delay buffer right ahead of an input pin, at the pin, made in the database; the timer follows
 set balance_master [[ord::get_db] findMaster $balance_buffer]
+# names go on from those of an earlier pass
 set balance_count 0
+foreach inst [$balance_block getInsts] {
+  if {[regexp {^clkbal_(\d+)$} [$inst getName] -> index] && $index >= $balance_count} { set balance_count [expr {$index + 1}] }
+}
 proc balance_insert {input} {
   set iterm [sta::sta_to_db_pin $input]
   set feed [$iterm getNet]
@@ -145,6 +152,23 @@ proc balance_insert {input} {
   incr ::balance_count
 }
 
+# the delay buffer right ahead of an input pin, if there is one, taken out
+proc balance_remove {input} {
+  set iterm [sta::sta_to_db_pin $input]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver [$other getInst] }
+  }
+  if {$driver eq "" || ![string match clkbal_* [$driver getName]] || [llength [$net getITerms]] != 2} { return 0 }
+  set feed [[$driver findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $iterm connect $feed
+  return 1
+}
+
 # The target is the 95th percentile of the groups' mean arrivals: the few later groups, in the corners
 # farthest from the clock pin, bound the spread from above. Two rounds: the first assumes 20 ps a buffer
 # and rounds to the nearest step, the second adds whole steps of what the first one measured, staying
@@ -159,40 +183,47 @@ set step 20.0
 set added [dict create]
 foreach round {1 2} {
   set inserted 0
+  set removed 0
+  set moved [dict create]
   dict for {key mean} $balance_means {
     # the first round rounds to the nearest step, the second stays below the target
     set count [expr {int(floor(($balance_target - $mean) / $step + ($round == 1 ? 0.5 : 0.0)))}]
-    if {$count <= 0} continue
     set input [lindex [dict get $balance_groups $key] 0]
-    for {set i 0} {$i < $count} {incr i} {
-      balance_insert $input
+    if {$count > 0} {
+      for {set i 0} {$i < $count} {incr i} {
+        balance_insert $input
+      }
+      dict incr added $key $count
+      dict set moved $key $count
+      incr inserted $count
+    } elseif {$count < 0 && $round == 1} {
+      set taken 0
+      while {$taken < -$count && [balance_remove $input]} {
+        incr taken
+      }
+      if {$taken} { dict set moved $key -$taken }
+      incr removed $taken
     }
-    dict incr added $key $count
-    incr inserted $count
   }
-  puts "clock balance round $round: $inserted delay buffers"
-  estimate_parasitics -placement
+  puts "clock balance round $round: $inserted delay buffers added, $removed removed"
+  balance_estimate
   set previous $balance_means
   set balance_means [balance_means $balance_groups]
   balance_summary $balance_means "after round $round"
-  # the step that the buffers gave, from the groups that got some in this round
+  # the step that the buffers gave, from the groups that changed in this round
   set gained 0.0
   set buffers 0
-  dict for {key mean} $balance_means {
-    if {![dict exists $previous $key]} continue
-    set delta [expr {$mean - [dict get $previous $key]}]
-    set count [expr {int(floor(($balance_target - [dict get $previous $key]) / $step + ($round == 1 ? 0.5 : 0.0)))}]
-    if {$count > 0} {
-      set gained [expr {$gained + $delta}]
-      incr buffers $count
-    }
+  dict for {key count} $moved {
+    if {![dict exists $previous $key] || ![dict exists $balance_means $key]} continue
+    set gained [expr {$gained + abs([dict get $balance_means $key] - [dict get $previous $key])}]
+    incr buffers [expr {abs($count)}]
   }
   if {$buffers} {
     set step [expr {max(5.0, $gained / $buffers)}]
   }
   puts [format "clock balance round %d: %.1f ps a buffer" $round $step]
 }
-puts "clock balance: $balance_count delay buffers in all, [dict size $balance_mixed] drivers of mixed loads left alone"
+puts "clock balance: $balance_count delay buffers added in all, [dict size $balance_mixed] drivers of mixed loads left alone"
 foreach {key mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $balance_means] 0 9] {
   puts [format "clock balance: late group %s %.1f ps" $key $mean]
 }

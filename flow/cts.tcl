@@ -54,6 +54,7 @@ report_clock_skew
 
 # the top's tree spreads wider than skew through the hierarchy allows: early groups get delay buffers
 if {$level eq "top"} {
+  proc balance_estimate {} { estimate_parasitics -placement }
   source $flow/clock_balance.tcl
   report_clock_skew
 }

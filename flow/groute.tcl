@@ -18,15 +18,38 @@ foreach {layers adjustment} $adjustments {
 pin_access
 global_route -congestion_report_file $build/groute_congestion.rpt -verbose
 
-# slew, setup and hold repair on global-route parasitics; moved cells get new routes
 estimate_parasitics -global_routing
-repair_design
+
+# the top's tree balanced again on global routes, which lie closer to the routed clock wires than the
+# placement estimate that the tree stage balanced on; new delay buffers get their routes as they come
+if {$level eq "top"} {
+  proc balance_estimate {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  global_route -start_incremental
+  source $flow/clock_balance.tcl
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
+  estimate_parasitics -global_routing
+  report_clock_skew
+}
+
+# Slew, setup and hold repair on global-route parasitics, moved cells get new routes. The top's long
+# crossbar nets came out of detailed routing up to 33% over the slew limit and 15% over the load limit
+# (top-route-c), hence the margins there.
+if {$level eq "top"} {
+  repair_design -slew_margin 20 -cap_margin 20
+} else {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 4 -allow_setup_violations
+repair_timing -hold -hold_margin [dict get {tile 4 top 8} $level] -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt

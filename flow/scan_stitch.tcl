@@ -38,25 +38,50 @@ foreach clock {clk pclk} {
   set flops($clock) [serpentine $flops($clock) $band]
 }
 
-# each chain: head net, its flops, tail (a port or a tile's scan input)
+# each chain: head net, its flops, tail port
 set chains {}
 if {$level eq "tile"} {
   foreach part [split_even $flops(clk) 2] index {0 1} {
-    lappend chains [list "scan_in\[$index\]" $part [list port "scan_out\[$index\]"]]
+    lappend chains [list [[$block findBTerm "scan_in\[$index\]"] getNet] $part "scan_out\[$index\]"]
   }
 } else {
+  # Each top chain runs from a tile's scan output through top flops to the port that the RTL gives that
+  # tile output, so that the tiles' scan inputs stay on their ports as in the RTL. The flop nearest each
+  # scan output port ends its chain, so that no port is timed from across the die in function mode.
+  set ends {}
+  for {set index 0} {$index < 16} {incr index} {
+    set box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set distance 0
+    foreach inst $flops(clk) {
+      if {[regexp $first_stage [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set here [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$nearest eq "" || $here < $distance} {
+        set nearest $inst
+        set distance $here
+      }
+    }
+    lappend ends $nearest
+    set position [lsearch -exact $flops(clk) $nearest]
+    set flops(clk) [lreplace $flops(clk) $position $position]
+  }
   set parts [split_even $flops(clk) 16]
   for {set index 0} {$index < 16} {incr index} {
-    set tile [$block findInst u_tile[expr {$index / 2}]]
-    set tile_input [$tile findITerm "scan_in\[[expr {$index % 2}]\]"]
-    lappend chains [list "scan_in\[$index\]" [lindex $parts $index] [list pin $tile_input]]
+    set tile_output [[$block findInst u_tile[expr {$index / 2}]] findITerm "scan_out\[[expr {$index % 2}]\]"]
+    set head [odb::dbNet_create $block scan_link_$index]
+    $tile_output disconnect
+    $tile_output connect $head
+    lappend chains [list $head [concat [lindex $parts $index] [list [lindex $ends $index]]] "scan_out\[$index\]"]
   }
-  lappend chains [list "scan_in\[16\]" $flops(pclk) [list port "scan_out\[16\]"]]
+  lappend chains [list [[$block findBTerm "scan_in\[16\]"] getNet] $flops(pclk) "scan_out\[16\]"]
 }
 
 foreach chain $chains {
   lassign $chain head part tail
-  if {[llength $part] > 2000} { error "chain from $head has [llength $part] flops" }
+  if {[llength $part] > 2000} { error "chain to $tail has [llength $part] flops" }
 
   # keep a first stage off the end
   set last [expr {[llength $part] - 1}]
@@ -68,19 +93,14 @@ foreach chain $chains {
     }
   }
 
-  set net [[$block findBTerm $head] getNet]
+  set net $head
   foreach inst $part {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
 
-  # the tail leaves its tie cell or the head's port net for the last flop's output
-  lassign $tail kind target
-  if {$kind eq "port"} {
-    set term [$block findBTerm $target]
-  } else {
-    set term $target
-  }
+  # the tail port leaves its old net, a tie cell's or the tile output's, for the last flop's output
+  set term [$block findBTerm $tail]
   set old [$term getNet]
   $term disconnect
   $term connect $net
@@ -107,7 +127,7 @@ foreach chain $chains {
     }
     odb::dbNet_destroy $net_left
   }
-  puts "scan: $head -> [llength $part] flops -> [expr {$kind eq {port} ? $target : [$target getName]}]"
+  puts "scan: [$head getName] -> [llength $part] flops -> $tail"
 }
 
 write_db $build/scan_stitch.odb
