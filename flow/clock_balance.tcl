@@ -176,6 +176,16 @@ proc balance_remove {input} {
 set balance_groups [balance_groups]
 set balance_means [balance_means $balance_groups]
 balance_summary $balance_means before
+if {[info exists ::balance_report]} {
+  set file [open $::balance_report w]
+  foreach {key mean} [lsort -real -stride 2 -index 1 $balance_means] {
+    set driver [lindex [dict get $balance_groups $key] 0]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    puts $file [format "%s\t%.1f\t%d\t%.1f\t%.1f" $key $mean [llength [lindex [dict get $balance_groups $key] 1]] [expr {$x / double($balance_dbu)}] [expr {$y / double($balance_dbu)}]]
+  }
+  close $file
+  return
+}
 set values [lsort -real [dict values $balance_means]]
 set balance_target [lindex $values [expr {[llength $values] * 19 / 20}]]
 puts [format "clock balance: target %.1f ps at SS" $balance_target]

@@ -29,21 +29,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The top's repair does not run yet. With a global route in this session the repair estimates the
-# nets that it changes from global routes and stopped on one that reached one of its three pins
-# (RSZ-0074); without one, the router's incremental callbacks crashed on the first pin swap (both in
-# top-route-c). The routed top is kept as it is, and its timing misses stand in signoff/pending.
+# The router keeps its state only within a session, so the tile's routed nets get their guides again
+# before the incremental round. At the top, a new global route left nets that the rebuffering could not
+# follow (RSZ-0074), and rebuffering without one crashed in the router, so the top starts the incremental
+# round on the guides in its database and repairs by sizing, with load splitting and cloning left out.
 if {$level eq "top"} {
-  puts "eco: the top's repair is not run; its routed database stands unrepaired"
-  write_db $build/eco.odb
-  exit
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
+} else {
+  global_route -allow_congestion
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
 }
-
-# The router keeps its state only within a session, so the routed nets get their guides again
-# before the incremental round.
-global_route -allow_congestion
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
 # only new and changed cells move in legalization

@@ -20,22 +20,6 @@ global_route -congestion_report_file $build/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 
-# the top's tree balanced again on global routes, which lie closer to the routed clock wires than the
-# placement estimate that the tree stage balanced on; new delay buffers get their routes as they come
-if {$level eq "top"} {
-  proc balance_estimate {} {
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-  }
-  global_route -start_incremental
-  source $flow/clock_balance.tcl
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
-  estimate_parasitics -global_routing
-  report_clock_skew
-}
-
 # Slew, setup and hold repair on global-route parasitics, moved cells get new routes. The top's long
 # crossbar nets came out of detailed routing up to 33% over the slew limit and 15% over the load limit
 # (top-route-c), hence the margins there.
