@@ -44,6 +44,64 @@ foreach {inst net} $sram_clocks {
   puts [format "cts: %s clk on %s, %.1f um from its buffer" [$inst getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# A register that the tree builder left on a trunk net, beside the buffers that the net drives, is clocked
+# far ahead of the rest (u_cfg_sync/active[19] on the configuration's gated tree at 370 ps, against leaf
+# groups from 491 ps at SS, top-route-c). Such a register moves to the nearest leaf of its own tree, the
+# buffers below one clock gate or the clock port.
+if {$level eq "top"} {
+  proc tree_root {net} {
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return [$net getName] }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set tree_leaves [dict create]
+  foreach candidate [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$candidate getName]]} {
+      dict lappend tree_leaves [tree_root [[$candidate findITerm A] getNet]] $candidate
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set drives 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+        continue
+      }
+      if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set drives 1 }
+      }
+    }
+    set root [tree_root $net]
+    if {!$drives || ![dict exists $tree_leaves $root]} continue
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set nearest ""
+      set distance 0
+      foreach candidate [dict get $tree_leaves $root] {
+        lassign [$candidate getLocation] x y
+        set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $here < $distance} {
+          set nearest $candidate
+          set distance $here
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      puts [format "cts: %s from trunk net %s to %s of %s" [[$iterm getInst] getName] [$net getName] [$nearest getName] $root]
+    }
+  }
+}
+
 # port budgets now count from the mean arrival of the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
