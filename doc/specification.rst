@@ -543,8 +543,11 @@ are swapped and chains stitched by location in the flow. ``clk`` and
 ``pclk`` flops lie on separate chains, no chain ends on a synchronizer's
 first stage, and no chain is longer than 2,000 flops. Each tile has two
 chains of its own (``scan_in[1:0]``, ``scan_out[1:0]``). The top has 17
-chains: chains 0 to 15 each run through top ``clk`` flops and then one
-chain of tile ``j / 2``, and chain 16 holds the ``pclk`` flops. The scan
+chains: chain ``j`` of 0 to 15 enters tile ``j / 2`` at ``scan_in[j]``, as
+the RTL connects it, leaves it at that tile's scan output and then runs
+through top ``clk`` flops to ``scan_out[j]``, and chain 16 holds the
+``pclk`` flops. The top flop nearest each ``scan_out`` pin ends its
+chain. The scan
 enable ``scan_en`` drives every scan flop's ``SE`` pin and the test enable
 of every clock gate.
 
@@ -589,6 +592,20 @@ other pins         south edge: ``clk`` in the gap between the bank row
                    and the southeast tiles, the rest under those tiles;
                    none on the notch edges
 =================  ===================================================
+
+Power grid
+----------
+
+Both levels run M1 and M2 rails under the rows and M5 straps of 0.12 um
+at a 5.4 um pitch, which are the tile's supply pins. The top adds M8
+straps of 0.544 um at a 5.4 um pitch and M9 straps of 1.6 um at a
+10.8 um pitch, with M9 as its supply pins. The M8 width keeps the M6
+landing of each M5 to M8 via stack under the 640 nm that M6 allows
+across its direction, and the pitch puts a VDD strap within 0.4 um of
+each tile's middle. The banks get M5 straps over their M4 supply bars.
+The core's straps stop 1 um from a tile, inside the rows' 2 um cut, so
+that the rails next to a tile keep their vias. M6 and M7 carry no
+straps and are left to the crossbar.
 
 RTL freeze
 ----------
