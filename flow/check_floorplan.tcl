@@ -21,7 +21,11 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer eq "NULL"} { set layer [[$box getBlockVia] getTopLayer] }
+      if {$layer eq "NULL"} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        set layer [$via getTopLayer]
+      }
       if {[$layer getRoutingLevel] > [[$tech findLayer $top_supply] getRoutingLevel]} {
         fail "supply [$net getName] has a shape on [$layer getName], above $top_supply"
       }
