@@ -81,13 +81,13 @@ if {$level eq "top"} {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set drives 1 }
       }
     }
-    set root [tree_root $net]
-    if {!$drives || ![dict exists $tree_leaves $root]} continue
+    set tree [tree_root $net]
+    if {!$drives || ![dict exists $tree_leaves $tree]} continue
     foreach iterm $registers {
       lassign [$iterm getAvgXY] found pin_x pin_y
       set nearest ""
       set distance 0
-      foreach candidate [dict get $tree_leaves $root] {
+      foreach candidate [dict get $tree_leaves $tree] {
         lassign [$candidate getLocation] x y
         set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $here < $distance} {
@@ -97,7 +97,7 @@ if {$level eq "top"} {
       }
       $iterm disconnect
       $iterm connect [[$nearest findITerm Y] getNet]
-      puts [format "cts: %s from trunk net %s to %s of %s" [[$iterm getInst] getName] [$net getName] [$nearest getName] $root]
+      puts [format "cts: %s from trunk net %s to %s of %s" [[$iterm getInst] getName] [$net getName] [$nearest getName] $tree]
     }
   }
 }
