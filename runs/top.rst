@@ -467,3 +467,92 @@ markers of M6.W.2, the tiles' scan inputs in equiv and rtl, the RTL
 comparison of ``u_map_in``'s entry arrays, and structure and crossings for
 want of entries that now exist. The layout picture is
 ``runs/smu_top_route.png``.
+
+Readings of top-route-c
+-----------------------
+
+IR drop. The grid script of top-route-c, run again in a probe on the same floorplan,
+logged 28 warnings of this kind::
+
+   [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (321.3720 um, 33.2050 um) for VDD
+
+The core's M5 straps stopped at the tiles' 2 um halo, which is also where
+the rows are cut, so the VDD rail of the last row under each southeast
+tile (y = 33.21 um) and of the channel between them lost its M2 to M5
+vias and was fed along the rail from the vertical channel. Sign-off's
+worst VDD drop (110 mV at 202.9, 33.2 um) falls 34 mV over the 70 um of
+that row. The tile grid's halo is now 1 um, inside the rows' cut, and the
+grid stage logs no PDN-0195.
+
+Sign-off's drop at a tile is read at one node near its middle, which
+takes the tile's whole 8.76 mW. With M8 straps 21.6 um apart, the tiles
+whose middle lies under an M8 strap read 3.4 mV (VSS) and 10.9 mV (VDD),
+the others 16 to 20.7 mV. A probe with OpenROAD's ``analyze_power_grid``
+on the grid alone (only the tiles and banks drawing current, fed over the
+M9 pins; its script is not kept in the repository) gave the same tile
+figures for the old grid, and 3.9 to 6.9 mV for M8 straps of 0.544 um at
+a 5.4 um pitch and M9 at 10.8 um, the grid that is now in the flow. The
+probe is no sign-off figure.
+
+DRC. The 585 M6.W.2 markers are the M6 landings of the M5 to M8 via
+stacks, 0.054 by 1.574 um marker edges at every crossing of an M5 strap
+with a 1.6 um M8 strap; M6 may be at most 640 nm across its direction.
+With 0.544 um M8 straps the stacks' M6 landings are 7 cuts
+(``VIA56_7_1_80_340``) tall, about 0.52 um.
+
+Clock spread. Read from sign-off's parasitics, the balance script's
+groups (the sinks of one leaf driver, or one tile with its view's 105.1
+ps) arrive 491 to 562 ps at SS and the tiles 534 to 581 ps. The flat
+script's 369.7 ps was ``u_cfg_sync/active[19]``, a register that the tree
+builder left on a trunk net of the configuration's gated tree, beside the
+buffers of that trunk. The tree stage now moves such a register to the
+nearest leaf of its own tree. A pass of the balance script on global
+routes was tried on top-route-c's database and dropped: there the groups
+read 550 to 635 ps, against 491 to 581 ps extracted, and the 2,115 delay
+buffers that it added cost 100 ps of setup (-132.5 ps).
+
+ECO. A probe on the routed top of top-route-c started the incremental
+global route on the guides kept in its database, without a new global
+route, and repaired as the ECO stage now does::
+
+   repair_design: 77 slew and 50 capacitance violations, 85 buffers in 125 nets, 13 resized
+   setup at SS:   -29.1 ps, 56 endpoints  ->  -26.2 ps, 22 endpoints (21 cells resized)
+   hold:          -12.1 ps, 1,054 endpoints  ->  +5.0 ps (910 buffers)
+
+Its first detailed route stopped at 70% with DRT-1231 on a register's
+scan input that had lost its access point next to new cells; a second
+session that recomputed pin access (``pin_access``) before the detailed
+route is recorded below. The setup miss that is left is the map-stream
+input path: ``map_tvalid`` passes 13 cells of write-enable decode in
+``u_map_in`` (410 ps after its 420 ps input delay) to 1,024 entry
+registers, and the last buffer drives 37 loads over the entry area. Sizing
+does not reach it; a registered write pointer in the RTL would.
+
+RTL comparison. Synthesis folds ``u_map_in``'s four 256-bit entries, an
+unpacked array written by index, into two 512-bit words. The netlist's
+``entry_data[1][k]`` is then the RTL's ``entry_data[2][k]`` and
+``entry_data[0][256 + k]`` the RTL's ``entry_data[1][k]``, so the comparison
+pairs the wrong registers, and the registers fed from the map data
+downstream (bank write data, walker, crossbar, merge and match registers)
+fall with them, as read from sign-off's list of unproved points. A packed
+entry array would keep the names; it needs a new synthesis and layout and
+has not been made.
+
+top-route-d: the grid, the scan order and the tree fix
+------------------------------------------------------
+
+The top was rebuilt from its grid stage with the files of 634d0aa (the
+synthesized netlist and the floorplan unchanged). Placement
+(``make top-report``, top-place-i)::
+
+   setup_wns_ss_ps        4.9
+   hold_wns_ff_ps         -14.0
+   cells                  143373
+   slvt_cells             31415
+   utilization_pct        61.7
+
+The two ``scan_out`` paths that missed at -18.2 ps in top-place-h now
+start at a top flop beside the port. The floorplan and scan check passes
+on it: 16 chains of 935 or 936 top flops behind their tile chain, and the
+``pclk`` chain of 1,496. The tree stage balanced 924 groups to 520 to
+559 ps at SS on placement estimates with 1,638 delay buffers.

@@ -6,15 +6,15 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` is routed to GDS on its second floorplan (one row of banks along the south edge, die 388.8 um) with no router violations, but its ECO repair does not run yet, and `signoff run` on it fails on setup and hold, slew and capacitance, and the equivalence of the tiles' scan inputs; flat timing misses two crossbar entries and the 100 ps skew (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was routed to GDS on its second floorplan (top-route-c, 2d0c9f0) and `signoff run` on it fails on setup and hold, slew and capacitance, IR drop, DRC and the equivalence of the tiles' scan inputs; flat timing misses two crossbar entries and the 100 ps skew. The flow has since changed the top's grid, its scan order, its tree stage and its ECO repair (from eed630f to 634d0aa); the top built with those changes (top-route-d) has been placed and its tree built, and has not been routed or signed off yet (see Status).
 
 ## Targets and results
 
-Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile rebuilt at 298a62a is byte for byte the same) unless a row says otherwise. Top figures are from `signoff run signoff/smu_top.toml` on the routed top of 2d0c9f0 (top-route-c) where the row says sign-off, else from the flow's own reports of the named run.
+Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile rebuilt at 298a62a is byte for byte the same) unless a row says otherwise. Top figures are from `signoff run signoff/smu_top.toml` on the routed top of 2d0c9f0 (top-route-c) where the row says sign-off, else from the flow's own reports of the named run. The flow's later changes to the grid, scan order, tree and ECO stages have no sign-off figures yet.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | **-29.2 ps** routed, 84 endpoints, map input registers (sign-off; ECO repair not run); -18.2 ps placed (top-place-h, only two `scan_out` ports) |
+| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | **-29.2 ps** routed, 84 endpoints, map input registers (sign-off, top-route-c; ECO repair not run); +4.9 ps placed with the new scan order (top-place-i, 634d0aa) |
 | hold at FF | 0 ps | +2.1 ps routed (sign-off) | **-12.1 ps** routed, 256 endpoints (sign-off); 9,647 hold buffers after the tree, 924 more at global route |
 | sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL** (18 passed): slack, electrical, clocks (one pin's slew), IR drop, DRC, equiv (tile scan inputs), rtl; structure and crossings failed for want of entries, which pass in a rerun of those checks with the entries added; size and goals open |
 | cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **about 135,000** counted by sign-off (buffers and ties aside), 157,334 routed (open) |
@@ -43,13 +43,13 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- The routed top is not repaired. Detailed routing ended with no violation, but the ECO stage's repair stopped on the top (RSZ-0074 after a global route in its session, then a crash in the global router's callback without one; `runs/top.rst`), so the stage now passes the routed top on unrepaired. Sign-off finds setup -29.2 ps at SS (84 map-stream input registers), hold -12.1 ps at FF (256 endpoints, keypoint descriptors into the walker's gated descriptor registers), and 59 slew and 11 capacitance pins over their limits. Not tried: the repair on placement estimates, or without pin swaps.
-- Skew through the hierarchy is 239.0 ps at SS and 156.7 ps at FF in flat timing, against 100 ps. The tree was balanced (`flow/clock_balance.tcl`) on placement estimates of the clock wires; after routing the top's registers arrive 370 to 524 ps at SS and the tiles' registers, behind their delay buffers, 533 to 609 ps. The balancing needs the routed or global-route parasitics.
-- Crossbar: u_tile5 misses setup at SS by 73.6 ps and u_tile7 by 2.2 ps, from `u_bank3` (the westernmost pair) and `u_bank5`; the other entries meet (`runs/crossbar_ss_ff.rst`). The table's largest net is by capacitance and counts the capture clock net, so that column names clock buffers for half the tiles.
-- Equivalence: scan stitching drives each tile's `scan_in` from the last top flop of its chain, where the synthesized netlist takes it from the top's `scan_in` port, so sign-off's equivalence fails on those 16 macro inputs. Stitching each chain port, tile, top flops, port would keep the tile inputs and also give the `scan_out` ports (at -18 ps placed from the farthest tile) a top flop near them.
-- DRC at the top: 585 markers of M6.W.2 (M6 over 640 nm wide) from about (110.6, 92.5) um, just north of the bank row, on the 305 windows that the deck ran; not read yet. One clock pin's slew is 60.9 ps at TT against 60 ps (`u_bank1/sram_write`).
-- Static IR drop at the top is 15.7% on VDD at a clock buffer in the strip between the bank row's east end and the lower southeast tile (110 mV) and 3.0% on VSS at `u_tile1`, against 2% (sign-off, fed over the M9 pins). The grid in that strip has not been read.
-- Sign-off's RTL comparison of the top fails: 2,328 of 16,362 registers differ and 453 RTL registers have no partner, all in `u_map_in`'s entry arrays, whose netlist names (`entry_data[0][256]` and up) the RTL lacks; 272 macro inputs differ or are unmatched (the tile scan inputs above and tile `op_data` bits). Not diagnosed.
+- The routed top-route-c is not repaired: sign-off finds setup -29.2 ps at SS (84 map-stream input registers), hold -12.1 ps at FF and 59 slew and 11 capacitance pins over their limits. The ECO stage now starts the incremental global route on the guides in the routed database and repairs by sizing, with slew and load buffers and hold buffers (`flow/eco.tcl`). A probe of it on top-route-c reached setup -26.2 ps and hold +5.0 ps before its detailed route, whose first attempt stopped on DRT-1231 (`runs/top.rst`). The setup paths left start at `map_tvalid`, which passes 13 cells of write-enable decode in `u_map_in` to 1,024 entry registers; sizing does not close them, and a registered write pointer in the RTL would.
+- Skew through the hierarchy was 239.0 ps at SS and 156.7 ps at FF in flat timing of top-route-c, against 100 ps. Its low end (369.7 ps) was one register that the tree builder left on a trunk net of the configuration's gated tree; the tree stage now moves such a register to a leaf of its own tree. Read from sign-off's parasitics, the balance groups arrive 491 to 581 ps at SS, tiles included. Balancing once more on global routes was tried and dropped: global routes read 60 ps later than the extracted tree.
+- Crossbar: u_tile5 misses setup at SS by 73.6 ps and u_tile7 by 2.2 ps on top-route-c, from `u_bank3` (the westernmost pair) and `u_bank5`; the other entries meet (`runs/crossbar_ss_ff.rst`). The table's largest net is by capacitance and counts the capture clock net, so that column names clock buffers for half the tiles.
+- Equivalence: on top-route-c each tile's `scan_in` was driven from the last top flop of its chain, which sign-off's equivalence rejects on those 16 macro inputs. From 89d4aab each chain runs from its `scan_in` port through the tile, then through top flops to its `scan_out` port, and the flop nearest each port ends the chain; the floorplan and scan check passes on the placed top-place-i, and the placed setup slack is +4.9 ps there (the `scan_out` ports had -18.2 ps). Not yet through sign-off.
+- DRC at the top-route-c: 585 markers of M6.W.2, the M6 landings of the M5 to M8 via stacks under 1.6 um M8 straps (M6 may be 640 nm across). The M8 straps are now 0.544 um. One clock pin's slew is 60.9 ps at TT against 60 ps (`u_bank1/sram_write`).
+- Static IR drop at top-route-c is 15.7% on VDD and 3.0% on VSS against 2%: the rail next to each southeast tile lost its vias at the tile halo (PDN-0195), and a tile's drop, read at one node in its middle, was 16 to 20.7 mV where no M8 strap passed near. The grid now stops 1 um from a tile and has M8 straps at a 5.4 um pitch and M9 at 10.8 um; a probe of the grid alone read 3.9 to 6.9 mV at the tiles. Not yet measured by sign-off.
+- Sign-off's RTL comparison of the top fails: synthesis folds `u_map_in`'s four 256-bit entries into two 512-bit words, so the netlist's names pair the wrong RTL registers, and the registers fed from the map data fall with them. A packed entry array in the RTL would keep the names; it needs a new synthesis and layout and has not been made.
 - `structure` (11 unread APB and `map_tuser` input bits) and `crossings` (no entries for the configuration and status crossings and the resets) failed in the whole run; `signoff/smu_top.toml` now lists them, and a rerun of those two checks alone passes (structure 7 of 7, crossings 8 of 8). The whole run has not been repeated with them.
 - The top's own logic is about 135,000 cells by sign-off's count (143,282 placed), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
