@@ -67,6 +67,12 @@ foreach inst [$block getInsts] {
 puts "eco: $changed cells new, resized or moved"
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+# New cells beside a routed register can take the access point of its pin, which stopped the top's ECO
+# route at 70% (DRT-1231 on a scan input, in a probe on top-route-c). After a fresh pin_access the same
+# database routed through its first pass without it.
+if {$level eq "top"} {
+  pin_access
+}
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_antennas
 
