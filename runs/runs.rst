@@ -201,6 +201,28 @@ DRC is the detailed router's violation count.
      - 0 router; 585 M6.W.2 (sign-off deck)
      - 157,334
      - 111,699
+   * - top-place-i
+     - top
+     - 634d0aa
+     - placement
+     - +4.9
+     - 0
+     - -14.0 (before repair)
+     - .
+     - .
+     - 143,373
+     - .
+   * - top-route-d
+     - top
+     - 634d0aa
+     - global route (stopped before detailed route)
+     - +0.3 (global-route repair, before hold repair)
+     - .
+     - .
+     - 0
+     - .
+     - .
+     - .
 
 Records
 -------

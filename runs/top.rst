@@ -519,10 +519,13 @@ route, and repaired as the ECO stage now does::
    setup at SS:   -29.1 ps, 56 endpoints  ->  -26.2 ps, 22 endpoints (21 cells resized)
    hold:          -12.1 ps, 1,054 endpoints  ->  +5.0 ps (910 buffers)
 
-Its first detailed route stopped at 70% with DRT-1231 on a register's
-scan input that had lost its access point next to new cells; a second
-session that recomputed pin access (``pin_access``) before the detailed
-route is recorded below. The setup miss that is left is the map-stream
+Its first detailed route stopped at 70% of the first pass with DRT-1231
+(``u_cfg_sync/committed[607]/SI`` without an access point, next to new
+cells). A second session that ran ``pin_access`` on the same database
+before the detailed route finished the first pass without it, with 3,392
+violations left for the later passes, and was stopped there for want of
+time, so no repaired and routed top exists yet. The ECO stage now runs
+``pin_access`` first at the top. The setup miss that is left is the map-stream
 input path: ``map_tvalid`` passes 13 cells of write-enable decode in
 ``u_map_in`` (410 ps after its 420 ps input delay) to 1,024 entry
 registers, and the last buffer drives 37 loads over the entry area. Sizing

@@ -43,7 +43,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- The routed top-route-c is not repaired: sign-off finds setup -29.2 ps at SS (84 map-stream input registers), hold -12.1 ps at FF and 59 slew and 11 capacitance pins over their limits. The ECO stage now starts the incremental global route on the guides in the routed database and repairs by sizing, with slew and load buffers and hold buffers (`flow/eco.tcl`). A probe of it on top-route-c reached setup -26.2 ps and hold +5.0 ps before its detailed route, whose first attempt stopped on DRT-1231 (`runs/top.rst`). The setup paths left start at `map_tvalid`, which passes 13 cells of write-enable decode in `u_map_in` to 1,024 entry registers; sizing does not close them, and a registered write pointer in the RTL would.
+- The routed top-route-c is not repaired: sign-off finds setup -29.2 ps at SS (84 map-stream input registers), hold -12.1 ps at FF and 59 slew and 11 capacitance pins over their limits. The ECO stage now starts the incremental global route on the guides in the routed database and repairs by sizing, with slew and load buffers and hold buffers (`flow/eco.tcl`). A probe of it on top-route-c reached setup -26.2 ps and hold +5.0 ps before its detailed route. That route stopped on DRT-1231 (a pin without an access point next to new cells); with `pin_access` first, which the stage now runs, it finished its first pass and was stopped there, so no repaired and routed top exists yet (`runs/top.rst`). The setup paths left start at `map_tvalid`, which passes 13 cells of write-enable decode in `u_map_in` to 1,024 entry registers; sizing does not close them, and a registered write pointer in the RTL would.
 - Skew through the hierarchy was 239.0 ps at SS and 156.7 ps at FF in flat timing of top-route-c, against 100 ps. Its low end (369.7 ps) was one register that the tree builder left on a trunk net of the configuration's gated tree; the tree stage now moves such a register to a leaf of its own tree. Read from sign-off's parasitics, the balance groups arrive 491 to 581 ps at SS, tiles included. Balancing once more on global routes was tried and dropped: global routes read 60 ps later than the extracted tree.
 - Crossbar: u_tile5 misses setup at SS by 73.6 ps and u_tile7 by 2.2 ps on top-route-c, from `u_bank3` (the westernmost pair) and `u_bank5`; the other entries meet (`runs/crossbar_ss_ff.rst`). The table's largest net is by capacitance and counts the capture clock net, so that column names clock buffers for half the tiles.
 - Equivalence: on top-route-c each tile's `scan_in` was driven from the last top flop of its chain, which sign-off's equivalence rejects on those 16 macro inputs. From 89d4aab each chain runs from its `scan_in` port through the tile, then through top flops to its `scan_out` port, and the flop nearest each port ends the chain; the floorplan and scan check passes on the placed top-place-i, and the placed setup slack is +4.9 ps there (the `scan_out` ports had -18.2 ps). Not yet through sign-off.
