@@ -559,3 +559,17 @@ start at a top flop beside the port. The floorplan and scan check passes
 on it: 16 chains of 935 or 936 top flops behind their tile chain, and the
 ``pclk`` chain of 1,496. The tree stage balanced 924 groups to 520 to
 559 ps at SS on placement estimates with 1,638 delay buffers.
+
+The first global route of top-route-d had no overflow::
+
+   M6             2112424        238408           11.29%             0 /  0 /  0
+   Total         12259079       2169327           17.70%             0 /  0 /  0
+
+The new M8 straps left M6 with 0.8% less capacity than the old grid
+(2,129,076). Repair at global route, with the 20% slew and load margins,
+inserted 362 buffers in 205 nets; setup repair took the worst slack from
+-61.4 ps (345 endpoints, the map-stream entry registers) to +0.3 ps, and
+hold repair started on 2,629 endpoints at -21.3 ps. The run was stopped
+after the global-route stage: detailed routing alone takes 86 minutes at
+the top, and no detailed route, ECO, GDS or sign-off of top-route-d
+exists.
