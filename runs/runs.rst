@@ -215,7 +215,7 @@ DRC is the detailed router's violation count.
    * - top-route-d
      - top
      - 634d0aa
-     - global route (stopped before detailed route)
+     - global route, hold repair not finished
      - +0.3 (global-route repair, before hold repair)
      - .
      - .

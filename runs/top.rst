@@ -569,7 +569,7 @@ The new M8 straps left M6 with 0.8% less capacity than the old grid
 (2,129,076). Repair at global route, with the 20% slew and load margins,
 inserted 362 buffers in 205 nets; setup repair took the worst slack from
 -61.4 ps (345 endpoints, the map-stream entry registers) to +0.3 ps, and
-hold repair started on 2,629 endpoints at -21.3 ps. The run was stopped
-after the global-route stage: detailed routing alone takes 86 minutes at
-the top, and no detailed route, ECO, GDS or sign-off of top-route-d
-exists.
+hold repair started on 2,629 endpoints at -21.3 ps and had not ended
+after 35 minutes, when the session ended. The global-route database of
+top-route-d was not written, and no detailed route, ECO, GDS or sign-off
+of it exists.

@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was routed to GDS on its second floorplan (top-route-c, 2d0c9f0) and `signoff run` on it fails on setup and hold, slew and capacitance, IR drop, DRC and the equivalence of the tiles' scan inputs; flat timing misses two crossbar entries and the 100 ps skew. The flow has since changed the top's grid, its scan order, its tree stage and its ECO repair (from eed630f to 634d0aa); the top built with those changes (top-route-d) has been placed and its tree built, and has not been routed or signed off yet (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was routed to GDS on its second floorplan (top-route-c, 2d0c9f0) and `signoff run` on it fails on setup and hold, slew and capacitance, IR drop, DRC and the equivalence of the tiles' scan inputs; flat timing misses two crossbar entries and the 100 ps skew. The flow has since changed the top's grid, its scan order, its tree stage and its ECO repair (from eed630f to 634d0aa); the top built with those changes (top-route-d) has been placed, its tree built and its global route made with no overflow, and has not been detailed-routed or signed off yet (see Status).
 
 ## Targets and results
 
@@ -77,7 +77,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone with an empty HOME at aaa627f in 21 minutes on this machine.
+`bash .ci/run` passed from a fresh clone with an empty HOME at fd56575 in 22 minutes on this machine (later commits change the ECO stage, which CI does not run, and the records).
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
