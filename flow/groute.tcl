@@ -33,7 +33,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin [dict get {tile 4 top 8} $level] -allow_setup_violations
+repair_timing -hold -hold_margin 4 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt

@@ -112,9 +112,11 @@ module smu_map_in (
     end
   end
 
+  // The port beat is written to the first free slot whether or not it is kept, because the slot
+  // only counts once fill covers it. This keeps map_tvalid off the 1,024 entry enables.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (keep && port_slot == 3'(k)) begin
+      if (port_slot == 3'(k)) begin
         entry_data[k] <= map_tdata;
         entry_col[k] <= port_col;
         entry_view[k] <= map_tuser[2];
