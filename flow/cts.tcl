@@ -22,16 +22,21 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 
 # Each SRAM takes the register tree's leaf buffer nearest its clock pin. A leaf chosen by the bank's
 # registers alone could lie across the macro, and the first run put 174 ps of wire on such a pin.
+# Two SRAMs never share a leaf, and a leaf that takes one loses its dummy loads: in top-route-c one
+# leaf fed the SRAMs of u_bank1 and u_bank5 beside a CKINVDCx12 load, and its registers' clock
+# pins reached 60.9 ps of slew at TT.
 set leaves {}
 foreach candidate [$block getInsts] {
   if {[string match clkbuf_leaf_*_clk_regs [$candidate getName]]} { lappend leaves $candidate }
 }
 if {![llength $leaves]} { error "the register tree has no leaf buffer" }
+set taken {}
 foreach {inst net} $sram_clocks {
   lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
   set nearest ""
   set distance 0
   foreach candidate $leaves {
+    if {[lsearch -exact $taken [$candidate getName]] >= 0} continue
     lassign [$candidate getLocation] x y
     set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $here < $distance} {
@@ -39,7 +44,15 @@ foreach {inst net} $sram_clocks {
       set distance $here
     }
   }
+  lappend taken [$nearest getName]
   set leaf [[$nearest findITerm Y] getNet]
+  foreach iterm [$leaf getITerms] {
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      puts "cts: [$load getName] removed from [$leaf getName]"
+      odb::dbInst_destroy $load
+    }
+  }
   [$inst findITerm clk] connect $leaf
   puts [format "cts: %s clk on %s, %.1f um from its buffer" [$inst getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
