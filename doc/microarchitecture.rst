@@ -47,7 +47,10 @@ Map input and walker
 ``smu_map_in`` holds the accepted map beats in a queue of four entries,
 with the oldest in entry 0. The map port takes at most one beat a cycle,
 and the two forward query cycles of a slot write up to four, so the queue
-is filled during the sample cycles. ``map_tready`` is registered and is
+is filled during the sample cycles. The port's beat is written to the
+first free entry in every cycle, and the fill count takes it in only when
+it is accepted, so that ``map_tvalid`` does not reach the entry enables.
+``map_tready`` is registered and is
 high while the queue has room for one more beat after the walker's takes
 of the cycle. The unit presents the two oldest beats and the first row
 start among entries 0 to 2:

@@ -619,6 +619,13 @@ with its northeast quarter (194.4 um square) excluded, a floorplan change
 with the RTL unchanged. A later change to the RTL needs a reason from a
 report, a review or a failing test.
 
+One change has been made since the freeze, at commit 03b2a36. The sign-off
+of top-route-c missed setup at SS by 29.2 ps from ``map_tvalid`` to the
+map entries of ``smu_map_in``, through the decode of the entry enables.
+The port beat is now written to the first free entry in every cycle and
+counts only when it is accepted, so ``map_tvalid`` reaches the fill count
+alone. The ports, the tile and its outline did not change.
+
 Tile port budgets
 -----------------
 
