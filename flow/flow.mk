@@ -131,7 +131,7 @@ TILE_VIEWS := $(FLOW_OUT)/tile/smu_tile.lef $(FLOW_OUT)/tile/smu_tile_ss.lib $(F
 
 # synthesis sees the tile as a black box of its RTL's ports and the floorplan as an outline, so only
 # those start them again; the tile's timing views are read from the clock tree on
-$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) rtl/smu_tile.sv flow/synth_top.mk constraints/smu_top_func.sdc FLOW_FORCE
+$(FLOW_OUT)/top/synth.hash: $(TOP_RTL) rtl/smu_tile.sv flow/synth_top.mk flow/synth_memories.tcl constraints/smu_top_func.sdc FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash | $(TILE_VIEWS)
 	@echo "flow: top synthesis"

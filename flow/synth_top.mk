@@ -28,7 +28,5 @@ export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Arrays stay registers. As memories, Yosys merged neighbouring entries into wider words (four
-# 256-bit map entries into two 512-bit ones), and the netlist's register names then no longer
-# match the RTL's in the RTL comparison.
-export SYNTH_SLANG_ARGS = --no-implicit-memories
+# arrays mapped to registers entry by entry
+export SYNTH_CANONICALIZE_TCL = $(ROOT)/flow/synth_memories.tcl
