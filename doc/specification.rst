@@ -649,6 +649,13 @@ tile ports     input delay (max)   output delay (max)
 ``scan_*``     469 ps              469 ps
 =============  ==================  ==================
 
+Each top chain enters its tile straight from its ``scan_in`` port, so
+the top gives those ports 150 ps in function mode and leaves the rest of
+the tile's 469 ps to the route, which took 346 ps at SS to the farthest
+tile (top-route-e, after the tree). The scan ports carry no data in
+function mode, where ``scan_en`` is low, and in shift mode every port
+has 5 ns.
+
 Units
 -----
 

@@ -48,10 +48,28 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.469]
 output_ns = [0.0, 0.469]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.469]
+output_ns = [0.0, 0.469]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# each chain enters its tile straight from the port, and the tile takes its scan inputs 469 ps after
+# the clock, so the port gets 150 ps and the route to the farthest tile the rest
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
