@@ -169,6 +169,47 @@ proc balance_remove {input} {
   return 1
 }
 
+# A leaf that arrives well after the target moves up its own tree. The tree builder can send a branch
+# away and back: in top-route-e thirteen leaves near (250, 110) um hung from a buffer at (246, 32) um
+# and arrived up to 60 ps after the target. Such a leaf takes its clock from the nearest buffer of its
+# own tree and level names that arrives at least 20 ps ahead of what the leaf needs, and the rounds
+# below then pad it like any early group.
+proc balance_reparent {groups means target} {
+  set moved 0
+  dict for {key mean} $means {
+    if {$mean <= $target + 15.0} continue
+    set input [lindex [dict get $groups $key] 0]
+    set leaf [[sta::sta_to_db_pin $input] getInst]
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> suffix]} continue
+    set feed [[$leaf findITerm A] getNet]
+    set root [tree_root $feed]
+    set need [expr {[get_property $input arrival_max_rise] - ($mean - $target) - 20.0}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set best ""
+    set best_distance 0
+    foreach buffer [$::balance_block getInsts] {
+      set name [$buffer getName]
+      if {![string match clkbuf_*_$suffix $name] || [string match clkbuf_leaf_* $name]} continue
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL" || $net eq $feed || [tree_root $net] ne $root} continue
+      set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+      if {![string is double -strict $arrival] || $arrival > $need} continue
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [[$best findITerm Y] getNet]
+    puts [format "clock balance: %s at %.1f ps moved to %s, %.1f um away" [$leaf getName] $mean [$best getName] [expr {$best_distance / double($::balance_dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+
 # The target is the 95th percentile of the groups' mean arrivals: the few later groups, in the corners
 # farthest from the clock pin, bound the spread from above. Two rounds: the first assumes 20 ps a buffer
 # and rounds to the nearest step, the second adds whole steps of what the first one measured, staying
@@ -189,6 +230,11 @@ if {[info exists ::balance_report]} {
 set values [lsort -real [dict values $balance_means]]
 set balance_target [lindex $values [expr {[llength $values] * 19 / 20}]]
 puts [format "clock balance: target %.1f ps at SS" $balance_target]
+if {[balance_reparent $balance_groups $balance_means $balance_target]} {
+  balance_estimate
+  set balance_means [balance_means $balance_groups]
+  balance_summary $balance_means "after moving late leaves"
+}
 set step 20.0
 set added [dict create]
 foreach round {1 2} {
