@@ -65,6 +65,41 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $changed cells new, resized or moved"
+
+# A new cell can also take the access point of a pin of the cell that it abuts, so that the router
+# stops with DRT-1231 on an untouched net (top-route-e, in its second iteration, after pin_access).
+# At the top, the signal nets of each abutting cell in the row lose their wires too. Clock nets
+# keep theirs.
+proc eco_release {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+if {$level eq "top"} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set gap [expr {[$block getDbUnitsPerMicron] / 2}]
+  set released 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x_min x_max other
+      if {$other eq $inst || $x_max < [$box xMin] - $gap || $x_min > [$box xMax] + $gap} continue
+      incr released [eco_release $other]
+    }
+  }
+  puts "eco: $released more nets of abutting cells to be routed again"
+}
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
 # New cells beside a routed register can take the access point of its pin, which stopped the top's ECO
@@ -73,7 +108,33 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/e
 if {$level eq "top"} {
   pin_access
 }
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+write_db $build/eco_placed.odb
+
+# Should the router still stop on a pin without an access point, the nets of the cells that it names
+# lose their wires and the route runs once more. It names them only in its log.
+if {[catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]} {
+  puts "eco: detailed route stopped: $message"
+  set file [open $build/eco.log]
+  set text [read $file]
+  close $file
+  set cells {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  }
+  if {![llength $cells]} { error "eco: the detailed route stopped and named no pin" }
+  global_route -start_incremental
+  set retried 0
+  foreach name [lsort -unique $cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "eco: no cell $name" }
+    incr retried [eco_release $inst]
+  }
+  puts "eco: $retried nets of [llength [lsort -unique $cells]] cells released, route again"
+  global_route -end_incremental -allow_congestion
+  pin_access
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
 check_antennas
 
 write_db $build/eco.odb

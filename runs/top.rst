@@ -573,3 +573,67 @@ hold repair started on 2,629 endpoints at -21.3 ps and had not ended
 after 35 minutes, when the session ended. The global-route database of
 top-route-d was not written, and no detailed route, ECO, GDS or sign-off
 of it exists.
+
+top-route-e: the map queue and the scan input budget
+----------------------------------------------------
+
+The top was rebuilt from synthesis at 03b2a36. The map queue of
+``smu_map_in`` writes the port beat to its first free entry in every
+cycle, so ``map_tvalid`` reaches only the fill count (the setup miss of
+top-route-c), and synthesis read the RTL with ``read_slang
+--no-implicit-memories``. Placement (``make top-report``, top-place-j)::
+
+   setup_wns_ss_ps        3.6
+   hold_wns_ff_ps         -13.9
+   cells                  142134
+   slvt_cells             29984
+   utilization_pct        61.5
+
+No ``map_tvalid`` path is among the worst placed paths. The tree stage
+joined each SRAM to a leaf of its own (a66f113) and removed that leaf's
+dummy load, then balanced 941 groups from 457.4 to 635.8 ps to 541.9 to
+635.8 ps at SS with 1,523 delay buffers; hold repair after the tree
+inserted 10,118 buffers. The late end did not move: thirteen leaves near
+(250, 110) um hang from ``clkbuf_6_47__f_clk_regs`` at (246, 32) um,
+whose branch runs from (202, 32) um down to (213, 14) um and back::
+
+   clock balance: late group clkbuf_leaf_549_clk_regs/Y 635.8 ps
+   clock balance: late group clkbuf_leaf_550_clk_regs/Y 632.0 ps
+   clock balance: late group clkbuf_leaf_561_clk_regs/Y 630.0 ps
+
+Global routing had no overflow (17.15% of the resources, 1,470,540 um).
+Setup repair there ended at -32.2 ps on one endpoint,
+``u_tile3/scan_in[0]``. The timing of that path after the tree shows the
+cause::
+
+                      469.0 1038.2 v input external delay
+     1   21.7  102.2   74.3 1112.4 v scan_in[6] (in)
+   ...
+                83.7   25.8 1384.4 v u_tile3/scan_in[0] (smu_tile)
+                       28.6 1348.8   library setup time
+                             -35.5   slack (VIOLATED)
+
+Each chain now enters its tile straight from its port (89d4aab), and
+the tile takes ``scan_in`` 469 ps after its clock, which the port's own
+budget of 469 ps used up. The port budget in function mode is now
+150 ps (17551c6), from the detailed route of top-route-e on. Hold repair
+at global route, with a margin of 4 ps (03b2a36; 8 ps in top-route-d did
+not end), took 1,251 endpoints from -32.6 ps to +4.0 ps with 1,387
+buffers.
+
+The RTL comparison, run alone by ``signoff run --only rtl`` on a
+database of top-route-e's synthesized netlist, still failed: 774 of
+16,368 registers differ. Without memories, synthesis names an array's
+registers as one vector (``u_walker.e_rbase[100]`` for the RTL's
+``e_rbase[3][22]``). With memories, its memory passes merged entries into
+wider words and dropped constant bit columns (``dividend_low`` lost its
+two low bits and the rest were renumbered). Mapping each array to
+registers right after the RTL is read (``memory_collect`` and
+``memory_map``, b21613a) keeps one register for each RTL bit, and the
+same check on that synthesized netlist passes::
+
+   PASS  rtl          7 of 7 items passed, 354 s
+           note: not a full proof: 110 of 52695 compare points rest on 20000 random cycles
+
+top-route-e keeps the netlist of 03b2a36, so its sign-off still runs
+the RTL comparison on the vector names.
