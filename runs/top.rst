@@ -637,3 +637,32 @@ same check on that synthesized netlist passes::
 
 top-route-e keeps the netlist of 03b2a36, so its sign-off still runs
 the RTL comparison on the vector names.
+
+top-route-f: registers by RTL bit and the moved leaves
+------------------------------------------------------
+
+top-route-f was built from synthesis in a second build folder with the
+synthesis of b21613a (arrays mapped to registers after reading), the scan
+budget of 17551c6 and the tree stage of 5cce22a, next to top-route-e.
+Placement (top-place-k)::
+
+   setup_wns_ss_ps        3.8
+   hold_wns_ff_ps         -14.1
+   cells                  141954
+   slvt_cells             26864
+   utilization_pct        61.6
+
+The tree stage moved twenty late leaves up their own tree, from 10 to
+42 um away, and the balance rounds then held the groups to 29 ps::
+
+   clock balance before: 902 groups, mean arrival 448.1 to 556.6 ps at SS, 5th to 95th percentile 466.6 to 520.8 ps
+   clock balance after moving late leaves: 902 groups, mean arrival 425.7 to 544.5 ps at SS, 5th to 95th percentile 464.9 to 521.1 ps
+   clock balance after round 2: 902 groups, mean arrival 506.6 to 535.4 ps at SS, 5th to 95th percentile 508.9 to 525.3 ps
+
+Hold repair after the tree inserted 8,577 buffers (10,118 in
+top-route-e). Global routing had no overflow (17.69%, 1,508,939 um);
+setup repair there reached +1.85 ps with no scan input among the misses,
+and hold repair inserted 3,137 buffers and left -9.9 ps after the last
+legalization, for the ECO stage. The tree fix was first tried on
+top-route-e's tree database, where it moved eleven leaves and the rounds
+reached 573.8 to 615.7 ps.

@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was routed to GDS on its second floorplan (top-route-c, 2d0c9f0) and `signoff run` on it fails on setup and hold, slew and capacitance, IR drop, DRC and the equivalence of the tiles' scan inputs; flat timing misses two crossbar entries and the 100 ps skew. The flow has since changed the top's grid, its scan order, its tree stage and its ECO repair (from eed630f to 634d0aa); the top built with those changes (top-route-d) has been placed, its tree built and its global route made with no overflow, and has not been detailed-routed or signed off yet (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was routed to GDS on its second floorplan (top-route-c, 2d0c9f0) and `signoff run` on it fails on setup and hold, slew and capacitance, IR drop, DRC, the RTL comparison and the equivalence of the tiles' scan inputs. The flow and the RTL have changed since (grid, scan order, tree stage, ECO repair, the map queue, array synthesis, the scan input budget); the top rebuilt with most of those changes (top-route-e) is being routed, and the figures below marked top-route-c are the last ones from sign-off (see Status).
 
 ## Targets and results
 
@@ -43,13 +43,14 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- The routed top-route-c is not repaired: sign-off finds setup -29.2 ps at SS (84 map-stream input registers), hold -12.1 ps at FF and 59 slew and 11 capacitance pins over their limits. The ECO stage now starts the incremental global route on the guides in the routed database and repairs by sizing, with slew and load buffers and hold buffers (`flow/eco.tcl`). A probe of it on top-route-c reached setup -26.2 ps and hold +5.0 ps before its detailed route. That route stopped on DRT-1231 (a pin without an access point next to new cells); with `pin_access` first, which the stage now runs, it finished its first pass and was stopped there, so no repaired and routed top exists yet (`runs/top.rst`). The setup paths left start at `map_tvalid`, which passes 13 cells of write-enable decode in `u_map_in` to 1,024 entry registers; sizing does not close them, and a registered write pointer in the RTL would.
+- top-route-e (the RTL of 03b2a36, synthesis with `--no-implicit-memories`, the tree stage of a66f113, the function-mode scan budget of 17551c6 from detailed routing on) was placed with +3.6 ps setup, routed globally with no overflow and detailed-routed with no router violation. Its ECO stage found -6.8 ps setup and -27.0 ps hold on the extracted route and repaired them to +0.9 ps and +5.0 ps (37 slew buffers, 1,436 hold buffers). Its first ECO route stopped with DRT-1231 on two untouched registers beside new cells; the stage now also reroutes the nets of each abutting cell and retries once on that error (9d4bdb6), and that rerun had not ended when this was written (`runs/top.rst`).
+- The map-stream setup miss of top-route-c (`map_tvalid` through the entry enables of `u_map_in`) is removed in the RTL (03b2a36): the port beat is written to the first free entry every cycle and only the fill count depends on `map_tvalid`. Bench, coverage and mutants pass with it.
 - Skew through the hierarchy was 239.0 ps at SS and 156.7 ps at FF in flat timing of top-route-c, against 100 ps. Its low end (369.7 ps) was one register that the tree builder left on a trunk net of the configuration's gated tree; the tree stage now moves such a register to a leaf of its own tree. Read from sign-off's parasitics, the balance groups arrive 491 to 581 ps at SS, tiles included. Balancing once more on global routes was tried and dropped: global routes read 60 ps later than the extracted tree.
 - Crossbar: u_tile5 misses setup at SS by 73.6 ps and u_tile7 by 2.2 ps on top-route-c, from `u_bank3` (the westernmost pair) and `u_bank5`; the other entries meet (`runs/crossbar_ss_ff.rst`). The table's largest net is by capacitance and counts the capture clock net, so that column names clock buffers for half the tiles.
 - Equivalence: on top-route-c each tile's `scan_in` was driven from the last top flop of its chain, which sign-off's equivalence rejects on those 16 macro inputs. From 89d4aab each chain runs from its `scan_in` port through the tile, then through top flops to its `scan_out` port, and the flop nearest each port ends the chain; the floorplan and scan check passes on the placed top-place-i, and the placed setup slack is +4.9 ps there (the `scan_out` ports had -18.2 ps). Not yet through sign-off.
 - DRC at the top-route-c: 585 markers of M6.W.2, the M6 landings of the M5 to M8 via stacks under 1.6 um M8 straps (M6 may be 640 nm across). The M8 straps are now 0.544 um. One clock pin's slew is 60.9 ps at TT against 60 ps (`u_bank1/sram_write`).
 - Static IR drop at top-route-c is 15.7% on VDD and 3.0% on VSS against 2%: the rail next to each southeast tile lost its vias at the tile halo (PDN-0195), and a tile's drop, read at one node in its middle, was 16 to 20.7 mV where no M8 strap passed near. The grid now stops 1 um from a tile and has M8 straps at a 5.4 um pitch and M9 at 10.8 um; a probe of the grid alone read 3.9 to 6.9 mV at the tiles. Not yet measured by sign-off.
-- Sign-off's RTL comparison of the top fails: synthesis folds `u_map_in`'s four 256-bit entries into two 512-bit words, so the netlist's names pair the wrong RTL registers, and the registers fed from the map data fall with them. A packed entry array in the RTL would keep the names; it needs a new synthesis and layout and has not been made.
+- Sign-off's RTL comparison of the top failed on top-route-c because synthesis turned arrays into memories and merged neighbouring entries into wider words. Reading the RTL without memories (03b2a36, the netlist of top-route-e) still failed 774 registers on the synthesized netlist, which names an array as one vector. The synthesis now maps each array to registers right after reading (b21613a), and `signoff run --only rtl` on that synthesized netlist passes (7 of 7; 110 of 52,695 points rest on random cycles). No routed top has that netlist yet; top-route-f, built from it, has reached global route (setup +1.9 ps, hold -9.9 ps, no overflow).
 - `structure` (11 unread APB and `map_tuser` input bits) and `crossings` (no entries for the configuration and status crossings and the resets) failed in the whole run; `signoff/smu_top.toml` now lists them, and a rerun of those two checks alone passes (structure 7 of 7, crossings 8 of 8). The whole run has not been repeated with them.
 - The top's own logic is about 135,000 cells by sign-off's count (143,282 placed), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
@@ -77,7 +78,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone with an empty HOME at fd56575 in 22 minutes on this machine (later commits change the ECO stage, which CI does not run, and the records).
+`bash .ci/run` passed from a fresh clone with an empty HOME at 9d4bdb6 in 20 minutes on this machine.
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
