@@ -638,6 +638,27 @@ same check on that synthesized netlist passes::
 top-route-e keeps the netlist of 03b2a36, so its sign-off still runs
 the RTL comparison on the vector names.
 
+Detailed routing of top-route-e ended with no violation after 78
+minutes on eight threads (peak 34.9 GB)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:24:28, elapsed time = 01:18:11, memory = 29209.41 (MB), peak = 34883.41 (MB)
+
+The ECO stage read the extracted route at -6.8 ps setup and -27.0 ps
+hold, inserted 37 buffers for 33 slew and 7 capacitance misses (10%
+margins), sized one cell for setup (+0.9 ps) and inserted 1,436 hold
+buffers (+5.0 ps). Its detailed route stopped in the second iteration,
+after pin_access, on two registers that the repair had not touched::
+
+   [ERROR DRT-1231] Pin u_bank1/sram_wdata\[37\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_walker/desc1\[180\]$_DFF_P_/SE does not have access point
+
+Both sit beside new hold buffers. The stage now also reroutes the signal
+nets of every cell that abuts a changed one in its row (5,955 nets here),
+and if the router stops on DRT-1231 all the same, it releases the nets of
+the cells that the log names and routes once more (9d4bdb6). The ECO
+stage was run again from the routed database with that change.
+
 top-route-f: registers by RTL bit and the moved leaves
 ------------------------------------------------------
 
