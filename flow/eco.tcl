@@ -68,8 +68,9 @@ puts "eco: $changed cells new, resized or moved"
 
 # A new cell can also take the access point of a pin of the cell that it abuts, so that the router
 # stops with DRT-1231 on an untouched net (top-route-e, in its second iteration, after pin_access).
-# At the top, the signal nets of each abutting cell in the row lose their wires too. Clock nets
-# keep theirs.
+# At the top, the signal nets of each cell beside a changed one, in its row or the rows above and
+# below, lose their wires too. Clock nets keep theirs. With the row alone, the second ECO route of
+# top-route-e named the same register again; hold buffers lie beside it in the rows above and below.
 proc eco_release {inst} {
   set count 0
   foreach iterm [$inst getITerms] {
@@ -92,10 +93,14 @@ if {$level eq "top"} {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
     set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x_min x_max other
-      if {$other eq $inst || $x_max < [$box xMin] - $gap || $x_min > [$box xMax] + $gap} continue
-      incr released [eco_release $other]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $rows $row]} continue
+      foreach entry [dict get $rows $row] {
+        lassign $entry x_min x_max other
+        if {$other eq $inst || $x_max < [$box xMin] - $gap || $x_min > [$box xMax] + $gap} continue
+        incr released [eco_release $other]
+      }
     }
   }
   puts "eco: $released more nets of abutting cells to be routed again"
