@@ -215,7 +215,7 @@ DRC is the detailed router's violation count.
    * - top-route-d
      - top
      - 634d0aa
-     - global route, hold repair not finished
+     - global route, hold repair not finished; not continued (top-route-e rebuilt the top from synthesis)
      - +0.3 (global-route repair, before hold repair)
      - .
      - .
@@ -223,6 +223,50 @@ DRC is the detailed router's violation count.
      - .
      - .
      - .
+   * - top-place-j
+     - top
+     - 03b2a36
+     - placement (map queue change, arrays without memories)
+     - +3.6
+     - 0
+     - -13.9 (before repair)
+     - .
+     - .
+     - 142,134
+     - 111,699
+   * - top-route-e
+     - top
+     - 03b2a36 synthesis, a66f113 tree, 17551c6 scan budget from detailed route
+     - detailed route; ECO route stopped (DRT-1231); sign-off of the unrepaired route
+     - -32.2 at global route (scan input); ECO read -6.8
+     - .
+     - ECO read -27.0
+     - 0
+     - 0 router
+     - SIGNOFF_CELLS_E
+     - 111,699
+   * - top-place-k
+     - top
+     - b21613a synthesis, 5cce22a flow
+     - placement (arrays mapped to registers)
+     - +3.8
+     - 0
+     - -14.1 (before repair)
+     - .
+     - .
+     - 141,954
+     - 111,699
+   * - top-route-f
+     - top
+     - b21613a synthesis, 5cce22a flow
+     - global route; detailed route stopped for sign-off of top-route-e
+     - +1.85
+     - .
+     - -9.9 (global route)
+     - 0
+     - .
+     - .
+     - 111,699
 
 Records
 -------

@@ -657,7 +657,24 @@ Both sit beside new hold buffers. The stage now also reroutes the signal
 nets of every cell that abuts a changed one in its row (5,955 nets here),
 and if the router stops on DRT-1231 all the same, it releases the nets of
 the cells that the log names and routes once more (9d4bdb6). The ECO
-stage was run again from the routed database with that change.
+stage was run again from the routed database with that change. It made
+the same 1,474 changes and released 5,955 more nets; its route had
+12,976 violations after the first pass and 721 after the second, and in
+the third the router named the same pin again::
+
+   [ERROR DRT-1231] Pin u_bank1/sram_wdata\[37\]$_DFF_P_/D does not have access point
+
+No neighbour of that register in its row had changed, but hold buffers
+lie beside it in the rows above and below, so the stage now releases
+those rows' neighbours too (cb46b05, not yet run). The run was stopped
+there, before its retry, so that sign-off could read the route in the
+time left. The retry has not been exercised.
+
+Sign-off of top-route-e therefore read its detailed route without the
+ECO repair. For that run only, the routed database was copied by hand
+to ``eco.odb`` and the finish and GDS stages were made from it
+(``make -o build/flow/top/eco.hash build/flow/top/smu_top.gds``); no
+committed script does that copy.
 
 top-route-f: registers by RTL bit and the moved leaves
 ------------------------------------------------------

@@ -10,22 +10,22 @@ The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF 
 
 ## Targets and results
 
-Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile rebuilt at 298a62a is byte for byte the same) unless a row says otherwise. Top figures are from `signoff run signoff/smu_top.toml` on the routed top of 2d0c9f0 (top-route-c) where the row says sign-off, else from the flow's own reports of the named run. The flow's later changes to the grid, scan order, tree and ECO stages have no sign-off figures yet.
+Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile rebuilt at 298a62a is byte for byte the same) unless a row says otherwise. Top figures marked top-route-e are from `signoff run signoff/smu_top.toml` on the detailed route of top-route-e without its ECO repair (synthesis of 03b2a36, tree stage of a66f113, flow of 17551c6 from the detailed route on; see Status). Figures marked top-route-c are from the sign-off of 2d0c9f0, and others from the flow's own reports of the named run.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | **-29.2 ps** routed, 84 endpoints, map input registers (sign-off, top-route-c; ECO repair not run); +4.9 ps placed with the new scan order (top-place-i, 634d0aa) |
-| hold at FF | 0 ps | +2.1 ps routed (sign-off) | **-12.1 ps** routed, 256 endpoints (sign-off); 9,647 hold buffers after the tree, 924 more at global route |
-| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL** (18 passed): slack, electrical, clocks (one pin's slew), IR drop, DRC, equiv (tile scan inputs), rtl; structure and crossings failed for want of entries, which pass in a rerun of those checks with the entries added; size and goals open |
-| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **about 135,000** counted by sign-off (buffers and ties aside), 157,334 routed (open) |
+| setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | **-6.8 ps** routed, 2 endpoints in `u_walker/u_line_fwd` (sign-off, top-route-e, no ECO); the ECO stage of that run read -6.8 ps and repaired it to +0.9 ps before its route stopped |
+| hold at FF | 0 ps | +2.1 ps routed (sign-off) | **-22.5 ps** routed, 433 endpoints, and -29.4 ps at SS on `scan_in[13]` into `u_tile6` (sign-off, top-route-e, no ECO); 10,118 hold buffers after the tree and 1,387 at global route; the ECO repair (+5.0 ps, 1,436 buffers) did not reach sign-off |
+| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL** (top-route-e): slack, electrical (6 slew pins), clocks (port skew) fail; structure, equiv, crossings and IR drop pass, and their pending rows are removed; RTL_DRC_VERDICT; size and goals open |
+| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **134,740** counted by sign-off (buffers and ties aside, top-route-e; open) |
 | SLVT share (`make targets`) | at most 25% of cells | 9.66% routed | 20.38% routed; 14.87% over the whole design with eight tiles |
 | tile utilization | 58% | 57.83% placed, 60.49% routed with tree and hold buffers | . |
 | channels between tiles | at most 12 um | . | 11.796 to 11.844 um (`make targets`, routed top) |
 | skew through the hierarchy (`make flat-timing`) | 100 ps | . | **239.0 ps at SS, 156.7 ps at FF** (top registers 370 to 524 ps, tile registers 533 to 609 ps at SS) |
 | crossbar table (`make flat-timing`) | all met at SS and FF | . | **u_tile5 -73.6 ps and u_tile7 -2.2 ps setup at SS**; others +45.4 to +174.7 ps; hold at FF +22.3 ps and more (`runs/crossbar_ss_ff.rst`) |
-| static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | **15.7% VDD, 3.0% VSS** (sign-off, fed at its M9 pins) |
+| static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | passes: 0.99% (6.95 mV) on VDD, 0.90% (6.29 mV) on VSS (sign-off, top-route-e, fed at its M9 pins; 15.7% and 3.0% on top-route-c) |
 | power | | 8.76 mW for one tile on the workload (sign-off) | 194.47 mW for the whole top with its eight tiles and 6 mW a bank (sign-off) |
-| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | LVS passes (sign-off: metal traced to pins; tiles not checked inside); **DRC 585 markers of M6.W.2** (305 of 1,521 windows); router violations 0 |
+| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | LVS passes (sign-off, top-route-e: metal traced to pins; tiles not checked inside); DRC_CELL; router violations 0 |
 | routing layers | tile M1-M5, top M1-M7, M8/M9 power | M5 (sign-off) | M7 signals, M9 supplies (sign-off grid passes) |
 | `PRODUCTS` | 8 to 16 | 16 | . |
 | throughput, `FIGURE keypoint_cycles` | at most 24 | . | **25** (mean 24.20; open) |
@@ -43,16 +43,16 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- top-route-e (the RTL of 03b2a36, synthesis with `--no-implicit-memories`, the tree stage of a66f113, the function-mode scan budget of 17551c6 from detailed routing on) was placed with +3.6 ps setup, routed globally with no overflow and detailed-routed with no router violation. Its ECO stage found -6.8 ps setup and -27.0 ps hold on the extracted route and repaired them to +0.9 ps and +5.0 ps (37 slew buffers, 1,436 hold buffers). Its first ECO route stopped with DRT-1231 on two untouched registers beside new cells; the stage now also reroutes the nets of each abutting cell and retries once on that error (9d4bdb6), and that rerun had not ended when this was written (`runs/top.rst`).
+- top-route-e (the RTL of 03b2a36, synthesis with `--no-implicit-memories`, the tree stage of a66f113, the function-mode scan budget of 17551c6 from detailed routing on) was placed with +3.6 ps setup, routed globally with no overflow and detailed-routed with no router violation. Its ECO stage read -6.8 ps setup and -27.0 ps hold on the extracted route and repaired them to +0.9 ps and +5.0 ps (37 slew buffers, 1,436 hold buffers), but its detailed route stopped twice with DRT-1231 on `u_bank1/sram_wdata[37]`, an untouched register beside new cells; the second run (with the nets of abutting cells in the row rerouted, 9d4bdb6) was stopped before its retry for want of time. The stage now also releases the rows above and below (cb46b05, not yet run). Sign-off read the detailed route without the repair: for that run only, the routed database was copied to `eco.odb` by hand and the finish and GDS stages made from it (`runs/top.rst`). Its slack, electrical and port-skew misses are those the ECO repair addresses or has not reached.
 - The map-stream setup miss of top-route-c (`map_tvalid` through the entry enables of `u_map_in`) is removed in the RTL (03b2a36): the port beat is written to the first free entry every cycle and only the fill count depends on `map_tvalid`. Bench, coverage and mutants pass with it.
 - Skew through the hierarchy was 239.0 ps at SS and 156.7 ps at FF in flat timing of top-route-c, against 100 ps. Its low end (369.7 ps) was one register that the tree builder left on a trunk net of the configuration's gated tree; the tree stage now moves such a register to a leaf of its own tree. Read from sign-off's parasitics, the balance groups arrive 491 to 581 ps at SS, tiles included. Balancing once more on global routes was tried and dropped: global routes read 60 ps later than the extracted tree.
 - Crossbar: u_tile5 misses setup at SS by 73.6 ps and u_tile7 by 2.2 ps on top-route-c, from `u_bank3` (the westernmost pair) and `u_bank5`; the other entries meet (`runs/crossbar_ss_ff.rst`). The table's largest net is by capacitance and counts the capture clock net, so that column names clock buffers for half the tiles.
-- Equivalence: on top-route-c each tile's `scan_in` was driven from the last top flop of its chain, which sign-off's equivalence rejects on those 16 macro inputs. From 89d4aab each chain runs from its `scan_in` port through the tile, then through top flops to its `scan_out` port, and the flop nearest each port ends the chain; the floorplan and scan check passes on the placed top-place-i, and the placed setup slack is +4.9 ps there (the `scan_out` ports had -18.2 ps). Not yet through sign-off.
-- DRC at the top-route-c: 585 markers of M6.W.2, the M6 landings of the M5 to M8 via stacks under 1.6 um M8 straps (M6 may be 640 nm across). The M8 straps are now 0.544 um. One clock pin's slew is 60.9 ps at TT against 60 ps (`u_bank1/sram_write`).
-- Static IR drop at top-route-c is 15.7% on VDD and 3.0% on VSS against 2%: the rail next to each southeast tile lost its vias at the tile halo (PDN-0195), and a tile's drop, read at one node in its middle, was 16 to 20.7 mV where no M8 strap passed near. The grid now stops 1 um from a tile and has M8 straps at a 5.4 um pitch and M9 at 10.8 um; a probe of the grid alone read 3.9 to 6.9 mV at the tiles. Not yet measured by sign-off.
+- Equivalence of the tiles' scan inputs, structure, crossings and static IR drop, which failed on top-route-c, pass on top-route-e (each chain enters its tile from its port; the grid stops 1 um from a tile and has M8 straps at a 5.4 um pitch). Their pending rows are removed.
+- DRC: top-route-c had 585 markers of M6.W.2 under 1.6 um M8 straps; the straps are now 0.544 um. DRC_STATUS
+- Clocks: the clock-pin slew miss of top-route-c passes now that each SRAM takes a leaf of its own. Port skew misses on top-route-e: 6 of 1,588 port registers, worst `u_cfg_sync/active[331]` at 437.1 ps against the mean of 502.4 ps at SS (65.3 ps against 46.9 ps), configuration registers behind a clock gate.
 - Sign-off's RTL comparison of the top failed on top-route-c because synthesis turned arrays into memories and merged neighbouring entries into wider words. Reading the RTL without memories (03b2a36, the netlist of top-route-e) still failed 774 registers on the synthesized netlist, which names an array as one vector. The synthesis now maps each array to registers right after reading (b21613a), and `signoff run --only rtl` on that synthesized netlist passes (7 of 7; 110 of 52,695 points rest on random cycles). No routed top has that netlist yet; top-route-f, built from it, has reached global route (setup +1.9 ps, hold -9.9 ps, no overflow).
-- `structure` (11 unread APB and `map_tuser` input bits) and `crossings` (no entries for the configuration and status crossings and the resets) failed in the whole run; `signoff/smu_top.toml` now lists them, and a rerun of those two checks alone passes (structure 7 of 7, crossings 8 of 8). The whole run has not been repeated with them.
-- The top's own logic is about 135,000 cells by sign-off's count (143,282 placed), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
+- The function-mode budget of `scan_in[15:0]` is 150 ps (17551c6): each chain enters its tile straight from its port, and the tile takes `scan_in` 469 ps after its clock. With 469 ps at the port, `u_tile3/scan_in[0]` missed setup by 35.5 ps after the tree of top-route-e. Hold from those ports into the tiles misses by up to 29.4 ps at SS on the unrepaired route.
+- The top's own logic is 134,740 cells by sign-off's count (top-route-e; 142,134 placed), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
 - Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, a temperature bit of tile 6's weight product, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
 - SRAM timing rests on the kit's typical-only `fakeram_256x128` view with a 10% derate, so figures on bank paths are estimates.
