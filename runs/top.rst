@@ -704,3 +704,36 @@ and hold repair inserted 3,137 buffers and left -9.9 ps after the last
 legalization, for the ECO stage. The tree fix was first tried on
 top-route-e's tree database, where it moved eleven leaves and the rounds
 reached 573.8 to 615.7 ps.
+
+Sign-off of top-route-e
+-----------------------
+
+``signoff run signoff/smu_top.toml`` read top-route-e's detailed route
+without the ECO repair (see above). Against top-route-c:
+
+=======================  ==================  ============================
+figure                   top-route-c         top-route-e (no ECO)
+=======================  ==================  ============================
+setup WNS at SS          -29.2 ps (84)       -6.8 ps (2)
+hold WNS at FF           -12.1 ps (256)      -22.5 ps (433)
+hold WNS at SS           -3.8 ps             -29.4 ps (``scan_in[13]``)
+slew pins over at SS     59                  6
+capacitance pins over    11                  0
+IR drop VDD / VSS        15.7% / 3.0%        0.99% / 0.90%
+DRC                      585 M6.W.2          DRC_FIGURE
+clock-pin slew at TT     60.9 ps (fail)      passes
+port skew at SS          passes              65.3 ps against 46.9
+equiv, macros            16 tile scan inputs passes
+structure, crossings     missing entries     pass
+RTL comparison           2,328 registers     774 registers
+cells (sign-off count)   about 135,000       134,740
+=======================  ==================  ============================
+
+The hold misses at SS run from the ``scan_in`` ports into the tiles,
+which take ``scan_in`` with 62 ps of hold; with 0 ps of minimum input
+delay and the shorter route that the 150 ps budget allows, hold repair
+at global route left them, and the ECO repair covers them. The port-skew
+miss is on six configuration registers of ``u_cfg_sync`` behind a clock
+gate, clocked at 437.1 ps against the port registers' mean of 502.4 ps.
+Flat timing (``make flat-timing``) of the same route: crossbar met at
+both corners, clock spread 196.7 ps at SS and 104.3 ps at FF.

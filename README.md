@@ -18,11 +18,11 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile reb
 | hold at FF | 0 ps | +2.1 ps routed (sign-off) | **-22.5 ps** routed, 433 endpoints, and -29.4 ps at SS on `scan_in[13]` into `u_tile6` (sign-off, top-route-e, no ECO); 10,118 hold buffers after the tree and 1,387 at global route; the ECO repair (+5.0 ps, 1,436 buffers) did not reach sign-off |
 | sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL** (top-route-e): slack, electrical (6 slew pins), clocks (port skew) fail; structure, equiv, crossings and IR drop pass, and their pending rows are removed; RTL_DRC_VERDICT; size and goals open |
 | cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **134,740** counted by sign-off (buffers and ties aside, top-route-e; open) |
-| SLVT share (`make targets`) | at most 25% of cells | 9.66% routed | 20.38% routed; 14.87% over the whole design with eight tiles |
+| SLVT share (`make targets`) | at most 25% of cells | 9.66% routed | 19.27% (top-route-e, routed without ECO); 14.33% over the whole design with eight tiles |
 | tile utilization | 58% | 57.83% placed, 60.49% routed with tree and hold buffers | . |
-| channels between tiles | at most 12 um | . | 11.796 to 11.844 um (`make targets`, routed top) |
-| skew through the hierarchy (`make flat-timing`) | 100 ps | . | **239.0 ps at SS, 156.7 ps at FF** (top registers 370 to 524 ps, tile registers 533 to 609 ps at SS) |
-| crossbar table (`make flat-timing`) | all met at SS and FF | . | **u_tile5 -73.6 ps and u_tile7 -2.2 ps setup at SS**; others +45.4 to +174.7 ps; hold at FF +22.3 ps and more (`runs/crossbar_ss_ff.rst`) |
+| channels between tiles | at most 12 um | . | 11.796 to 11.844 um (`make targets`, top-route-e) |
+| skew through the hierarchy (`make flat-timing`) | 100 ps | . | **196.7 ps at SS, 104.3 ps at FF** (top-route-e; top registers 434.5 to 573.0 ps, tile registers 517.3 to 631.2 ps at SS) |
+| crossbar table (`make flat-timing`) | all met at SS and FF | . | met (top-route-e): worst setup u_tile3 +2.1 ps at SS, worst hold u_tile6 +19.3 ps at FF (`runs/crossbar_ss_ff.rst`) |
 | static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | passes: 0.99% (6.95 mV) on VDD, 0.90% (6.29 mV) on VSS (sign-off, top-route-e, fed at its M9 pins; 15.7% and 3.0% on top-route-c) |
 | power | | 8.76 mW for one tile on the workload (sign-off) | 194.47 mW for the whole top with its eight tiles and 6 mW a bank (sign-off) |
 | DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | LVS passes (sign-off, top-route-e: metal traced to pins; tiles not checked inside); DRC_CELL; router violations 0 |
@@ -45,12 +45,12 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
 - top-route-e (the RTL of 03b2a36, synthesis with `--no-implicit-memories`, the tree stage of a66f113, the function-mode scan budget of 17551c6 from detailed routing on) was placed with +3.6 ps setup, routed globally with no overflow and detailed-routed with no router violation. Its ECO stage read -6.8 ps setup and -27.0 ps hold on the extracted route and repaired them to +0.9 ps and +5.0 ps (37 slew buffers, 1,436 hold buffers), but its detailed route stopped twice with DRT-1231 on `u_bank1/sram_wdata[37]`, an untouched register beside new cells; the second run (with the nets of abutting cells in the row rerouted, 9d4bdb6) was stopped before its retry for want of time. The stage now also releases the rows above and below (cb46b05, not yet run). Sign-off read the detailed route without the repair: for that run only, the routed database was copied to `eco.odb` by hand and the finish and GDS stages made from it (`runs/top.rst`). Its slack, electrical and port-skew misses are those the ECO repair addresses or has not reached.
 - The map-stream setup miss of top-route-c (`map_tvalid` through the entry enables of `u_map_in`) is removed in the RTL (03b2a36): the port beat is written to the first free entry every cycle and only the fill count depends on `map_tvalid`. Bench, coverage and mutants pass with it.
-- Skew through the hierarchy was 239.0 ps at SS and 156.7 ps at FF in flat timing of top-route-c, against 100 ps. Its low end (369.7 ps) was one register that the tree builder left on a trunk net of the configuration's gated tree; the tree stage now moves such a register to a leaf of its own tree. Read from sign-off's parasitics, the balance groups arrive 491 to 581 ps at SS, tiles included. Balancing once more on global routes was tried and dropped: global routes read 60 ps later than the extracted tree.
-- Crossbar: u_tile5 misses setup at SS by 73.6 ps and u_tile7 by 2.2 ps on top-route-c, from `u_bank3` (the westernmost pair) and `u_bank5`; the other entries meet (`runs/crossbar_ss_ff.rst`). The table's largest net is by capacitance and counts the capture clock net, so that column names clock buffers for half the tiles.
+- Skew through the hierarchy is 196.7 ps at SS and 104.3 ps at FF in flat timing of top-route-e (239.0 and 156.7 ps on top-route-c), against 100 ps. Its tree left thirteen leaves near (250, 110) um on a branch that runs away and back, up to 60 ps after the balance target. The tree stage now moves such leaves up their own tree before balancing (5cce22a); on top-route-f's placement the groups then span 506.6 to 535.4 ps at SS. Not yet routed.
+- Crossbar: every entry meets at SS and FF on top-route-e (worst setup u_tile3 +2.1 ps, worst hold u_tile6 +19.3 ps); on top-route-c u_tile5 missed by 73.6 ps behind unrepaired slew. Flat timing of the whole design shows hold down to -41.4 ps at FF (`u_xbar/op_walk[6]` into `u_tile6`) and setup -26.5 ps at SS on `map_tuser[10]`, whose budget counts from a mean arrival that there includes the tiles' registers; neither is repaired. The table's largest net is by capacitance and counts the capture clock net.
 - Equivalence of the tiles' scan inputs, structure, crossings and static IR drop, which failed on top-route-c, pass on top-route-e (each chain enters its tile from its port; the grid stops 1 um from a tile and has M8 straps at a 5.4 um pitch). Their pending rows are removed.
 - DRC: top-route-c had 585 markers of M6.W.2 under 1.6 um M8 straps; the straps are now 0.544 um. DRC_STATUS
 - Clocks: the clock-pin slew miss of top-route-c passes now that each SRAM takes a leaf of its own. Port skew misses on top-route-e: 6 of 1,588 port registers, worst `u_cfg_sync/active[331]` at 437.1 ps against the mean of 502.4 ps at SS (65.3 ps against 46.9 ps), configuration registers behind a clock gate.
-- Sign-off's RTL comparison of the top failed on top-route-c because synthesis turned arrays into memories and merged neighbouring entries into wider words. Reading the RTL without memories (03b2a36, the netlist of top-route-e) still failed 774 registers on the synthesized netlist, which names an array as one vector. The synthesis now maps each array to registers right after reading (b21613a), and `signoff run --only rtl` on that synthesized netlist passes (7 of 7; 110 of 52,695 points rest on random cycles). No routed top has that netlist yet; top-route-f, built from it, has reached global route (setup +1.9 ps, hold -9.9 ps, no overflow).
+- Sign-off's RTL comparison of the top failed on top-route-c because synthesis turned arrays into memories and merged neighbouring entries into wider words. Reading the RTL without memories (03b2a36, the netlist of top-route-e) still fails 774 registers, on the synthesized netlist and at the sign-off of top-route-e, because synthesis then names an array as one vector. The synthesis now maps each array to registers right after reading (b21613a), and `signoff run --only rtl` on that synthesized netlist passes (7 of 7; 110 of 52,695 points rest on random cycles). No routed top has that netlist yet; top-route-f, built from it, has reached global route (setup +1.9 ps, hold -9.9 ps, no overflow).
 - The function-mode budget of `scan_in[15:0]` is 150 ps (17551c6): each chain enters its tile straight from its port, and the tile takes `scan_in` 469 ps after its clock. With 469 ps at the port, `u_tile3/scan_in[0]` missed setup by 35.5 ps after the tree of top-route-e. Hold from those ports into the tiles misses by up to 29.4 ps at SS on the unrepaired route.
 - The top's own logic is 134,740 cells by sign-off's count (top-route-e; 142,134 placed), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
