@@ -730,9 +730,10 @@ cells (sign-off count)   about 135,000       134,740
 =======================  ==================  ============================
 
 The hold misses at SS run from the ``scan_in`` ports into the tiles,
-which take ``scan_in`` with 62 ps of hold; with 0 ps of minimum input
-delay and the shorter route that the 150 ps budget allows, hold repair
-at global route left them, and the ECO repair covers them. The port-skew
+whose views ask 62 to 68 ps of hold at ``scan_in``. Hold repair at
+global route left them; the ECO repair of the same run, which read the
+worst hold of both corners at -27.0 ps and left +5.0 ps, did not reach
+sign-off. The port-skew
 miss is on six configuration registers of ``u_cfg_sync`` behind a clock
 gate, clocked at 437.1 ps against the port registers' mean of 502.4 ps.
 Flat timing (``make flat-timing``) of the same route: crossbar met at
