@@ -720,7 +720,7 @@ hold WNS at SS           -3.8 ps             -29.4 ps (``scan_in[13]``)
 slew pins over at SS     59                  6
 capacitance pins over    11                  0
 IR drop VDD / VSS        15.7% / 3.0%        0.99% / 0.90%
-DRC                      585 M6.W.2          DRC_FIGURE
+DRC                      585 M6.W.2          not finished
 clock-pin slew at TT     60.9 ps (fail)      passes
 port skew at SS          passes              65.3 ps against 46.9
 equiv, macros            16 tile scan inputs passes
