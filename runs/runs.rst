@@ -237,13 +237,13 @@ DRC is the detailed router's violation count.
    * - top-route-e
      - top
      - 03b2a36 synthesis, a66f113 tree, 17551c6 scan budget from detailed route
-     - detailed route; ECO route stopped (DRT-1231); sign-off of the unrepaired route
+     - GDS and sign-off of the detailed route without ECO (SIGNOFF FAIL); ECO route stopped on DRT-1231
      - -32.2 at global route (scan input); ECO read -6.8
      - .
      - ECO read -27.0
      - 0
      - 0 router
-     - SIGNOFF_CELLS_E
+     - 134,740 (sign-off count)
      - 111,699
    * - top-place-k
      - top
