@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was routed to GDS on its second floorplan (top-route-c, 2d0c9f0) and `signoff run` on it fails on setup and hold, slew and capacitance, IR drop, DRC, the RTL comparison and the equivalence of the tiles' scan inputs. The flow and the RTL have changed since (grid, scan order, tree stage, ECO repair, the map queue, array synthesis, the scan input budget); the top rebuilt with most of those changes (top-route-e) is being routed, and the figures below marked top-route-c are the last ones from sign-off (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was rebuilt from synthesis with the map-queue RTL change, the new grid, scan order, scan budget and tree stage (top-route-e) and routed to GDS with no router violation; its ECO route stopped, so `signoff run` read the route without the ECO repair. It fails on setup, hold, slew, port skew and the RTL comparison, and its DRC had not finished when this was written; IR drop, LVS, structure, crossings and the tiles' scan-input equivalence pass (see Status).
 
 ## Targets and results
 
