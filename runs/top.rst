@@ -720,7 +720,7 @@ hold WNS at SS           -3.8 ps             -29.4 ps (``scan_in[13]``)
 slew pins over at SS     59                  6
 capacitance pins over    11                  0
 IR drop VDD / VSS        15.7% / 3.0%        0.99% / 0.90%
-DRC                      585 M6.W.2          not finished
+DRC                      585 M6.W.2          passes (305 windows)
 clock-pin slew at TT     60.9 ps (fail)      passes
 port skew at SS          passes              65.3 ps against 46.9
 equiv, macros            16 tile scan inputs passes
@@ -737,4 +737,8 @@ sign-off. The port-skew
 miss is on six configuration registers of ``u_cfg_sync`` behind a clock
 gate, clocked at 437.1 ps against the port registers' mean of 502.4 ps.
 Flat timing (``make flat-timing``) of the same route: crossbar met at
-both corners, clock spread 196.7 ps at SS and 104.3 ps at FF.
+both corners, clock spread 196.7 ps at SS and 104.3 ps at FF. The run ended in
+SIGNOFF FAIL after 109 minutes (17 passed; power 195.22 mW). Besides
+the misses above, ``levels`` failed because the tile's sign-off is older
+than the change of ``rtl/smu_map_in.sv``, and ``record`` because the
+figures of ``runs/signoff.csv`` are top-route-c's.

@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was rebuilt from synthesis with the map-queue RTL change, the new grid, scan order, scan budget and tree stage (top-route-e) and routed to GDS with no router violation; its ECO route stopped, so `signoff run` read the route without the ECO repair. It fails on setup, hold, slew, port skew and the RTL comparison, and its DRC had not finished when this was written; IR drop, LVS, structure, crossings and the tiles' scan-input equivalence pass (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile` at 4e07bac; rebuilt unchanged at 298a62a). The top `smu_top` was rebuilt from synthesis with the map-queue RTL change, the new grid, scan order, scan budget and tree stage (top-route-e) and routed to GDS with no router violation; its ECO route stopped, so `signoff run` read the route without the ECO repair. It fails on setup, hold, slew, port skew and the RTL comparison, and `levels` and `record` fail because the tile's sign-off and the recorded figures were not renewed; DRC, IR drop, LVS, structure, crossings and the tiles' scan-input equivalence pass (see Status).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile reb
 |---|---|---|---|
 | setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | **-6.8 ps** routed, 2 endpoints in `u_walker/u_line_fwd` (sign-off, top-route-e, no ECO); the ECO stage of that run read -6.8 ps and repaired it to +0.9 ps before its route stopped |
 | hold at FF | 0 ps | +2.1 ps routed (sign-off) | **-22.5 ps** routed, 433 endpoints, and -29.4 ps at SS on `scan_in[13]` into `u_tile6` (sign-off, top-route-e, no ECO); 10,118 hold buffers after the tree and 1,387 at global route; the ECO repair (+5.0 ps, 1,436 buffers) did not reach sign-off |
-| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL** (top-route-e): slack, electrical (6 slew pins), clocks (port skew) fail; structure, equiv, crossings and IR drop pass, and their pending rows are removed; rtl fails (774 registers, synthesis of 03b2a36); DRC had not finished when this was written; size and goals open |
+| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **FAIL** (top-route-e): slack, electrical (6 slew pins), clocks (port skew) fail; structure, equiv, crossings and IR drop pass, and their pending rows are removed; rtl fails (774 registers, synthesis of 03b2a36); DRC passes; levels (tile sign-off older than the `smu_map_in` change) and record (figures not renewed) fail, with pending rows; size and goals open |
 | cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **134,740** counted by sign-off (buffers and ties aside, top-route-e; open) |
 | SLVT share (`make targets`) | at most 25% of cells | 9.66% routed | 19.27% (top-route-e, routed without ECO); 14.33% over the whole design with eight tiles |
 | tile utilization | 58% | 57.83% placed, 60.49% routed with tree and hold buffers | . |
@@ -24,8 +24,8 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; the tile reb
 | skew through the hierarchy (`make flat-timing`) | 100 ps | . | **196.7 ps at SS, 104.3 ps at FF** (top-route-e; top registers 434.5 to 573.0 ps, tile registers 517.3 to 631.2 ps at SS) |
 | crossbar table (`make flat-timing`) | all met at SS and FF | . | met (top-route-e): worst setup u_tile3 +2.1 ps at SS, worst hold u_tile6 +19.3 ps at FF (`runs/crossbar_ss_ff.rst`) |
 | static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | passes: 0.99% (6.95 mV) on VDD, 0.90% (6.29 mV) on VSS (sign-off, top-route-e, fed at its M9 pins; 15.7% and 3.0% on top-route-c) |
-| power | | 8.76 mW for one tile on the workload (sign-off) | 194.47 mW for the whole top with its eight tiles and 6 mW a bank (sign-off) |
-| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | LVS passes (sign-off, top-route-e: metal traced to pins; tiles not checked inside); DRC of top-route-e not finished when this was written (top-route-c: 585 markers of M6.W.2); router violations 0 |
+| power | | 8.76 mW for one tile on the workload (sign-off) | 195.22 mW for the whole top with its eight tiles and 6 mW a bank (sign-off, top-route-e) |
+| DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | LVS passes (sign-off, top-route-e: metal traced to pins; tiles not checked inside); DRC passes (sign-off, top-route-e: 0 judged markers on 305 of 1,521 windows; top-route-c had 585 of M6.W.2); router violations 0 |
 | routing layers | tile M1-M5, top M1-M7, M8/M9 power | M5 (sign-off) | M7 signals, M9 supplies (sign-off grid passes) |
 | `PRODUCTS` | 8 to 16 | 16 | . |
 | throughput, `FIGURE keypoint_cycles` | at most 24 | . | **25** (mean 24.20; open) |
@@ -48,7 +48,7 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
 - Skew through the hierarchy is 196.7 ps at SS and 104.3 ps at FF in flat timing of top-route-e (239.0 and 156.7 ps on top-route-c), against 100 ps. Its tree left thirteen leaves near (250, 110) um on a branch that runs away and back, up to 60 ps after the balance target. The tree stage now moves such leaves up their own tree before balancing (5cce22a); on top-route-f's placement the groups then span 506.6 to 535.4 ps at SS. Not yet routed.
 - Crossbar: every entry meets at SS and FF on top-route-e (worst setup u_tile3 +2.1 ps, worst hold u_tile6 +19.3 ps); on top-route-c u_tile5 missed by 73.6 ps behind unrepaired slew. Flat timing of the whole design shows hold down to -41.4 ps at FF (`u_xbar/op_walk[6]` into `u_tile6`) and setup -26.5 ps at SS on `map_tuser[10]`, whose budget counts from a mean arrival that there includes the tiles' registers; neither is repaired. The table's largest net is by capacitance and counts the capture clock net.
 - Equivalence of the tiles' scan inputs, structure, crossings and static IR drop, which failed on top-route-c, pass on top-route-e (each chain enters its tile from its port; the grid stops 1 um from a tile and has M8 straps at a 5.4 um pitch). Their pending rows are removed.
-- DRC: top-route-c had 585 markers of M6.W.2 under 1.6 um M8 straps; the straps are now 0.544 um. The sign-off DRC of top-route-e had not finished its windows when this was written, so the M6.W.2 fix is not yet confirmed.
+- DRC: top-route-c had 585 markers of M6.W.2 under 1.6 um M8 straps; the straps are now 0.544 um. The sign-off DRC of top-route-e passes on its 305 windows, with no M6.W.2 marker.
 - Clocks: the clock-pin slew miss of top-route-c passes now that each SRAM takes a leaf of its own. Port skew misses on top-route-e: 6 of 1,588 port registers, worst `u_cfg_sync/active[331]` at 437.1 ps against the mean of 502.4 ps at SS (65.3 ps against 46.9 ps), configuration registers behind a clock gate.
 - Sign-off's RTL comparison of the top failed on top-route-c because synthesis turned arrays into memories and merged neighbouring entries into wider words. Reading the RTL without memories (03b2a36, the netlist of top-route-e) still fails 774 registers, on the synthesized netlist and at the sign-off of top-route-e, because synthesis then names an array as one vector. The synthesis now maps each array to registers right after reading (b21613a), and `signoff run --only rtl` on that synthesized netlist passes (7 of 7; 110 of 52,695 points rest on random cycles). No routed top has that netlist yet; top-route-f, built from it, has reached global route (setup +1.9 ps, hold -9.9 ps, no overflow).
 - The function-mode budget of `scan_in[15:0]` is 150 ps (17551c6): each chain enters its tile straight from its port, and the tile takes `scan_in` 469 ps after its clock. With 469 ps at the port, `u_tile3/scan_in[0]` missed setup by 35.5 ps after the tree of top-route-e. Hold from those ports into the tiles misses by up to 29.4 ps at SS on the unrepaired route.
