@@ -47,9 +47,13 @@ if {$level eq "top"} {
 }
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
-# only new and changed cells move in legalization
+# only new and changed cells move in legalization: a resized cell stays free, since a wider master in
+# place overlaps its neighbours (top-route-f: two cells, found by the finish stage's check_placement)
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst isFixed]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
 }
 detailed_placement
 foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-read_db $build/eco.odb
+read_db $build/legal.odb
 set ::clock_tree_built 1
 source $flow/stage_setup.tcl
 set_propagated_clock [all_clocks]

@@ -70,7 +70,8 @@ $(eval $(call stage,tile,cts,flow/cts.tcl,$(FLOW_OUT)/tile/place.odb $(TILE_SDC)
 $(eval $(call stage,tile,groute,flow/groute.tcl,$(FLOW_OUT)/tile/cts.odb $(TILE_SDC)))
 $(eval $(call stage,tile,droute,flow/droute.tcl,$(FLOW_OUT)/tile/groute.odb $(TILE_SDC)))
 $(eval $(call stage,tile,eco,flow/eco.tcl,$(FLOW_OUT)/tile/droute.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_route.tcl $(TILE_SDC)))
-$(eval $(call stage,tile,finish,flow/finish.tcl,$(FLOW_OUT)/tile/eco.odb $(TILE_SDC),final.odb))
+$(eval $(call stage,tile,legalize,flow/eco_legalize.tcl,$(FLOW_OUT)/tile/eco.odb $(TILE_SDC),legal.odb))
+$(eval $(call stage,tile,finish,flow/finish.tcl,$(FLOW_OUT)/tile/legal.odb $(TILE_SDC),final.odb))
 $(FLOW_OUT)/tile/final_report.hash: $(FLOW_OUT)/tile/final.odb flow/report.tcl flow/load.tcl $(TILE_SDC) flow/layout_png.py FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/tile/final_report.txt: $(FLOW_OUT)/tile/final_report.hash
@@ -154,7 +155,8 @@ $(eval $(call stage,top,cts,flow/cts.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) $(
 $(eval $(call stage,top,groute,flow/groute.tcl,$(FLOW_OUT)/top/cts.odb $(TOP_SDC)))
 $(eval $(call stage,top,droute,flow/droute.tcl,$(FLOW_OUT)/top/groute.odb $(TOP_SDC)))
 $(eval $(call stage,top,eco,flow/eco.tcl,$(FLOW_OUT)/top/droute.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_route.tcl $(TOP_SDC)))
-$(eval $(call stage,top,finish,flow/finish.tcl,$(FLOW_OUT)/top/eco.odb $(TOP_SDC),final.odb))
+$(eval $(call stage,top,legalize,flow/eco_legalize.tcl,$(FLOW_OUT)/top/eco.odb $(TOP_SDC),legal.odb))
+$(eval $(call stage,top,finish,flow/finish.tcl,$(FLOW_OUT)/top/legal.odb $(TOP_SDC),final.odb))
 $(FLOW_OUT)/top/final_report.hash: $(FLOW_OUT)/top/final.odb flow/report.tcl flow/load.tcl $(TOP_SDC) flow/layout_png.py FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/top/final_report.txt: $(FLOW_OUT)/top/final_report.hash
