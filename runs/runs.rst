@@ -258,14 +258,14 @@ DRC is the detailed router's violation count.
      - 111,699
    * - top-route-f
      - top
-     - b21613a synthesis, 5cce22a flow
-     - global route; detailed route stopped for sign-off of top-route-e
-     - +1.85
-     - .
-     - -9.9 (global route)
+     - b21613a synthesis, 5cce22a tree, 68ae8ad ECO, b873dd9 legalize
+     - GDS and sign-off (SIGNOFF FAIL: setup -6.7, hold -3.9 at SS, 2 slew and 1 load pins, size, goals)
+     - +1.85 at global route; ECO read -40.0; -6.7 at sign-off
+     - -6.7 (sign-off)
+     - ECO read -13.8; -2.1 at sign-off
      - 0
-     - .
-     - .
+     - 0 router
+     - 133,910 (sign-off count)
      - 111,699
 
 Records

@@ -742,3 +742,90 @@ SIGNOFF FAIL after 109 minutes (17 passed; power 195.22 mW). Besides
 the misses above, ``levels`` failed because the tile's sign-off is older
 than the change of ``rtl/smu_map_in.sv``, and ``record`` because the
 figures of ``runs/signoff.csv`` are top-route-c's.
+
+top-route-f: detailed route, ECO and legal placement
+----------------------------------------------------
+
+top-route-f continued from its global route (above) with the flow of
+68ae8ad, then b873dd9 from the legalize stage on. Detailed routing
+ended with no violation after 75 minutes on eight threads (peak
+36.6 GB, 1,255,693 um)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:59:28, elapsed time = 01:14:56, memory = 30047.59 (MB), peak = 36600.79 (MB)
+
+The ECO repair session read the extracted route at -40.0 ps setup (two
+endpoints, ``u_tile3/op_data[94]`` worst, behind the crossbar) and
+-13.8 ps hold (855 endpoints, ``u_bank4/u_sram/wd_in[112]`` worst). It
+inserted 17 buffers and resized one cell for 25 slew and 7 capacitance
+misses at 10% margins, resized four cells for setup (two up, two to
+another threshold flavour; +13.8 ps on the repaired paths) and inserted
+911 hold buffers (+5.0 ps); 933 cells were new, resized or moved::
+
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -40.044 |   -53113.9 |      -43.5 |      2 | u_tile3/op_data[94]
+   final |       0 |       4 |        0 |      0 |     0 |    +0.0% |   13.843 |   -53070.5 |        0.0 |      0 | u_tile3/op_data[84]
+   0 |       0 |       0 |            0 |    +0.0% | -13.810 | -432.459 | u_bank4/u_sram/wd_in[112]
+   final |       0 |     911 |            0 |    +0.1% |   5.001 |   0.000 | u_walker/m1_diff[0]$_DFF_P_/SI
+
+A route on top of the old wires had stopped on DRT-1231 at top-route-e,
+and a probe on the routed tile showed the same with only the nets of two
+registers released: 12 minutes in, the router named a pin of a third,
+untouched register (``u_query/g_walk[1].g_half[1].data[38]`` SE). The
+ECO route therefore takes up every wire and routes the whole design
+again from the guides, in a session of its own (68ae8ad); the same probe
+on the tile routed clean in 15 minutes that way. On top-route-f it took
+80 minutes (peak 35.0 GB) and ended with no violation (1,256,800 um).
+
+The finish stage then stopped on ``check_placement``: the repair session
+had locked every cell that existed before it, resized ones too, and two
+wider masters overlapped their neighbours (``u_bank2/_1198_`` INVx1 to
+INVx2 under ``u_bank2/_1788_``, 0.054 um; ``u_xbar/_25697_`` NAND3x1 to
+NAND3x2 under ``u_xbar/_25704_``, 0.324 um). The repair session now
+locks only cells whose master is unchanged, and a legalize stage between
+ECO and finish moves the cells that ``check_placement`` names, all
+others locked, and routes their nets again (b873dd9). On top-route-f it
+moved the four cells by 0.4 um in all and released 12 nets; the
+incremental route went from 146 violations after its first pass to none
+in its sixth, 44 minutes (peak 36.4 GB), without DRT-1231. Finish and
+GDS then passed.
+
+Sign-off of top-route-f
+-----------------------
+
+``signoff run signoff/smu_top.toml -j 8 --record`` on top-route-f (54
+minutes) ended ``SIGNOFF OPEN smu_top (not signed off): 24 passed; open:
+size, slack, clocks, electrical, goals``. Against top-route-e:
+
+=======================  ============================  ============================
+figure                   top-route-e (no ECO)          top-route-f
+=======================  ============================  ============================
+setup WNS at SS          -6.8 ps (2)                   -6.7 ps (1)
+hold WNS at FF           -22.5 ps (433)                -2.1 ps (1)
+hold WNS at SS           -29.4 ps (``scan_in[13]``)    -3.9 ps (1, scan path)
+slew pins over at SS     6                             2 (leaf clock buffer inputs)
+capacitance pins over    0                             1 (46.73 fF against 46.08)
+clock-pin slew at TT     passes                        72.0 ps on 3 pins against 60
+port skew at SS          65.3 ps against 46.9          24.4 ps (passes)
+RTL comparison           774 registers                 passes (7 of 7)
+IR drop VDD / VSS        0.99% / 0.90%                 0.99% / 1.14%
+DRC                      passes (305 windows)          passes (305 windows)
+levels, record           fail                          pass, figures written
+power                    195.22 mW                     194.99 mW
+cells (sign-off count)   134,740                       133,909
+=======================  ============================  ============================
+
+The setup miss is ``u_bank3/rdata[84]`` to ``u_tile3/op_data[84]``, one
+of the two crossbar endpoints that the ECO repair session sized from
+-40.0 ps to +13.8 ps before the reroute. The hold miss at every corner is
+one scan path, ``u_bank4/sram_wdata[79]`` to ``u_bank5/sram_wdata[82]``
+SI, which the repair had left at +5 ps or more. The slew misses are the
+inputs of ``clkbuf_leaf_2_clk_regs`` and ``clkbuf_leaf_3_clk_regs``,
+both on ``clknet_6_33__leaf_clk_regs`` (325.7 ps at SS, 331.7 ps at
+FF); the ECO repair does not touch clock nets. The clock-pin slew miss
+is on three ``u_cfg_sync`` registers on the leaf net
+``clknet_leaf_3_u_cfg_sync/pending_clk`` behind the configuration's
+clock gate. Sign-off's own clock skew figure is 114.5 ps (top
+registers, at SS).
+
+Tile figures in ``runs/signoff.csv`` are from the tile's run on e515b60,
+equal to those of 4e07bac; the top's are from this run.
