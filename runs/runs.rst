@@ -265,7 +265,7 @@ DRC is the detailed router's violation count.
      - ECO read -13.8; -2.1 at sign-off
      - 0
      - 0 router
-     - 133,910 (sign-off count)
+     - 133,909 (sign-off count)
      - 111,699
 
 Records
