@@ -789,6 +789,19 @@ incremental route went from 146 violations after its first pass to none
 in its sixth, 44 minutes (peak 36.4 GB), without DRT-1231. Finish and
 GDS then passed.
 
+The global-route map of top-route-f (``make top-congestion``, demand by
+20 um bin from the guides), read after its detailed route had ended:
+no bin overflows; the fullest are on M2 at 120 to 180 um in x and 80 to
+120 um in y, up to 85.3%, and the L's inner corner stays at 62.5% or
+less::
+
+   M2      120..140   100..120    85.3
+   M2      140..160   100..120    83.5
+   M7      100..120   240..260    79.4
+   M6       40..60     20..40     76.9
+   inner corner, 140 to 200 um in x and y
+   M2      140..160   140..160    62.5
+
 Sign-off of top-route-f
 -----------------------
 
