@@ -77,7 +77,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone with an empty HOME at 9d4bdb6 in 20 minutes on this machine; later commits change the ECO, legalize and finish stages, which CI does not run, and records.
+`bash .ci/run` passed from a fresh clone with an empty HOME at b94bf89 in 20 minutes on this machine (rc 0, 1,186 s); later commits change only records.
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
