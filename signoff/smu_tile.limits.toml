@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# twice the tile's planned size of 22,000 cells
 cells = 44000
 
 [[timing.clock]]
@@ -20,3 +21,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# the frozen outline: 69.66 um square from 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4853

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+# twice the top's own planned size, corrected from 20,000 to 140,000 cells at the
+# first full synthesis (141,366 synthesized; per-unit breakdown in the specification's sizes)
+cells = 280000
 
 [[timing.clock]]
 name = "clk"
@@ -65,3 +67,8 @@ macro_mw.fakeram_256x128 = 6.0
 [[goal]]
 figure = "bench_keypoint_cycles"
 max = 24
+
+# the frozen outline: the 388.8 um square L, counted as its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 151166
