@@ -13,6 +13,8 @@ set report $build/legalize_overlaps.json
 if {![catch {check_placement -report_file_name $report}]} {
   puts "eco_legalize: placement legal, nothing to move"
   file copy -force $build/eco.odb $build/legal.odb
+  # a copy keeps the source's date, which make would read as older than this stage's inputs
+  file mtime $build/legal.odb [clock seconds]
   exit
 }
 set file [open $report]

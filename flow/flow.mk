@@ -14,8 +14,9 @@ define content_hash
 endef
 
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS,OUTPUT)
+# Every top stage reads the tile's views through flow/load.tcl, so they count among its inputs.
 define stage
-$(FLOW_OUT)/$1/$2.hash: $4 $3 flow/load.tcl FLOW_FORCE
+$(FLOW_OUT)/$1/$2.hash: $4 $3 flow/load.tcl $(if $(filter top,$1),$(TILE_VIEWS)) FLOW_FORCE
 	$$(call content_hash,$$@,$$(filter-out FLOW_FORCE,$$^))
 $(FLOW_OUT)/$1/$(or $5,$2.odb): $(FLOW_OUT)/$1/$2.hash
 	@echo "flow: $1 $2"
@@ -151,7 +152,7 @@ $(eval $(call stage,top,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/top/global_
 $(eval $(call stage,top,place,flow/place.tcl,$(FLOW_OUT)/top/scan_stitch.odb $(TOP_SDC)))
 $(eval $(call stage,top,report,flow/report.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) flow/layout_png.py,place_report.txt))
 
-$(eval $(call stage,top,cts,flow/cts.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) $(TILE_VIEWS) flow/clock_balance.tcl))
+$(eval $(call stage,top,cts,flow/cts.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) flow/clock_balance.tcl))
 $(eval $(call stage,top,groute,flow/groute.tcl,$(FLOW_OUT)/top/cts.odb $(TOP_SDC)))
 $(eval $(call stage,top,droute,flow/droute.tcl,$(FLOW_OUT)/top/groute.odb $(TOP_SDC)))
 $(eval $(call stage,top,eco,flow/eco.tcl,$(FLOW_OUT)/top/droute.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_route.tcl $(TOP_SDC)))

@@ -32,6 +32,11 @@ if {[llength $corners] > 1} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 rc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # The timer reads the parasitics back from a SPEF, as sign-off and the top do. Taken straight from the
+  # extractor, the tile's register clock arrivals came out 27 ps early at SS (median 107.9 against 134.5 ps).
+  write_spef $build/views_$corners.spef
+  read_spef $build/views_$corners.spef
   write_timing_model -library_name ${design}_$corners -cell_name $design $build/${design}_$corners.lib
 } else {
   source $flow/stage_setup.tcl
