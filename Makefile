@@ -52,6 +52,15 @@ signoff-own: signoff-top
 clean:
 	rm -rf build/flow build/ci build/signoff
 
+# cells of the top by unit, synthesized and routed
+CELLS_SYNTH ?= $(FLOW_OUT)/top/synth.v
+CELLS_ROUTED ?= $(FLOW_OUT)/top/final.v
+
+.PHONY: cell-count
+cell-count:
+	@mkdir -p build/cells
+	$(PYTHON) flow/cell_count.py --synth $(CELLS_SYNTH) --routed $(CELLS_ROUTED) --rst build/cells/top_cells.rst
+
 # four-state check of the top's control outputs after reset
 .PHONY: xcheck xcheck-fault
 
