@@ -43,14 +43,35 @@ signoff: signoff-tile signoff-top signoff-own
 signoff-tile: tile-final tile-gds tile-views
 	signoff run signoff/smu_tile.toml --out $(SIGNOFF_OUT)/smu_tile -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-tile top-final top-gds
+signoff-top: signoff-tile top-final top-gds top-views
 	signoff run signoff/smu_top.toml --out $(SIGNOFF_OUT)/smu_top -j $(SIGNOFF_CORES)
 
 signoff-own: signoff-top
 	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault
 
 clean:
-	rm -rf build/flow build/ci build/signoff
+	rm -rf build/flow build/ci build/signoff build/handoff
+
+# hand-off views of both levels and their manifest, from the build that sign-off read. The target has no
+# prerequisites, so it never starts a flow stage: it copies what the build holds and fails on anything
+# missing, before it copies.
+HANDOFF_FLOW ?= $(FLOW_OUT)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_OUT ?= build/handoff
+
+.PHONY: handoff handoff-fault
+handoff:
+	$(PYTHON) flow/handoff.py --flow $(HANDOFF_FLOW) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_OUT)
+
+# the hand-off must refuse a build whose top has no readable verdict
+handoff-fault:
+	@rm -rf build/handoff_fault && mkdir -p build/handoff_fault/signoff/smu_tile build/handoff_fault/signoff/smu_top
+	cp $(HANDOFF_SIGNOFF)/smu_tile/report.json build/handoff_fault/signoff/smu_tile/
+	cp tests/cases/handoff_fault_report.json build/handoff_fault/signoff/smu_top/report.json
+	! $(PYTHON) flow/handoff.py --flow $(HANDOFF_FLOW) --signoff build/handoff_fault/signoff \
+		--out build/handoff_fault/out > build/handoff_fault/handoff.log
+	grep "^HANDOFF FAIL no verdict for smu_top" build/handoff_fault/handoff.log
+	test ! -e build/handoff_fault/out
 
 # cells of the top by unit, synthesized and routed
 CELLS_SYNTH ?= $(FLOW_OUT)/top/synth.v

@@ -168,13 +168,22 @@ $(FLOW_OUT)/top/final_report.txt: $(FLOW_OUT)/top/final_report.hash
 $(FLOW_OUT)/top/smu_top.gds: export GDS_ALLOW_EMPTY = fakeram.*
 $(eval $(call gds,top,smu_top,$(KIT_GDS) $(FLOW_OUT)/tile/smu_tile.gds))
 
-.PHONY: top-synth top-place top-report top-route top-final top-gds check-floorplan-top
+# the top's abstract for the SoC, from the routed top, with its blockages cut to the L
+$(FLOW_OUT)/top/views.hash: $(FLOW_OUT)/top/final.odb flow/top_abstract.tcl FLOW_FORCE
+	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
+$(FLOW_OUT)/top/smu_top.lef: $(FLOW_OUT)/top/views.hash
+	@echo "flow: top views"
+	@ABSTRACT_DB=$(FLOW_OUT)/top/final.odb ABSTRACT_LEF=$@ flock $(FLOW_OUT)/top/.lock $(OPENROAD) flow/top_abstract.tcl \
+		> $(FLOW_OUT)/top/views.log 2>&1 || (tail -30 $(FLOW_OUT)/top/views.log; exit 1)
+
+.PHONY: top-synth top-place top-report top-route top-final top-gds top-views check-floorplan-top
 top-synth: $(FLOW_OUT)/top/synth.v
 top-place: $(FLOW_OUT)/top/place.odb
 top-report: $(FLOW_OUT)/top/place_report.txt
 top-route: $(FLOW_OUT)/top/droute.odb
 top-final: $(FLOW_OUT)/top/final_report.txt
 top-gds: $(FLOW_OUT)/top/smu_top.gds
+top-views: $(FLOW_OUT)/top/smu_top.lef
 
 check-floorplan-top: $(FLOW_OUT)/top/place.odb
 	FLOW_LEVEL=top FLOW_DB=$< $(OPENROAD) flow/check_floorplan.tcl
