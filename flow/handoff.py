@@ -137,9 +137,9 @@ def main():
         digest = sha256(target)
 
         # a written view counts as signed when sign-off read the database that it comes from
-        read = source or DERIVED[name][0]
+        read = DERIVED[name][0] if path is None else source
         known = next((value for key, value in recorded.items() if key == read or key.endswith("/" + read)), None)
-        if known is not None and not source:
+        if known is not None and path is None:
             digest_read = sha256(os.path.join(arguments.flow, read))
         else:
             digest_read = digest
