@@ -80,3 +80,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# hand-off views kept in the repository, compared with those of a fresh build
+[[rebuilt]]
+committed = "views/smu_tile.lef"
+built = "build/flow/tile/smu_tile.lef"
+
+[[rebuilt]]
+committed = "views/smu_tile_ss.lib"
+built = "build/flow/tile/smu_tile_ss.lib"
+
+[[rebuilt]]
+committed = "views/smu_tile_ff.lib"
+built = "build/flow/tile/smu_tile_ff.lib"

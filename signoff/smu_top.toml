@@ -12,6 +12,11 @@ gds = "build/flow/top/smu_top.gds"
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
+# the top's abstract kept in the repository, compared with that of a fresh build
+[[rebuilt]]
+committed = "views/smu_top.lef"
+built = "build/flow/top/smu_top.lef"
+
 [[macro]]
 name = "smu_tile"
 lef = "build/flow/tile/smu_tile.lef"
