@@ -176,3 +176,12 @@ targets-fault:
 	! FLOW_LEVEL=top TARGETS_TILE_DB=$(FLOW_OUT)/tile/final.odb TARGETS_TILE_PLACED_DB=$(FLOW_OUT)/tile/place.odb \
 		TARGETS_TOP_DB=build/targets/fault.odb TARGETS_OUT=build/targets/fault.txt $(OPENROAD) flow/targets.tcl
 	grep "TARGETS FAIL channel u_tile0 to u_tile1" build/targets/fault.txt
+
+# placed pins of the routed top by bus, edge and layer
+PINS_DB ?= $(FLOW_OUT)/top/final.odb
+
+.PHONY: pin-map
+pin-map:
+	@mkdir -p build/pins
+	set -o pipefail; PIN_DB=$(PINS_DB) $(OPENROAD) flow/pin_map.tcl | grep "^PINS" > build/pins/top_pins.txt
+	@cat build/pins/top_pins.txt

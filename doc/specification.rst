@@ -555,6 +555,65 @@ Clock gates are ``smu_clock_gate`` instances (an ASAP7 ``ICG`` cell) on
 register groups that load rarely: the keypoint FIFO entries, the query
 registers in the tiles, and the configuration and status registers.
 
+Sizes
+-----
+
+The requirements estimate the tile at 22,000 cells and the top's own
+logic at 20,000, about 196,000 cells for the block with its eight tiles.
+The tile keeps to its estimate with 19,713 cells synthesized and 20,803
+routed (sign-off of the tile at 4e07bac). The top's own logic does not.
+Its first full synthesis gave 114,292 cells (top-place-c in
+``runs/top.rst``), and the pipeline stages that closed timing at SS,
+mapped with the area ABC script, raised it to 141,366 cells in the
+synthesis of b21613a. The planned size of the top's own logic is
+therefore corrected from 20,000 to 140,000 cells, and the top's limits
+set its cell bar at 280,000, twice the corrected plan.
+
+The table gives the top's cells by unit in the synthesized netlist of
+b21613a and in the routed netlist of top-route-f, which was built from
+it. ``make cell-count`` (``flow/cell_count.py``) writes it from the two
+netlists. A cell counts under the unit whose instance path begins its
+name. Hold buffers and the clock tree's cells are counted apart by their
+names, wherever they were inserted. The top level holds the port buffers
+and the repair buffers that the flow placed outside every unit. Macros
+are not counted.
+
+=========================  ===================================  ===========  =======
+unit                       instances                            synthesized  routed
+=========================  ===================================  ===========  =======
+walker                     ``u_walker`` without its line units       33,713   32,599
+line units                 ``u_walker/u_line_fwd``,                  33,654   33,335
+                           ``u_walker/u_line_rev``
+merge                      ``u_merge``                               24,116   23,570
+crossbar                   ``u_xbar``                                15,894   16,338
+bank registers             ``u_bank0`` to ``u_bank7`` without        10,896   10,761
+                           their SRAMs
+map queue                  ``u_map_in``                               8,505    8,132
+configuration registers    ``u_apb_regs``, ``u_cfg_sync``             9,809    9,513
+other units                ``u_kp_in``, ``u_match_out``,              4,761    4,544
+                           ``u_rst_core``, ``u_rst_apb``
+top level                  cells outside every unit                      18    3,453
+hold buffers               ``hold*``                                      .   12,666
+clock tree buffers         ``clkbuf_*``, ``delaybuf_*``                   .    1,179
+clock balance buffers      ``clkbal_*``                                   .    1,479
+clock dummy loads          ``clkload*``                                   .      897
+total                                                               141,366  158,466
+=========================  ===================================  ===========  =======
+
+The walker and its two line units hold almost half of the top's cells,
+and each line unit computes three 42-bit products and two floor
+divisions for every line. Of the 12,666 hold buffers, 5,918 lie outside
+every unit and 4,368 in the bank registers. The walker (835), the
+keypoint input (683) and the other units hold the rest.
+
+With its eight tiles the block holds 299,070 cells synthesized (141,366
+and 8 times 19,713) and 324,890 routed (158,466 and 8 times 20,803),
+about 300,000 cells in all. This is the corrected plan, and it replaces
+the requirements' estimate of about 196,000 cells, which the design does
+not meet. Sign-off counts the top's logic without buffers and ties, which
+gives 133,909 cells for the top and 283,557 for all levels on
+top-route-f.
+
 Floorplan
 ---------
 
