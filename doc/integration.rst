@@ -1,0 +1,335 @@
+SUWANNEE-SMU integration
+========================
+
+SUWANNEE-SMU is delivered as one hard block, ``smu_top``, for the
+northwest, southwest and southeast quarters of a 388.8 um square. The
+northeast quarter (194.4 um square) is left to the camera interface
+block, whose two edges there abut the block along its notch. The block
+contains eight placements of the scoring tile ``smu_tile`` and eight
+``fakeram_256x128`` macros. It has one supply (``VDD``, ``VSS``), two
+clocks (``clk``, ``pclk``) and two asynchronous resets (``rst_n``,
+``presetn``). Its signals are routed on M1 to M7, and M8 and M9 carry its
+grid.
+
+The figures on this page come from the runs that they name, most of them
+from top-route-f and its sign-off (``runs/top.rst``). That layout is not
+signed off, so the figures will be updated from the closing build.
+
+Outline and keep-outs
+---------------------
+
+The die is the L of 388.8 um by 388.8 um without its northeast quarter,
+with the origin at the southwest corner. The core polygon lies 1.08 um
+inside every edge of the L. The floorplan puts an obstruction on M1 to
+M9 over the whole notch, so no wire of the block enters it, and the M9
+supply straps under the notch end 1 um below it.
+
+The abstract (``smu_top.lef``) has the bounding box of the L as its size
+and blocks every layer from the wells to Pad over the L alone. The notch
+is free of blockage on every layer, so the camera interface block is
+placed inside the abstract's bounding box, against the notch edges.
+No SoC cell or wire may enter the L, and the block offers no
+feed-through.
+
+=============================  ==================================================
+edge                           pins
+=============================  ==================================================
+west, y = 0 to 388.8 um        map and keypoint streams on M4 above the bank row
+south, x = 0 to 388.8 um       clocks, resets, matches, APB and scan on M5, under
+                               the southeast tiles
+notch, x = 194.4 um            none
+(y = 194.4 to 388.8 um)
+notch, y = 194.4 um            none
+(x = 194.4 to 388.8 um)
+north of the west leg          none
+east of the south leg          none
+=============================  ==================================================
+
+Pin map
+-------
+
+Pins were read from top-route-f's routed database with ``make pin-map``
+(``flow/pin_map.tcl``). Each signal pin is a 0.024 um by 0.24 um shape on
+the die edge, and the positions are the pins' centres along their edge.
+The pin placement is fixed by ``flow/top_floorplan.tcl`` and does not
+change with the route.
+
+=====  =====  ===================================================  ====  ===================
+edge   layer  ports                                                pins  along the edge (um)
+=====  =====  ===================================================  ====  ===================
+west   M4     ``map_tdata[255:0]``                                 256   y = 92.17 to 181.74
+west   M4     ``map_tlast``, ``map_tready``, ``map_tuser[15:0]``,  19    y = 182.08 to 188.41
+              ``map_tvalid``
+west   M4     ``kp_tdata[255:0]``                                  256   y = 198.40 to 282.30
+west   M4     ``kp_tid[3:0]``, ``kp_tlast``, ``kp_tready``,        55    y = 282.64 to 300.40
+              ``kp_tuser[47:0]``, ``kp_tvalid``
+south  M5     ``clk``                                              1     x = 201.18
+south  M5     ``rst_n``                                            1     x = 206.41
+south  M5     ``match_tdata[63:0]``, ``match_tlast``,              67    x = 212.41 to 248.41
+              ``match_tready``, ``match_tvalid``
+south  M5     ``pclk``, ``presetn``, ``apb_*``                     83    x = 252.40 to 276.40
+south  M5     ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``   35    x = 286.38 to 320.41
+=====  =====  ===================================================  ====  ===================
+
+Within each group the pins follow the dictionary order of their names,
+so a bus runs from bit 0 northward on the west edge and eastward on the
+south edge. Neighbouring pins lie 0.336 um apart on the west edge and
+0.288 um to 1.0 um apart on the south edge. The ports' meanings are
+those of the interface description (``interface.rst``).
+
+Clocks
+------
+
+``clk`` is the SoC's distributed LPDDR5X-8533 command clock, and the
+map, keypoint and match streams are synchronous to it, so no stream
+crosses a clock domain at the boundary. ``pclk`` is the APB clock,
+asynchronous to ``clk``. The block builds its own tree from each clock
+pin.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pin. The SoC must therefore balance its
+clock tree with the block's clock pin as a sink whose insertion delay is
+that mean arrival, as the top does for its tiles. The table gives it
+from the sign-off of top-route-f.
+
+=========  =====================  ========  ===========  ==================================
+clock      pin                    function  scan shift   mean arrival at registers,
+                                                         SS / TT / FF (ps)
+=========  =====================  ========  ===========  ==================================
+``clk``    south, M5, x = 201.18  938 ps    10 ns        453.5 / 348.2 / 289.7
+``pclk``   south, M5, x = 252.40  10 ns     10 ns        200.3 / 146.5 / 116.6
+=========  =====================  ========  ===========  ==================================
+
+Flat timing of both levels (``make flat-timing``, top-route-f) gives the
+spread of the ``clk`` arrivals around that mean.
+
+=============================  ==============  ==============
+registers                      SS (ps)         FF (ps)
+=============================  ==============  ==============
+top registers (14,957)         426.1 to 540.6  270.2 to 379.0
+SRAM clock pins (estimate)     451.4 to 504.1  282.3 to 330.7
+tile registers (15,064)        475.1 to 546.3  301.4 to 357.8
+=============================  ==============  ==============
+
+The block assumes a setup uncertainty of 28 ps and a hold uncertainty of
+8 ps on both clocks, with 5% on-chip variation. Its own skew target of
+100 ps through the hierarchy is missed (see Open items).
+
+Resets
+------
+
+Both resets are active low and asynchronous to their clocks. Each is
+synchronized inside the block in its own domain, in assertion as well as
+in release, so the SoC can drive them from any domain. The registers
+behind the synchronizers reset synchronously, so the clocks must run
+while a reset is asserted, for at least the minimum length.
+
+===========  ===========================  ==================================
+reset        minimum length               effect alone
+===========  ===========================  ==================================
+``rst_n``    64 ``clk`` cycles (60 ns)    the core loses its keypoints,
+                                          matches, map rows and
+                                          configuration, and takes the
+                                          committed configuration again
+                                          from the APB side afterwards
+``presetn``  4 ``pclk`` cycles (40 ns)    the APB registers return to their
+                                          reset values, and the core keeps
+                                          matching
+===========  ===========================  ==================================
+
+The specification (Resets) gives the behaviour in full. Inside the block
+each reset port is bounded to one ``clk`` cycle (938 ps) to its
+synchronizers and has no hold check.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that lies outside the block,
+counted from the mean clock arrival of the table above. An input delay
+is the time that the SoC takes before the pin, and an output delay is
+the time that it needs after the pin. Every minimum delay is 0 ps, so an
+input must not change at the pin before the mean arrival of the edge
+that launches its next value, and an output changes no earlier than the
+mean arrival of the edge that launches it. Inputs are timed as driven by a
+``BUFx2_ASAP7_75t_L`` and outputs with a load of 4 fF. The SDC files and
+sign-off's port entries (``signoff/smu_top.toml``, the top's limits) give
+the same figures.
+
+=================  ================================================  =====  ========  ==========
+group              ports                                             clock  function  scan shift
+=================  ================================================  =====  ========  ==========
+map stream         ``map_tvalid``, ``map_tdata``, ``map_tuser``,     clk    420 ps    5 ns
+                   ``map_tlast`` in, ``map_tready`` out
+keypoint stream    ``kp_tvalid``, ``kp_tdata``, ``kp_tuser``,        clk    420 ps    5 ns
+                   ``kp_tid``, ``kp_tlast`` in, ``kp_tready`` out
+match stream       ``match_tvalid``, ``match_tdata``,                clk    375 ps    5 ns
+                   ``match_tlast`` out, ``match_tready`` in
+APB                ``apb_*``                                         pclk   5 ns      5 ns
+scan enable        ``scan_en``                                       clk    469 ps    5 ns
+scan chains 0-15   ``scan_in[15:0]``                                 clk    150 ps    5 ns
+scan chains 0-15   ``scan_out[15:0]``                                clk    469 ps    5 ns
+scan chain 16      ``scan_in[16]``, ``scan_out[16]``                 pclk   5 ns      5 ns
+=================  ================================================  =====  ========  ==========
+
+The scan ports carry no data in function mode, where ``scan_en`` must be
+held low. ``scan_in[15:0]`` keep only 150 ps because each chain runs from
+its port straight into a tile, which takes it 469 ps after its clock.
+
+The SDC files source the sign-off command's ``sdc.tcl`` (installed with
+``signoff`` 1.6d) to set each budget against the mean clock arrival. A
+timing run without that file must give the same delays against the clock
+with the mean arrival above as its latency.
+
+Scan
+----
+
+Full scan uses ``SDFHx1`` flops on 17 chains. In shift mode ``scan_en``
+is high, both clocks run at 10 ns (100 MHz), and every port has a budget
+of 5 ns. ``scan_en`` also drives the test enable of every clock gate.
+
+=======  ========  ================  =================  ===================
+chains   clock     in                out                flops (top-route-f)
+=======  ========  ================  =================  ===================
+0 to 15  ``clk``   ``scan_in[j]``    ``scan_out[j]``    1,875 to 1,877 each
+16       ``pclk``  ``scan_in[16]``   ``scan_out[16]``   1,496
+=======  ========  ================  =================  ===================
+
+Chain ``j`` of 0 to 15 enters tile ``j / 2`` straight from
+``scan_in[j]``, leaves it at that tile's scan output, and then runs
+through top ``clk`` flops to ``scan_out[j]``. The flop counts are from
+the scan shift simulation of top-route-f's routed netlist (``make
+scan-sim-top``, SCAN PASS). No ATPG patterns have been made, and capture is not simulated.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's only supply pins. They are upright
+M9 straps of 1.6 um at a pitch of 10.8 um, with VDD centres at x = 11.48
++ 10.8 k um (35 straps) and VSS centres at x = 6.08 + 10.8 k um (36
+straps). Straps over the west leg run from y = 1.07 to 387.73 um, and
+those over the south leg east of x = 194.4 um end at y = 193.4 um. The
+SoC grid connects to them from above or on M9.
+
+Inside, the grid has M1 and M2 rails, M5 straps of 0.12 um at 5.4 um
+(the tiles' own supply pins), M8 straps of 0.544 um at 5.4 um and the M9
+straps (specification, Power grid).
+
+The requirements allow a static IR drop of 3% per rail, shared out as 1%
+in the tile and 2% in the top. Sign-off counts 6 mW for every SRAM macro
+and feeds the top at its M9 pins. Any drop of the SoC's grid
+ahead of those pins comes on top of the block's budget.
+
+=====================  ==============================  ========================
+figure                 value                           run
+=====================  ==============================  ========================
+IR drop, top           0.99% (6.95 mV) on VDD,         sign-off of top-route-f
+                       1.14% (7.96 mV) on VSS
+IR drop, tile          0.25% (1.75 mV)                 sign-off of the tile at
+                                                       e515b60
+power on the workload  194.99 mW, of which 142.5 mW    sign-off of top-route-f
+                       in the tiles and SRAMs
+=====================  ==============================  ========================
+
+Registers
+---------
+
+The APB register map, the access rules and the error responses are given
+in the interface description (Registers), which is the reference for
+software and for the SoC's address decoder. The block takes 12 address
+bits and ignores ``apb_paddr[1:0]``.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels from the build that
+sign-off read (``build/flow`` and ``build/signoff``) into
+``build/handoff``, with a ``MANIFEST`` that gives each file's size,
+SHA-256, the commit of the checkout, the sign-off verdict of its level
+read from ``build/signoff/NAME/report.json``, whether sign-off read that
+file (or the database that it was written from), and its source. The
+target has no prerequisites, so it never starts a flow stage, and it
+fails before it copies anything when a file or a verdict is missing
+(``make handoff-fault`` shows the latter). The variables
+``HANDOFF_FLOW``, ``HANDOFF_SIGNOFF`` and ``HANDOFF_OUT`` point it at
+another build.
+
+==============================================  ============================================  ===================
+file                                            content                                       kept in ``views/``
+==============================================  ============================================  ===================
+``smu_top.gds``, ``smu_tile.gds``               layouts, with the tiles merged into the top   no
+                                                and the SRAM cells empty
+``smu_top.lef``, ``smu_tile.lef``               abstracts with pins, supply straps and        yes
+                                                blockages over the whole outline
+``smu_top.v``, ``smu_tile.v``                   routed netlists without fill, decap and tap   no
+                                                cells
+``smu_top_physical.v``,                         routed netlists with every cell and its       no
+``smu_tile_physical.v``                         supply pins, written from the routed
+                                                database by ``write_verilog``
+``smu_tile_ss.lib``, ``smu_tile_ff.lib``        tile timing models at SS and FF, with the     yes
+                                                tree's insertion delay as clock-tree path
+                                                arcs
+``smu_tile_tt.lib``                             tile timing model at TT                       no
+``smu_top_func.sdc``, ``smu_top_shift.sdc``,    constraints of function and scan shift mode   in ``constraints/``
+``smu_tile_func.sdc``, ``smu_tile_shift.sdc``
+``smu_top_ss.spef``, ``smu_top_ff.spef``,       the top's parasitics as sign-off extracted    no
+``smu_top_tt.spef``                             them, equal at every corner because the kit
+                                                has one RC set
+``MANIFEST``                                    the list of files with hashes and verdicts    yes
+==============================================  ============================================  ===================
+
+The text views that stay small are kept in ``views/``, and sign-off's
+``rebuilt`` check compares the abstracts and the tile's SS and FF
+Liberty there with those of a fresh build. The top's abstract is written
+by ``make top-views`` (``flow/top_abstract.tcl``), which ``make signoff``
+runs, and ``make handoff`` writes it from the routed database when the
+build has none. GDS, netlists and SPEF are too large to keep, so they
+are made by ``make handoff`` and named in the manifest by their hashes.
+``views/`` now holds the hand-off of top-route-f and of the tile signed
+off on e515b60, made at 77f6e57, with the tile's verdict PASS and the
+top's OPEN.
+
+Open items
+----------
+
+The top is not signed off. Every item below is listed in the README and,
+where sign-off measures it, in ``signoff/pending``.
+
+==========================  ================================================  ==========================
+item                        figure                                            run
+==========================  ================================================  ==========================
+sign-off of the top         SIGNOFF OPEN, 24 checks pass and none fails       sign-off of top-route-f
+setup at SS                 -6.7 ps on one crossbar endpoint,                 sign-off of top-route-f
+                            ``u_bank3/rdata[84]`` to ``u_tile3/op_data[84]``
+hold                        -3.9 ps at SS, -2.1 ps at FF, -2.0 ps at TT on    sign-off of top-route-f
+                            one scan path between ``u_bank4`` and
+                            ``u_bank5``
+slew                        325.7 ps at SS (331.7 ps at FF) against 320 ps    sign-off of top-route-f
+                            at the inputs of two leaf clock buffers on
+                            ``clknet_6_33__leaf_clk_regs``
+capacitance                 46.73 fF against 46.08 fF on                      sign-off of top-route-f
+                            ``u_xbar/_18547_/Y``
+clock-pin slew at TT        72.0 ps against 60 ps on 3 registers of           sign-off of top-route-f
+                            ``u_cfg_sync`` behind a clock gate
+skew through the hierarchy  120.2 ps at SS and 108.8 ps at FF against         flat timing of top-route-f
+                            100 ps
+crossbar table              ``u_tile3`` misses setup at SS by 23.0 ps, and    flat timing of top-route-f
+                            the worst hold of the whole design is -14.7 ps
+                            at FF (``u_xbar/op_query[4]`` into ``u_tile4``)
+throughput                  25 cycles per keypoint (mean 24.20) against 24    sign-off of top-route-f
+cell count                  133,909 by sign-off's count, listed against the   sign-off of top-route-f
+                            former bar of 60,000 and not yet judged against
+                            the bar of 280,000 (specification, Sizes)
+SRAM model                  timing rests on the kit's typical-only            every run
+                            ``fakeram_256x128`` view with a 10% derate, so
+                            bank paths are estimates, and the macro has no
+                            layout, so its cells are empty in the GDS
+LVS                         traces metal to the pins of every macro and       sign-off of top-route-f
+                            does not check inside the tiles
+rebuild                     top-route-f was built in stages from several      top-route-f
+                            commits, and a rebuild from the committed flow
+                            would route differently; none has been run
+mutants without a test      three in the tile and five at the top, with the   sign-off of both levels
+                            bars passed (93.3% and 86.7%)
+own checks                  the scan shift simulation carries no timing, and  ``make scan-sim-top``,
+                            the four-state check covers one reset sequence    ``make xcheck``
+==========================  ================================================  ==========================
