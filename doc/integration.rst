@@ -292,7 +292,9 @@ Open items
 ----------
 
 The top is not signed off. Every item below is listed in the README and,
-where sign-off measures it, in ``signoff/pending``.
+where sign-off measures it, in ``signoff/pending``. The cell count is no
+longer open, since the size check passes against the bar of 280,000
+(specification, Sizes).
 
 ==========================  ================================================  ==========================
 item                        figure                                            run
@@ -316,9 +318,6 @@ crossbar table              ``u_tile3`` misses setup at SS by 23.0 ps, and    fl
                             the worst hold of the whole design is -14.7 ps
                             at FF (``u_xbar/op_query[4]`` into ``u_tile4``)
 throughput                  25 cycles per keypoint (mean 24.20) against 24    sign-off of top-route-f
-cell count                  133,909 by sign-off's count, listed against the   sign-off of top-route-f
-                            former bar of 60,000 and not yet judged against
-                            the bar of 280,000 (specification, Sizes)
 SRAM model                  timing rests on the kit's typical-only            every run
                             ``fakeram_256x128`` view with a 10% derate, so
                             bank paths are estimates, and the macro has no

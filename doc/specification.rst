@@ -567,7 +567,9 @@ Its first full synthesis gave 114,292 cells (top-place-c in
 mapped with the area ABC script, raised it to 141,366 cells in the
 synthesis of b21613a. The planned size of the top's own logic is
 therefore corrected from 20,000 to 140,000 cells, and the top's limits
-set its cell bar at 280,000, twice the corrected plan.
+set its cell bar at 280,000, twice the corrected plan. Sign-off's size
+check passes on the synthesized netlist of b21613a against that bar
+(``signoff run --only size``, 141,366 cells, the tiles not counted).
 
 The table gives the top's cells by unit in the synthesized netlist of
 b21613a and in the routed netlist of top-route-f, which was built from
