@@ -155,6 +155,9 @@ def main():
     if failed:
         print(f"HANDOFF FAIL {arguments.out} is incomplete")
         return 1
+    for row in rows:
+        if row[6] == "no":
+            print(f"HANDOFF NOTE {row[0]} differs from the file that sign-off of {row[4]} read")
     print(f"HANDOFF PASS {len(rows)} files in {arguments.out}, commit {revision}, "
           + ", ".join(f"{level} {status}" for level, (status, _) in levels.items()))
     return 0
