@@ -155,21 +155,21 @@ mean arrival of the edge that launches it. Inputs are timed as driven by a
 sign-off's port entries (``signoff/smu_top.toml``, the top's limits) give
 the same figures.
 
-=================  ================================================  =====  ========  ==========
-group              ports                                             clock  function  scan shift
-=================  ================================================  =====  ========  ==========
-map stream         ``map_tvalid``, ``map_tdata``, ``map_tuser``,     clk    420 ps    5 ns
-                   ``map_tlast`` in, ``map_tready`` out
-keypoint stream    ``kp_tvalid``, ``kp_tdata``, ``kp_tuser``,        clk    420 ps    5 ns
-                   ``kp_tid``, ``kp_tlast`` in, ``kp_tready`` out
-match stream       ``match_tvalid``, ``match_tdata``,                clk    375 ps    5 ns
-                   ``match_tlast`` out, ``match_tready`` in
-APB                ``apb_*``                                         pclk   5 ns      5 ns
-scan enable        ``scan_en``                                       clk    469 ps    5 ns
-scan chains 0-15   ``scan_in[15:0]``                                 clk    150 ps    5 ns
-scan chains 0-15   ``scan_out[15:0]``                                clk    469 ps    5 ns
-scan chain 16      ``scan_in[16]``, ``scan_out[16]``                 pclk   5 ns      5 ns
-=================  ================================================  =====  ========  ==========
+===================  ================================================  =====  ========  ==========
+group                ports                                             clock  function  scan shift
+===================  ================================================  =====  ========  ==========
+map stream           ``map_tvalid``, ``map_tdata``, ``map_tuser``,     clk    420 ps    5 ns
+                     ``map_tlast`` in, ``map_tready`` out
+keypoint stream      ``kp_tvalid``, ``kp_tdata``, ``kp_tuser``,        clk    420 ps    5 ns
+                     ``kp_tid``, ``kp_tlast`` in, ``kp_tready`` out
+match stream         ``match_tvalid``, ``match_tdata``,                clk    375 ps    5 ns
+                     ``match_tlast`` out, ``match_tready`` in
+APB                  ``apb_*``                                         pclk   5 ns      5 ns
+scan enable          ``scan_en``                                       clk    469 ps    5 ns
+scan chains 0 to 15  ``scan_in[15:0]``                                 clk    150 ps    5 ns
+scan chains 0 to 15  ``scan_out[15:0]``                                clk    469 ps    5 ns
+scan chain 16        ``scan_in[16]``, ``scan_out[16]``                 pclk   5 ns      5 ns
+===================  ================================================  =====  ========  ==========
 
 The scan ports carry no data in function mode, where ``scan_en`` must be
 held low. ``scan_in[15:0]`` keep only 150 ps because each chain runs from
