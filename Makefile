@@ -93,6 +93,7 @@ scan-sim-fault:
 
 # flat timing of both levels at SS and FF, on the sign-off netlists and parasitics unless the variables name others
 # CORNER in a SPEF path stands for SS or FF. Empty SPEF variables time the netlists without parasitics.
+# The routed databases give the wire length of the crossbar nets.
 FLAT_TOP ?= build/signoff/smu_top
 FLAT_TILE ?= build/signoff/smu_tile
 FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
@@ -101,6 +102,8 @@ FLAT_TOP_SPEF ?= $(FLAT_TOP)/parasitics/CORNER.spef
 FLAT_TILE_SPEF ?= $(FLAT_TILE)/parasitics/CORNER.spef
 FLAT_SDC ?= constraints/smu_top_func.sdc
 FLAT_CLOCKS ?= propagated
+FLAT_TOP_DB ?= $(FLOW_OUT)/top/final.odb
+FLAT_TILE_DB ?= $(FLOW_OUT)/tile/final.odb
 FLAT_OUT ?= build/flat
 
 # $(call flat_sta,OUT,EXTRA_SDC): one sta session for each corner
@@ -117,19 +120,34 @@ define flat_sta
 	done
 endef
 
+# $(call flat_wires,OUT,TOP_DB): routed length of the crossbar nets that the SS session found
+define flat_wires
+	FLAT_OUT=$1 FLAT_TOP_DB=$2 FLAT_TILE_DB=$(FLAT_TILE_DB) $(OPENROAD) -python flow/flat_wires.py \
+		> $1/wires.log 2>&1 || { tail -20 $1/wires.log; echo "FLAT FAIL wire lengths not read, see $1/wires.log"; exit 1; }
+endef
+
 .PHONY: flat-timing flat-timing-fault
 
 flat-timing:
 	$(call flat_sta,$(FLAT_OUT),)
-	$(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/ss.data --ff $(FLAT_OUT)/ff.data \
+	$(call flat_wires,$(FLAT_OUT),$(FLAT_TOP_DB))
+	$(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/ss.data --ff $(FLAT_OUT)/ff.data --wires $(FLAT_OUT)/wires.data \
 		--rst $(FLAT_OUT)/crossbar_ss_ff.rst --text $(FLAT_OUT)/flat_timing.txt
 
-# the table must refuse a crossbar that has lost most of its cycle
+# the table must refuse a crossbar that has lost most of its cycle, and a top in which the net into
+# u_tile5 op_data[13] has lost its wire
 flat-timing-fault:
 	$(call flat_sta,$(FLAT_OUT)/fault,tests/cases/flat_fault_period.sdc)
+	FAULT_DB=$(FLAT_TOP_DB) FAULT_OUT=$(FLAT_OUT)/fault/top.odb $(OPENROAD) -python tests/cases/flat_fault_wire.py \
+		> $(FLAT_OUT)/fault/fault_wire.log 2>&1 || { tail -20 $(FLAT_OUT)/fault/fault_wire.log; exit 1; }
+	$(call flat_wires,$(FLAT_OUT)/fault,$(FLAT_OUT)/fault/top.odb)
+	rm $(FLAT_OUT)/fault/top.odb
 	! $(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/fault/ss.data --ff $(FLAT_OUT)/fault/ff.data \
+		--wires $(FLAT_OUT)/fault/wires.data \
 		--rst $(FLAT_OUT)/fault/crossbar_ss_ff.rst --text $(FLAT_OUT)/fault/flat_timing.txt > $(FLAT_OUT)/fault/table.log
 	grep "^FLAT FAIL [0-9]* crossbar entries miss, worst u_tile[0-7] setup at SS" $(FLAT_OUT)/fault/table.log
+	grep "^FLAT FAIL .*; 1 crossbar nets have no routed length, first crossbar net of [^ ]* to u_tile5: [^ ]* is unrouted in the top database" \
+		$(FLAT_OUT)/fault/table.log
 
 # targets that signoff does not measure: SLVT share per level and in all, tile utilization, tile channels
 .PHONY: targets targets-fault

@@ -15,7 +15,7 @@ def read_corner(path):
     lines = [line.split("\t") for line in path.read_text().splitlines() if line]
     if not lines or lines[-1] != ["end"]:
         raise ValueError(f"{path} is incomplete, so its sta session did not finish")
-    corner = {"crossbar": {}, "net": {}, "read": {}, "inputs": {}, "clock": {}, "design": {}, "netlist": {}}
+    corner = {"crossbar": {}, "xnet": {}, "read": {}, "inputs": {}, "clock": {}, "design": {}, "netlist": {}}
     for fields in lines[:-1]:
         kind = fields[0]
         if kind in ("corner", "clocks", "extra_sdc", "clock_net"):
@@ -28,8 +28,8 @@ def read_corner(path):
             corner["design"][fields[1]] = (float(fields[2]), fields[3], fields[4])
         elif kind in ("crossbar", "read"):
             corner[kind][fields[1], fields[2]] = (float(fields[3]), int(fields[4]), fields[5:])
-        elif kind == "net":
-            corner["net"][fields[1], fields[2]] = (float(fields[3]), fields[4])
+        elif kind == "xnet":
+            corner["xnet"][fields[1]] = (float(fields[2]), float(fields[3]), fields[4].split(","), fields[5:])
         elif kind == "inputs":
             corner["inputs"][fields[1]] = (float(fields[3]), fields[4])
         elif kind == "clock":
@@ -41,6 +41,43 @@ def read_corner(path):
     return corner
 
 
+def read_wires(path):
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    lines = [line.split("\t") for line in path.read_text().splitlines() if line]
+    if not lines or lines[-1] != ["end"]:
+        raise ValueError(f"{path} is incomplete, so its openroad session did not finish")
+    databases = {}
+    wires = {}
+    for fields in lines[:-1]:
+        if fields[0] == "db":
+            databases[fields[1]] = fields[2]
+        elif fields[0] == "wire":
+            wires[fields[1]] = fields[2:]
+    return databases, wires
+
+
+# routed length of a crossbar net, summed over its parts in the top and tile databases
+def net_length(driver, parts, wires):
+    total = 0.0
+    for part in parts:
+        if part not in wires:
+            return None, f"{part} has no entry in the wire data"
+        level, length, *rest = wires[part]
+        if length in ("missing", "unrouted"):
+            return None, f"{part} is {length} in the {level} database"
+        signal, drivers = rest[0], rest[1].split(",") if rest[1] else []
+        if signal != "SIGNAL":
+            return None, f"{part} is a {signal} net in the {level} database"
+        inner = driver.split("/", 1)[1] if driver.startswith(part.split("/")[0] + "/") else None
+        expected = driver if level == "top" else inner
+        if expected not in drivers and not (level == "tile" and inner is None and any(
+                name.startswith("port:") for name in drivers)):
+            return None, f"{part} is driven by {','.join(drivers) or 'nothing'} in the {level} database, not {driver}"
+        total += float(length)
+    return total, ""
+
+
 def sram_mark(pin):
     return " (estimate)" if "/u_sram/" in pin else ""
 
@@ -49,6 +86,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ss", type=Path, required=True)
     parser.add_argument("--ff", type=Path, required=True)
+    parser.add_argument("--wires", type=Path, required=True)
     parser.add_argument("--rst", type=Path, required=True)
     parser.add_argument("--text", type=Path, required=True)
     arguments = parser.parse_args()
@@ -56,6 +94,7 @@ def main():
     try:
         ss = read_corner(arguments.ss)
         ff = read_corner(arguments.ff)
+        databases, wires = read_wires(arguments.wires)
     except (ValueError, IndexError) as error:
         print(f"FLAT FAIL {error}")
         return 2
@@ -102,45 +141,74 @@ def main():
             lines.append(f"  {name} {check}: {start} to {end}{sram_mark(start + ' ' + end)}")
     lines.append("")
 
+    # crossbar nets with their routed length
+    lengths = {}
+    unrouted = []
+    if set(ss["xnet"]) != set(ff["xnet"]):
+        failures.append("the two corners found different crossbar nets")
+    for driver, (wire, total, tiles, parts) in ss["xnet"].items():
+        length, reason = net_length(driver, parts, wires)
+        if length is None:
+            unrouted.append(f"crossbar net of {driver} to {','.join(tiles)}: {reason}")
+        else:
+            lengths[driver] = length
+    if unrouted:
+        failures.append(f"{len(unrouted)} crossbar nets have no routed length, first {unrouted[0]}")
+    longest = {}
+    for tile in TILES:
+        candidates = [driver for driver, entry in ss["xnet"].items() if tile in entry[2] and driver in lengths]
+        if not candidates:
+            failures.append(f"{tile} has no routed crossbar net")
+            continue
+        longest[tile] = max(candidates, key=lambda driver: lengths[driver])
+
     # crossbar table
     worst_setup = min(TILES, key=lambda tile: ss["crossbar"][tile, "setup"][0])
     worst_hold = min(TILES, key=lambda tile: ff["crossbar"][tile, "hold"][0])
     rows = []
     misses = []
+    slack_failures = set()
     for tile in TILES:
-        setup = ss["crossbar"][tile, "setup"]
-        hold = ff["crossbar"][tile, "hold"]
-        net = ss["net"][tile, "setup"]
         marks = [check for check, worst in (("setup", worst_setup), ("hold", worst_hold)) if tile == worst]
-        rows.append({
-            "tile": tile,
-            "setup": setup[0],
-            "hold": hold[0],
-            "setup_ff": ff["crossbar"][tile, "setup"][0],
-            "hold_ss": ss["crossbar"][tile, "hold"][0],
-            "paths": setup[1],
-            "source": setup[2][0].split("/")[0],
-            "capacitance": net[0],
-            "driver": net[1],
-            "worst": ", ".join(marks),
-        })
+        row = {"tile": tile, "paths": ss["crossbar"][tile, "setup"][1], "worst": ", ".join(marks), "slack": {}}
         for name, corner in corners.items():
             for check in ("setup", "hold"):
-                slack = corner["crossbar"][tile, check][0]
+                slack, _, (start, _) = corner["crossbar"][tile, check]
+                row["slack"][check, name] = (slack, start.split("/")[0])
                 if slack < 0:
                     misses.append((slack, f"{tile} {check} at {name}"))
                     failures.append(f"{tile} crossbar {check} at {name} misses by {-slack:.1f} ps")
+                    slack_failures.add(failures[-1])
+        driver = longest.get(tile)
+        if driver is not None:
+            parts = ss["xnet"][driver][3]
+            row.update({
+                "driver": driver,
+                "length": lengths[driver],
+                "capacitance": (ss["xnet"][driver][0], ff["xnet"].get(driver, (float("nan"),))[0]),
+                "net": next((part for part in parts if wires[part][0] == "top"), parts[0]),
+                "shared": len(ss["xnet"][driver][2]),
+            })
+        rows.append(row)
+    checks = [("setup", "SS"), ("setup", "FF"), ("hold", "SS"), ("hold", "FF")]
 
-    lines.append("Crossbar cycle (E4), bank read registers to the tile input registers")
-    lines.append(f"{'tile':<8} {'setup SS':>9} {'hold FF':>8} {'setup FF':>9} {'hold SS':>8} {'paths':>6} "
-                 f"{'from':<8} {'net fF':>7}  {'net driver':<28} worst")
+    lines.append("Crossbar cycle (E4), bank read registers to the tile input registers, slack (ps) and source bank")
+    lines.append(f"{'tile':<8} " + " ".join(f"{check + ' ' + name:>17}" for check, name in checks) + f" {'paths':>6} worst")
     for row in rows:
-        lines.append(f"{row['tile']:<8} {row['setup']:>9.1f} {row['hold']:>8.1f} {row['setup_ff']:>9.1f} "
-                     f"{row['hold_ss']:>8.1f} {row['paths']:>6} {row['source']:<8} {row['capacitance']:>7.2f}  "
-                     f"{row['driver']:<28} {row['worst']}")
+        cells = [f"{row['slack'][key][0]:>8.1f} {row['slack'][key][1]:<8}" for key in checks]
+        lines.append(f"{row['tile']:<8} " + " ".join(cells) + f" {row['paths']:>6} {row['worst']}")
     lines.append("The crossbar cycle starts at the bank read registers, so the SRAM clock-to-output lies in the E2 "
                  "cycle below and on none of these paths.")
-    lines.append("The netlists carry no wire length, so the longest net is the one with the largest total capacitance.")
+    lines.append("")
+    lines.append("Longest routed data net on each tile's crossbar paths")
+    lines.append(f"{'tile':<8} {'um':>8} {'fF SS':>7} {'fF FF':>7}  {'driver':<28} {'net':<22} tiles")
+    for row in rows:
+        if "driver" in row:
+            lines.append(f"{row['tile']:<8} {row['length']:>8.2f} {row['capacitance'][0]:>7.2f} "
+                         f"{row['capacitance'][1]:>7.2f}  {row['driver']:<28} {row['net']:<22} {row['shared']}")
+    lines.append(f"{len(lengths)} data nets on the crossbar paths, with their routed wire from {databases.get('top')} "
+                 f"(top) and {databases.get('tile')} (tile parts), and wire capacitance from the SPEF. A net that "
+                 f"enters a tile counts its wire in both levels. Clock nets are on none of these paths.")
     lines.append("")
 
     # any source into the tile inputs
@@ -193,7 +261,7 @@ def main():
     if misses:
         slack, where = min(misses)
         summary.append(f"{len(misses)} crossbar entries miss, worst {where} {slack:.1f} ps")
-    summary += [failure for failure in failures if " crossbar " not in failure]
+    summary += [failure for failure in failures if failure not in slack_failures]
     verdict = "FLAT PASS" if not failures else "FLAT FAIL " + "; ".join(summary)
     lines.append(verdict)
     text = "\n".join(lines) + "\n"
@@ -207,25 +275,24 @@ def main():
         "   :header-rows: 1",
         "",
         "   * - Tile",
-        "     - Setup slack at SS (ps)",
-        "     - Hold slack at FF (ps)",
-        "     - Worst source",
-        "     - Largest net (fF)",
-        "     - Net driver",
-        "     - Worst",
     ]
+    table += [f"     - {check.capitalize()} slack at {name} (ps)" for check, name in checks]
+    table += ["     - Longest net (um)", "     - Net capacitance (fF)", "     - Net driver", "     - Worst"]
     for row in rows:
-        table += [
-            f"   * - ``{row['tile']}``",
-            f"     - {row['setup']:.1f}",
-            f"     - {row['hold']:.1f}",
-            f"     - ``{row['source']}``",
-            f"     - {row['capacitance']:.2f}",
-            f"     - ``{row['driver']}``",
-            f"     - {row['worst']}".rstrip(),
-        ]
+        table.append(f"   * - ``{row['tile']}``")
+        table += [f"     - {row['slack'][key][0]:.1f} from ``{row['slack'][key][1]}``" for key in checks]
+        if "driver" in row:
+            capacitance = row["capacitance"]
+            figure = f"{capacitance[0]:.2f}" if capacitance[0] == capacitance[1] else \
+                f"{capacitance[0]:.2f} at SS, {capacitance[1]:.2f} at FF"
+            table += [f"     - {row['length']:.1f}", f"     - {figure}", f"     - ``{row['driver']}``"]
+        else:
+            table += ["     - none", "     - none", "     - none"]
+        table.append(f"     - {row['worst']}".rstrip())
     table += ["", "The crossbar cycle starts at the bank read registers, so the SRAM clock-to-output is on none of "
-                  "these paths. The largest net is taken by total capacitance, because the netlists carry no wire length."]
+                  "these paths. The longest net is the longest routed data net on the tile's crossbar paths, with its "
+                  "wire read from the routed databases (in both levels where it enters the tile) and its wire "
+                  "capacitance from the SPEF. Clock nets lie on none of these paths."]
     if skew:
         spread = ", ".join(f"{value:.1f} ps at {name}" for name, value in skew.items())
         table += ["", f"The clock spread over the top registers, the SRAM clock pins and the tile registers is "

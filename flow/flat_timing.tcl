@@ -167,6 +167,7 @@ foreach entry $srams {
 
 # crossbar, bank read registers to each tile's input registers
 set scene [sta::cmd_scene]
+set endpoints [dict create]
 foreach tile $tiles {
   set inputs [get_pins $tile/op_*]
   foreach {side check} {max setup min hold} {
@@ -181,27 +182,57 @@ foreach tile $tiles {
     set worst [lindex $ends 0 1]
     set start [get_full_name [[[$worst path] start_path] pin]]
     puts $data "crossbar\t$tile\t$check\t[picoseconds [$worst slack]]\t[llength $ends]\t$start\t[lindex $ends 0 0]"
-    # largest net on these paths, by total capacitance, since the netlist carries no wire length
-    set largest 0
-    set largest_net ""
-    foreach entry $ends {
-      foreach pin [[[lindex $entry 1] path] pins] {
-        if {![$pin is_driver] || [$pin is_hierarchical]} continue
-        set net [$pin net]
-        if {$net eq "NULL"} continue
-        set capacitance [sta::capacitance_sta_ui [$net capacitance $scene max]]
-        if {$capacitance > $largest} {
-          set largest $capacitance
-          set largest_net [get_full_name $pin]
-        }
-      }
+    if {$check eq "setup"} {
+      dict set endpoints $tile [lmap end $ends { lindex $end 0 }]
     }
-    puts $data "net\t$tile\t$check\t[format %.2f $largest]\t$largest_net"
 
     # a new search frees the path ends above, so the report comes last
     report_checks -from $read_registers -through $inputs -path_delay $side -digits 1 \
       -fields {slew cap input_pins fanout} > $out/[string tolower $corner]_${tile}_$check.rpt
   }
+}
+
+# data nets of the crossbar paths
+# The fanout of the read registers meets the fanin of a tile's input registers on the crossbar paths alone, so no
+# clock net is taken. A net that enters a tile is one net here, with a part in each level's database.
+set downstream [dict create]
+foreach pin [get_fanout -from [get_pins -of_objects $read_registers -filter "direction == output"] -flat] {
+  dict set downstream $pin 1
+}
+set drivers [dict create]
+set crossbar_nets [dict create]
+foreach tile $tiles {
+  foreach pin [get_fanin -to [get_pins [dict get $endpoints $tile]] -flat] {
+    if {![dict exists $downstream $pin] || ![$pin is_leaf]} continue
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    set part [get_full_name $net]
+    if {![dict exists $drivers $part]} {
+      set driver ""
+      set iterator [$pin connected_pin_iterator]
+      while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_driver] && [$other is_leaf]} {
+          set driver [get_full_name $other]
+        }
+      }
+      $iterator finish
+      if {$driver eq ""} {
+        error "crossbar net $part has no driver"
+      }
+      dict set drivers $part $driver
+      dict set crossbar_nets $driver net $net
+    }
+    set driver [dict get $drivers $part]
+    dict set crossbar_nets $driver parts $part 1
+    dict set crossbar_nets $driver tiles $tile 1
+  }
+}
+dict for {driver entry} $crossbar_nets {
+  set net [dict get $entry net]
+  set wire [format %.3f [sta::capacitance_sta_ui [$net wire_capacitance $scene max]]]
+  set total [format %.3f [sta::capacitance_sta_ui [$net capacitance $scene max]]]
+  puts $data [join [list xnet $driver $wire $total [join [dict keys [dict get $entry tiles]] ,] {*}[dict keys [dict get $entry parts]]] \t]
 }
 
 # crossbar, any source into each tile's op_* pins
