@@ -842,3 +842,67 @@ registers, at SS).
 
 Tile figures in ``runs/signoff.csv`` are from the tile's run on e515b60,
 equal to those of 4e07bac; the top's are from this run.
+
+Crossbar table of top-route-f: longest net
+------------------------------------------
+
+The crossbar table of ``make flat-timing`` named the clock buffer
+output ``clkbuf_6_33__f_clk_regs/Y`` (71.12 fF) as the largest net of
+every tile. The column took the largest total capacitance among the
+pins of each tile's worst paths, and with propagated clocks those pins
+include the launch and capture clock paths, so a clock net won. The
+netlists carry no wire length, so a length was not measured at all.
+
+The sta session now takes the pins that lie both in the fanout of the
+1,024 bank read registers and in the fanin of a tile's 128 input
+registers. These are the data paths of the crossbar cycle alone, so no
+clock net can enter. A net that enters a tile is one net with a part in
+each level. A new openroad step (``flow/flat_wires.py``) reads each
+part's routed wire from the top's routed database or from the tile's,
+and the table adds the parts. The table fails when a part is missing,
+unrouted, not a signal net, or driven by another pin than the netlist
+gives. The wire capacitance is the flat net's as annotated from both
+SPEF files. The two SPEF files of each level are identical (the kit has
+one RC set), so the capacitance is the same at SS and FF.
+
+On top-route-f's sign-off netlists and parasitics, with the routed top
+database of the same run and the tile database exported by the tile's
+sign-off, the session found 19,006 data nets. Of these, 3,541 lie on
+the paths of all eight tiles::
+
+   u_tile5    290.43   55.61   55.61  place10554/Y                 net10554               1
+   u_tile4    181.77   32.62   32.62  u_xbar/place12806/Y          u_xbar/net12806        8
+
+The longest net, ``net10554`` into ``u_tile5/op_data[13]``, has 280.74 um
+in the top database and 9.69 um inside the tile. Its routed segments in
+the top's DEF add up to 280.67 um.
+
+=======  =======================================  ===========================================
+tile     largest net before                       longest net after
+=======  =======================================  ===========================================
+u_tile0  71.12 fF, ``clkbuf_6_33__f_clk_regs/Y``  211.2 um, 31.92 fF, ``place10096/Y``
+u_tile1  same                                     279.9 um, 52.30 fF, ``place10280/Y``
+u_tile2  same                                     211.8 um, 35.64 fF, ``place10481/Y``
+u_tile3  same                                     254.5 um, 58.48 fF, ``place10203/Y``
+u_tile4  same                                     181.8 um, 32.62 fF, ``u_xbar/place12806/Y``
+u_tile5  same                                     290.4 um, 55.61 fF, ``place10554/Y``
+u_tile6  same                                     181.8 um, 32.62 fF, ``u_xbar/place12806/Y``
+u_tile7  same                                     220.9 um, 41.66 fF, ``place10541/Y``
+=======  =======================================  ===========================================
+
+The slack columns did not change. They now give setup and hold at both
+corners, each with its source bank. The table still ends in FLAT FAIL,
+because ``u_tile3`` misses setup at SS by 23.0 ps and the clock spread
+is 120.2 ps at SS and 108.8 ps at FF.
+
+``make flat-timing-fault`` adds a second planted fault. A copy of the
+top database loses the wire of the net into ``u_tile5/op_data[13]``,
+and the table then fails with::
+
+   1 crossbar nets have no routed length, first crossbar net of place10554/Y to u_tile5: net10554 is unrouted in the top database
+
+Without that check the table would have shown the next net of
+``u_tile5`` (287.7 um, ``place10573/Y``) as its longest. The wire of a
+net counts its segments only, so vias are not in the length. Nets inside
+a tile count only on the crossbar paths, from its ``op_data`` pins to its
+input registers.

@@ -22,7 +22,7 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; run again on
 | tile utilization | 58% | 57.83% placed, 60.49% routed with tree and hold buffers | . |
 | channels between tiles | at most 12 um | . | 11.796 to 11.844 um (`make targets`, top-route-f) |
 | skew through the hierarchy (`make flat-timing`) | 100 ps | . | **120.2 ps at SS, 108.8 ps at FF** (top-route-f; top registers 426.1 to 540.6 ps, tile registers 475.1 to 546.3 ps at SS; 196.7 and 104.3 ps on top-route-e) |
-| crossbar table (`make flat-timing`) | all met at SS and FF | . | **u_tile3 misses setup by 23.0 ps at SS** in flat timing (top-route-f; sign-off with the tile's view reads -6.7 ps on the same path); hold worst u_tile6 +32.7 ps at FF; others met (`runs/crossbar_ss_ff.rst`) |
+| crossbar table (`make flat-timing`) | all met at SS and FF | . | **u_tile3 misses setup by 23.0 ps at SS** in flat timing (top-route-f; sign-off with the tile's view reads -6.7 ps on the same path); hold worst u_tile6 +32.7 ps at FF; others met; longest routed crossbar net 290.4 um (into u_tile5, 55.6 fF) (`runs/crossbar_ss_ff.rst`) |
 | static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | passes: 0.99% (6.95 mV) on VDD, 1.14% (7.96 mV) on VSS (sign-off, top-route-f, fed at its M9 pins) |
 | power | | 8.76 mW for one tile on the workload (sign-off) | 194.99 mW for the whole top with its eight tiles, 142.5 mW of it in macros (sign-off, top-route-f) |
 | DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | pass (sign-off, top-route-f: DRC 0 judged markers on 305 of 1,521 windows, 121,710 markers in 16 stock-block rules not judged; LVS traces metal to pins, tiles not checked inside); router violations 0 |
@@ -50,7 +50,7 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
 - The RTL comparison passes on top-route-f (7 of 7): top-route-e's 774 misses came from synthesis naming an array as one vector.
 - The map-stream setup miss of top-route-c (`map_tvalid` through the entry enables of `u_map_in`) is removed in the RTL (03b2a36): the port beat is written to the first free entry every cycle and only the fill count depends on `map_tvalid`. Bench, coverage and mutants pass with it.
 - The function-mode budget of `scan_in[15:0]` is 150 ps (17551c6): each chain enters its tile straight from its port, and the tile takes `scan_in` 469 ps after its clock. No scan-input path is among top-route-f's misses.
-- Flat timing of top-route-f (`make flat-timing`, both levels' sign-off netlists and parasitics): clock spread 120.2 ps at SS and 108.8 ps at FF against 100 ps (196.7 and 104.3 ps on top-route-e); whole-design setup -23.0 ps at SS on `u_bank3/rdata[84]` into `u_tile3`, the path that sign-off reads at -6.7 ps through the tile's view; hold -14.7 ps at FF on `u_xbar/op_query[4]` into `u_tile4` and -3.9 ps at SS. The crossbar's largest net is the capture clock net `clkbuf_6_33__f_clk_regs/Y` (71.1 fF), the same buffer whose two leaf loads break the slew limit at sign-off. Not repaired.
+- Flat timing of top-route-f (`make flat-timing`, both levels' sign-off netlists and parasitics): clock spread 120.2 ps at SS and 108.8 ps at FF against 100 ps (196.7 and 104.3 ps on top-route-e); whole-design setup -23.0 ps at SS on `u_bank3/rdata[84]` into `u_tile3`, the path that sign-off reads at -6.7 ps through the tile's view; hold -14.7 ps at FF on `u_xbar/op_query[4]` into `u_tile4` and -3.9 ps at SS. The longest routed net on the crossbar paths is 181.8 to 290.4 um per tile (routed top database with the tile's parts added), the longest `place10554/Y` into `u_tile5` at 55.6 fF; clock nets are not counted. Not repaired.
 - The top's own logic is 133,909 cells by sign-off's count (top-route-f; 141,366 synthesized), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
 - Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, a temperature bit of tile 6's weight product, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
@@ -74,7 +74,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make scan-sim-tile`, `scan-sim-top` | scan shift simulation through every chain of the routed netlists |
 | `make xcheck` | four-state reset check of the top in Icarus |
 | `make targets` | SLVT share per level and in all, tile utilization, tile channels |
-| `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics |
+| `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics and the routed databases |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
 `bash .ci/run` passed from a fresh clone with an empty HOME at b94bf89 in 20 minutes on this machine (rc 0, 1,186 s); later commits change only records.
