@@ -50,7 +50,7 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
 - The RTL comparison passes on top-route-f (7 of 7): top-route-e's 774 misses came from synthesis naming an array as one vector.
 - The map-stream setup miss of top-route-c (`map_tvalid` through the entry enables of `u_map_in`) is removed in the RTL (03b2a36): the port beat is written to the first free entry every cycle and only the fill count depends on `map_tvalid`. Bench, coverage and mutants pass with it.
 - The function-mode budget of `scan_in[15:0]` is 150 ps (17551c6): each chain enters its tile straight from its port, and the tile takes `scan_in` 469 ps after its clock. No scan-input path is among top-route-f's misses.
-- Flat timing of top-route-f (`make flat-timing`, both levels' sign-off netlists and parasitics): clock spread 120.2 ps at SS and 108.8 ps at FF against 100 ps (196.7 and 104.3 ps on top-route-e); whole-design setup -23.0 ps at SS on `u_bank3/rdata[84]` into `u_tile3`, the path that sign-off reads at -6.7 ps through the tile's view; hold -14.7 ps at FF on `u_xbar/op_query[4]` into `u_tile4` and -3.9 ps at SS. The longest routed net on the crossbar paths is 181.8 to 290.4 um per tile (routed top database with the tile's parts added), the longest `place10554/Y` into `u_tile5` at 55.6 fF; clock nets are not counted. Not repaired.
+- Flat timing of top-route-f (`make flat-timing`, both levels' sign-off netlists and parasitics): clock spread 120.2 ps at SS and 108.8 ps at FF against 100 ps (196.7 and 104.3 ps on top-route-e); whole-design setup -23.0 ps at SS on `u_bank3/rdata[84]` into `u_tile3`, the path that sign-off reads at -6.7 ps through the tile's view; hold -14.7 ps at FF on `u_xbar/op_query[4]` into `u_tile4` and -3.9 ps at SS. The longest routed net on the crossbar paths is 181.8 to 290.4 um per tile (routed top database with the tile's parts added), the longest being `place10554/Y` into `u_tile5` at 55.6 fF. Clock nets are not counted. Not repaired.
 - The top's own logic is 133,909 cells by sign-off's count (top-route-f; 141,366 synthesized), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
 - The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
 - Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, a temperature bit of tile 6's weight product, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
