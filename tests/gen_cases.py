@@ -319,8 +319,8 @@ def schedule(frames, layout, config, policy):
             kp.wait_map = 0
         if first_of_frame and index > 0 and not previous_closed:
             kp.wait_map = min(kp.wait_map, layout.frame_start[index])
-        if kp.early and position > 0:
-            kp.wait_map = flat[position - 1][1].wait_map
+        if kp.early:
+            kp.wait_map = flat[position - 1][1].wait_map if position > 0 else 1
 
     need_map = model.prefix_max([kp.wait_map for _, kp in flat])
     wait_kp = [0] * total
@@ -578,6 +578,71 @@ def directed_f():
     return make_case("directed_f", apb_writes(3, -32, 10, model.SCORE_LOW, matrices), [frame])
 
 
+# view 1 four rows above view 0, as in directed_f
+def directed_g():
+    rng = random.Random(2007)
+    scene = Scene(rng, 0, 14, 1.9)
+    scene.pair = Pair(rotation(0.0, 0.0), rotation(0.0, -4.0), 1)
+    frame = FrameSpec(7, 0, 14, scene.maps())
+
+    # one keypoint a row, each followed by two keypoints outside the map, so that the
+    # reverse walk of every table entry waits for its view-0 row while a later walk is skipped
+    for row in range(5, 13):
+        frame.keypoints.extend(scene.keypoint_row(row, 1, 0, 7, unmatched=0.0))
+        for x16 in (16384, 30000):
+            kp = scene.keypoint(60.0, row, 0, 7)
+            kp.x16 = x16
+            kp.early = True
+            frame.keypoints.append(kp)
+    for offset, kp in enumerate(frame.keypoints):
+        kp.ident = 0x5200 + offset
+        kp.last = int(offset == len(frame.keypoints) - 1)
+    matrices = default_matrices()
+    matrices[0] = SHIFTED_MATRIX
+    return make_case("directed_g", apb_writes(3, -32, 14, model.SCORE_LOW, matrices), [frame])
+
+
+# view 1 1.1 rows below view 0
+LOWERED_MATRIX = [[0, 0, 0], [0, 0, -4096], [0, 4096, 4506]]
+
+
+def directed_h():
+    rng = random.Random(2008)
+    scene = Scene(rng, 1, 10, 0.4)
+    scene.pair = Pair(rotation(0.0, 0.0), rotation(0.0, 1.1), 1)
+    frame = FrameSpec(8, 1, 10, scene.maps())
+    ident = 0x5300
+    for row in range(1, 4):
+        found = scene.keypoint_row(row, 4, ident, 8, unmatched=0.0)
+        frame.keypoints.extend(found)
+        ident += len(found)
+
+    # late keypoints whose reverse rows are all overwritten while their forward rows stay;
+    # the reverse line lands on the top row of the reverse window
+    for u0, v0 in ((40.0, 2.45), (95.0, 2.42), (70.0, 3.44)):
+        kp = scene.keypoint(u0, v0, 0, 8)
+        kp.late_after = (0, ((kp.y16 + 64) >> 7) + 5)
+        frame.keypoints.append(kp)
+    for offset, kp in enumerate(frame.keypoints):
+        kp.ident = 0x5300 + offset
+        kp.last = int(offset == len(frame.keypoints) - 1)
+    matrices = default_matrices()
+    matrices[1] = LOWERED_MATRIX
+    return make_case("directed_h", apb_writes(8, -32, 10, model.SCORE_LOW, matrices), [frame])
+
+
+def rst_reverse():
+    rng = random.Random(5003)
+    scene, frame = scene_frame(rng, 9, 0, 4, [1], 14, 0xB001)
+
+    # the first keypoint lies outside the map, so its reverse walk is masked in every tile
+    first = scene.keypoint(60.0, 1.0, 0xB000, 9)
+    first.x16 = 16384
+    first.early = True
+    frame.keypoints.insert(0, first)
+    return make_case("rst_reverse", apb_writes(8, -32, 4, model.SCORE_LOW, default_matrices()), [frame])
+
+
 def frames_case():
     rng = random.Random(3001)
     _, first = scene_frame(rng, 14, 0, 6, range(1, 5), 5, 0x6000)
@@ -615,11 +680,14 @@ def all_cases():
         directed_d(),
         directed_e(),
         directed_f(),
+        directed_g(),
+        directed_h(),
         frames_case(),
         two_frames("map_ahead", 4001, (0, 1), (1, 2), 8, range(1, 7), 10, 0x7000, "map_ahead"),
         two_frames("kp_ahead", 4002, (0, 1), (2, 0), 8, range(1, 7), 10, 0x8000, "kp_ahead"),
         two_frames("short", 5001, (3, 4), (0, 1), 6, range(1, 5), 5, 0x9000, "row_ahead"),
         two_frames("short2", 5002, (5, 6), (2, 0), 6, range(1, 5), 5, 0xA000, "row_ahead"),
+        rst_reverse(),
     ]
 
 
@@ -712,6 +780,25 @@ Case contents
    match row stays pinned until the reverse walk. Two keypoints outside
    the map sit among those of row 6 while earlier reverse walks wait.
 
+``directed_g``
+   View 1 lies four rows above view 0, as in ``directed_f``, with one
+   keypoint on each of rows 5 to 12, and each is followed by two keypoints
+   outside the map. The reverse walk of a row's keypoint waits for its own
+   view-0 row, which the map writes after the forward merge, while the
+   walks of the two keypoints outside the map are skipped. With three
+   keypoints to a row, the waiting keypoint takes every table entry in
+   turn. Its reverse line is computed right after that of the keypoint
+   one row below, whose line crosses only the row below.
+
+``directed_h``
+   View 1 lies 1.1 rows below view 0 (matrix ``[[0, 0, 0], [0, 0,
+   -4096], [0, 4096, 4506]]``) at ``T = 8``. Twelve keypoints on rows 1
+   to 3 are followed by three late keypoints (``0x530c`` to ``0x530e``)
+   that are offered after the first beat of view-0 row ``Ra + 5``, so
+   their three reverse rows are gone while their forward rows are still
+   resident. Their forward walks are found, and their reverse lines lie on
+   the top row of the reverse window, where every sample is masked.
+
 ``frames``
    128 beats of a row before the first frame start, which are dropped.
    Then frames 14 (pair 0), 15 (pair 1, no keypoints), 0 (pair 2) and 1
@@ -736,12 +823,18 @@ Case contents
    and 5 and 6 in ``short2``, so that a run can send ``short``, reset the
    core, and then send ``short2``.
 
+``rst_reverse``
+   One frame of four rows at ``T = 8``. The first keypoint (``0xb000``)
+   lies outside the map and is offered with the frame start, so its
+   reverse walk is masked in every tile. Fourteen keypoints on row 1
+   follow once rows 0 to 2 are complete, and issue one to a slot.
+
 Running the cases
 -----------------
 
 ``frames`` must start right after ``rst_n``, because its first beats come
-before any frame start. ``directed_a`` to ``directed_f`` run in this order
-in one simulation without a reset. Their frame numbers follow one
+before any frame start. ``directed_a`` to ``directed_h`` run in this order
+in one simulation, with both resets between them. Their frame numbers follow one
 another, so the first keypoints of a case wait for its own frame start.
 Each case's ``apb.hex`` is written and committed after the last match beat
 of the previous case, and takes effect at the case's first frame start.
