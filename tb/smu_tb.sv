@@ -987,6 +987,24 @@ module smu_tb;
     check_counters();
     $display("transfers on reset edges 1 to 3: map %b keypoint %b match %b",
              reset_edge_map, reset_edge_kp, reset_edge_match);
+    core_reset_sweep();
+  endtask
+
+  // rst_n in each cycle of a slot while the walks run one keypoint per slot. The case
+  // restarts with a keypoint outside the map, whose reverse walk is masked in every tile,
+  // so a tile state that the reset left behind shows in its beat.
+  task automatic core_reset_sweep();
+    stop_streams();
+    load_case("rst_reverse");
+    configure(0);
+    start_streams(0);
+    for (int offset = 0; offset < 24; offset++) begin
+      wait_matches(3);
+      clk_wait(offset);
+      core_reset_pulse(OP_NONE, "rst_reverse");
+    end
+    wait_case_done();
+    check_counters();
   endtask
 
   task automatic run_rst_both();
