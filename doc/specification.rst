@@ -410,6 +410,20 @@ adder tree, half accumulation into the 20-bit saturating score, then the
 online softmax. The softmax update of one walk state is a loop, and a
 sample arrives every two cycles, so the loop is given two cycles.
 
+A tile receives the words of a walk as one run: the query, half 0 and
+then half 1, and the walk's sample words in the cycles right after it,
+with no gap and no word of another walk in between. A query register is
+therefore loaded only at the end of a cycle in which its tile takes no
+sample, and the walk's temperature, which is loaded with half 0, is in
+place from the half-1 cycle on. Two variants of the tile give the same
+results as the design for every input that the walker can send, and no
+test at the ports can separate them from it. In one, a query register is
+clocked on the falling edge of ``clk`` (its clock gate fed with the
+inverted clock), which loads it half a cycle early but between the same
+two reads of the operand stage. In the other, the operand stage loads the temperature in every cycle without a
+sample instead of with each sample, and so holds the walk's own
+temperature from the half-1 query word to the walk's last sample.
+
 Clocks
 ------
 
@@ -480,14 +494,15 @@ reset        minimum length
 A reset of one domain alone behaves as follows.
 
 ``rst_n`` alone
-   Every accepted keypoint, queued match and map row is lost. The core
-   drops ``map_tready``, ``kp_tready`` and ``match_tvalid``, and after the
-   reset it has no configuration and no current frame. The APB side sees
-   the reset and, once it ends, sends the committed configuration again.
-   Both ready outputs stay low until it has arrived, so no map row is
-   written before the core can walk it. APB accesses that need the core
-   (a commit, and reads of the counters) complete with ``apb_pslverr``
-   while the core is in reset.
+   Every accepted keypoint, queued match and map row is lost, and every
+   tile empties both of its walk states, including one that a walk had
+   only begun. The core drops ``map_tready``, ``kp_tready`` and
+   ``match_tvalid``, and after the reset it has no configuration and no
+   current frame. The APB side sees the reset and, once it ends, sends
+   the committed configuration again. Both ready outputs stay low until
+   it has arrived, so no map row is written before the core can walk it.
+   APB accesses that need the core (a commit, and reads of the counters)
+   complete with ``apb_pslverr`` while the core is in reset.
 
 ``presetn`` alone
    The APB registers, including the committed copy, return to their reset
