@@ -125,5 +125,5 @@ top        30 of 30        20 of 20        none
 
 Before them the same draw gave 28 of 30 and 19 of 20 on the tile, and 26
 of 30 and 19 of 20 at the top. The new cases lengthen the simulated time
-of ``directed`` from 33 us to 43 us and of ``rst_core`` from 33 us to
+of ``directed`` from 33 us to 43 us and of ``rst_core`` from 18 us to
 45 us.
