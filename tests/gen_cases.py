@@ -617,8 +617,8 @@ def directed_h():
         frame.keypoints.extend(found)
         ident += len(found)
 
-    # late keypoints whose reverse rows are all overwritten while their forward rows stay;
-    # the reverse line lands on the top row of the reverse window
+    # late keypoints whose reverse rows are all overwritten while their forward rows stay,
+    # with the reverse line on the top row of the reverse window
     for u0, v0 in ((40.0, 2.45), (95.0, 2.42), (70.0, 3.44)):
         kp = scene.keypoint(u0, v0, 0, 8)
         kp.late_after = (0, ((kp.y16 + 64) >> 7) + 5)
