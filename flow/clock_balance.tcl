@@ -125,6 +125,11 @@ proc balance_summary {means label} {
   puts [format "clock balance %s: %d groups, mean arrival %.1f to %.1f ps at SS, 5th to 95th percentile %.1f to %.1f ps" \
     $label $count [lindex $values 0] [lindex $values end] \
     [lindex $values [expr {$count / 20}]] [lindex $values [expr {$count * 19 / 20}]]]
+  set tiles {}
+  dict for {key mean} $means {
+    if {[regexp {^tile:(u_tile\d+)/} $key -> tile]} { lappend tiles [format "%s %.1f" $tile $mean] }
+  }
+  puts "clock balance $label: tile registers at [join [lsort $tiles] {, }] ps"
 }
 
 # one delay buffer right ahead of an input pin, at the pin, made in the database; the timer follows
@@ -169,6 +174,28 @@ proc balance_remove {input} {
   return 1
 }
 
+# A driver takes another load only below the fanout and input capacitance that the tree builder gives
+# its buffers. Without the limit, top-route-f put 13 loads and 71 fF on clkbuf_6_33__f_clk_regs, whose
+# two leaf inputs then read 325.7 ps of slew at SS against 320.
+set balance_max_fanout 10
+set balance_max_load 40.0
+set balance_pin_loads [dict create]
+proc balance_has_room {net} {
+  set loads 0
+  set load 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $::balance_pin_loads $key]} {
+      set lib_pins [get_lib_pins -quiet */$key]
+      dict set ::balance_pin_loads $key [expr {[llength $lib_pins] ? [get_property [lindex $lib_pins 0] capacitance] : 0.0}]
+    }
+    set load [expr {$load + [dict get $::balance_pin_loads $key]}]
+  }
+  return [expr {$loads < $::balance_max_fanout && $load < $::balance_max_load}]
+}
+
 # A leaf that arrives well after the target moves up its own tree. The tree builder can send a branch
 # away and back: in top-route-e thirteen leaves near (250, 110) um hung from a buffer at (246, 32) um
 # and arrived up to 60 ps after the target. Such a leaf takes its clock from the nearest buffer of its
@@ -192,6 +219,7 @@ proc balance_reparent {groups means target} {
       if {![string match clkbuf_*_$suffix $name] || [string match clkbuf_leaf_* $name]} continue
       set net [[$buffer findITerm Y] getNet]
       if {$net eq "NULL" || $net eq $feed || [tree_root $net] ne $root} continue
+      if {![balance_has_room $net]} continue
       set arrival [get_property [get_pins $name/Y] arrival_max_rise]
       if {![string is double -strict $arrival] || $arrival > $need} continue
       lassign [$buffer getLocation] x y
@@ -208,6 +236,73 @@ proc balance_reparent {groups means target} {
     incr moved
   }
   return $moved
+}
+
+# A tile that arrives late loses delay buffers on its own branch, from its clock pin upwards, as long as
+# every load of such a buffer is a tile clock pin that is late as well. The tree builder pads the tiles'
+# macro tree against the register tree with its own delay buffers, and the first balance round had put
+# more ahead of them on the shorter insertion that the tile's view then gave (top-route-f: tile
+# registers at 475.1 to 546.3 ps against top registers at 426.1 to 540.6 ps at SS in flat timing).
+proc balance_only_late_tiles {net late} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "smu_tile"} {
+      if {[lsearch -exact $late [$inst getName]] < 0} { return 0 }
+      continue
+    }
+    if {![regexp {^BUF} $master]} { return 0 }
+    set below [[$inst findITerm Y] getNet]
+    if {$below eq "NULL" || ![balance_only_late_tiles $below $late]} { return 0 }
+  }
+  return 1
+}
+proc balance_tiles_below {net} {
+  set tiles {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "smu_tile"} {
+      lappend tiles [$inst getName]
+    } elseif {[set below [[$inst findITerm Y] getNet]] ne "NULL"} {
+      lappend tiles {*}[balance_tiles_below $below]
+    }
+  }
+  return $tiles
+}
+# tiles whose branch lost a buffer in this round, so that a shared buffer counts once
+set balance_unpadded {}
+proc balance_unpad {input count late} {
+  set removed 0
+  set net [[sta::sta_to_db_pin $input] getNet]
+  while {$removed < $count} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![balance_only_late_tiles $net $late]} { break }
+    set feed [[$driver findITerm A] getNet]
+    if {![regexp {^(clkbal_\d+|delaybuf_\d+_clk)$} [$driver getName]]} {
+      set net $feed
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} { lappend loads $other }
+    }
+    lappend ::balance_unpadded {*}[balance_tiles_below $net]
+    foreach load $loads {
+      $load disconnect
+      $load connect $feed
+    }
+    puts "clock balance: [$driver getName] taken out ahead of late tiles"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $feed
+    incr removed
+  }
+  return $removed
 }
 
 # The target is the 95th percentile of the groups' mean arrivals: the few later groups, in the corners
@@ -241,6 +336,12 @@ foreach round {1 2} {
   set inserted 0
   set removed 0
   set moved [dict create]
+  set late_tiles {}
+  dict for {key mean} $balance_means {
+    if {[string match tile:* $key] && $mean > $balance_target + $step / 2} {
+      lappend late_tiles [[[sta::sta_to_db_pin [lindex [dict get $balance_groups $key] 0]] getInst] getName]
+    }
+  }
   dict for {key mean} $balance_means {
     # the first round rounds to the nearest step, the second stays below the target
     set count [expr {int(floor(($balance_target - $mean) / $step + ($round == 1 ? 0.5 : 0.0)))}]
@@ -254,6 +355,10 @@ foreach round {1 2} {
       incr inserted $count
     } elseif {$count < 0 && $round == 1} {
       set taken 0
+      if {[string match tile:* $key]} {
+        if {[lsearch -exact $::balance_unpadded [[[sta::sta_to_db_pin $input] getInst] getName]] >= 0} continue
+        set taken [balance_unpad $input [expr {-$count}] $late_tiles]
+      }
       while {$taken < -$count && [balance_remove $input]} {
         incr taken
       }

@@ -123,12 +123,83 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+# A leaf whose sinks lie far apart is split in two along its longer side, each half under a buffer of
+# the leaf's size at the half's centre. The configuration registers behind u_cfg_sync's clock gates are
+# spread over the die, and in top-route-f three of them read 72.0 ps of clock slew at TT against 60.
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$iterm getName /]]
+    if {![llength $pin]} continue
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+set leaf_slew_limit 55.0
+set split_count 0
+foreach pass [expr {$level eq "top" ? {1 2} : {}}] {
+  set splits 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]] && ![string match clkbuf_split_* [$leaf getName]]} continue
+    set net [[$leaf findITerm Y] getNet]
+    if {[leaf_slew $net] <= $leaf_slew_limit} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 4} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set name clkbuf_split_$split_count
+    incr split_count
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set sum_x [::tcl::mathop::+ {*}[lmap sink $half {lindex $sink 1}]]
+    set sum_y [::tcl::mathop::+ {*}[lmap sink $half {lindex $sink 2}]]
+    set center_x [expr {int(round($sum_x / double([llength $half])))}]
+    set center_y [expr {int(round($sum_y / double([llength $half])))}]
+    $buffer setLocation $center_x $center_y
+    $buffer setPlacementStatus PLACED
+    set half_net [odb::dbNet_create $block ${name}_net]
+    $half_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $half_net
+    foreach sink $half {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $half_net
+    }
+    incr splits
+  }
+  estimate_parasitics -placement
+  puts "cts: pass $pass split $splits leaves over $leaf_slew_limit ps of clock slew at SS"
+}
+
 # the top's tree spreads wider than skew through the hierarchy allows: early groups get delay buffers
 if {$level eq "top"} {
   proc balance_estimate {} { estimate_parasitics -placement }
   source $flow/clock_balance.tcl
   report_clock_skew
 }
+
+# clock slew left on the tree and at its sinks
+set worst_slew 0.0
+set worst_net ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set slew [leaf_slew $net]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_net [$net getName]
+  }
+}
+puts [format "cts: worst clock slew %.1f ps at SS on %s" $worst_slew $worst_net]
 
 # legalize the tree buffers, then setup and hold repair at both corners
 detailed_placement

@@ -32,8 +32,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 4 -allow_setup_violations
+# Detailed routing moved the top's crossbar setup by up to 40 ps and its hold by up to 14 ps from what
+# global routing read (top-route-f), so the top repairs here with margins and leaves the rest to the ECO.
+set setup_margin [dict get {tile 0 top 20} $level]
+set hold_margin [dict get {tile 4 top 12} $level]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
