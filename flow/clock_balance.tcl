@@ -325,6 +325,10 @@ if {[info exists ::balance_report]} {
 set values [lsort -real [dict values $balance_means]]
 set balance_target [lindex $values [expr {[llength $values] * 19 / 20}]]
 puts [format "clock balance: target %.1f ps at SS" $balance_target]
+
+# the ECO stage takes the groups and the target and balances on the extracted route itself
+if {[info exists ::balance_measure]} { return }
+
 if {[balance_reparent $balance_groups $balance_means $balance_target]} {
   balance_estimate
   set balance_means [balance_means $balance_groups]

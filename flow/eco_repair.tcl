@@ -16,21 +16,6 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-set electrical [regexp -all -line {VIOLATED} $electrical]
-puts [format "eco: round %d, routed setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout misses" $round $setup $hold $electrical]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-  puts "eco: nothing to repair"
-  write_db $build/eco.odb
-  exit
-}
-if {$::env(FLOW_ECO_LAST)} {
-  puts "eco: last round, the misses above stand"
-  write_db $build/eco.odb
-  exit
-}
 
 # where every cell stands before the repair
 set before [dict create]
@@ -41,9 +26,75 @@ foreach inst [$block getInsts] {
 # The router keeps its state only within a session, so the tile's routed nets get their guides again
 # before the incremental round. At the top, a new global route left nets that the rebuffering could not
 # follow (RSZ-0074), and rebuffering without one crashed in the router, so the top starts the incremental
-# round on the guides in its database and repairs by sizing, with load splitting and cloning left out.
+# round on the guides in its database, ahead of the clock edits, and repairs by sizing, with load
+# splitting and cloning left out.
 if {$level eq "top"} {
   global_route -start_incremental
+}
+
+# The top's clock groups are balanced once more on the extracted route, in the first round only, with
+# the groups and target of the tree stage: groups more than 10 ps early get the buffers that their
+# distance asks for, at 15 ps a buffer, and late tiles lose theirs. The estimates that the tree is built
+# on put the top's registers 35 ps late, with 18 to 47 ps between the 5th and 95th percentile of the
+# error, and the tiles' clock pins 26 to 50 ps late (top-route-f), so only the route shows which groups
+# are early.
+set clock_changes 0
+if {$level eq "top" && $round == 1} {
+  set ::balance_measure 1
+  source $flow/clock_balance.tcl
+  set tile_nets [dict create]
+  foreach tile [get_cells u_tile*] {
+    dict set tile_nets [get_full_name $tile] [[[sta::sta_to_db_inst $tile] findITerm clk] getNet]
+  }
+  set step 15.0
+  set late_tiles {}
+  dict for {key mean} $balance_means {
+    if {[string match tile:* $key] && $mean > $balance_target + $step / 2} {
+      lappend late_tiles [[[sta::sta_to_db_pin [lindex [dict get $balance_groups $key] 0]] getInst] getName]
+    }
+  }
+  set inserted 0
+  set removed 0
+  dict for {key mean} $balance_means {
+    set input [lindex [dict get $balance_groups $key] 0]
+    set inst [[sta::sta_to_db_pin $input] getInst]
+    if {$mean < $balance_target - 10.0} {
+      set count [expr {int(round(($balance_target - $mean) / $step))}]
+      for {set i 0} {$i < $count} {incr i} {
+        balance_insert $input
+      }
+      incr inserted $count
+    } elseif {[lsearch -exact $late_tiles [$inst getName]] >= 0 && [lsearch -exact $balance_unpadded [$inst getName]] < 0} {
+      incr removed [balance_unpad $input [expr {int(round(($mean - $balance_target) / $step))}] $late_tiles]
+    }
+  }
+
+  # a tile whose branch lost a buffer hangs on the net above it, whose wire no longer reaches its pin
+  dict for {tile net} $tile_nets {
+    set now [[[sta::sta_to_db_inst [get_cells $tile]] findITerm clk] getNet]
+    if {$now ne $net && [$now getWire] ne "NULL"} { odb::dbWire_destroy [$now getWire] }
+  }
+  set clock_changes [expr {$inserted + $removed}]
+  puts "eco: round $round, clock balance on the route: $inserted delay buffers added, $removed removed"
+}
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set electrical [regexp -all -line {VIOLATED} $electrical]
+puts [format "eco: round %d, routed setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout misses" $round $setup $hold $electrical]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $clock_changes == 0} {
+  puts "eco: nothing to repair"
+  write_db $build/eco.odb
+  exit
+}
+if {$::env(FLOW_ECO_LAST)} {
+  puts "eco: last round, the misses above stand"
+  write_db $build/eco.odb
+  exit
+}
+
+if {$level eq "top"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
 } else {
