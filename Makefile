@@ -82,6 +82,26 @@ cell-count:
 	@mkdir -p build/cells
 	$(PYTHON) flow/cell_count.py --synth $(CELLS_SYNTH) --routed $(CELLS_ROUTED) --rst build/cells/top_cells.rst
 
+# hold buffers of the routed top by the class of path that they delay
+HOLDS_NETLIST ?= $(FLOW_OUT)/top/final.v
+HOLDS_FAULT_NETLIST ?= $(HOLDS_NETLIST)
+HOLDS_OUT := build/holds
+
+.PHONY: hold-classes hold-classes-fault
+hold-classes:
+	@mkdir -p $(HOLDS_OUT)
+	$(PYTHON) flow/hold_classes.py $(HOLDS_NETLIST) --rst $(HOLDS_OUT)/hold_classes.rst
+
+# the count must refuse a netlist in which one hold buffer drives a net without loads
+hold-classes-fault:
+	@mkdir -p $(HOLDS_OUT)/fault
+	sed -f tests/cases/holds_fault.sed $(HOLDS_FAULT_NETLIST) > $(HOLDS_OUT)/fault/final.v
+	! cmp -s $(HOLDS_FAULT_NETLIST) $(HOLDS_OUT)/fault/final.v
+	! $(PYTHON) flow/hold_classes.py $(HOLDS_OUT)/fault/final.v --rst $(HOLDS_OUT)/fault/hold_classes.rst \
+		> $(HOLDS_OUT)/fault/holds.log
+	grep -E "^HOLDS FAIL .*(drives nothing on hold_fault_open|has no driver on )" $(HOLDS_OUT)/fault/holds.log
+	rm $(HOLDS_OUT)/fault/final.v
+
 # four-state check of the top's control outputs after reset
 .PHONY: xcheck xcheck-fault
 
