@@ -10,7 +10,9 @@ set build [file dirname $flow]/build/flow/$level
 file delete -force $build/eco.odb $build/eco_placed.odb $build/eco_routed.odb
 foreach log [glob -nocomplain $build/eco_route*.log $build/eco_repair*.log] { file delete $log }
 
-set rounds 3
+# Each round of the top routes it whole again (80 minutes on top-route-f), so the top stops after its
+# second timing, with whatever misses that leaves, and takes margins in its first repair.
+set rounds [dict get {tile 3 top 2} $level]
 set source droute
 for {set round 1} {$round <= $rounds} {incr round} {
   puts "eco: round $round on $source.odb"
@@ -24,16 +26,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {![file exists $build/eco_placed.odb]} { error "eco: round $round wrote neither eco.odb nor eco_placed.odb" }
 
-  # The incremental route can stop on a pin without access point (DRT-1231) that the repair did not
-  # touch; the route then runs again from the guides with every wire taken up.
-  if {[catch {exec env FLOW_LEVEL=$level FLOW_ECO_FULL=0 openroad -no_init -exit $flow/eco_route.tcl \
-                > $build/eco_route_$round.log 2>@1}]} {
-    puts "eco: incremental route of round $round stopped: [exec grep -m 3 {ERROR} $build/eco_route_$round.log]"
-    exec env FLOW_LEVEL=$level FLOW_ECO_FULL=1 openroad -no_init -exit $flow/eco_route.tcl \
-      > $build/eco_route_${round}_full.log 2>@1
-  }
+  exec env FLOW_LEVEL=$level openroad -no_init -exit $flow/eco_route.tcl > $build/eco_route_$round.log 2>@1
   if {![file exists $build/eco_routed.odb]} { error "eco: the route of round $round wrote no eco_routed.odb" }
-  puts [exec grep {^eco_route:} {*}[glob $build/eco_route_${round}*.log]]
+  puts [exec grep {^eco_route:} $build/eco_route_$round.log]
   file rename -force $build/eco_routed.odb $build/eco_round_$round.odb
   file delete $build/eco_placed.odb
   set source eco_round_$round

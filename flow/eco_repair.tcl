@@ -94,15 +94,19 @@ if {$::env(FLOW_ECO_LAST)} {
   exit
 }
 
+# A whole route again moved the top's slack by up to 20 ps (top-route-f), so its first repair takes
+# margins that the later ones do not need.
+set setup_margin [expr {$level eq "top" && $round == 1 ? 15 : 3}]
+set hold_margin [expr {$level eq "top" && $round == 1 ? 8 : 3}]
 if {$level eq "top"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
 } else {
   global_route -allow_congestion
   global_route -start_incremental
-  repair_timing -setup -setup_margin 3 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-repair_timing -hold -hold_margin 3 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # only new and changed cells move in legalization: a resized cell stays free, since a wider master in
 # place overlaps its neighbours (top-route-f: two cells, found by the finish stage's check_placement)
