@@ -339,6 +339,13 @@ def schedule(frames, layout, config, policy):
             first = next((b for b in range(total) if wait_kp[b] > position), total)
             kp.wait_map = min(first, limit)
 
+    # the first keypoint of a frame waits until the map has its lead, and the rest follow at once
+    if policy == "sustained":
+        for position, (index, kp) in enumerate(flat):
+            if position == 0 or flat[position - 1][0] != index:
+                first = next((b for b in range(total) if wait_kp[b] > position), total)
+                kp.wait_map = min(first, frame_limit(index))
+
     for beat, value in zip(layout.beats, wait_kp):
         beat[0] = value
     return flat
@@ -419,7 +426,7 @@ def workload():
     rng = random.Random(1001)
     _, frame = scene_frame(rng, 0, 0, 12, range(2, 10), 80, 0)
     writes = apb_writes(3, -32, 12, model.SCORE_LOW, default_matrices())
-    return make_case("workload", writes, [frame])
+    return make_case("workload", writes, [frame], "sustained")
 
 
 def directed_a():
@@ -657,11 +664,13 @@ Case contents
 -------------
 
 ``workload``
-   One frame of pair 0 with 80 keypoints on each of map rows 2 to 9, the
-   map one row ahead of the keypoints. At ``T = 3`` the merged weight sum
-   of a forward walk is 1.06 to 1.46 times that of its best sample for
-   the middle half of the keypoints, so the softmax is peaked without
-   being one-hot.
+   One frame of pair 0 with 80 keypoints on each of map rows 2 to 9. The
+   map may run as far ahead as the stream order allows, and the first
+   keypoint waits until it has reached beat 1,152. Every later keypoint
+   is offered at once, so neither stream waits on the testbench. At
+   ``T = 3`` the merged weight sum of a forward walk is 1.06 to 1.46
+   times that of its best sample for the middle half of the keypoints,
+   so the softmax is peaked without being one-hot.
 
 ``directed_a``
    Two keypoints for each of rows 2 to 23 of a 32-row frame, so every row
