@@ -52,6 +52,30 @@ signoff-own: signoff-top
 clean:
 	rm -rf build/flow build/ci build/signoff
 
+# the top testbench on its own, as tb/README.rst builds it, and its frame run's checks on planted inputs
+BENCH_OUT := build/bench
+
+.PHONY: bench-fault
+
+bench:
+	verilator --binary --timing -j 4 -Wno-fatal --top-module smu_tb -Mdir $(BENCH_OUT)/obj -o smu_tb \
+		rtl/*.sv tb/fakeram_256x128.sv tb/ICGx1_ASAP7_75t_L.sv tb/smu_tb.sv > $(BENCH_OUT).log 2>&1 \
+		|| { tail -20 $(BENCH_OUT).log; exit 1; }
+
+# a deadline of 2 us, a case whose seed no longer meets its matches, and a clock too slow for the run's limit
+bench-fault: bench
+	rm -rf $(BENCH_OUT)/fault
+	mkdir -p $(BENCH_OUT)/fault/tests/cases
+	$(BENCH_OUT)/obj/smu_tb +test=frame +period_ns=0.938 +deadline_us=2 > $(BENCH_OUT)/fault/deadline.log
+	grep "^BENCH FAIL frame .* deadline 2.00 us" $(BENCH_OUT)/fault/deadline.log
+	cp -r tests/cases/frame $(BENCH_OUT)/fault/tests/cases/
+	sed -i -f tests/cases/bench_fault_seed.sed $(BENCH_OUT)/fault/tests/cases/frame/frame.hex
+	! cmp -s tests/cases/frame/frame.hex $(BENCH_OUT)/fault/tests/cases/frame/frame.hex
+	cd $(BENCH_OUT)/fault && ../obj/smu_tb +test=frame +period_ns=0.938 > seed.log
+	grep -m 1 "^BENCH FAIL frame .* match beat 0 expected" $(BENCH_OUT)/fault/seed.log
+	$(BENCH_OUT)/obj/smu_tb +test=frame +period_ns=1.3 > $(BENCH_OUT)/fault/limit.log
+	grep "^BENCH FAIL frame at 250000.000 ns: watchdog" $(BENCH_OUT)/fault/limit.log
+
 # four-state check of the top's control outputs after reset
 .PHONY: xcheck xcheck-fault
 

@@ -68,7 +68,8 @@
       "+test=rst_core",
       "+test=rst_apb",
       "+test=rst_both",
-      "+test=apb"
+      "+test=apb",
+      "+test=frame"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,6 +35,38 @@ The ``wait_*`` fields carry the stream order of the specification, so a
 case gives the same matches under any backpressure. Cases that test late
 keypoints set ``wait_map`` past the beats that overwrite their rows.
 
+Generated frames
+----------------
+
+The whole-frame case ``frame`` holds no ``map.hex`` or ``kp.hex``. Its
+streams follow from a seed, and the testbench expands them when it loads
+the case, in the same way as the model's ``read_case``. The model computes
+``match.hex`` from the expanded streams, and the generator checks that the
+expansion gives exactly the streams that it scheduled.
+
+=============  ==============================================================
+file           contents
+=============  ==============================================================
+``frame.hex``  seed bits 63:32 and 31:0, frame number, camera pair, map
+               rows, keypoints, ``wait_map`` of the first keypoint
+``waits.hex``  ``wait_kp`` of every map row, view 0 then view 1 of each
+               row (16 bits); every beat of a row carries its row's value
+=============  ==============================================================
+
+Every hash word is the splitmix64 output ``h(seed, key)`` of the state
+``seed + (key + 1) * 0x9E3779B97F4A7C15``. Map row ``r`` of view 0 holds
+at column ``c`` the channel sums ``n(r, c) + n(r, c + 1)``, where channel
+``k`` of ``n(r, c)`` is byte ``k mod 8`` of ``h(seed, 4 * (256 r + c) +
+k / 8)``, read signed and shifted right arithmetically by 3. View 1 holds
+the view-0 word of column ``c + d(r)``, with the disparity ``d(r) = 4 +
+h(seed, 0x1000000 + r) mod 21``. Keypoint ``i`` of ``N`` has the id ``i``,
+``y16 = i * (128 * ROWS - 64) / N`` and ``x16 = h(seed, 0x2000000 + i) mod
+16384``. Its descriptor is the view-0 word at its nearest map pixel plus a
+noise of ``b mod 3 - 1`` per channel, with ``b`` the unsigned byte of
+``h(seed, 0x3000000 + 4 i + k / 8)`` taken as for the map. The matrix of
+pair 0 is rectified (``[[0, 0, 0], [0, 0, -2**22], [0, 2**22, 0]]``), so
+every forward walk stays on its keypoint's row.
+
 Runs
 ----
 
@@ -44,9 +76,12 @@ The bench takes ``+test=NAME``. Each run ends with ``BENCH PASS`` or
 ================  ===========================================================
 run               what it covers
 ================  ===========================================================
-``workload``      sustained keypoints with the map one row ahead; prints
-                  ``FIGURE keypoint_cycles N``, and gives the activity for
-                  power
+``workload``      sustained keypoints, with both streams kept ahead of the
+                  core; prints ``FIGURE keypoint_cycles N``, and gives the
+                  activity for power
+``frame``         one whole frame of 8,192 keypoints over 96 rows, against
+                  the deadline; prints ``FIGURE frame_latency_us`` and
+                  ``FIGURE frame_keypoint_cycles``
 ``directed``      two keypoints of the row-slot case (DR-10), rows rewritten
                   more than four times (DR-1), saturation, ``T = 0``,
                   ``SCORE_MIN``, invalid lines, keypoints outside the map,
@@ -75,3 +110,57 @@ run               what it covers
 An assertion in ``smu_top`` holds the five-cycle limit from address issue
 to tile operand: every word that the walker issues to a tile in E0 reaches
 that tile's input port in E4, and so its operand stage in E5.
+
+Throughput and deadline
+-----------------------
+
+``keypoint_cycles`` is the number of ``clk`` cycles from the first match
+beat to the last, divided by one less than the number of beats and rounded
+up. It is measured on ``workload`` and again, as
+``frame_keypoint_cycles``, on ``frame``. ``frame_latency_us`` is the time
+from the transfer of the frame's last map beat (view 1, last row, column
+127) to the transfer of its last match beat, at the run's ``clk`` period
+(0.938 ns in sign-off). The ``frame`` run fails when it exceeds the
+deadline of 1,500 us.
+
+A throughput figure judges the core only while neither stream waits on
+the testbench. The cases of both runs therefore offer their streams as a
+full frame source does once it is running. The map is sent as soon as the
+stream order allows, and it has reached the first beat that waits for a
+keypoint (beat 1,152 in ``workload``, 1,024 in ``frame``) before the first
+keypoint is offered. Every later keypoint is offered at once, so both
+streams are held back only by ``kp_tready`` and ``map_tready``. The other
+cases still offer each keypoint only once its rows are complete.
+
+With the keypoints of ``workload`` offered only once their rows were
+complete, the same RTL gave 25 cycles (15,470 cycles for 640 beats, mean
+24.21), because two keypoints waited on the testbench (the workload
+record in ``runs/``). With the order above it gives 24 (15,332 cycles:
+638 gaps of 24 and one of 20, the last keypoint's reverse-only slot).
+
+On ``frame`` the RTL gives ``frame_keypoint_cycles`` 24 and
+``frame_latency_us`` 4.83, with all 8,192 match beats equal to the
+model's (``signoff run`` with ``--only lock,design,bench``). The last map
+beat is accepted while the keypoints of the last rows are still queued,
+so the figure is the time that the core takes for them with the map as
+far ahead as the stream order allows.
+
+Checks seen failing
+-------------------
+
+Each new check of the ``frame`` run has been seen to fail once on a
+planted input. ``make bench-fault`` runs all three, the seed on a copy of
+the case edited by ``tests/cases/bench_fault_seed.sed``.
+
+===================================  ==============================================
+planted input                        failure line
+===================================  ==============================================
+``+deadline_us=2``                   ``BENCH FAIL frame at 187203.848 ns: last
+                                     match 4.83 us after the last map beat,
+                                     deadline 2.00 us``
+seed bit 0 inverted in a copy        ``BENCH FAIL frame at 2073.449 ns: case
+                                     frame: match beat 0 expected tdata
+                                     0006641001a10000``, and on every beat after
+``+period_ns=1.3``                   ``BENCH FAIL frame at 250000.000 ns:
+                                     watchdog at 250000 ns``
+===================================  ==============================================

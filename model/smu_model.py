@@ -505,6 +505,86 @@ def run_case(writes, beats, keypoints):
     return config, frames, results
 
 
+# generated frames: map and keypoints follow from a seed, as the testbench expands them
+
+MASK64 = (1 << 64) - 1
+DISPARITY_KEY = 1 << 24
+KP_COLUMN_KEY = 2 << 24
+KP_NOISE_KEY = 3 << 24
+
+
+def hash_word(seed, key):
+    value = (seed + (key + 1) * 0x9E3779B97F4A7C15) & MASK64
+    value = ((value ^ (value >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    value = ((value ^ (value >> 27)) * 0x94D049BB133111EB) & MASK64
+    return value ^ (value >> 31)
+
+
+def noise_channels(seed, row, column):
+    words = [hash_word(seed, (row * 256 + column) * 4 + k) for k in range(4)]
+    return [signed(words[ch >> 3] >> (8 * (ch & 7)), 8) >> 3 for ch in range(CHANNELS)]
+
+
+@dataclass
+class GeneratedFrame:
+    seed: int
+    number: int
+    pair: int
+    rows: int
+    keypoints: int
+    lead: int
+    waits: list
+
+    def view0(self, row, column):
+        return [a + b for a, b in zip(noise_channels(self.seed, row, column),
+                                      noise_channels(self.seed, row, column + 1))]
+
+    def disparity(self, row):
+        return 4 + hash_word(self.seed, DISPARITY_KEY + row) % 21
+
+    def word(self, view, row, column):
+        return self.view0(row, column + (self.disparity(row) if view else 0))
+
+    def keypoint_position(self, index):
+        y16 = index * (128 * self.rows - 64) // self.keypoints
+        x16 = hash_word(self.seed, KP_COLUMN_KEY + index) % (128 * COLUMNS)
+        return x16, y16
+
+    def keypoint_descriptor(self, index):
+        x16, y16 = self.keypoint_position(index)
+        words = [hash_word(self.seed, KP_NOISE_KEY + index * 4 + k) for k in range(4)]
+        noise = [(words[ch >> 3] >> (8 * (ch & 7)) & 0xFF) % 3 - 1 for ch in range(CHANNELS)]
+        base = self.view0(min((y16 + 64) >> 7, self.rows - 1), min((x16 + 64) >> 7, COLUMNS - 1))
+        return [a + b for a, b in zip(base, noise)]
+
+    def beats(self):
+        result = []
+        for row in range(self.rows):
+            for view in (0, 1):
+                wait = self.waits[2 * row + view]
+                for column in range(COLUMNS):
+                    user = self.pair | view << 2 | row << 3 | int(row == 0 and view == 0 and column == 0) << 10
+                    user |= self.number << 11
+                    data = pack_descriptor(self.word(view, row, column))
+                    result.append(MapBeat(wait, int(column == COLUMNS - 1), user, data))
+        return result
+
+    def keypoint_stream(self):
+        result = []
+        for index in range(self.keypoints):
+            x16, y16 = self.keypoint_position(index)
+            user = index << 32 | y16 << 16 | x16
+            result.append(Keypoint(self.lead if index == 0 else 0, int(index == self.keypoints - 1), self.number,
+                                   user, pack_descriptor(self.keypoint_descriptor(index))))
+        return result
+
+
+def read_generated(folder):
+    words = read_hex(folder / "frame.hex")
+    return GeneratedFrame(words[0] << 32 | words[1], words[2], words[3], words[4], words[5], words[6],
+                          read_hex(folder / "waits.hex"))
+
+
 # case files
 
 def read_hex(path):
@@ -514,12 +594,15 @@ def read_hex(path):
 def read_case(folder):
     folder = Path(folder)
     writes = [(word >> 32, word & 0xFFFFFFFF) for word in read_hex(folder / "apb.hex")]
+    matches = read_hex(folder / "match.hex")
+    if (folder / "frame.hex").exists():
+        generated = read_generated(folder)
+        return writes, generated.beats(), generated.keypoint_stream(), matches
     beats = [MapBeat(word >> 273, word >> 272 & 1, word >> 256 & 0xFFFF, word & ((1 << 256) - 1))
              for word in read_hex(folder / "map.hex")]
     keypoints = [Keypoint(word >> 309, word >> 308 & 1, word >> 304 & 15, word >> 256 & ((1 << 48) - 1),
                           word & ((1 << 256) - 1))
                  for word in read_hex(folder / "kp.hex")]
-    matches = read_hex(folder / "match.hex")
     return writes, beats, keypoints, matches
 
 

@@ -12,6 +12,9 @@ module smu_tb;
   localparam real APB_DRIVE = 1.0;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 4;
+  localparam real RUN_LIMIT_NS = 200.0e3;
+  localparam real FRAME_LIMIT_NS = 250.0e3;
+  localparam real FRAME_DEADLINE_US = 1500.0;
 
   // register map
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -123,6 +126,8 @@ module smu_tb;
   int apb_total;
   int kept_total;
   int first_frame_start;
+  logic [31:0] frame_words [0:6];
+  logic [15:0] frame_waits [0:255];
 
   // stream drivers and scoreboard
   bit streams_on;
@@ -150,6 +155,7 @@ module smu_tb;
   longint cycle_count;
   longint first_match_cycle;
   longint last_match_cycle;
+  longint last_map_cycle;
   int stall_cycles;
   int match_low_spell;
   bit match_waiting;
@@ -234,15 +240,109 @@ module smu_tb;
   endfunction
 
   // case files
-  function automatic bit case_exists(string name);
+  function automatic bit file_exists(string path);
     int file;
-    file = $fopen({"tests/cases/", name, "/meta.hex"}, "r");
+    file = $fopen(path, "r");
     if (file == 0) begin
       return 0;
     end
     $fclose(file);
     return 1;
   endfunction
+
+  function automatic bit case_exists(string name);
+    return file_exists({"tests/cases/", name, "/meta.hex"});
+  endfunction
+
+  // generated frames, expanded exactly as the reference model reads them
+  function automatic logic [63:0] hash_word(logic [63:0] seed, logic [63:0] key);
+    logic [63:0] value;
+    value = seed + (key + 64'd1) * 64'h9E3779B97F4A7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic logic [255:0] frame_noise(logic [63:0] seed, int row, int column);
+    logic [255:0] words;
+    logic [255:0] channels;
+    for (int k = 0; k < 4; k++) begin
+      words[64*k +: 64] = hash_word(seed, 64'((row * 256 + column) * 4 + k));
+    end
+    for (int ch = 0; ch < 32; ch++) begin
+      channels[8*ch +: 8] = 8'($signed(words[8*ch +: 8]) >>> 3);
+    end
+    return channels;
+  endfunction
+
+  function automatic logic [255:0] add_channels(logic [255:0] a, logic [255:0] b);
+    logic [255:0] sum;
+    for (int ch = 0; ch < 32; ch++) begin
+      sum[8*ch +: 8] = a[8*ch +: 8] + b[8*ch +: 8];
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [255:0] frame_view0(logic [63:0] seed, int row, int column);
+    return add_channels(frame_noise(seed, row, column), frame_noise(seed, row, column + 1));
+  endfunction
+
+  task automatic expand_frame();
+    logic [63:0] seed;
+    logic [63:0] key;
+    logic [255:0] noise;
+    logic [15:0] user;
+    int frame_number;
+    int pair;
+    int rows;
+    int keypoints;
+    int disparity;
+    int x16;
+    int y16;
+    int beat;
+    seed = {frame_words[0], frame_words[1]};
+    frame_number = int'(frame_words[2]);
+    pair = int'(frame_words[3]);
+    rows = int'(frame_words[4]);
+    keypoints = int'(frame_words[5]);
+    if (map_total != 256 * rows || kp_total != keypoints) begin
+      fail($sformatf("case %s: generated frame of %0d rows and %0d keypoints, meta.hex says %0d and %0d",
+                     case_name, rows, keypoints, map_total, kp_total));
+      finish_run();
+    end
+
+    // map rows, view 1 shifted by the row's disparity
+    beat = 0;
+    for (int row = 0; row < rows; row++) begin
+      key = 64'h0100_0000 + 64'(row);
+      disparity = 4 + int'(hash_word(seed, key) % 64'd21);
+      for (int view = 0; view < 2; view++) begin
+        for (int column = 0; column < 128; column++) begin
+          user = 16'(pair) | 16'(view << 2) | 16'(row << 3) | 16'(frame_number << 11);
+          user[10] = row == 0 && view == 0 && column == 0;
+          case_map[beat] = {frame_waits[2*row+view], column == 127, user,
+                            frame_view0(seed, row, column + (view == 1 ? disparity : 0))};
+          beat++;
+        end
+      end
+    end
+
+    // keypoints in row order, each on its view-0 word with a little noise
+    for (int index = 0; index < keypoints; index++) begin
+      y16 = int'(longint'(index) * longint'(128 * rows - 64) / longint'(keypoints));
+      x16 = int'(hash_word(seed, 64'h0200_0000 + 64'(index)) % 64'd16384);
+      for (int k = 0; k < 4; k++) begin
+        noise[64*k +: 64] = hash_word(seed, 64'h0300_0000 + 64'(index * 4 + k));
+      end
+      for (int ch = 0; ch < 32; ch++) begin
+        noise[8*ch +: 8] = 8'(int'(noise[8*ch +: 8]) % 3 - 1);
+      end
+      case_kp[index] = {index == 0 ? 24'(frame_words[6]) : 24'd0, index == keypoints - 1, 4'(frame_number),
+                        16'(index), 16'(y16), 16'(x16),
+                        add_channels(frame_view0(seed, (y16 + 64) >> 7 < rows ? (y16 + 64) >> 7 : rows - 1,
+                                                 (x16 + 64) >> 7 < 128 ? (x16 + 64) >> 7 : 127), noise)};
+    end
+  endtask
 
   task automatic load_case(string name);
     string folder;
@@ -262,11 +362,17 @@ module smu_tb;
       finish_run();
     end
     $readmemh({folder, "apb.hex"}, case_apb);
-    if (map_total > 0) begin
-      $readmemh({folder, "map.hex"}, case_map);
-    end
-    if (kp_total > 0) begin
-      $readmemh({folder, "kp.hex"}, case_kp);
+    if (file_exists({folder, "frame.hex"})) begin
+      $readmemh({folder, "frame.hex"}, frame_words);
+      $readmemh({folder, "waits.hex"}, frame_waits);
+      expand_frame();
+    end else begin
+      if (map_total > 0) begin
+        $readmemh({folder, "map.hex"}, case_map);
+      end
+      if (kp_total > 0) begin
+        $readmemh({folder, "kp.hex"}, case_kp);
+      end
     end
     if (match_total > 0) begin
       $readmemh({folder, "match.hex"}, case_match);
@@ -398,6 +504,7 @@ module smu_tb;
     if (map_fire) begin
       map_index++;
       map_accepted++;
+      last_map_cycle = cycle_count;
     end
     if (kp_fire) begin
       kp_index++;
@@ -869,6 +976,26 @@ module smu_tb;
     end
   endtask
 
+  // one whole frame: its last match against the deadline from its last map beat
+  task automatic run_frame();
+    real deadline_us;
+    real latency_us;
+    int figure;
+    if (!$value$plusargs("deadline_us=%f", deadline_us)) begin
+      deadline_us = FRAME_DEADLINE_US;
+    end
+    run_case("frame");
+    latency_us = real'(last_match_cycle - last_map_cycle) * clk_period / 1000.0;
+    $display("FIGURE frame_latency_us %0.2f", latency_us);
+    if (match_total > 1) begin
+      figure = int'((last_match_cycle - first_match_cycle + match_total - 2) / (match_total - 1));
+      $display("FIGURE frame_keypoint_cycles %0d", figure);
+    end
+    if (latency_us > deadline_us) begin
+      fail($sformatf("last match %0.2f us after the last map beat, deadline %0.2f us", latency_us, deadline_us));
+    end
+  endtask
+
   task automatic run_backpressure();
     map_gaps = 1;
     kp_gaps = 1;
@@ -1297,6 +1424,7 @@ module smu_tb;
     cycle_count = 0;
     first_match_cycle = 0;
     last_match_cycle = 0;
+    last_map_cycle = 0;
     stall_cycles = 0;
     match_low_spell = 0;
     match_waiting = 0;
@@ -1328,7 +1456,7 @@ module smu_tb;
       random_state = random_state ^ text_hash($sformatf("%0d", seed));
     end
     pclk_phase = random_real(0.05, 9.95);
-    watchdog_ns = 200.0e3;
+    watchdog_ns = test_name == "frame" ? FRAME_LIMIT_NS : RUN_LIMIT_NS;
     $display("test %s: clk %0.3f ns, pclk 10 ns from %0.3f ns", test_name, clk_period, pclk_phase);
     fork
       run_clk();
@@ -1338,6 +1466,7 @@ module smu_tb;
 
     case (test_name)
       "workload": run_workload();
+      "frame": run_frame();
       "directed": run_directed();
       "frames": run_case("frames");
       "backpressure": run_backpressure();

@@ -364,6 +364,7 @@ class Case:
     beats: list
     keypoints: list
     results: list = None
+    generated: model.GeneratedFrame = None
 
     def run(self, late=frozenset()):
         beats = [model.MapBeat(*beat) for beat in self.beats]
@@ -385,12 +386,19 @@ class Case:
         meta = [len(self.beats), len(self.keypoints), len(matches), len(self.writes)]
         (folder / "meta.hex").write_text(hex_lines(meta, 8))
         (folder / "apb.hex").write_text(hex_lines([a << 32 | d for a, d in self.writes], 11))
+        (folder / "match.hex").write_text(hex_lines(matches, 17))
+        if self.generated:
+            frame = self.generated
+            words = [frame.seed >> 32, frame.seed & 0xFFFFFFFF, frame.number, frame.pair, frame.rows,
+                     frame.keypoints, frame.lead]
+            (folder / "frame.hex").write_text(hex_lines(words, 8))
+            (folder / "waits.hex").write_text(hex_lines(frame.waits, 4))
+            return
         map_words = [w << 273 | last << 272 | user << 256 | data for w, last, user, data in self.beats]
         (folder / "map.hex").write_text(hex_lines(map_words, 73))
         kp_words = [kp.wait_map << 309 | kp.last << 308 | kp.frame << 304 | kp.user << 256 | kp.data
                     for kp in self.keypoints]
         (folder / "kp.hex").write_text(hex_lines(kp_words, 84))
-        (folder / "match.hex").write_text(hex_lines(matches, 17))
 
     def summary(self):
         kept = sum(result.kept for result in self.results)
@@ -427,6 +435,34 @@ def workload():
     _, frame = scene_frame(rng, 0, 0, 12, range(2, 10), 80, 0)
     writes = apb_writes(3, -32, 12, model.SCORE_LOW, default_matrices())
     return make_case("workload", writes, [frame], "sustained")
+
+
+# rectified lines: the forward walk of a keypoint stays on its own row
+RECTIFIED_MATRIX = [[0, 0, 0], [0, 0, -(1 << 22)], [0, 1 << 22, 0]]
+
+
+def full_frame():
+    rows = 96
+    generated = model.GeneratedFrame(0x5D1A0E7F3B2C4D19, 0, 0, rows, 8192, 0, [0] * (2 * rows))
+    maps = [{(r, c): generated.word(view, r, c) for r in range(rows) for c in range(COLUMNS)} for view in (0, 1)]
+    frame = FrameSpec(0, 0, rows, maps)
+    for index in range(generated.keypoints):
+        x16, y16 = generated.keypoint_position(index)
+        frame.keypoints.append(KeypointSpec(x16, y16, index, generated.keypoint_descriptor(index), 0))
+    frame.keypoints[-1].last = 1
+    matrices = default_matrices()
+    matrices[0] = RECTIFIED_MATRIX
+    case = make_case("frame", apb_writes(3, -32, rows, model.SCORE_LOW, matrices), [frame], "sustained")
+
+    # the case files keep one wait a row and the first keypoint's, so the streams must need no more
+    generated.waits = [case.beats[COLUMNS * k][0] for k in range(2 * rows)]
+    generated.lead = case.keypoints[0].wait_map
+    if generated.beats() != [model.MapBeat(*beat) for beat in case.beats]:
+        raise model.CaseError("frame: the map stream differs from its generated form")
+    if generated.keypoint_stream() != case.keypoints:
+        raise model.CaseError("frame: the keypoint stream differs from its generated form")
+    case.generated = generated
+    return case
 
 
 def directed_a():
@@ -627,6 +663,7 @@ def all_cases():
         two_frames("kp_ahead", 4002, (0, 1), (2, 0), 8, range(1, 7), 10, 0x8000, "kp_ahead"),
         two_frames("short", 5001, (3, 4), (0, 1), 6, range(1, 5), 5, 0x9000, "row_ahead"),
         two_frames("short2", 5002, (5, 6), (2, 0), 6, range(1, 5), 5, 0xA000, "row_ahead"),
+        full_frame(),
     ]
 
 
@@ -671,6 +708,15 @@ Case contents
    ``T = 3`` the merged weight sum of a forward walk is 1.06 to 1.46
    times that of its best sample for the middle half of the keypoints,
    so the softmax is peaked without being one-hot.
+
+``frame``
+   One whole frame of pair 0 with 96 rows and 8,192 keypoints in row
+   order, offered as in ``workload``, with the first keypoint waiting for
+   beat 1,024. The streams are generated from a seed, and only the
+   seed, the row waits and the model's match beats are stored (see the
+   verification description, Generated frames). Pair 0 has a rectified
+   matrix, and view 1 is view 0 shifted by a disparity of 4 to 24
+   columns for each row, so a forward walk finds its keypoint's own word.
 
 ``directed_a``
    Two keypoints for each of rows 2 to 23 of a 32-row frame, so every row

@@ -220,3 +220,18 @@ def test_overwritten_rows_are_masked():
 def test_deadlocked_waits_are_refused():
     with pytest.raises(model.CaseError):
         small_case(4 * 256 + 1, 1, 1)
+
+
+# generated frames
+
+def test_hash_word_is_splitmix64():
+    assert model.hash_word(0, 0) == 0xE220A8397B1DCDAF
+    assert model.hash_word(0, 1) == 0x6E789E6AA1B965F4
+
+
+def test_generated_view1_is_shifted_view0():
+    frame = model.GeneratedFrame(12345, 0, 0, 8, 100, 0, [0] * 16)
+    for row in range(8):
+        shift = frame.disparity(row)
+        assert 4 <= shift <= 24
+        assert frame.word(1, row, 10) == frame.view0(row, 10 + shift)
