@@ -277,3 +277,6 @@ Records
 
 ``top.rst``
    the top placements, the first clock tree, and what each changed.
+
+``bench.rst``
+   the workload's throughput figure and the whole-frame run.

@@ -1,0 +1,71 @@
+Testbench runs
+==============
+
+Workload throughput
+-------------------
+
+Sign-off's bench read ``FIGURE keypoint_cycles 25`` on ``workload``
+against the goal of 24. The first match beat came at cycle 2,079 and the
+last at 17,549, so the 640 beats took 15,470 cycles where 639 slots of 24
+give 15,336. A printout of every valid and ready of the three streams,
+cycle by cycle, gave the match gaps as 636 of 24, one of 155 (beats 2 and
+3), one of 31 (beats 371 and 372) and one of 20 at the end.
+
+Both long gaps came from the testbench. The case offered a keypoint only
+once every row that it needs was complete. The first three keypoints need
+view-0 row 3 and were offered when the map had reached beat 896, and
+keypoint 3 needs view-1 row 3 (beat 1,024). Its walks took bank cycles
+from the map, so the map was at beat 909 when keypoint 2 was accepted
+(cycle 1,966) and reached beat 1,024 only at cycle 2,117. During those
+151 cycles ``map_tvalid`` was high throughout and ``map_tready`` was low
+only in the walks' sample cycles. The same happened at keypoint 375,
+which needs view-1 row 8 and waited 7 cycles for its last beat, while row
+9 itself waited for keypoint 403. The core stalled in neither gap with
+its inputs present, so the RTL was left unchanged.
+
+::
+
+   cycle  map_tvalid  map_tready  beats taken  kp_tvalid  kp_tready  keypoints taken
+   1966   1           1           909          1          1          3
+   1976   1           0           918          0          0          3
+   2000   1           0           928          0          1          3
+   2117   1           1           1025         1          1          4
+
+The generator now offers the streams of ``workload`` with the policy
+``sustained``. The map runs as far ahead as the stream order allows, the
+first keypoint waits until it has reached beat 1,152, and every later
+keypoint is offered at once. The case's match beats are unchanged, since
+the wait fields keep the stream order. Runs of ``obj_dir/smu_tb
++test=workload`` on the same RTL:
+
+===================  ====================  =================
+figure               before                after
+===================  ====================  =================
+keypoint_cycles      25                    24
+first to last match  15,470 cycles         15,332 cycles
+match gaps           636 x 24, 155, 31,    638 x 24, 20
+                     20
+===================  ====================  =================
+
+An offer of every keypoint at once with no lead for the map
+(``kp_ahead``) still gave 25: the first walks issued while the map was
+at row 2, and a keypoint of row 2 then waited 236 cycles inside the core
+for view-1 row 3. That wait is the fill of a frame, not a throughput
+loss, so the sustained offer gives the map its lead first.
+
+Whole frame
+-----------
+
+The ``frame`` run sends one generated frame of 96 rows and 8,192
+keypoints with the same offer order. ``signoff run signoff/smu_top.toml
+--only lock,design,bench`` passed every run with these figures:
+
+::
+
+   PASS  bench        15 of 15 items passed, 33 s
+   figures: bench_keypoint_cycles=24 bench_frame_latency_us=4.83 bench_frame_keypoint_cycles=24
+
+The frame run takes 1.3 s of the bench's time and ends at 187 us of
+simulated time. ``make bench-fault`` shows its deadline, expansion and
+time-limit checks failing on planted inputs. Coverage, mutants and the
+netlist simulations were not run with the new case.

@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile`, 26 checks; run again on e515b60, figures unchanged from 4e07bac). The top `smu_top` was routed to GDS as top-route-f (synthesis of b21613a, tree stage of 5cce22a, ECO of 68ae8ad, legalize stage of b873dd9) and `signoff run` on it ends `SIGNOFF OPEN` with 24 checks passed and none failed: open are setup (-6.7 ps, one endpoint) and hold (-3.9 ps, one endpoint), two slew pins and one load pin, clock-pin slew on three registers, the cell count and the throughput goal (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile`, 26 checks; run again on e515b60, figures unchanged from 4e07bac). The top `smu_top` was routed to GDS as top-route-f (synthesis of b21613a, tree stage of 5cce22a, ECO of 68ae8ad, legalize stage of b873dd9) and `signoff run` on it ends `SIGNOFF OPEN` with 24 checks passed and none failed: open are setup (-6.7 ps, one endpoint) and hold (-3.9 ps, one endpoint), two slew pins and one load pin, clock-pin slew on three registers, the cell count and the throughput goal, which the bench has met since (see Status).
 
 ## Targets and results
 
@@ -28,8 +28,9 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; run again on
 | DRC, LVS | no class beyond a stock block's | pass (sign-off; DRC on 36 of 49 windows) | pass (sign-off, top-route-f: DRC 0 judged markers on 305 of 1,521 windows, 121,710 markers in 16 stock-block rules not judged; LVS traces metal to pins, tiles not checked inside); router violations 0 |
 | routing layers | tile M1-M5, top M1-M7, M8/M9 power | M5 (sign-off) | M7 signals, M9 supplies (sign-off grid passes) |
 | `PRODUCTS` | 8 to 16 | 16 | . |
-| throughput, `FIGURE keypoint_cycles` | at most 24 | . | **25** (mean 24.20; open) |
-| bench runs | 10 runs, BENCH PASS | all pass, also on the synthesized and routed netlists (gatesim 20 of 20) | all pass, also gatesim 20 of 20 on the routed top (sign-off, top-route-f) |
+| throughput, `FIGURE keypoint_cycles` | at most 24 | . | 24 (mean 23.99) on the workload with both streams kept ahead of the core (`signoff run --only lock,design,bench`); 25 at top-route-f's sign-off, when the bench still held keypoints back |
+| frame deadline, `FIGURE frame_latency_us` | 1,500 us from the last map row | . | 4.83 us on one frame of 8,192 keypoints, 24 cycles per keypoint (same run) |
+| bench runs | 11 runs, BENCH PASS | all pass, also on the synthesized and routed netlists (gatesim 20 of 20) | all pass, also gatesim 20 of 20 on the routed top (sign-off, top-route-f) |
 | coverage, 90% of lines and branches | from RTL freeze, in CI | pass (sign-off and CI) | pass (sign-off and CI) |
 | mutants, 85% of 30 and 70% of 20 control | | pass (sign-off) | pass (sign-off) |
 | scan shift simulation (`make scan-sim-tile`, `scan-sim-top`) | every chain | SCAN PASS, chains of 942 and 941 flops, routed netlist | SCAN PASS on top-route-f's routed netlist with the routed tile: 16 chains of 1,875 to 1,877 flops and one of 1,496 (pclk) |
@@ -37,7 +38,7 @@ Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; run again on
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the whole RTL, the top testbench with ten runs, the constraints of both levels and modes, the flow of both levels from synthesis to GDS (floorplan, grid, scan, placement, clock tree, routing, ECO, legal placement after the ECO, fill, GDS, hand-off views), and the tile's sign-off.
+Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the whole RTL, the top testbench with eleven runs, the constraints of both levels and modes, the flow of both levels from synthesis to GDS (floorplan, grid, scan, placement, clock tree, routing, ECO, legal placement after the ECO, fill, GDS, hand-off views), and the tile's sign-off.
 
 RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL freeze sections): the tile's outline is 69.66 um square with its pins on the west edge. The top's die, declared then as the 360.72 um square L, is the 388.8 um square L with its northeast quarter excluded from 298a62a on, after the global-route report of top-route-b; the RTL did not change. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -52,7 +53,7 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
 - The function-mode budget of `scan_in[15:0]` is 150 ps (17551c6): each chain enters its tile straight from its port, and the tile takes `scan_in` 469 ps after its clock. No scan-input path is among top-route-f's misses.
 - Flat timing of top-route-f (`make flat-timing`, both levels' sign-off netlists and parasitics): clock spread 120.2 ps at SS and 108.8 ps at FF against 100 ps (196.7 and 104.3 ps on top-route-e); whole-design setup -23.0 ps at SS on `u_bank3/rdata[84]` into `u_tile3`, the path that sign-off reads at -6.7 ps through the tile's view; hold -14.7 ps at FF on `u_xbar/op_query[4]` into `u_tile4` and -3.9 ps at SS. The crossbar's largest net is the capture clock net `clkbuf_6_33__f_clk_regs/Y` (71.1 fF), the same buffer whose two leaf loads break the slew limit at sign-off. Not repaired.
 - The top's own logic is 133,909 cells by sign-off's count (top-route-f; 141,366 synthesized), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
-- The workload measures 25 cycles per keypoint (mean 24.20). The steady state is 24, and the fill of the first four map rows adds 56 cycles.
+- The workload's new stream offer and the `frame` run have been run on the RTL only (`runs/bench.rst`). Coverage, mutants and the netlist simulations have not been run with them, so the bench row above still stands for the ten earlier runs.
 - Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, a temperature bit of tile 6's weight product, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
 - SRAM timing rests on the kit's typical-only `fakeram_256x128` view with a 10% derate, so figures on bank paths are estimates.
 - The scan shift simulation keeps only the cells on the scan, enable and clock paths, and its cell models carry no timing, so shift timing and hold are left to sign-off's shift mode.
