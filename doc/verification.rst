@@ -130,7 +130,7 @@ stream order allows, and it has reached the first beat that waits for a
 keypoint (beat 1,152 in ``workload``, 1,024 in ``frame``) before the first
 keypoint is offered. Every later keypoint is offered at once, so both
 streams are held back only by ``kp_tready`` and ``map_tready``. The other
-cases still offer each keypoint only once its rows are complete.
+cases keep the offer orders that the case list gives them.
 
 With the keypoints of ``workload`` offered only once their rows were
 complete, the same RTL gave 25 cycles (15,470 cycles for 640 beats, mean

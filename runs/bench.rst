@@ -66,6 +66,14 @@ keypoints with the same offer order. ``signoff run signoff/smu_top.toml
    figures: bench_keypoint_cycles=24 bench_frame_latency_us=4.83 bench_frame_keypoint_cycles=24
 
 The frame run takes 1.3 s of the bench's time and ends at 187 us of
-simulated time. ``make bench-fault`` shows its deadline, expansion and
-time-limit checks failing on planted inputs. Coverage, mutants and the
-netlist simulations were not run with the new case.
+simulated time, and all eleven runs took 3.4 s of simulation. ``make
+bench-fault`` shows its deadline, expansion and time-limit checks failing
+on planted inputs. ``signoff run --only coverage,mutants`` passed with the
+new runs (coverage in 60 s, mutants in 466 s), with the five survivors at
+the top that the README lists. The netlist simulations (gatesim) were not
+run with the new case.
+
+::
+
+   PASS  coverage     3 of 3 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 466 s

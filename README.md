@@ -53,7 +53,7 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
 - The function-mode budget of `scan_in[15:0]` is 150 ps (17551c6): each chain enters its tile straight from its port, and the tile takes `scan_in` 469 ps after its clock. No scan-input path is among top-route-f's misses.
 - Flat timing of top-route-f (`make flat-timing`, both levels' sign-off netlists and parasitics): clock spread 120.2 ps at SS and 108.8 ps at FF against 100 ps (196.7 and 104.3 ps on top-route-e); whole-design setup -23.0 ps at SS on `u_bank3/rdata[84]` into `u_tile3`, the path that sign-off reads at -6.7 ps through the tile's view; hold -14.7 ps at FF on `u_xbar/op_query[4]` into `u_tile4` and -3.9 ps at SS. The crossbar's largest net is the capture clock net `clkbuf_6_33__f_clk_regs/Y` (71.1 fF), the same buffer whose two leaf loads break the slew limit at sign-off. Not repaired.
 - The top's own logic is 133,909 cells by sign-off's count (top-route-f; 141,366 synthesized), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
-- The workload's new stream offer and the `frame` run have been run on the RTL only (`runs/bench.rst`). Coverage, mutants and the netlist simulations have not been run with them, so the bench row above still stands for the ten earlier runs.
+- The workload's new stream offer and the `frame` run pass on the RTL, and coverage and mutants pass with them (`signoff run --only coverage,mutants`, the same five survivors at the top as listed below; `runs/bench.rst`). They have not been run on the netlists, so the gatesim figures above still stand for the ten earlier runs.
 - Mutant survivors with no test yet: in the tile a clock-gate clock inversion, the reset of the reverse weight sum and the operand temperature condition; at the top the reverse softmax reset in tile 3, a temperature bit of tile 6's weight product, the reverse-row availability of a late keypoint (`r_ravail[2]`), a valid bit of the reverse line stage (`d2_valid`) and an index compare of the reverse base (`lr_idx`). The bars pass with them.
 - SRAM timing rests on the kit's typical-only `fakeram_256x128` view with a 10% derate, so figures on bank paths are estimates.
 - The scan shift simulation keeps only the cells on the scan, enable and clock paths, and its cell models carry no timing, so shift timing and hold are left to sign-off's shift mode.
