@@ -43,14 +43,44 @@ signoff: signoff-tile signoff-top signoff-own
 signoff-tile: tile-final tile-gds tile-views
 	signoff run signoff/smu_tile.toml --out $(SIGNOFF_OUT)/smu_tile -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-tile top-final top-gds
+signoff-top: signoff-tile top-final top-gds top-views
 	signoff run signoff/smu_top.toml --out $(SIGNOFF_OUT)/smu_top -j $(SIGNOFF_CORES)
 
 signoff-own: signoff-top
 	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault
 
 clean:
-	rm -rf build/flow build/ci build/signoff
+	rm -rf build/flow build/ci build/signoff build/handoff
+
+# hand-off views of both levels and their manifest, from the build that sign-off read. The target has no
+# prerequisites, so it never starts a flow stage: it copies what the build holds and fails on anything
+# missing, before it copies.
+HANDOFF_FLOW ?= $(FLOW_OUT)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_OUT ?= build/handoff
+
+.PHONY: handoff handoff-fault
+handoff:
+	$(PYTHON) flow/handoff.py --flow $(HANDOFF_FLOW) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_OUT)
+
+# the hand-off must refuse a build whose top has no readable verdict
+handoff-fault:
+	@rm -rf build/handoff_fault && mkdir -p build/handoff_fault/signoff/smu_tile build/handoff_fault/signoff/smu_top
+	cp $(HANDOFF_SIGNOFF)/smu_tile/report.json build/handoff_fault/signoff/smu_tile/
+	cp tests/cases/handoff_fault_report.json build/handoff_fault/signoff/smu_top/report.json
+	! $(PYTHON) flow/handoff.py --flow $(HANDOFF_FLOW) --signoff build/handoff_fault/signoff \
+		--out build/handoff_fault/out > build/handoff_fault/handoff.log
+	grep "^HANDOFF FAIL no verdict for smu_top" build/handoff_fault/handoff.log
+	test ! -e build/handoff_fault/out
+
+# cells of the top by unit, synthesized and routed
+CELLS_SYNTH ?= $(FLOW_OUT)/top/synth.v
+CELLS_ROUTED ?= $(FLOW_OUT)/top/final.v
+
+.PHONY: cell-count
+cell-count:
+	@mkdir -p build/cells
+	$(PYTHON) flow/cell_count.py --synth $(CELLS_SYNTH) --routed $(CELLS_ROUTED) --rst build/cells/top_cells.rst
 
 # the top testbench on its own, as tb/README.rst builds it, and its frame run's checks on planted inputs
 BENCH_OUT := build/bench
@@ -117,6 +147,7 @@ scan-sim-fault:
 
 # flat timing of both levels at SS and FF, on the sign-off netlists and parasitics unless the variables name others
 # CORNER in a SPEF path stands for SS or FF. Empty SPEF variables time the netlists without parasitics.
+# The routed databases give the wire length of the crossbar nets.
 FLAT_TOP ?= build/signoff/smu_top
 FLAT_TILE ?= build/signoff/smu_tile
 FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
@@ -125,6 +156,8 @@ FLAT_TOP_SPEF ?= $(FLAT_TOP)/parasitics/CORNER.spef
 FLAT_TILE_SPEF ?= $(FLAT_TILE)/parasitics/CORNER.spef
 FLAT_SDC ?= constraints/smu_top_func.sdc
 FLAT_CLOCKS ?= propagated
+FLAT_TOP_DB ?= $(FLOW_OUT)/top/final.odb
+FLAT_TILE_DB ?= $(FLOW_OUT)/tile/final.odb
 FLAT_OUT ?= build/flat
 
 # $(call flat_sta,OUT,EXTRA_SDC): one sta session for each corner
@@ -141,19 +174,34 @@ define flat_sta
 	done
 endef
 
+# $(call flat_wires,OUT,TOP_DB): routed length of the crossbar nets that the SS session found
+define flat_wires
+	FLAT_OUT=$1 FLAT_TOP_DB=$2 FLAT_TILE_DB=$(FLAT_TILE_DB) $(OPENROAD) -python flow/flat_wires.py \
+		> $1/wires.log 2>&1 || { tail -20 $1/wires.log; echo "FLAT FAIL wire lengths not read, see $1/wires.log"; exit 1; }
+endef
+
 .PHONY: flat-timing flat-timing-fault
 
 flat-timing:
 	$(call flat_sta,$(FLAT_OUT),)
-	$(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/ss.data --ff $(FLAT_OUT)/ff.data \
+	$(call flat_wires,$(FLAT_OUT),$(FLAT_TOP_DB))
+	$(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/ss.data --ff $(FLAT_OUT)/ff.data --wires $(FLAT_OUT)/wires.data \
 		--rst $(FLAT_OUT)/crossbar_ss_ff.rst --text $(FLAT_OUT)/flat_timing.txt
 
-# the table must refuse a crossbar that has lost most of its cycle
+# the table must refuse a crossbar that has lost most of its cycle, and a top in which the net into
+# u_tile5 op_data[13] has lost its wire
 flat-timing-fault:
 	$(call flat_sta,$(FLAT_OUT)/fault,tests/cases/flat_fault_period.sdc)
+	FAULT_DB=$(FLAT_TOP_DB) FAULT_OUT=$(FLAT_OUT)/fault/top.odb $(OPENROAD) -python tests/cases/flat_fault_wire.py \
+		> $(FLAT_OUT)/fault/fault_wire.log 2>&1 || { tail -20 $(FLAT_OUT)/fault/fault_wire.log; exit 1; }
+	$(call flat_wires,$(FLAT_OUT)/fault,$(FLAT_OUT)/fault/top.odb)
+	rm $(FLAT_OUT)/fault/top.odb
 	! $(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/fault/ss.data --ff $(FLAT_OUT)/fault/ff.data \
+		--wires $(FLAT_OUT)/fault/wires.data \
 		--rst $(FLAT_OUT)/fault/crossbar_ss_ff.rst --text $(FLAT_OUT)/fault/flat_timing.txt > $(FLAT_OUT)/fault/table.log
 	grep "^FLAT FAIL [0-9]* crossbar entries miss, worst u_tile[0-7] setup at SS" $(FLAT_OUT)/fault/table.log
+	grep "^FLAT FAIL .*; 1 crossbar nets have no routed length, first crossbar net of [^ ]* to u_tile5: [^ ]* is unrouted in the top database" \
+		$(FLAT_OUT)/fault/table.log
 
 # targets that signoff does not measure: SLVT share per level and in all, tile utilization, tile channels
 .PHONY: targets targets-fault
@@ -170,3 +218,12 @@ targets-fault:
 	! FLOW_LEVEL=top TARGETS_TILE_DB=$(FLOW_OUT)/tile/final.odb TARGETS_TILE_PLACED_DB=$(FLOW_OUT)/tile/place.odb \
 		TARGETS_TOP_DB=build/targets/fault.odb TARGETS_OUT=build/targets/fault.txt $(OPENROAD) flow/targets.tcl
 	grep "TARGETS FAIL channel u_tile0 to u_tile1" build/targets/fault.txt
+
+# placed pins of the routed top by bus, edge and layer
+PINS_DB ?= $(FLOW_OUT)/top/final.odb
+
+.PHONY: pin-map
+pin-map:
+	@mkdir -p build/pins
+	set -o pipefail; PIN_DB=$(PINS_DB) $(OPENROAD) flow/pin_map.tcl | grep "^PINS" > build/pins/top_pins.txt
+	@cat build/pins/top_pins.txt
