@@ -105,7 +105,7 @@ hold-classes-fault:
 # the top testbench on its own, as tb/README.rst builds it, and its frame run's checks on planted inputs
 BENCH_OUT := build/bench
 
-.PHONY: bench-fault
+.PHONY: bench bench-fault
 
 bench:
 	verilator --binary --timing -j 4 -Wno-fatal --top-module smu_tb -Mdir $(BENCH_OUT)/obj -o smu_tb \
