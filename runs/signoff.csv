@@ -1,5 +1,5 @@
 name,figure,value
-smu_tile,bench_keypoint_cycles,25
+smu_tile,bench_keypoint_cycles,24
 smu_tile,cell_area_um2,2755.88
 smu_tile,core_area_um2,4556.25
 smu_tile,die_area_um2,4852.52
@@ -7,7 +7,7 @@ smu_tile,excepted_endpoints,0
 smu_tile,exceptions,2
 smu_tile,hold_slack_ns,0.00213
 smu_tile,period_ns,0.938
-smu_tile,power_mw,8.76038
+smu_tile,power_mw,8.7247
 smu_tile,setup_slack_ns,0.016121
 smu_tile,synth_cells,19713
 smu_tile,timed_endpoints,7672
