@@ -40,6 +40,40 @@ if {$level eq "top"} {
 # are early.
 set clock_changes 0
 if {$level eq "top" && $round == 1} {
+
+  # A clock driver whose loads read more than 240 ps of slew at either corner, or a leaf whose register
+  # clock pins read more than 55 ps, takes the next size up; its wire stays as routed, so the timer
+  # reads the new delays on the extracted parasitics before the groups are balanced below. On
+  # top-route-f two leaf inputs read 325.7 ps against 320, and three registers 72.0 ps at TT against 60.
+  set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set registers 1 }
+      set pin [get_pins -quiet [$iterm getName /]]
+      if {![llength $pin]} continue
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+      }
+    }
+    if {$driver eq ""} continue
+    set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    if {$worst <= ($registers ? 55.0 : 240.0)} continue
+    $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+    puts [format "eco: round %d, %s on %s at %.1f ps of slew, now %s" $round [$driver getName] [$net getName] $worst [lindex $sizes [expr {$index + 1}]]]
+    incr upsized
+  }
+
   set ::balance_measure 1
   source $flow/clock_balance.tcl
   set tile_nets [dict create]
@@ -74,8 +108,8 @@ if {$level eq "top" && $round == 1} {
     set now [[[sta::sta_to_db_inst [get_cells $tile]] findITerm clk] getNet]
     if {$now ne $net && [$now getWire] ne "NULL"} { odb::dbWire_destroy [$now getWire] }
   }
-  set clock_changes [expr {$inserted + $removed}]
-  puts "eco: round $round, clock balance on the route: $inserted delay buffers added, $removed removed"
+  set clock_changes [expr {$upsized + $inserted + $removed}]
+  puts "eco: round $round, clock balance on the route: $upsized drivers upsized, $inserted delay buffers added, $removed removed"
 }
 
 set setup [sta::worst_slack -max]
