@@ -459,11 +459,23 @@ clock pin: on the first floorplan, 446 ps near the pin to 562 ps in the
 far corners at SS. After the tree, ``flow/clock_balance.tcl`` groups the
 clock pins of ``clk`` by the buffer that drives them, and each tile's
 clock pin on its own with the tile's insertion delay (the mean of its
-view's clock-tree path arcs), and puts BUFx4f delay buffers right ahead
-of each early group's driver until its mean arrival reaches the 95th
-percentile of all group means, in two rounds. Only drivers whose loads are
-all sinks get them, so no delay counts twice. Setup and hold repair run
-after it.
+view's clock-tree path arcs). The target is the 95th percentile of the
+group means. A leaf group more than 15 ps late first moves up its own
+tree to a buffer that arrives early enough, but only to a driver with
+fewer than ten loads and less than 40 fF of input capacitance. Early
+groups then get BUFx4f delay buffers right ahead of their driver, in two
+rounds, and a late tile loses the delay buffers of its own branch. Only
+drivers whose loads are all sinks get buffers, so no delay counts twice.
+A leaf whose sinks read more than 55 ps of slew is split in two before
+the groups are balanced. Setup and hold repair run after it.
+
+The tree stage balances on placement estimates, which put the top's
+registers 18 to 47 ps late against the route and the tiles' clock pins
+26 to 50 ps late. The ECO stage therefore balances once more on the
+extracted route, in its first round: clock drivers whose loads read more
+than 240 ps of slew, or whose register clock pins read more than 55 ps,
+go one size up, groups more than 10 ps early get delay buffers, and late
+tiles lose theirs. The whole design is then routed again and timed.
 
 Resets
 ------
