@@ -15,10 +15,10 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-# the block's timing views are written without the clock's driver, which would be counted into every arc
+# The timing views are written without drivers. A driver's delay would be counted into every arc that
+# starts at its port, and the top times its own driver into the tile's pin, so the views take slews instead.
 if {![info exists ::timing_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 

@@ -81,8 +81,8 @@ $(FLOW_OUT)/tile/final_report.txt: $(FLOW_OUT)/tile/final_report.hash
 $(eval $(call gds,tile,smu_tile,$(KIT_GDS)))
 
 # tile views for the top, from the routed tile: the abstract, then a timing model at each corner in a
-# session of its own
-$(FLOW_OUT)/tile/views.hash: $(FLOW_OUT)/tile/final.odb flow/views.tcl flow/load.tcl $(TILE_SDC) FLOW_FORCE
+# session of its own, whose sweep of slews is then joined into the corner's Liberty
+$(FLOW_OUT)/tile/views.hash: $(FLOW_OUT)/tile/final.odb flow/views.tcl flow/view_tables.py flow/load.tcl $(TILE_SDC) FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
 $(FLOW_OUT)/tile/smu_tile.lef: $(FLOW_OUT)/tile/views.hash
 	@echo "flow: tile views"
@@ -90,6 +90,8 @@ $(FLOW_OUT)/tile/smu_tile.lef: $(FLOW_OUT)/tile/views.hash
 	@for corners in "ss ff" ss ff tt; do \
 		FLOW_LEVEL=tile FLOW_CORNERS="$$corners" flock $(FLOW_OUT)/tile/.lock $(OPENROAD) flow/views.tcl >> $(FLOW_OUT)/tile/views.log 2>&1 \
 			|| { tail -30 $(FLOW_OUT)/tile/views.log; exit 1; }; \
+		[ "$$corners" = "ss ff" ] || $(PYTHON) flow/view_tables.py $(FLOW_OUT)/tile/views_$$corners $(FLOW_OUT)/tile/smu_tile_$$corners.lib >> $(FLOW_OUT)/tile/views.log 2>&1 \
+			|| { tail -5 $(FLOW_OUT)/tile/views.log; exit 1; }; \
 	done
 $(FLOW_OUT)/tile/smu_tile_ss.lib $(FLOW_OUT)/tile/smu_tile_ff.lib $(FLOW_OUT)/tile/smu_tile_tt.lib: $(FLOW_OUT)/tile/smu_tile.lef
 
@@ -100,6 +102,8 @@ tile-early-views: $(FLOW_OUT)/tile/place.odb
 	@for corners in "ss ff" ss ff tt; do \
 		FLOW_LEVEL=tile FLOW_VIEWS_DB=place FLOW_CORNERS="$$corners" flock $(FLOW_OUT)/tile/.lock $(OPENROAD) flow/views.tcl >> $(FLOW_OUT)/tile/views.log 2>&1 \
 			|| { tail -30 $(FLOW_OUT)/tile/views.log; exit 1; }; \
+		[ "$$corners" = "ss ff" ] || $(PYTHON) flow/view_tables.py $(FLOW_OUT)/tile/views_$$corners $(FLOW_OUT)/tile/smu_tile_$$corners.lib >> $(FLOW_OUT)/tile/views.log 2>&1 \
+			|| { tail -5 $(FLOW_OUT)/tile/views.log; exit 1; }; \
 	done
 
 .PHONY: tile-synth tile-place tile-early-views tile-report tile-route tile-final tile-gds tile-views check-floorplan-tile check-floorplan-tile-fault ci-tile-gpl

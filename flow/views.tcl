@@ -4,7 +4,7 @@ source [file dirname [info script]]/load.tcl
 set source_db [expr {[info exists ::env(FLOW_VIEWS_DB)] ? $::env(FLOW_VIEWS_DB) : "final"}]
 read_db $build/$source_db.odb
 
-# one corner a session, so that each view keeps its own clock to output, and no driver on the clock port
+# one corner a session, so that each view keeps its own clock to output, and no drivers on the ports
 set ::timing_views 1
 if {[llength $corners] > 1} {
   source $flow/stage_setup.tcl
@@ -26,15 +26,82 @@ if {[llength $corners] > 1} {
   set file [open $build/$design.lef w]
   puts -nonewline $file [string replace $text $start $finish-1 $blockage]
   close $file
-} elseif {$source_db eq "final"} {
+  exit
+}
+
+# parasitics ahead of the constraints, so that the port budgets count from the annotated tree
+if {$source_db eq "final"} {
   set ::clock_tree_built 1
-  source $flow/stage_setup.tcl
-  set_propagated_clock [all_clocks]
+
+  # The technology LEF gives the cuts no resistance, so they take the kit's values, as at sign-off.
+  # extract_parasitics leaves the timer on pin capacitance alone, so its SPEF is read back.
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 rc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_timing_model -library_name ${design}_$corners -cell_name $design $build/${design}_$corners.lib
+  write_spef $build/${design}_$corners.spef
+  read_spef $build/${design}_$corners.spef
 } else {
-  source $flow/stage_setup.tcl
-  estimate_parasitics -placement
-  write_timing_model -library_name ${design}_$corners -cell_name $design $build/${design}_$corners.lib
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
+
+# function constraints with scan_en free, so that the views carry the scan paths in both checks
+read_sdc $root/constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+if {$source_db eq "final"} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# slews at the clock pin and at the other inputs, which index every table of the view
+set sweep $build/views_$corners
+file delete -force $sweep
+file mkdir $sweep
+set clock_slews {5 20 40 80}
+set input_slews {5 20 50 100 200 320}
+set file [open $sweep/slews w]
+puts $file "clock $clock_slews"
+puts $file "input $input_slews"
+close $file
+
+# write_timing_model leaves out the derates, which the top applies to the view's delay arcs but not to
+# its checks. Its models give the pins, clock to output and the tree's latency. The checks are taken
+# from the worst path of each input edge to each register, with the tile's derates.
+set checks [open $sweep/checks.tsv w]
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports clk]
+  foreach input_slew $input_slews {
+    set_input_transition $input_slew [all_inputs -no_clocks]
+    if {$input_slew == [lindex $input_slews 1]} {
+      write_timing_model -library_name ${design}_$corners -cell_name $design $sweep/model_$clock_slew.lib
+    }
+    foreach port [all_inputs -no_clocks] {
+      foreach {edge from} {rise -rise_from fall -fall_from} {
+        set worst [dict create setup {} hold {}]
+        foreach end [find_timing_paths $from $port -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+          if {![$end is_check]} continue
+          set data [expr {[[$end path] arrival] - [[[$end path] start_path] arrival]}]
+          if {[$end min_max] eq "max"} {
+            set check setup
+            set margin [expr {$data + [$end margin] - [$end target_clk_delay]}]
+          } else {
+            set check hold
+            set margin [expr {[$end target_clk_delay] + [$end margin] - $data}]
+          }
+          if {[dict get $worst $check] eq "" || $margin > [dict get $worst $check]} {
+            dict set worst $check $margin
+          }
+        }
+        dict for {check margin} $worst {
+          if {$margin ne ""} {
+            puts $checks [join [list $clock_slew $input_slew [get_full_name $port] $edge $check [format %.5f [sta::time_sta_ui $margin]]] \t]
+          }
+        }
+      }
+    }
+  }
+}
+close $checks
