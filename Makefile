@@ -47,7 +47,7 @@ signoff-top: signoff-tile top-final top-gds
 	signoff run signoff/smu_top.toml --out $(SIGNOFF_OUT)/smu_top -j $(SIGNOFF_CORES)
 
 signoff-own: signoff-top
-	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault
+	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault view-compare view-compare-fault
 
 clean:
 	rm -rf build/flow build/ci build/signoff
@@ -130,6 +130,55 @@ flat-timing-fault:
 	! $(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/fault/ss.data --ff $(FLAT_OUT)/fault/ff.data \
 		--rst $(FLAT_OUT)/fault/crossbar_ss_ff.rst --text $(FLAT_OUT)/fault/flat_timing.txt > $(FLAT_OUT)/fault/table.log
 	grep "^FLAT FAIL [0-9]* crossbar entries miss, worst u_tile[0-7] setup at SS" $(FLAT_OUT)/fault/table.log
+
+# tile views against flat timing at SS and FF: the slack through every tile pin with the tile as its
+# netlist and SPEF, and again with the tile as its view, in function mode and for the scan ports in shift
+# mode, on the sign-off netlists and parasitics unless the variables name others; CORNER in the view's
+# path stands for ss or ff
+COMPARE_VIEWS ?= $(FLOW_OUT)/tile/smu_tile_CORNER.lib
+COMPARE_OUT ?= build/view_compare
+VIEW_KINDER ?= 1.0
+VIEW_HARSHER ?= 5.0
+
+# $(call compare_sta,OUT,MODES,VIEWS): one sta session for each corner, constraint mode and timing mode
+define compare_sta
+	@mkdir -p $1
+	@for corner in SS FF; do \
+		lower=$$(echo $$corner | tr A-Z a-z); \
+		for constraints in func shift; do \
+			for mode in $2; do \
+				echo "view compare: $$corner $$constraints $$mode"; \
+				name=$${lower}_$${constraints}_$$mode; \
+				rm -f $1/$$name.tsv; \
+				COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_OUT=$1/$$name.tsv \
+				COMPARE_SDC=constraints/smu_top_$$constraints.sdc COMPARE_VIEW=$(subst CORNER,$$lower,$3) \
+				COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+				COMPARE_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) COMPARE_TILE_SPEF=$(subst CORNER,$$corner,$(FLAT_TILE_SPEF)) \
+				sta -no_init -no_splash -threads 4 -exit flow/view_compare.tcl > $1/$$name.log 2>&1 \
+					|| { tail -20 $1/$$name.log; echo "VIEW COMPARE FAIL sta stopped at $$name, see $1/$$name.log"; exit 1; }; \
+			done; \
+		done; \
+	done
+endef
+
+.PHONY: view-compare view-compare-fault
+
+view-compare:
+	$(call compare_sta,$(COMPARE_OUT),flat view,$(COMPARE_VIEWS))
+	$(PYTHON) flow/view_compare.py $(COMPARE_OUT) --kinder $(VIEW_KINDER) --harsher $(VIEW_HARSHER) --text $(COMPARE_OUT)/view_compare.txt
+
+# the comparison must refuse views whose setup at op_data[84] is about 70 ps too kind; it reuses the
+# flat timing of view-compare
+view-compare-fault:
+	@mkdir -p $(COMPARE_OUT)/fault
+	cp $(COMPARE_OUT)/*_flat.tsv $(COMPARE_OUT)/fault/
+	for corner in ss ff; do \
+		sed -f tests/cases/view_fault_setup.sed $(subst CORNER,$$corner,$(COMPARE_VIEWS)) > $(COMPARE_OUT)/fault/smu_tile_$$corner.lib; \
+	done
+	$(call compare_sta,$(COMPARE_OUT)/fault,view,$(COMPARE_OUT)/fault/smu_tile_CORNER.lib)
+	! $(PYTHON) flow/view_compare.py $(COMPARE_OUT)/fault --kinder $(VIEW_KINDER) --harsher $(VIEW_HARSHER) \
+		--text $(COMPARE_OUT)/fault/view_compare.txt > $(COMPARE_OUT)/fault/compare.log
+	grep "^op_\* setup at SS: u_tile[0-7]/op_data\[84\] is [0-9.]* ps kinder in the view" $(COMPARE_OUT)/fault/compare.log
 
 # targets that signoff does not measure: SLVT share per level and in all, tile utilization, tile channels
 .PHONY: targets targets-fault

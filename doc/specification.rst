@@ -451,6 +451,39 @@ percentile of all group means, in two rounds. Only drivers whose loads are
 all sinks get them, so no delay counts twice. Setup and hold repair run
 after it.
 
+Tile timing views
+-----------------
+
+The top is timed through Liberty views of the routed tile at SS, FF and
+TT, which ``flow/views.tcl`` writes in one OpenROAD session for each
+corner. The session extracts the tile with the kit's cut resistances
+(17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, as at sign-off), reads the
+SPEF back and times the function constraints with ``scan_en`` free. It
+sets no port drivers, because the top times its own driver into each tile
+pin.
+
+Each setup and hold check of an input is the worst over the paths from
+that edge of the input to the tile's registers, with the tile's 5% derates
+(data late and clock early for setup, the reverse for hold). Each check is
+a table of the slew at ``clk`` (5, 20, 40 and 80 ps) and the slew at the
+input (5, 20, 50, 100, 200 and 320 ps), so the top reads it at the slews
+of its own route. Clock-to-output arcs and the clock-tree path arcs come
+from ``write_timing_model`` without derates, and the top derates them as
+its own cells. Each input pin carries its extracted load as a range, so
+the top clocks the tile through the smaller load for setup and the larger
+for hold.
+
+``make view-compare`` times the top on sign-off's netlists and parasitics
+at SS and FF, once with every tile as its netlist and SPEF and once
+through the views, and compares the slack through every tile pin: the
+scan ports in shift mode, the others in function mode. A view may read at
+most 1.0 ps more slack than flat timing and at most 5.0 ps less.
+
+A clock-to-output arc has one table for early and late paths, and
+``write_timing_model`` fills it from the late path. The top therefore
+reads hold on ``res_*`` and ``scan_out`` later than flat timing does, and
+the comparison lists those pins as misses.
+
 Resets
 ------
 

@@ -42,6 +42,10 @@ def main():
     clock_slews = slews["clock"].split()
     input_slews = slews["input"].split()
     models = {clock: (arguments.sweep / f"model_{clock}.lib").read_text().split("\n") for clock in clock_slews}
+    ranges = {}
+    for line in (arguments.sweep / "capacitance.tsv").read_text().splitlines():
+        port, low, high = line.split("\t")
+        ranges[port] = (float(low), float(high))
     margins = {}
     for line in (arguments.sweep / "checks.tsv").read_text().splitlines():
         clock, data, port, edge, check, value = line.split("\t")
@@ -76,6 +80,7 @@ def main():
 
     output = []
     used = set()
+    used_ranges = set()
     pin = None
     check_type = None
     line = 0
@@ -87,7 +92,14 @@ def main():
             check_type = TYPE.match(text).group(1)
         check = CHECK.match(text)
         delay = DELAY.match(text)
-        if text == "  lu_table_template(template_1) {":
+        if pin in ranges and text.strip().startswith("capacitance :") and base[line - 1].strip() == "direction : input;" \
+                or pin == "clk" and text.strip().startswith("capacitance :") and base[line - 1].strip() == "clock : true;":
+            low, high = ranges[pin]
+            output.append(text)
+            output.append(f"{text[:len(text) - len(text.lstrip())]}rise_capacitance_range ({low:.4f}, {high:.4f});")
+            output.append(f"{text[:len(text) - len(text.lstrip())]}fall_capacitance_range ({low:.4f}, {high:.4f});")
+            used_ranges.add(pin)
+        elif text == "  lu_table_template(template_1) {":
             output.extend(templates)
             output.append(text)
         elif check:
@@ -115,6 +127,8 @@ def main():
             output.append(text)
         line += 1
 
+    if used_ranges != set(ranges):
+        sys.exit(f"VIEW FAIL {len(set(ranges) - used_ranges)} inputs have no pin in the model, first {sorted(set(ranges) - used_ranges)[0]}")
     extra = sorted({key[:3] for key in margins} - {key[:3] for key in used})
     if extra:
         sys.exit(f"VIEW FAIL the sweep has checks that the model lacks, first {extra[0]}")

@@ -67,6 +67,18 @@ puts $file "clock $clock_slews"
 puts $file "input $input_slews"
 close $file
 
+# Each input takes its load at both ends of its range, since write_timing_model gives only the larger
+# one, which would clock the tile late for setup at the top.
+set scene [sta::cmd_scene]
+set file [open $sweep/capacitance.tsv w]
+foreach port [all_inputs] {
+  set net [get_nets [get_full_name $port]]
+  set low [sta::capacitance_sta_ui [$net capacitance $scene min]]
+  set high [sta::capacitance_sta_ui [$net capacitance $scene max]]
+  puts $file [join [list [get_full_name $port] [format %.4f $low] [format %.4f $high]] \t]
+}
+close $file
+
 # write_timing_model leaves out the derates, which the top applies to the view's delay arcs but not to
 # its checks. Its models give the pins, clock to output and the tree's latency. The checks are taken
 # from the worst path of each input edge to each register, with the tile's derates.

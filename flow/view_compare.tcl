@@ -1,0 +1,106 @@
+proc input_file {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "$variable names no file"
+  }
+  if {![file readable $::env($variable)]} {
+    error "$variable: $::env($variable) is missing"
+  }
+  return $::env($variable)
+}
+
+set corner [string toupper $::env(COMPARE_CORNER)]
+set mode $::env(COMPARE_MODE)
+if {$mode ni {flat view}} {
+  error "COMPARE_MODE is $mode, not flat or view"
+}
+set out $::env(COMPARE_OUT)
+
+# libraries, LVT ahead of SLVT as in the flow
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_msg 1212
+foreach vt {LVT SLVT} {
+  foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                  OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                  SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# the tile as its netlist and parasitics, or as the view under test
+read_verilog [input_file COMPARE_TOP_NETLIST]
+if {$mode eq "flat"} {
+  read_verilog [input_file COMPARE_TILE_NETLIST]
+} else {
+  read_liberty [input_file COMPARE_VIEW]
+}
+link_design smu_top
+
+set tiles {}
+foreach tile [get_cells u_tile*] {
+  lappend tiles [get_full_name $tile]
+}
+if {[llength $tiles] != 8} {
+  error "[llength $tiles] tile instances instead of 8"
+}
+read_spef [input_file COMPARE_TOP_SPEF]
+if {$mode eq "flat"} {
+  foreach tile $tiles {
+    read_spef -path $tile [input_file COMPARE_TILE_SPEF]
+  }
+}
+
+# function constraints of the top with the tree built, read after the parasitics as in flat timing
+set ::clock_tree_built 1
+read_sdc [input_file COMPARE_SDC]
+set_propagated_clock [all_clocks]
+
+# An input is judged by the slack at the leaf pins that only its paths reach, inside the tile or at the
+# view's own pin. An output is judged by its worst path, because behind a view's output arc the vertex
+# slack read 62 ps more than the worst path through u_tile3/res_data[25] at SS.
+proc leaf_pins {pin inside} {
+  set tile [get_full_name [$pin instance]]
+  set found {}
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {![$other is_load] || [$other is_hierarchical]} continue
+    set name [get_full_name $other]
+    if {[string match $tile/* $name] == $inside} {
+      lappend found $other
+    }
+  }
+  $iterator finish
+  return $found
+}
+
+set data [open $out w]
+foreach tile $tiles {
+  foreach pin [get_pins $tile/*] {
+    set direction [get_property $pin direction]
+    set name [$pin port_name]
+    if {$name eq "clk"} continue
+    foreach {check side} {setup max hold min} {
+      set worst ""
+      if {$direction eq "output"} {
+        set end [lindex [find_timing_paths -through $pin -path_delay $side -group_path_count 1] 0]
+        if {$end ne ""} {
+          set worst [sta::time_sta_ui [$end slack]]
+        }
+      } else {
+        foreach leaf [expr {$mode eq "view" ? [list $pin] : [leaf_pins $pin 1]}] {
+          set slack [get_property $leaf slack_$side]
+          if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+      if {$worst ne ""} {
+        puts $data [join [list $tile $name $direction $check [format %.2f $worst]] \t]
+      }
+    }
+  }
+}
+puts $data end
+close $data

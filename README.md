@@ -75,6 +75,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make xcheck` | four-state reset check of the top in Icarus |
 | `make targets` | SLVT share per level and in all, tile utilization, tile channels |
 | `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics |
+| `make view-compare` | slack through every tile pin with the tiles flat and through their views, at SS and FF, against the views' tolerance |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
 `bash .ci/run` passed from a fresh clone with an empty HOME at b94bf89 in 20 minutes on this machine (rc 0, 1,186 s); later commits change only records.
