@@ -277,3 +277,7 @@ Records
 
 ``top.rst``
    the top placements, the first clock tree, and what each changed.
+
+``views.rst``
+   the tile's timing views against flat timing of top-route-f, their
+   causes and the views written since.

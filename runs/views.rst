@@ -1,0 +1,140 @@
+Tile timing views
+=================
+
+The top of top-route-f is signed off through the tile's Liberty views,
+and flat timing of the same layouts disagreed with them. At SS the
+crossbar path from ``u_bank3/rdata[84]`` into ``u_tile3/op_data[84]``
+read -23.0 ps flat and -6.7 ps at sign-off. At FF the hold path from
+``u_xbar/op_query[4]`` into ``u_tile4`` read -14.7 ps flat and passed at
+sign-off (+6.3 ps). The views that sign-off read were written by
+``flow/views.tcl`` of f94929b from the routed tile, and the same script
+writes them again byte for byte from ``build/flow/tile/final.odb``.
+
+Causes
+------
+
+The view session ran ``extract_parasitics`` and then
+``write_timing_model`` without reading the extracted SPEF back, so the
+timer saw pin capacitance alone. In a session that repeats it, the tile's
+input path has no wire delay and every load is a bare pin::
+
+   0.5    8.8    1.4  819.2 v op_data[84] (in)
+          8.8    0.0  819.2 v hold1862/A (BUFx2_ASAP7_75t_L)
+   0.5    8.8   20.7  839.9 v hold1862/Y (BUFx2_ASAP7_75t_L)
+
+The view gave ``clk`` 4.52 fF and ``op_data[84]`` 0.52 fF, against
+9.46 fF and 2.46 fF extracted, and the capture latency of
+``input_data[84]`` was 97.2 ps against 126.2 ps. The technology LEF gives
+the cuts no resistance either. With the kit's cut resistances set before
+extraction, the view's SPEF equals sign-off's tile SPEF except for name
+escapes.
+
+``write_timing_model`` leaves out ``set_timing_derate``. Models written
+with the SDC's derates, with the clock derates swapped and with no
+derates were byte for byte equal, so no check carried the tile's 5% on
+its own data path and clock tree. On ``op_data[84]`` at SS that is about
+12.4 ps of setup (5% of 110 ps of data and 138 ps of clock), and the same
+on hold.
+
+Every check was a scalar at the slew of the SDC's BUFx2 driver, about
+9 ps without wires and 20 ps with them, while the top drives
+``u_tile3/op_data[84]`` at 192.5 ps (sign-off report) and its first
+buffer sees 213.3 ps flat. That buffer takes 47.5 ps flat and 26.0 ps in
+the view session. The driver's own delay (8.0 ps at 2.5 fF) was also
+counted into each input arc, though the top times its own driver into
+the pin.
+
+A Liberty pin has one capacitance, and ``write_timing_model`` gives the
+larger end of the extracted range. The top then drove the tile's clock
+pin with 9.8 fF instead of the 8.8 fF that the early path sees flat, and
+clocked the tile 3 ps late for setup (``clkbal_1133`` 26.7 ps against
+23.7 ps on the path into ``u_tile2/op_data[47]``).
+
+Fix
+---
+
+``flow/views.tcl`` now sets the cut resistances, writes and reads back
+the SPEF, reads the function constraints with ``scan_en`` free and no
+port drivers, and measures each check from the worst path of each input
+edge with the tile's derates, at 4 clock slews and 6 input slews.
+``flow/view_tables.py`` joins these into 2-D check tables, takes the
+clock-to-output arcs from ``write_timing_model`` (without derates, since
+the top derates them) with the clock slew as a second index, and gives
+each input its extracted load as a capacitance range.
+``constraints/smu_tile_func.sdc`` sets no drivers when views are written.
+The views now also carry a setup check on ``scan_en``, which the flow's
+setting had removed.
+
+Comparison
+----------
+
+``make view-compare`` on sign-off's netlists and parasitics of
+top-route-f and the tile, with the new views written from
+``build/flow/tile/final.odb``; the old views are the ones that sign-off
+read, timed by the same view sessions against the same flat timing.
+Figures are the largest difference of the slack through a tile pin,
+view minus flat (positive is kinder), in function mode, and for the scan
+ports in shift mode.
+
+==========  ==========  ==========  ===========  ==========  ===========
+check       group       old kinder  old harsher  new kinder  new harsher
+==========  ==========  ==========  ===========  ==========  ===========
+SS setup    op_*              68.4          6.7         2.3          0.0
+SS setup    cfg_temp          23.5         17.2         2.2          0.0
+SS setup    rst_n              8.9         15.1         2.0          0.0
+SS setup    res_*            113.9          0.0         0.0         15.3
+SS setup    scan_*           110.3          0.0        28.7         14.2
+FF hold     op_*              28.1         20.0         0.0          2.6
+FF hold     cfg_temp          32.0          0.0         0.0          2.6
+FF hold     rst_n             29.7          0.0         0.0          2.2
+FF hold     res_*              0.0         51.0        15.0          0.0
+FF hold     scan_*             0.0         52.3        13.7         17.4
+SS hold     op_*              39.4         34.9         0.0         50.9
+SS hold     cfg_temp          45.7          0.0         0.0          2.6
+SS hold     rst_n             45.5          0.0         0.0          1.9
+SS hold     res_*              0.0         85.1        28.9          0.0
+SS hold     scan_*             0.0         82.5        25.5         25.0
+FF setup    op_*              52.4          8.1         2.2          0.0
+FF setup    cfg_temp          17.4         12.8         2.0          0.0
+FF setup    rst_n             15.9         11.9         1.7          0.0
+FF setup    res_*             64.8          0.0         2.9          8.4
+FF setup    scan_*            66.8          0.0        18.5          7.8
+==========  ==========  ==========  ===========  ==========  ===========
+
+The two paths of the opening read::
+
+   u_tile3/op_data[84] setup at SS   flat -23.00   old view -6.74   new view -21.75
+   u_tile4/op_query hold at FF       flat -14.69   old view +6.32   new view -16.59
+
+``make view-compare-fault`` sets every setup check of ``op_data[84]`` in
+copies of both views to -60 ps (``tests/cases/view_fault_setup.sed``) and
+times them against the same flat timing. The comparison then failed, as
+it must::
+
+   op_* setup at SS: u_tile5/op_data[84] is 80.4 ps kinder in the view
+
+Open
+----
+
+The comparison still fails (``VIEW COMPARE FAIL``, 52 misses at a
+tolerance of 1.0 ps kinder and 5.0 ps harsher):
+
+* Inputs in function mode read 1.7 to 2.3 ps kinder for setup at both
+  corners. The check tables are interpolated linearly between input
+  slews of 100 and 200 ps, where the margin is concave in the slew; a
+  denser index was not tried.
+* Hold on ``res_*`` reads up to 28.9 ps kinder at SS and 15.0 ps at FF,
+  and on ``scan_out`` up to 25.5 ps. A clock-to-output arc has one table,
+  which ``write_timing_model`` fills from the late path with the larger
+  loads, and the top reads early paths from it too. Setup on ``res_*``
+  reads up to 15.3 ps harsher, because the view's output is a table at
+  its lumped load.
+* In shift mode the chains' first tile flops (``scan_in[0]``) are untimed
+  flat, since OpenSTA passes no edge through a clock gate whose test
+  enable is held at 1, so only the view times them. ``scan_in[1]`` reads
+  up to 28.7 ps kinder for setup and 25.0 ps harsher for hold, which was
+  not traced.
+* ``u_tile2/op_valid`` reads 50.9 ps harsher for hold at SS, not traced.
+
+Not run: the top's own sign-off through the new views, and the TT view
+against flat timing.
