@@ -280,3 +280,6 @@ Records
 
 ``bench.rst``
    the workload's throughput figure and the whole-frame run.
+``views.rst``
+   the tile's timing views against flat timing of top-route-f, their
+   causes and the views written since.
