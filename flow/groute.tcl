@@ -32,10 +32,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
 estimate_parasitics -global_routing
-# Detailed routing moved the top's crossbar setup by up to 40 ps and its hold by up to 14 ps from what
-# global routing read (top-route-f), so the top repairs here with margins and leaves the rest to the ECO.
+# Detailed routing moved the top's crossbar setup by up to 40 ps from what global routing read
+# (top-route-f), so the top repairs setup here with a margin. Its hold keeps the small margin: each hold
+# buffer is routed globally as it goes in, and at a 12 ps margin the top's hold repair had not ended
+# after 85 minutes (top-route-g, 6,161 endpoints); the ECO stage repairs hold on the extracted route.
 set setup_margin [dict get {tile 0 top 20} $level]
-set hold_margin [dict get {tile 4 top 12} $level]
+set hold_margin [dict get {tile 4 top 4} $level]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
