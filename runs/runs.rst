@@ -267,6 +267,17 @@ DRC is the detailed router's violation count.
      - 0 router
      - 133,909 (sign-off count)
      - 111,699
+   * - top-route-g
+     - top
+     - 3312755 (views of 4ee535f)
+     - global route, stopped in its hold repair after 85 minutes
+     - +20.2 at global route (20 ps margin)
+     - 0 at global route
+     - -72.6 at global route, not repaired
+     - 0
+     - not run
+     - not read
+     - not read
 
 Records
 -------
