@@ -6,18 +6,19 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile`, 26 checks; run again on e515b60, figures unchanged from 4e07bac). The top `smu_top` was routed to GDS as top-route-f (synthesis of b21613a, tree stage of 5cce22a, ECO of 68ae8ad, legalize stage of b873dd9) and `signoff run` on it ends `SIGNOFF OPEN` with 24 checks passed and none failed: open are setup (-6.7 ps, one endpoint) and hold (-3.9 ps, one endpoint), two slew pins and one load pin, clock-pin slew on three registers, the cell count and the throughput goal, which the bench has met since (see Status).
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile`, 28 checks at ed2eb39, on the locked limits with the frozen outline as a goal and on the tile's new timing views). The top `smu_top` was last routed to GDS and signed off as top-route-f, an assembly of stages from four commits, which ended `SIGNOFF OPEN` (24 passed, none failed). Since then the tile's views, the tree stage, the global-route margins and the ECO stage have changed, and top-route-h, a build from an empty top folder at af82d4d, is on its way (see Status). Its figures are not in yet, so the top's figures below are still those of top-route-f.
 
 ## Targets and results
 
-Tile figures are from `signoff run` at 4e07bac (`runs/signoff.csv`; run again on e515b60 with the same figures) unless a row says otherwise. Top figures marked top-route-f are from `signoff run signoff/smu_top.toml --record` on top-route-f, whose layout the flow of b873dd9 finished (see Status and `runs/top.rst`). Figures marked top-route-e are from the sign-off of that run's route without its ECO repair, and others from the flow's own reports of the named run.
+Tile figures are from `signoff run` at ed2eb39 (`runs/signoff.csv`) unless a row says otherwise; the tile's layout from a build of an empty folder at ddcbcc7 is byte for byte that of 4e07bac. Top figures marked top-route-f are from `signoff run signoff/smu_top.toml --record` on top-route-f, whose layout the flow of b873dd9 finished (see Status and `runs/top.rst`). Figures marked top-route-e are from the sign-off of that run's route without its ECO repair, and others from the flow's own reports of the named run.
 
 | target | limit | tile | top |
 |---|---|---|---|
 | setup at SS | 938 ps; placed within 5% (-47 ps), signed off at 0 | +16.1 ps routed (sign-off) | **-6.7 ps** on one endpoint, `u_bank3/rdata[84]` to `u_tile3/op_data[84]` (sign-off, top-route-f); +109.5 ps at TT, +157.3 ps at FF; the ECO repair session had read -40.0 ps on that crossbar path and sized it to +13.8 ps before the whole top was routed again |
 | hold at FF | 0 ps | +2.1 ps routed (sign-off) | **-2.1 ps** at FF, -3.9 ps at SS, -2.0 ps at TT, each on one scan path (`u_bank4/sram_wdata[79]` to `u_bank5/sram_wdata[82]` SI; sign-off, top-route-f); 8,577 hold buffers after the tree, 3,137 at global route, 911 in the ECO stage |
-| sign-off verdict | SIGNOFF PASS | **PASS** (26 checks) | **OPEN** (top-route-f): 24 checks pass, none fails; open: slack, electrical, clocks, size, goals. The RTL comparison (7 of 7), levels, structure, equivalence, crossings, DRC, LVS, IR drop and power pass |
-| cells | tile estimate 22,000; top 20,000 own; sign-off allows 1.5 x 44,000 and 1.5 x 40,000 | 19,713 synthesized, 20,803 routed | **133,909** counted by sign-off (buffers and ties aside; 141,366 synthesized, 158,466 placed; top-route-f; open) |
+| sign-off verdict | SIGNOFF PASS | **PASS** (28 checks, ed2eb39) | **OPEN** (top-route-f, on the limits of that day): 24 checks pass, none fails; open: slack, electrical, clocks, size, goals. The size and goal rows have passed since (280,000-cell limit; keypoint_cycles 24). The RTL comparison (7 of 7), levels, structure, equivalence, crossings, DRC, LVS, IR drop and power pass |
+| cells | tile estimate 22,000; top 140,000 own (corrected plan, 20,000 before); sign-off allows 1.5 x 44,000 and 280,000 | 19,713 synthesized, 20,803 routed | 141,366 synthesized, size check passes (`signoff run --only size` on that synthesis); 133,909 by sign-off's count, 158,466 placed (top-route-f); per unit in the specification's Sizes |
+| die area (goal) | tile 4,853 um2, top 151,166 um2 (frozen outlines) | 4,852.5 um2 (sign-off) | 151,165 um2 bounding box of the 388.8 um L (floorplan); not yet read by sign-off on the new limits |
 | SLVT share (`make targets`) | at most 25% of cells | 9.66% routed | 19.27% (top-route-e, routed without ECO); 14.33% over the whole design with eight tiles |
 | tile utilization | 58% | 57.83% placed, 60.49% routed with tree and hold buffers | . |
 | channels between tiles | at most 12 um | . | 11.796 to 11.844 um (`make targets`, top-route-f) |
@@ -44,17 +45,16 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- top-route-f (synthesis of b21613a, which maps each array to registers right after reading; tree stage of 5cce22a, which moves late leaves up their own tree before balancing; scan budget of 17551c6) was placed with +3.8 ps setup, routed globally with no overflow (+1.85 ps setup, -9.9 ps hold) and detailed-routed in 75 minutes with no router violation. Its ECO stage read -40.0 ps setup (two crossbar endpoints into `u_tile3`) and -13.8 ps hold (855 endpoints) on the extracted route, repaired them to +13.8 ps and +5.0 ps (17 buffers and one resize for 25 slew and 7 load misses, four resizes for setup, 911 hold buffers) and routed the whole top again from its guides (80 minutes, no violation), since a route on top of the old wires had stopped on DRT-1231 at top-route-e and in a probe on the tile (68ae8ad). Two resized cells then overlapped their neighbours, because the repair session had locked them; the legalize stage (b873dd9) moved four cells by 0.4 um in all and routed their 12 nets again (44 minutes, no violation), and the repair session now leaves resized cells free. Sign-off: SIGNOFF OPEN, 24 passed, none failed (`runs/top.rst`).
-- How top-route-f was built: in a second build folder, the flow of 5cce22a through global route, the ECO stage of 68ae8ad, and the legalize, finish and GDS stages of b873dd9, each started with `make -o` on the stage before so that earlier stages were not rerun. A rebuild from the committed flow would repeat the ECO stage with resized cells free in legalization, so its route and the figures above would differ; none has been run. The ECO stage's full reroute costs as much as the detailed route (80 minutes at the top).
-- Slack misses of top-route-f: setup -6.7 ps at SS on `u_bank3/rdata[84]` to `u_tile3/op_data[84]`, one of the two crossbar paths that the ECO repair had sized, and hold -3.9 ps at SS (-2.1 ps at FF) on one scan path between banks 4 and 5. The full reroute after the repair moved them; no ECO round has yet run on the routed, legalized database.
-- Electrical misses of top-route-f: 325.7 ps against 320 at SS at the inputs of two leaf clock buffers on the net `clknet_6_33__leaf_clk_regs`, which carries 13 loads (eight leaf buffers, four balance buffers, a dummy load; 71.1 fF), and 46.73 fF against 46.08 on `u_xbar/_18547_/Y`. Clocks: clock-pin slew 72.0 ps at TT against 60 on three registers of `u_cfg_sync` behind the configuration's clock gate (leaf net `clknet_leaf_3_u_cfg_sync/pending_clk`). Port skew passes (24.4 ps at SS against 46.9; 65.3 ps on top-route-e).
-- The RTL comparison passes on top-route-f (7 of 7): top-route-e's 774 misses came from synthesis naming an array as one vector.
-- The map-stream setup miss of top-route-c (`map_tvalid` through the entry enables of `u_map_in`) is removed in the RTL (03b2a36): the port beat is written to the first free entry every cycle and only the fill count depends on `map_tvalid`. Bench, coverage and mutants pass with it.
-- The function-mode budget of `scan_in[15:0]` is 150 ps (17551c6): each chain enters its tile straight from its port, and the tile takes `scan_in` 469 ps after its clock. No scan-input path is among top-route-f's misses.
-- Flat timing of top-route-f (`make flat-timing`, both levels' sign-off netlists and parasitics): clock spread 120.2 ps at SS and 108.8 ps at FF against 100 ps (196.7 and 104.3 ps on top-route-e); whole-design setup -23.0 ps at SS on `u_bank3/rdata[84]` into `u_tile3`, the path that sign-off reads at -6.7 ps through the tile's view; hold -14.7 ps at FF on `u_xbar/op_query[4]` into `u_tile4` and -3.9 ps at SS. The longest routed net on the crossbar paths is 181.8 to 290.4 um per tile (routed top database with the tile's parts added), the longest being `place10554/Y` into `u_tile5` at 55.6 fF. Clock nets are not counted. Not repaired.
-- The top's own logic is 133,909 cells by sign-off's count (top-route-f; 141,366 synthesized), over the specification's 20,000 and over the 60,000 that sign-off's size check allows. No reduction has been tried.
-- The workload's new stream offer and the `frame` run pass on the RTL, and coverage and mutants pass with them (`runs/bench.rst`). They have not been run on the netlists, so the gatesim figures above still stand for the ten earlier runs.
-- Mutants (`signoff run --only lock,design,bench,mutants` at d49fe80, and the same with coverage after the `frame` run and the workload's new offer joined the runs): the tile catches 29 of 30 and 19 of 20 control mutants, the top 30 of 30 and 20 of 20. The tile's two survivors, the inverted clock at the clock gate of one query register and the inverted enable of the operand temperature register, are equivalent for every input that the walker can send (specification, Pipeline).
+- top-route-h is the top built from an empty top folder at af82d4d, with the tile of the same commit (a build of an empty folder at ddcbcc7, whose tile stages af82d4d leaves unchanged in content). It was started in this state of the repository; its stage figures go to `runs/top.rst` as they come in, and a build folder that survives lets `make` go on from its last saved stage.
+- The tile's timing views (ddcbcc7) are timed on parasitics read back from SPEF, with no port drivers, and their checks are measured with the tile's derates over clock-pin slews of 5 to 80 ps and input slews of 5 to 320 ps. `make view-compare` on top-route-f still fails (52 pins): the operand, temperature and reset inputs read at most 2.3 ps kinder than flat timing on setup and never kinder on hold, but hold on the outputs (`res_*`, `scan_out`) reads up to 28.9 ps kinder and `scan_in` setup up to 28.7 ps kinder, because a clock-to-output arc has one table, which `write_timing_model` fills from the late path (`runs/views.rst`). On the old views `u_tile3/op_data[84]` read -6.7 ps where flat timing reads -23.0 ps; the new views read -21.8 ps.
+- The tree stage (3312755) splits leaves over 55 ps of slew, moves late leaves only to drivers with fewer than ten loads and 40 fF, and takes delay buffers off late tiles. The placement estimates that it balances on put the registers 18 to 47 ps late and the tiles' clock pins 26 to 50 ps late against the route (top-route-f), so the ECO stage's first round sizes slow clock drivers and balances the groups again on the extracted route. On top-route-g the tree came within 17 ps at an insertion delay near 590 ps, with 2,629 delay buffers (`runs/top.rst`).
+- The ECO stage (948061b, 0569cdb) repairs and routes in rounds until the extracted route meets, two rounds at the top, each a whole route from the guides: an incremental route of 697 repaired tile cells stopped on DRT-1231. It has run on the tile (nothing to repair) and its repair session on top-route-f's route, not yet a whole round at the top.
+- top-route-g was stopped in global route: its hold repair at a 12 ps margin had not ended after 85 minutes. The margin is back at 4 ps (af82d4d).
+- top-route-f, the last signed-off top (synthesis of b21613a, tree stage of 5cce22a, ECO of 68ae8ad, legalize stage of b873dd9, assembled with `make -o`): setup -6.7 ps at SS on `u_bank3/rdata[84]` to `u_tile3/op_data[84]`, hold -3.9 ps at SS (-2.1 ps at FF) on one scan path between banks 4 and 5, 325.7 ps of slew against 320 at two leaf inputs on `clknet_6_33__leaf_clk_regs` (13 loads, 71.1 fF), 46.73 fF against 46.08 on `u_xbar/_18547_/Y`, and 72.0 ps of clock-pin slew at TT against 60 on three `u_cfg_sync` registers. The ECO stage's repair session finds and sizes these drivers (`clkbuf_6_33__f_clk_regs` at 328.5 ps, the `u_cfg_sync/pending_clk` leaf at 77.4 ps) on top-route-f's route.
+- Flat timing of top-route-f (`make flat-timing`): clock spread 120.2 ps at SS and 108.8 ps at FF against 100 ps; the tile registers 475.1 to 546.3 ps against top registers 426.1 to 540.6 ps. Crossbar setup -23.0 ps at SS into `u_tile3`; hold -14.7 ps at FF on `u_xbar/op_query[4]` into `u_tile4`. The longest routed crossbar net is 181.8 to 290.4 um per tile (`place10554/Y` into `u_tile5`, 55.6 fF; `runs/crossbar_ss_ff.rst`).
+- Hold buffers of top-route-f by class (`make hold-classes`): 12,666 in all, 1,492 on stream inputs, 1,261 ending on SRAM pins and about 2,373 more one to three gates ahead of them, 4,247 on scan paths, none on the crossbar (`runs/top.rst`).
+- The workload's stream offer keeps both streams ahead of the core, and the `frame` run of 8,192 keypoints passes on the RTL with 4.83 us from the last map beat to the last match (`runs/bench.rst`). Neither has been run on the netlists, so the gatesim figures above stand for the earlier runs. The frame run's map is sent as fast as the core takes it, not at the camera's pace.
+- Mutants: the tile catches 29 of 30 and 19 of 20 control mutants, the top 30 of 30 and 20 of 20. The tile's two survivors are equivalent for every input that the walker can send (specification, Pipeline). Temperature bits 4 to 7 are set by no case.
 - SRAM timing rests on the kit's typical-only `fakeram_256x128` view with a 10% derate, so figures on bank paths are estimates.
 - The scan shift simulation keeps only the cells on the scan, enable and clock paths, and its cell models carry no timing, so shift timing and hold are left to sign-off's shift mode.
 - The four-state check covers one reset sequence (both resets at their minimum length) on a flattened netlist of the RTL.
