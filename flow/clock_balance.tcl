@@ -233,6 +233,7 @@ proc balance_reparent {groups means target} {
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect [[$best findITerm Y] getNet]
     puts [format "clock balance: %s at %.1f ps moved to %s, %.1f um away" [$leaf getName] $mean [$best getName] [expr {$best_distance / double($::balance_dbu)}]]
+    lappend ::balance_moves [list $key $leaf $feed $mean]
     incr moved
   }
   return $moved
@@ -329,9 +330,27 @@ puts [format "clock balance: target %.1f ps at SS" $balance_target]
 # the ECO stage takes the groups and the target and balances on the extracted route itself
 if {[info exists ::balance_measure]} { return }
 
+# A move stands only if its leaf now arrives at least 5 ps earlier and its new driver's loads stay
+# under 240 ps of slew. In top-route-h one moved leaf arrived 25 ps later than before, and a driver that
+# took moved leaves read 332 ps of slew at SS on the estimates.
+set balance_moves {}
 if {[balance_reparent $balance_groups $balance_means $balance_target]} {
   balance_estimate
   set balance_means [balance_means $balance_groups]
+  set undone 0
+  foreach move $balance_moves {
+    lassign $move key leaf feed before
+    set net [[$leaf findITerm A] getNet]
+    if {[dict exists $balance_means $key] && [dict get $balance_means $key] <= $before - 5.0 && [leaf_slew $net] <= 240.0} continue
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $feed
+    puts [format "clock balance: %s back on its own driver (%.1f ps before the move)" [$leaf getName] $before]
+    incr undone
+  }
+  if {$undone} {
+    balance_estimate
+    set balance_means [balance_means $balance_groups]
+  }
   balance_summary $balance_means "after moving late leaves"
 }
 set step 20.0
