@@ -122,8 +122,31 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $clock_changes == 0} {
   write_db $build/eco.odb
   exit
 }
+# The last round routes nothing. A setup miss there is met, where it can be, by putting the LVT cells of
+# its paths on their SLVT twins, which have the same outline and pins, so the wires stand as routed.
+# Clock tree cells and registers keep their masters.
 if {$::env(FLOW_ECO_LAST)} {
-  puts "eco: last round, the misses above stand"
+  set swapped 0
+  for {set pass 1} {$pass <= 5 && [sta::worst_slack -max] < 0} {incr pass} {
+    set count 0
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ICG)} $master] || [regexp {^(clkbuf|clkbal|clkload|delaybuf)} [$inst getName]]} continue
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+        set twin_master [[ord::get_db] findMaster $twin]
+        if {$twin_master eq "NULL"} continue
+        $inst swapMaster $twin_master
+        incr count
+      }
+    }
+    incr swapped $count
+    puts [format "eco: round %d, in-place pass %d put %d cells on SLVT, setup WNS %.1f ps" $round $pass $count [sta::worst_slack -max]]
+    if {!$count} break
+  }
+  puts [format "eco: last round, setup WNS %.1f ps, hold WNS %.1f ps after %d SLVT swaps; the misses that remain stand" \
+    [sta::worst_slack -max] [sta::worst_slack -min] $swapped]
   write_db $build/eco.odb
   exit
 }
