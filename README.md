@@ -45,7 +45,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- top-route-h is the top built from an empty top folder at af82d4d, with the tile of the same commit (a build of an empty folder at ddcbcc7, whose tile stages af82d4d leaves unchanged in content). It was started in this state of the repository; its stage figures go to `runs/top.rst` as they come in, and a build folder that survives lets `make` go on from its last saved stage.
+- top-route-h is the top built from an empty top folder, synthesis to placement at af82d4d and the tree stage on at 88a171b (the later commits change only the ECO stage and records), with the tile of the same flow (a build of an empty folder at ddcbcc7, whose tile stages af82d4d leaves unchanged in content). Its tree put the groups at 551.2 to 576.8 ps at SS on estimates and the tiles at 551.3 to 570.0 ps, with 2,825 delay buffers and 9,375 hold buffers; global routing ended with no overflow, setup +17.7 ps and hold -6.6 ps (1,354 hold buffers). Its detailed route and ECO stage were running when this was written; a build folder that survives lets `make` go on from its last saved stage, and the tile's ECO stage, whose script changed after the tile was built, runs again there first.
 - The tile's timing views (ddcbcc7) are timed on parasitics read back from SPEF, with no port drivers, and their checks are measured with the tile's derates over clock-pin slews of 5 to 80 ps and input slews of 5 to 320 ps. `make view-compare` on top-route-f still fails (52 pins): the operand, temperature and reset inputs read at most 2.3 ps kinder than flat timing on setup and never kinder on hold, but hold on the outputs (`res_*`, `scan_out`) reads up to 28.9 ps kinder and `scan_in` setup up to 28.7 ps kinder, because a clock-to-output arc has one table, which `write_timing_model` fills from the late path (`runs/views.rst`). On the old views `u_tile3/op_data[84]` read -6.7 ps where flat timing reads -23.0 ps; the new views read -21.8 ps.
 - The tree stage (3312755) splits leaves over 55 ps of slew, moves late leaves only to drivers with fewer than ten loads and 40 fF, and takes delay buffers off late tiles. The placement estimates that it balances on put the registers 18 to 47 ps late and the tiles' clock pins 26 to 50 ps late against the route (top-route-f), so the ECO stage's first round sizes slow clock drivers and balances the groups again on the extracted route. On top-route-g the tree came within 17 ps at an insertion delay near 590 ps, with 2,629 delay buffers (`runs/top.rst`).
 - The ECO stage (948061b, 0569cdb) repairs and routes in rounds until the extracted route meets, two rounds at the top, each a whole route from the guides: an incremental route of 697 repaired tile cells stopped on DRT-1231. It has run on the tile (nothing to repair) and its repair session on top-route-f's route, not yet a whole round at the top.
