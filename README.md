@@ -22,7 +22,7 @@ Tile figures are from `signoff run` at ed2eb39 (`runs/signoff.csv`) unless a row
 | SLVT share (`make targets`) | at most 25% of cells | 9.66% routed | 19.27% (top-route-e, routed without ECO); 14.33% over the whole design with eight tiles |
 | tile utilization | 58% | 57.83% placed, 60.49% routed with tree and hold buffers | . |
 | channels between tiles | at most 12 um | . | 11.796 to 11.844 um (`make targets`, top-route-f) |
-| skew through the hierarchy (`make flat-timing`) | 100 ps | . | **120.2 ps at SS, 108.8 ps at FF** (top-route-f; top registers 426.1 to 540.6 ps, tile registers 475.1 to 546.3 ps at SS; 196.7 and 104.3 ps on top-route-e) |
+| skew through the hierarchy (`make flat-timing`) | 100 ps | . | 77.8 ps at SS, 79.9 ps at FF on top-route-h's detailed route before its ECO stage (flat timing on the route's own extraction); **120.2 ps at SS, 108.8 ps at FF** at top-route-f's sign-off (top-route-f; top registers 426.1 to 540.6 ps, tile registers 475.1 to 546.3 ps at SS; 196.7 and 104.3 ps on top-route-e) |
 | crossbar table (`make flat-timing`) | all met at SS and FF | . | **u_tile3 misses setup by 23.0 ps at SS** in flat timing (top-route-f; sign-off with the tile's view reads -6.7 ps on the same path); hold worst u_tile6 +32.7 ps at FF; others met; longest routed crossbar net 290.4 um (into u_tile5, 55.6 fF) (`runs/crossbar_ss_ff.rst`) |
 | static IR drop | 1% tile, 2% top | passes (sign-off, fed at its M5 pins) | passes: 0.99% (6.95 mV) on VDD, 1.14% (7.96 mV) on VSS (sign-off, top-route-f, fed at its M9 pins) |
 | power | | 8.76 mW for one tile on the workload (sign-off) | 194.99 mW for the whole top with its eight tiles, 142.5 mW of it in macros (sign-off, top-route-f) |
@@ -45,7 +45,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- top-route-h is the top built from an empty top folder, synthesis to placement at af82d4d and the tree stage on at 88a171b (the later commits change only the ECO stage and records), with the tile of the same flow (a build of an empty folder at ddcbcc7, whose tile stages af82d4d leaves unchanged in content). Its tree put the groups at 551.2 to 576.8 ps at SS on estimates and the tiles at 551.3 to 570.0 ps, with 2,825 delay buffers and 9,375 hold buffers; global routing ended with no overflow, setup +17.7 ps and hold -6.6 ps (1,354 hold buffers). Its detailed route and ECO stage were running when this was written; a build folder that survives lets `make` go on from its last saved stage, and the tile's ECO stage, whose script changed after the tile was built, runs again there first.
+- top-route-h is the top built from an empty top folder, synthesis to placement at af82d4d and the tree stage on at 88a171b (the later commits change only the ECO stage and records), with the tile of the same flow (a build of an empty folder at ddcbcc7, whose tile stages af82d4d leaves unchanged in content). Its tree put the groups at 551.2 to 576.8 ps at SS on estimates and the tiles at 551.3 to 570.0 ps, with 2,825 delay buffers and 9,375 hold buffers; global routing ended with no overflow, setup +17.7 ps and hold -6.6 ps (1,354 hold buffers). Detailed routing ended with no violation (82 minutes). Flat timing of that route, before the ECO stage, puts the clock through the hierarchy at 77.8 ps at SS and 79.9 ps at FF, within the 100 ps target, but the crossbar misses setup into four tiles (worst -49.2 ps into `u_tile1` from `u_bank6`; -68.9 ps on a crossbar select register into `u_tile3`), where global routing had read +17.7 ps; the cause of that move is not yet read. Hold buffers after detailed route: 10,544 (11,755 on top-route-f at the same point), none on the crossbar. The ECO stage's first repair read setup -65.1 ps and hold -56.9 ps through the tiles' views and changed 4,992 cells; its whole route was running when this was written. A build folder that survives lets `make` go on from the detailed route, and the tile's ECO stage, whose script changed after the tile was built, runs again there first (`runs/top.rst`).
 - The tile's timing views (ddcbcc7) are timed on parasitics read back from SPEF, with no port drivers, and their checks are measured with the tile's derates over clock-pin slews of 5 to 80 ps and input slews of 5 to 320 ps. `make view-compare` on top-route-f still fails (52 pins): the operand, temperature and reset inputs read at most 2.3 ps kinder than flat timing on setup and never kinder on hold, but hold on the outputs (`res_*`, `scan_out`) reads up to 28.9 ps kinder and `scan_in` setup up to 28.7 ps kinder, because a clock-to-output arc has one table, which `write_timing_model` fills from the late path (`runs/views.rst`). On the old views `u_tile3/op_data[84]` read -6.7 ps where flat timing reads -23.0 ps; the new views read -21.8 ps.
 - The tree stage (3312755) splits leaves over 55 ps of slew, moves late leaves only to drivers with fewer than ten loads and 40 fF, and takes delay buffers off late tiles. The placement estimates that it balances on put the registers 18 to 47 ps late and the tiles' clock pins 26 to 50 ps late against the route (top-route-f), so the ECO stage's first round sizes slow clock drivers and balances the groups again on the extracted route. On top-route-g the tree came within 17 ps at an insertion delay near 590 ps, with 2,629 delay buffers (`runs/top.rst`).
 - The ECO stage (948061b, 0569cdb) repairs and routes in rounds until the extracted route meets, two rounds at the top, each a whole route from the guides: an incremental route of 697 repaired tile cells stopped on DRT-1231. It has run on the tile (nothing to repair) and its repair session on top-route-f's route, not yet a whole round at the top.
