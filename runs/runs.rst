@@ -278,6 +278,17 @@ DRC is the detailed router's violation count.
      - not run
      - not read
      - not read
+   * - top-route-h
+     - top
+     - af82d4d to placement, 88a171b tree on; tile of ddcbcc7
+     - detailed route; ECO stage running
+     - +17.7 at global route; -68.9 in flat timing of the detailed route
+     - not read
+     - -6.6 at global route; -16.6 in flat timing of the detailed route
+     - 0
+     - 0 router
+     - not read
+     - not read
 
 Records
 -------
