@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile`, 28 checks at ed2eb39, on the locked limits with the frozen outline as a goal and on the tile's new timing views). The top `smu_top` was last routed to GDS and signed off as top-route-f, an assembly of stages from four commits, which ended `SIGNOFF OPEN` (24 passed, none failed). Since then the tile's views, the tree stage, the global-route margins and the ECO stage have changed, and top-route-h, a build from an empty top folder at af82d4d, is on its way (see Status). Its figures are not in yet, so the top's figures below are still those of top-route-f.
+The design is **not signed off**. The tile `smu_tile` passes sign-off (`SIGNOFF PASS smu_tile`, 28 checks at ed2eb39, on the locked limits with the frozen outline as a goal and on the tile's new timing views). The top `smu_top` was last routed to GDS and signed off as top-route-f, an assembly of stages from four commits, which ended `SIGNOFF OPEN` (24 passed, none failed). Since then the tile's views, the tree stage, the global-route margins and the ECO stage have changed, and top-route-h, a build from an empty top folder (placement at af82d4d, tree on at 88a171b), has reached its ECO stage (see Status). It has not been signed off, so the top's sign-off figures below are still those of top-route-f; rows marked top-route-h come from its own reports and flat timing.
 
 ## Targets and results
 
