@@ -73,6 +73,12 @@ handoff-fault:
 	grep "^HANDOFF FAIL no verdict for smu_top" build/handoff_fault/handoff.log
 	test ! -e build/handoff_fault/out
 
+# wall time of each flow stage that this build folder has run, from the .seconds files that the stages write
+.PHONY: stage-times
+stage-times:
+	@ls $(FLOW_OUT)/tile/*.seconds $(FLOW_OUT)/top/*.seconds > /dev/null
+	@cat $(FLOW_OUT)/tile/*.seconds $(FLOW_OUT)/top/*.seconds
+
 # cells of the top by unit, synthesized and routed
 CELLS_SYNTH ?= $(FLOW_OUT)/top/synth.v
 CELLS_ROUTED ?= $(FLOW_OUT)/top/final.v

@@ -6,6 +6,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # A stage reruns when the content of its inputs changes: its .hash file is rewritten only then.
+# Each stage writes its wall time in seconds, lock wait included, beside its log (make stage-times).
 # Stages of one level write in place, so two runs of a level take turns on its lock file.
 define content_hash
 	@mkdir -p $(dir $1)
@@ -20,8 +21,9 @@ $(FLOW_OUT)/$1/$2.hash: $4 $3 flow/load.tcl $(if $(filter top,$1),$(TILE_VIEWS))
 	$$(call content_hash,$$@,$$(filter-out FLOW_FORCE,$$^))
 $(FLOW_OUT)/$1/$(or $5,$2.odb): $(FLOW_OUT)/$1/$2.hash
 	@echo "flow: $1 $2"
-	@FLOW_LEVEL=$1 flock $(FLOW_OUT)/$1/.lock $(OPENROAD) $3 > $(FLOW_OUT)/$1/$2.log 2>&1 \
-		|| (tail -30 $(FLOW_OUT)/$1/$2.log; exit 1)
+	@start=$$$$(date +%s); FLOW_LEVEL=$1 flock $(FLOW_OUT)/$1/.lock $(OPENROAD) $3 > $(FLOW_OUT)/$1/$2.log 2>&1 \
+		|| { tail -30 $(FLOW_OUT)/$1/$2.log; exit 1; }; \
+		echo "$1 $2 $$$$(( $$$$(date +%s) - start ))" > $(FLOW_OUT)/$1/$2.seconds
 endef
 
 # $(call gds,LEVEL,DESIGN,GDS_FILES): the final DEF streamed out with the cells' layouts merged in, through
@@ -53,8 +55,9 @@ $(FLOW_OUT)/tile/synth.hash: $(TILE_RTL) flow/synth_tile.mk constraints/smu_tile
 $(FLOW_OUT)/tile/synth.v: $(FLOW_OUT)/tile/synth.hash
 	@echo "flow: tile synthesis"
 	@mkdir -p $(FLOW_OUT)/tile && rm -rf $(TILE_ORFS)
-	@flock $(FLOW_OUT)/tile/.lock $(ORFS) DESIGN_CONFIG=$(abspath flow/synth_tile.mk) WORK_HOME=$(TILE_ORFS) synth > $(FLOW_OUT)/tile/synth.log 2>&1 \
-		|| (tail -30 $(FLOW_OUT)/tile/synth.log; exit 1)
+	@start=$$(date +%s); flock $(FLOW_OUT)/tile/.lock $(ORFS) DESIGN_CONFIG=$(abspath flow/synth_tile.mk) WORK_HOME=$(TILE_ORFS) synth > $(FLOW_OUT)/tile/synth.log 2>&1 \
+		|| { tail -30 $(FLOW_OUT)/tile/synth.log; exit 1; }; \
+		echo "tile synth $$(( $$(date +%s) - start ))" > $(FLOW_OUT)/tile/synth.seconds
 	@cp $(TILE_ORFS)/results/asap7/smu_tile/base/1_2_yosys.v $@
 
 # tile stages
@@ -142,8 +145,9 @@ $(FLOW_OUT)/top/synth.hash: $(TOP_RTL) rtl/smu_tile.sv flow/synth_top.mk flow/sy
 $(FLOW_OUT)/top/synth.v: $(FLOW_OUT)/top/synth.hash | $(TILE_VIEWS)
 	@echo "flow: top synthesis"
 	@mkdir -p $(FLOW_OUT)/top && rm -rf $(TOP_ORFS)
-	@flock $(FLOW_OUT)/top/.lock $(ORFS) DESIGN_CONFIG=$(abspath flow/synth_top.mk) WORK_HOME=$(TOP_ORFS) synth > $(FLOW_OUT)/top/synth.log 2>&1 \
-		|| (tail -30 $(FLOW_OUT)/top/synth.log; exit 1)
+	@start=$$(date +%s); flock $(FLOW_OUT)/top/.lock $(ORFS) DESIGN_CONFIG=$(abspath flow/synth_top.mk) WORK_HOME=$(TOP_ORFS) synth > $(FLOW_OUT)/top/synth.log 2>&1 \
+		|| { tail -30 $(FLOW_OUT)/top/synth.log; exit 1; }; \
+		echo "top synth $$(( $$(date +%s) - start ))" > $(FLOW_OUT)/top/synth.seconds
 	@cp $(TOP_ORFS)/results/asap7/smu_top/base/1_2_yosys.v $@
 
 # top stages
