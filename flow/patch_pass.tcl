@@ -1,0 +1,103 @@
+source [file dirname [info script]]/load.tcl
+set source $::env(FLOW_PATCH_SOURCE)
+set pass $::env(FLOW_PATCH_PASS)
+read_db $build/$source.odb
+set block [ord::get_db_block]
+
+# extracted parasitics and the function constraints, as in the ECO stage
+set ::clock_tree_built 1
+source $flow/stage_setup.tcl
+set_propagated_clock [all_clocks]
+exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=$source openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners { read_spef -corner $corner $build/$source.spef }
+read_sdc $root/constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# The tiles' views carry no slew limit, so the top drove op_data[102] of u_tile5 at 446 ps, which the
+# tile's first buffer takes against its own limit of 320 ps. Tile inputs get that limit here.
+if {$level eq "top"} {
+  set tile_inputs [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"]
+  set_max_transition 320 $tile_inputs
+}
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set electrical [regexp -all -line {VIOLATED} $electrical]
+puts [format "patch: pass %d, routed setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout misses" $pass $setup $hold $electrical]
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  puts "patch: nothing to repair"
+  file copy -force $build/$source.odb $build/patch.odb
+  file mtime $build/patch.odb [clock seconds]
+  exit
+}
+if {$::env(FLOW_PATCH_LAST)} {
+  puts "patch: last pass, the misses above stand"
+  file copy -force $build/$source.odb $build/patch.odb
+  file mtime $build/patch.odb [clock seconds]
+  exit
+}
+
+# where every cell stands before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Buffers go in only where a limit or a hold check asks for them, and setup is repaired by sizing. New
+# nets are timed on wire load until they are routed, so hold keeps a margin of 4 ps.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
+}
+repair_timing -hold -hold_margin 4
+
+# only new and changed cells move in legalization
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst isFixed]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# nets of new, resized or moved cells lose their wires and are routed again, the rest stand
+set changed 0
+set released 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+}
+puts "patch: pass $pass, $changed cells new, resized or moved, $released nets to be routed again"
+if {$changed == 0} {
+  puts "patch: the repair changed no cell, the misses above stand"
+  file copy -force $build/$source.odb $build/patch.odb
+  file mtime $build/patch.odb [clock seconds]
+  exit
+}
+
+global_connect
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $build/patch_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas
+set file [open $build/patch_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "patch: pass $pass, $violations routing violations left"
+write_db $build/patch_$pass.odb
