@@ -16,11 +16,21 @@ set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# The tiles' views carry no slew limit, so the top drove op_data[102] of u_tile5 at 446 ps, which the
-# tile's first buffer takes against its own limit of 320 ps. Tile inputs get that limit here.
+# The tiles' views carry no slew limit, and set_max_transition takes no pins, so the slew at the tiles'
+# inputs, which their first buffers take against 320 ps, is only counted here.
 if {$level eq "top"} {
-  set tile_inputs [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"]
-  set_max_transition 320 $tile_inputs
+  set over 0
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"] {
+    set pin_worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[string is double -strict $slew] && $slew > $pin_worst} { set pin_worst $slew }
+    }
+    if {$pin_worst > 320.0} { incr over }
+    if {$pin_worst > $worst} { set worst $pin_worst }
+  }
+  puts [format "patch: pass %d, %d tile inputs over 320 ps of slew, worst %.1f ps" $pass $over $worst]
 }
 
 set setup [sta::worst_slack -max]
