@@ -1,0 +1,50 @@
+# In-place stage after the patch: a slew or load miss that the patch's repair could not see, because it
+# times new nets on wire load, is met by putting the driver on its SLVT twin, which has the same outline
+# and pins, so no wire moves. top-route-h's patch left place10895/Y at 320.3 ps against 320.
+source [file dirname [info script]]/load.tcl
+read_db $build/patch.odb
+set block [ord::get_db_block]
+
+# extracted parasitics and the function constraints, as in the ECO stage
+set ::clock_tree_built 1
+source $flow/stage_setup.tcl
+set_propagated_clock [all_clocks]
+exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=patch openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners { read_spef -corner $corner $build/patch.spef }
+read_sdc $root/constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set misses [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $electrical]
+puts [format "swap: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout misses" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [expr {[llength $misses] / 2}]]
+if {![llength $misses]} {
+  puts "swap: nothing to swap"
+  file copy -force $build/patch.odb $build/swap.odb
+  file mtime $build/swap.odb [clock seconds]
+  exit
+}
+
+# drivers of the missing nets, clock tree cells and registers aside
+set swapped 0
+foreach {line name} $misses {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { error "swap: no pin $name" }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG)} $master] || [regexp {^(clkbuf|clkbal|clkload|delaybuf)} [$inst getName]]} continue
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    puts "swap: [$inst getName] on $twin for $name"
+    incr swapped
+  }
+}
+
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+puts [format "swap: %d drivers on SLVT, setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout misses; the misses that remain stand" \
+  $swapped [sta::worst_slack -max] [sta::worst_slack -min] [regexp -all -line {VIOLATED} $electrical]]
+write_db $build/swap.odb
