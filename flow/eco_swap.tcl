@@ -1,6 +1,7 @@
 # In-place stage after the patch: a slew or load miss that the patch's repair could not see, because it
 # times new nets on wire load, is met by putting the driver on its SLVT twin, which has the same outline
-# and pins, so no wire moves. top-route-h's patch left place10895/Y at 320.3 ps against 320.
+# and pins, so no wire moves. top-route-h's patch left place10895/Y at 320.3 ps against 320. Setup
+# paths within a margin are treated the same way.
 source [file dirname [info script]]/load.tcl
 read_db $build/patch.odb
 set block [ord::get_db_block]
@@ -21,7 +22,12 @@ with_output_to_variable electrical { report_check_types -max_slew -max_capacitan
 set misses [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $electrical]
 puts [format "swap: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout misses" \
   [sta::worst_slack -max] [sta::worst_slack -min] [expr {[llength $misses] / 2}]]
-if {![llength $misses]} {
+
+# The tiles' views read setup at their inputs up to 2.3 ps kinder than flat timing (make view-compare),
+# and top-route-h's crossbar path into u_tile5/op_data[102] read +0.8 ps here and -0.5 ps flat, so paths
+# within 3 ps of setup also go on SLVT.
+set setup_margin 3.0
+if {![llength $misses] && [sta::worst_slack -max] >= $setup_margin} {
   puts "swap: nothing to swap"
   file copy -force $build/patch.odb $build/swap.odb
   file mtime $build/swap.odb [clock seconds]
@@ -44,7 +50,25 @@ foreach {line name} $misses {
   }
 }
 
+# cells of paths within the margin, until none is left to swap
+for {set round 1} {$round <= 5 && [sta::worst_slack -max] < $setup_margin} {incr round} {
+  set count 0
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF|ICG)} $master] || [regexp {^(clkbuf|clkbal|clkload|delaybuf)} [$inst getName]]} continue
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      incr count
+    }
+  }
+  incr swapped $count
+  puts [format "swap: round %d put %d cells of paths within %.1f ps on SLVT, setup WNS %.1f ps" $round $count $setup_margin [sta::worst_slack -max]]
+  if {!$count} break
+}
+
 with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-puts [format "swap: %d drivers on SLVT, setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout misses; the misses that remain stand" \
+puts [format "swap: %d cells on SLVT, setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout misses; the misses that remain stand" \
   $swapped [sta::worst_slack -max] [sta::worst_slack -min] [regexp -all -line {VIOLATED} $electrical]]
 write_db $build/swap.odb
