@@ -6,18 +6,22 @@ the requirements and the plan and who worked concrete cases through it.
 Findings DR-1 to DR-10 come from the first review, R2-1 to R2-6 from the
 second, and OWN-1 to OWN-3 were found while the specification was
 written. Each row gives the failing case, its severity, the fix now in
-the specification, and the test or run that covers it. The bench runs
-are those of the verification plan (``verification.rst``).
+the specification, the test or run that covers it, and its status. The
+bench runs are those of the verification plan (``verification.rst``).
+A finding is closed when that test or run passes at 44b8f9c: the bench
+runs and gatesim in the sign-off of both levels, and the layout figures
+of top-route-h and its flat timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 34 8 30 20
+   :widths: 8 30 7 26 16 13
 
    * - ID
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - DR-1
      - The kit's SRAM model ORs a write into the old word, so rewriting a
        row slot corrupts it, and ``rd_out`` is X after an idle edge.
@@ -26,6 +30,7 @@ are those of the verification plan (``verification.rst``).
        pins. ``smu_bank`` loads its read register only after a read.
      - ``directed`` (more than four rows per view rewritten), every run;
        the four-state Icarus run
+     - closed: every bench run passes on the RTL and, through gatesim, on both levels' netlists; ``make xcheck`` passes
    * - DR-2
      - ``presetn`` alone clears the request toggle and the core copies
        reset values; ``rst_n`` alone loses the configuration.
@@ -35,6 +40,7 @@ are those of the verification plan (``verification.rst``).
        sent again, and both ready outputs wait for it.
      - ``rst_apb`` (presetn in each cycle of a commit, same values
        recommitted), ``rst_core``
+     - closed: ``rst_apb`` and ``rst_core`` pass
    * - DR-3
      - The last keypoint of a frame never gets a reverse slot, and with
        little output room admission deadlocks.
@@ -43,6 +49,7 @@ are those of the verification plan (``verification.rst``).
        beat among the admitted keypoints.
      - ``frames`` (frame ended by ``kp_tlast`` and then silence),
        ``backpressure`` (``match_tready`` held low)
+     - closed: ``frames`` and ``backpressure`` pass
    * - DR-4
      - A new frame's rows overwrite rows that queued keypoints need, and a
        keypoint ahead of its rows is walked masked.
@@ -51,12 +58,14 @@ are those of the verification plan (``verification.rst``).
        pins until the reverse walk issues, the stream order stated in the
        specification.
      - ``map_ahead``, ``kp_ahead``, ``frames``
+     - closed: ``map_ahead``, ``kp_ahead`` and ``frames`` pass
    * - DR-5
      - A stream transfer completes on the edge that applies the reset.
      - medium
      - Superseded by R2-3: the reset is synchronized on both edges, the
        port registers clear one cycle before the core reset.
      - ``rst_core`` (reset in each cycle of a transfer)
+     - closed: ``rst_core`` passes
    * - DR-6
      - Two rows of four banks do not fit a 162 um quadrant.
      - medium
@@ -68,6 +77,7 @@ are those of the verification plan (``verification.rst``).
        map of top-route-b and the global route of the bank-row
        floorplan in ``runs/top.rst``; routing demand per bin at the inner
        corner (``make top-congestion``)
+     - closed: top-route-h routes with no global-route overflow and no detailed-route violation, and sign-off's routing and DRC checks pass
    * - DR-7
      - The crossbar budget under-derated the SRAM and left out skew and
        OCV.
@@ -75,6 +85,7 @@ are those of the verification plan (``verification.rst``).
      - Superseded by R2-4: the bank read register takes the SRAM delay out
        of the crossbar cycle. Skew and OCV stay in the budget.
      - flat-timing crossbar table at SS and FF (``make flat-timing``)
+     - closed: the crossbar table of top-route-h is met at SS and FF (worst setup +4.9 ps into ``u_tile1`` at SS, ``make flat-timing``)
    * - DR-8
      - ``PRODUCTS = 8`` cannot keep the 24-cycle slot.
      - medium
@@ -82,6 +93,7 @@ are those of the verification plan (``verification.rst``).
        the parameter; only 16 meets the throughput.
      - ``workload`` (``FIGURE keypoint_cycles``); cell counts at both
        settings in ``runs/``
+     - closed: ``FIGURE keypoint_cycles`` is 24 at 16 products
    * - DR-9
      - Stream inputs fail hold at FF with a 0 ps minimum input delay.
      - medium
@@ -89,6 +101,7 @@ are those of the verification plan (``verification.rst``).
      - hold at FF in each level's sign-off run; hold buffers between the
        input ports and their registers counted by the flow's report
        (494 in the routed tile, ``runs/tile.rst``)
+     - closed: hold passes at every corner in the sign-off of both levels (tile +2.1 ps, top +4.1 ps at FF), with 1,118 hold buffers on the top's stream inputs (``make hold-classes``)
    * - DR-10
      - A pending reverse walk and the next keypoint's forward walk need
        the same row slot, and either waiting deadlocks or writing corrupts.
@@ -96,6 +109,7 @@ are those of the verification plan (``verification.rst``).
      - Pins until the reverse walk issues, reverse-only slots, frame
        starts wait for the frame's reverse walks.
      - ``directed`` (the two-keypoint case)
+     - closed: ``directed`` passes
    * - R2-1
      - Pairing keypoint frames with map frames by count goes wrong for good
        after a core reset or an empty map frame.
@@ -105,6 +119,7 @@ are those of the verification plan (``verification.rst``).
        of a later frame wait, and a later keypoint closes an empty frame.
      - ``frames`` (empty frame, keypoints of an earlier frame),
        ``rst_core``
+     - closed: ``frames`` and ``rst_core`` pass
    * - R2-2
      - A line across five rows, or off the map, waits for a row that can
        never be written and stops both streams.
@@ -113,6 +128,7 @@ are those of the verification plan (``verification.rst``).
        clamped to the map. Only those rows are waited for and pinned, and
        samples outside are masked.
      - ``directed`` (steep and invalid lines, keypoint outside the map)
+     - closed: ``directed`` passes
    * - R2-3
      - An asynchronously asserted reset clears the input registers on the
        edge on which the neighbour still sees ready high.
@@ -120,6 +136,7 @@ are those of the verification plan (``verification.rst``).
      - The reset synchronizer takes assertion on a clock edge too. Ready
        and valid clear one cycle before the domain's synchronous reset.
      - ``rst_core`` (reset in each cycle of a transfer)
+     - closed: ``rst_core`` passes
    * - R2-4
      - The SRAM drives the crossbar directly, so sign-off's 240 ps
        clock-to-output hides 65 ps of the planned 305 ps.
@@ -127,6 +144,7 @@ are those of the verification plan (``verification.rst``).
      - A bank read register beside each macro starts the crossbar cycle.
        Address issue to tile operand becomes 5 cycles, the limit.
      - the assertion in ``smu_top``; crossbar table
+     - closed: the crossbar table of top-route-h is met at SS and FF (worst setup +4.9 ps into ``u_tile1`` at SS, ``make flat-timing``)
    * - R2-5
      - Map data accepted before the configuration arrives deadlocks the
        core after a reset.
@@ -135,6 +153,7 @@ are those of the verification plan (``verification.rst``).
        configuration, and the first one is applied at once.
      - ``rst_core`` (access in the first cycle after the reset),
        ``rst_both``
+     - closed: ``rst_core`` and ``rst_both`` pass
    * - R2-6
      - A ``presetn`` pulse while a commit waits for a frame start loads
        reset values into the core.
@@ -143,6 +162,7 @@ are those of the verification plan (``verification.rst``).
        arrives, only while its synchronized ``presetn`` is high, and the
        pending set is kept through ``presetn``.
      - ``rst_apb`` (commit, ``presetn``, then the frame start)
+     - closed: ``rst_apb`` passes
    * - OWN-1
      - With a four-row window every slot of a view is pinned, so the next
        row can be written only after the whole row's keypoints finish,
@@ -151,6 +171,7 @@ are those of the verification plan (``verification.rst``).
      - Three-row windows leave one slot of each view free to be written
        during the walks.
      - ``workload`` (``FIGURE keypoint_cycles``)
+     - closed: ``FIGURE keypoint_cycles`` is 24
    * - OWN-2
      - Between its acceptance and its admission a keypoint pins nothing,
        so its rows could be overwritten and the result would depend on
@@ -159,6 +180,7 @@ are those of the verification plan (``verification.rst``).
      - A beat that starts a row waits while a current-frame keypoint waits
        for its line.
      - ``backpressure``, ``map_ahead`` (same matches under any stalls)
+     - closed: ``backpressure`` and ``map_ahead`` pass
    * - OWN-3
      - A clock-domain copy of status data reset by ``rst_n`` can be taken
        by the APB side while it changes.
@@ -166,3 +188,4 @@ are those of the verification plan (``verification.rst``).
      - The core's status snapshot registers have no reset and change only
        when a transfer starts.
      - ``rst_core`` (counters after the reset)
+     - closed: ``rst_core`` passes

@@ -12,8 +12,7 @@ clocks (``clk``, ``pclk``) and two asynchronous resets (``rst_n``,
 grid.
 
 The figures on this page come from the runs that they name, most of them
-from top-route-f and its sign-off (``runs/top.rst``). That layout is not
-signed off, so the figures will be updated from the closing build.
+from top-route-h and its sign-off at 44b8f9c (``runs/top.rst``).
 
 Outline and keep-outs
 ---------------------
@@ -48,7 +47,7 @@ east of the south leg          none
 Pin map
 -------
 
-Pins were read from top-route-f's routed database with ``make pin-map``
+Pins were read from top-route-h's routed database with ``make pin-map``
 (``flow/pin_map.tcl``). Each signal pin is a 0.024 um by 0.24 um shape on
 the die edge, and the positions are the pins' centres along their edge.
 The pin placement is fixed by ``flow/top_floorplan.tcl`` and does not
@@ -90,30 +89,30 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. The SoC must therefore balance its
 clock tree with the block's clock pin as a sink whose insertion delay is
 that mean arrival, as the top does for its tiles. The table gives it
-from the sign-off of top-route-f.
+from the sign-off of top-route-h.
 
 =========  =====================  ========  ===========  ==================================
 clock      pin                    function  scan shift   mean arrival at registers,
                                                          SS / TT / FF (ps)
 =========  =====================  ========  ===========  ==================================
-``clk``    south, M5, x = 201.18  938 ps    10 ns        453.5 / 348.2 / 289.7
-``pclk``   south, M5, x = 252.40  10 ns     10 ns        200.3 / 146.5 / 116.6
+``clk``    south, M5, x = 201.18  938 ps    10 ns        521.7 / 398.3 / 329.3
+``pclk``   south, M5, x = 252.40  10 ns     10 ns        198.0 / 144.7 / 115.1
 =========  =====================  ========  ===========  ==================================
 
-Flat timing of both levels (``make flat-timing``, top-route-f) gives the
+Flat timing of both levels (``make flat-timing``, top-route-h) gives the
 spread of the ``clk`` arrivals around that mean.
 
 =============================  ==============  ==============
 registers                      SS (ps)         FF (ps)
 =============================  ==============  ==============
-top registers (14,957)         426.1 to 540.6  270.2 to 379.0
-SRAM clock pins (estimate)     451.4 to 504.1  282.3 to 330.7
-tile registers (15,064)        475.1 to 546.3  301.4 to 357.8
+top registers (14,957)         501.5 to 551.0  318.1 to 375.0
+SRAM clock pins (estimate)     519.1 to 535.8  324.4 to 336.3
+tile registers (15,064)        510.1 to 550.3  322.3 to 359.3
 =============================  ==============  ==============
 
 The block assumes a setup uncertainty of 28 ps and a hold uncertainty of
-8 ps on both clocks, with 5% on-chip variation. Its own skew target of
-100 ps through the hierarchy is missed (see Open items).
+8 ps on both clocks, with 5% on-chip variation. The spread above is
+within the block's own target of 100 ps through the hierarchy.
 
 Resets
 ------
@@ -188,7 +187,7 @@ is high, both clocks run at 10 ns (100 MHz), and every port has a budget
 of 5 ns. ``scan_en`` also drives the test enable of every clock gate.
 
 =======  ========  ================  =================  ===================
-chains   clock     in                out                flops (top-route-f)
+chains   clock     in                out                flops (top-route-h)
 =======  ========  ================  =================  ===================
 0 to 15  ``clk``   ``scan_in[j]``    ``scan_out[j]``    1,875 to 1,877 each
 16       ``pclk``  ``scan_in[16]``   ``scan_out[16]``   1,496
@@ -197,7 +196,7 @@ chains   clock     in                out                flops (top-route-f)
 Chain ``j`` of 0 to 15 enters tile ``j / 2`` straight from
 ``scan_in[j]``, leaves it at that tile's scan output, and then runs
 through top ``clk`` flops to ``scan_out[j]``. The flop counts are from
-the scan shift simulation of top-route-f's routed netlist (``make
+the scan shift simulation of top-route-h's routed netlist (``make
 scan-sim-top``, SCAN PASS). No ATPG patterns have been made, and capture is not simulated.
 
 Power
@@ -222,11 +221,11 @@ ahead of those pins comes on top of the block's budget.
 =====================  ==============================  ========================
 figure                 value                           run
 =====================  ==============================  ========================
-IR drop, top           0.99% (6.95 mV) on VDD,         sign-off of top-route-f
-                       1.14% (7.96 mV) on VSS
+IR drop, top           1.10% (7.67 mV) on VDD,         sign-off of top-route-h
+                       1.16% (8.14 mV) on VSS
 IR drop, tile          0.25% (1.75 mV)                 sign-off of the tile at
                                                        e515b60
-power on the workload  194.99 mW, of which 142.5 mW    sign-off of top-route-f
+power on the workload  201.1 mW, of which 142.2 mW     sign-off of top-route-h
                        in the tiles and SRAMs
 =====================  ==============================  ========================
 
@@ -284,51 +283,36 @@ by ``make top-views`` (``flow/top_abstract.tcl``), which ``make signoff``
 runs, and ``make handoff`` writes it from the routed database when the
 build has none. GDS, netlists and SPEF are too large to keep, so they
 are made by ``make handoff`` and named in the manifest by their hashes.
-``views/`` now holds the hand-off of top-route-f and of the tile signed
-off on e515b60, made at 77f6e57, with the tile's verdict PASS and the
-top's OPEN.
+``views/`` holds the abstracts and the tile's SS and FF Liberty of
+top-route-h and its tile, which sign-off's ``rebuilt`` check compared
+with the build at 44b8f9c.
 
 Open items
 ----------
 
-The top is not signed off. Every item below is listed in the README and,
-where sign-off measures it, in ``signoff/pending``. The cell count is no
-longer open, since the size check passes against the bar of 280,000
-(specification, Sizes).
+Both levels pass sign-off. The items below stay open, and the README
+lists them too.
 
 ==========================  ================================================  ==========================
 item                        figure                                            run
 ==========================  ================================================  ==========================
-sign-off of the top         SIGNOFF OPEN, 24 checks pass and none fails       sign-off of top-route-f
-setup at SS                 -6.7 ps on one crossbar endpoint,                 sign-off of top-route-f
-                            ``u_bank3/rdata[84]`` to ``u_tile3/op_data[84]``
-hold                        -3.9 ps at SS, -2.1 ps at FF, -2.0 ps at TT on    sign-off of top-route-f
-                            one scan path between ``u_bank4`` and
-                            ``u_bank5``
-slew                        325.7 ps at SS (331.7 ps at FF) against 320 ps    sign-off of top-route-f
-                            at the inputs of two leaf clock buffers on
-                            ``clknet_6_33__leaf_clk_regs``
-capacitance                 46.73 fF against 46.08 fF on                      sign-off of top-route-f
-                            ``u_xbar/_18547_/Y``
-clock-pin slew at TT        72.0 ps against 60 ps on 3 registers of           sign-off of top-route-f
-                            ``u_cfg_sync`` behind a clock gate
-skew through the hierarchy  120.2 ps at SS and 108.8 ps at FF against         flat timing of top-route-f
-                            100 ps
-crossbar table              ``u_tile3`` misses setup at SS by 23.0 ps, and    flat timing of top-route-f
-                            the worst hold of the whole design is -14.7 ps
-                            at FF (``u_xbar/op_query[4]`` into ``u_tile4``)
-throughput                  25 cycles per keypoint (mean 24.20) against 24    sign-off of top-route-f
+slew at the tile inputs     184 tile inputs over 320 ps, up to 560.9 ps,      patch stage of top-route-h
+                            which the tiles' views carry no limit for, so
+                            neither the flow nor sign-off sees them
+tile views                  hold through a tile's clock-to-output arc reads   ``make view-compare`` on
+                            up to 28.9 ps kinder than flat timing, which      top-route-f
+                            is what hold at the top rests on
 SRAM model                  timing rests on the kit's typical-only            every run
                             ``fakeram_256x128`` view with a 10% derate, so
                             bank paths are estimates, and the macro has no
                             layout, so its cells are empty in the GDS
-LVS                         traces metal to the pins of every macro and       sign-off of top-route-f
+LVS                         traces metal to the pins of every macro and       sign-off of top-route-h
                             does not check inside the tiles
-rebuild                     top-route-f was built in stages from several      top-route-f
-                            commits, and a rebuild from the committed flow
-                            would route differently; none has been run
-mutants without a test      three in the tile and five at the top, with the   sign-off of both levels
-                            bars passed (93.3% and 86.7%)
+release                     no run from a clean checkout has been made;       .
+                            top-route-h was built stage by stage with every
+                            stage's inputs equal in content to 44b8f9c
+mutants without a test      the tile's two survivors are equivalent at its    sign-off of both levels
+                            ports (specification, Pipeline)
 own checks                  the scan shift simulation carries no timing, and  ``make scan-sim-top``,
                             the four-state check covers one reset sequence    ``make xcheck``
 ==========================  ================================================  ==========================

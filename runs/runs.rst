@@ -280,15 +280,15 @@ DRC is the detailed router's violation count.
      - not read
    * - top-route-h
      - top
-     - af82d4d to placement, 88a171b tree on; tile of ddcbcc7
-     - detailed route; ECO stage running
-     - +17.7 at global route; -68.9 in flat timing of the detailed route
-     - not read
-     - -6.6 at global route; -16.6 in flat timing of the detailed route
+     - af82d4d to placement, 88a171b tree on, 44b8f9c for every stage's inputs; tile of ddcbcc7
+     - sign-off, SIGNOFF PASS
+     - +6.3 (sign-off); +4.9 in flat timing
      - 0
-     - 0 router
-     - not read
-     - not read
+     - +4.1 (sign-off); +2.7 in flat timing
+     - 0
+     - 0 router, 0 judged DRC markers
+     - 163,168
+     - 149,490
 
 Records
 -------

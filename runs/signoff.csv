@@ -12,17 +12,19 @@ smu_tile,setup_slack_ns,0.016121
 smu_tile,synth_cells,19713
 smu_tile,timed_endpoints,7672
 smu_tile,wire_length_um,69960.4
-smu_top,bench_keypoint_cycles,25
-smu_top,cell_area_um2,19955.7
+smu_top,bench_frame_keypoint_cycles,24
+smu_top,bench_frame_latency_us,4.83
+smu_top,bench_keypoint_cycles,24
+smu_top,cell_area_um2,20409.1
 smu_top,core_area_um2,149490
 smu_top,die_area_um2,151165
 smu_top,excepted_endpoints,3064
 smu_top,exceptions,14
-smu_top,hold_slack_ns,-0.003924
+smu_top,hold_slack_ns,0.004143
 smu_top,max_delays_ns,0.938
 smu_top,period_ns,0.938
-smu_top,power_mw,194.992
-smu_top,setup_slack_ns,-0.006736
+smu_top,power_mw,201.109
+smu_top,setup_slack_ns,0.006281
 smu_top,synth_cells,141366
 smu_top,timed_endpoints,70676
-smu_top,wire_length_um,1.25681e+06
+smu_top,wire_length_um,1.25957e+06
