@@ -80,7 +80,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make view-compare` | slack through every tile pin with the tiles flat and through their views, at SS and FF, against the views' tolerance |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone with an empty HOME at cfc9ab2 in 24 minutes on this machine (rc 0, 1,454 s), with the top's tree stage running beside it; later commits change the tree and ECO stages, which CI does not run, the pending list and records.
+`bash .ci/run` passed from a fresh clone with an empty HOME at 44b8f9c (rc 0, 1,297 s on this machine), beside the top's sign-off; later commits change only documents, records and the hand-off manifest. `make handoff` on this build wrote 18 files with both verdicts PASS (`views/MANIFEST`).
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
