@@ -25,6 +25,13 @@ def row(values):
     return ", ".join(f"{value:.5f}" for value in values)
 
 
+def at_load(loads, values, load):
+    """Reads values at a load by linear interpolation, extending the end segments beyond the loads."""
+    segment = next((index for index in range(1, len(loads) - 1) if load < loads[index]), len(loads) - 1)
+    low, high = loads[segment - 1], loads[segment]
+    return values[segment - 1] + (values[segment] - values[segment - 1]) * (load - low) / (high - low)
+
+
 def table(indent, name, template, first, second, rows):
     lines = [f"{indent}{name}({template}) {{", f'{indent}  index_1("{first}");', f'{indent}  index_2("{second}");']
     joined = f'", \\\n{indent}         "'.join(row(values) for values in rows)
@@ -46,6 +53,10 @@ def main():
     for line in (arguments.sweep / "capacitance.tsv").read_text().splitlines():
         port, low, high = line.split("\t")
         ranges[port] = (float(low), float(high))
+    early = {}
+    for line in (arguments.sweep / "early.tsv").read_text().splitlines():
+        clock, load, port, edge, arrival, slew = line.split("\t")
+        early[(port, edge, clock, f"{float(load):.5f}")] = (float(arrival), float(slew))
     margins = {}
     for line in (arguments.sweep / "checks.tsv").read_text().splitlines():
         clock, data, port, edge, check, value = line.split("\t")
@@ -81,6 +92,12 @@ def main():
     output = []
     used = set()
     used_ranges = set()
+    early_pins = set()
+    capped = [0, 0]
+    late = {}
+    timing_indent = None
+    related = None
+    output_capacitance = None
     pin = None
     check_type = None
     line = 0
@@ -90,6 +107,45 @@ def main():
             pin = PIN.match(text).group(1)
         if TYPE.match(text):
             check_type = TYPE.match(text).group(1)
+            late = {}
+        if text.strip().startswith("capacitance :") and base[line - 1].strip() == "direction : output;":
+            output_capacitance = float(NUMBER.search(text).group(0))
+        if text.strip() == "timing() {":
+            timing_indent = text[:len(text) - len(text.lstrip())]
+        if text.strip().startswith("related_pin :"):
+            related = text
+        if check_type == "rising_edge" and text == f"{timing_indent}}}":
+            if len(late) != 4:
+                sys.exit(f"VIEW FAIL the arc from clk to {pin} has {len(late)} delay tables, not 4")
+            # OpenSTA takes every arc between two pins that share type and condition for the first of them,
+            # so the early arc gets an sdf_cond of its own. Its late analysis then takes the larger of the
+            # two arcs, and the larger slew, so the early values are held at the late arc's.
+            indent = timing_indent
+            output.extend([text, f"{indent}timing() {{", related, f"{indent}  timing_type : rising_edge;", f'{indent}  sdf_cond : "early";'])
+            for name, (arc_loads, rows) in late.items():
+                edge = "rise" if "rise" in name else "fall"
+                measure = 0 if name.startswith("cell_") else 1
+                loads = [float(load) for load in arc_loads.split(",")]
+                values = []
+                for clock, late_row in zip(clock_slews, rows):
+                    keys = [(pin, edge, clock, f"{load:.5f}") for load in loads]
+                    missing = [key for key in keys if key not in early]
+                    if missing:
+                        sys.exit(f"VIEW FAIL no early path to a {edge} at {pin} at {missing[0][3]} fF in the sweep")
+                    # The top adds the pin's capacitance to its net, while the sweep's arrivals already hold
+                    # the port's wire, so each value is read at its load less that capacitance.
+                    swept = [early[key][measure] for key in keys]
+                    measured = [at_load(loads, swept, load - output_capacitance) for load in loads]
+                    capped[measure] += sum(value > bound for value, bound in zip(measured, late_row))
+                    values.append([min(value, bound) for value, bound in zip(measured, late_row)])
+                output.extend(table(indent + "  ", name, "delay_template", clock_index, arc_loads, values))
+                output.append(f"{indent}  }}")
+            output.append(text)
+            early_pins.add(pin)
+            late = {}
+            check_type = None
+            line += 1
+            continue
         check = CHECK.match(text)
         delay = DELAY.match(text)
         if pin in ranges and text.strip().startswith("capacitance :") and base[line - 1].strip() == "direction : input;" \
@@ -121,6 +177,8 @@ def main():
             arc_loads = row(numbers(base[line + 1], INDEX))
             rows = [numbers(models[clock][line + 2], VALUES) for clock in clock_slews]
             output.extend(table(delay.group(1), delay.group(2), "delay_template", clock_index, arc_loads, rows))
+            if check_type == "rising_edge":
+                late[delay.group(2)] = (arc_loads, rows)
             line += 3
             continue
         else:
@@ -132,8 +190,12 @@ def main():
     extra = sorted({key[:3] for key in margins} - {key[:3] for key in used})
     if extra:
         sys.exit(f"VIEW FAIL the sweep has checks that the model lacks, first {extra[0]}")
+    extra = sorted({key[0] for key in early} - early_pins)
+    if extra:
+        sys.exit(f"VIEW FAIL the sweep has early paths to outputs that have no late arc, first {extra[0]}")
     arguments.output.write_text("\n".join(output))
-    print(f"view: {len(used) // len(input_slews) // len(clock_slews)} check tables from {len(margins)} margins, {arguments.output}")
+    print(f"view: {len(used) // len(input_slews) // len(clock_slews)} check tables from {len(margins)} margins, "
+          f"{len(early_pins)} early arcs ({capped[0]} delays and {capped[1]} slews held at the late arc's), {arguments.output}")
 
 
 if __name__ == "__main__":

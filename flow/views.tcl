@@ -117,3 +117,33 @@ foreach clock_slew $clock_slews {
   }
 }
 close $checks
+
+# The early clock to output is measured at each port on the late tables' loads, without derates as
+# write_timing_model measures the late one, since the top derates both arcs. A load that is set after
+# the parasitics is timed on the old one until they are read again.
+set file [open $sweep/model_[lindex $clock_slews 0].lib]
+regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} [read $file] -> loads
+close $file
+unset_timing_derate
+set early [open $sweep/early.tsv w]
+foreach load [split $loads ,] {
+  set_load $load [all_outputs]
+  if {$source_db eq "final"} {
+    read_spef $build/${design}_$corners.spef
+  } else {
+    estimate_parasitics -placement
+  }
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    foreach port [all_outputs] {
+      foreach edge {rise fall} {
+        set end [lindex [find_timing_paths -path_delay min -${edge}_to $port -group_path_count 1] 0]
+        if {$end eq ""} continue
+        set arrival [sta::time_sta_ui [[$end path] arrival]]
+        set slew [get_property $port slew_min_$edge]
+        puts $early [join [list $clock_slew [string trim $load] [get_full_name $port] $edge [format %.5f $arrival] [format %.5f $slew]] \t]
+      }
+    }
+  }
+}
+close $early
