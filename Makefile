@@ -47,7 +47,7 @@ signoff-top: signoff-tile top-final top-gds top-views
 	signoff run signoff/smu_top.toml --out $(SIGNOFF_OUT)/smu_top -j $(SIGNOFF_CORES)
 
 signoff-own: signoff-top
-	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault view-compare view-compare-fault
+	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault view-compare view-compare-fault view-arcs view-arcs-fault
 
 clean:
 	rm -rf build/flow build/ci build/signoff build/handoff
@@ -271,6 +271,51 @@ view-compare-fault:
 	! $(PYTHON) flow/view_compare.py $(COMPARE_OUT)/fault --kinder $(VIEW_KINDER) --harsher $(VIEW_HARSHER) \
 		--text $(COMPARE_OUT)/fault/view_compare.txt > $(COMPARE_OUT)/fault/compare.log
 	grep "^op_\* setup at SS: u_tile[0-7]/op_data\[84\] is [0-9.]* ps kinder in the view" $(COMPARE_OUT)/fault/compare.log
+
+# tile views against the tile's own flat timing: clock to output at every output, early and late, at two
+# clock slews and two loads, with the tile as its netlist and SPEF and again placed alone as its view;
+# CORNER in a path stands for ss, ff or tt
+ARCS_VIEWS ?= $(FLOW_OUT)/tile/smu_tile_CORNER.lib
+ARCS_NETLIST ?= $(FLOW_OUT)/tile/final.v
+ARCS_SPEF ?= $(FLOW_OUT)/tile/smu_tile_CORNER.spef
+ARCS_OUT ?= build/view_arcs
+ARCS_KINDER ?= 1.0
+ARCS_HARSHER ?= 2.0
+ARCS_LATE_HARSHER ?= 15.0
+ARCS_LIMITS = --kinder $(ARCS_KINDER) --harsher $(ARCS_HARSHER) --late-harsher $(ARCS_LATE_HARSHER)
+
+# $(call arcs_sta,OUT,MODES,VIEWS): one sta session for each corner and timing mode
+define arcs_sta
+	@mkdir -p $1
+	@for corner in ss ff tt; do \
+		for mode in $2; do \
+			echo "view arcs: $$corner $$mode"; \
+			name=$${corner}_$$mode; \
+			rm -f $1/$$name.tsv; \
+			ARCS_CORNER=$$corner ARCS_MODE=$$mode ARCS_OUT=$1/$$name.tsv ARCS_NETLIST=$(ARCS_NETLIST) \
+			ARCS_SPEF=$(subst CORNER,$$corner,$(ARCS_SPEF)) ARCS_VIEW=$(subst CORNER,$$corner,$3) \
+			sta -no_init -no_splash -threads 4 -exit flow/view_arcs.tcl > $1/$$name.log 2>&1 \
+				|| { tail -20 $1/$$name.log; echo "VIEW ARCS FAIL sta stopped at $$name, see $1/$$name.log"; exit 1; }; \
+		done; \
+	done
+endef
+
+.PHONY: view-arcs view-arcs-fault
+
+view-arcs:
+	$(call arcs_sta,$(ARCS_OUT),flat view,$(ARCS_VIEWS))
+	$(PYTHON) flow/view_arcs.py $(ARCS_OUT) $(ARCS_LIMITS) --text $(ARCS_OUT)/view_arcs.txt
+
+# the comparison must refuse views whose early arcs are 30 ps too slow; it reuses the flat timing of view-arcs
+view-arcs-fault:
+	@mkdir -p $(ARCS_OUT)/fault
+	cp $(ARCS_OUT)/*_flat.tsv $(ARCS_OUT)/fault/
+	for corner in ss ff tt; do \
+		$(PYTHON) tests/cases/view_fault_early.py $(subst CORNER,$$corner,$(ARCS_VIEWS)) $(ARCS_OUT)/fault/smu_tile_$$corner.lib || exit 1; \
+	done
+	$(call arcs_sta,$(ARCS_OUT)/fault,view,$(ARCS_OUT)/fault/smu_tile_CORNER.lib)
+	! $(PYTHON) flow/view_arcs.py $(ARCS_OUT)/fault $(ARCS_LIMITS) --text $(ARCS_OUT)/fault/view_arcs.txt > $(ARCS_OUT)/fault/arcs.log
+	grep "^SS early: [^ ]* [a-z]* at [0-9]* ps and [0-9]* fF is [0-9.]* ps kinder in the view" $(ARCS_OUT)/fault/arcs.log
 
 # targets that signoff does not measure: SLVT share per level and in all, tile utilization, tile channels
 .PHONY: targets targets-fault
