@@ -493,11 +493,31 @@ that edge of the input to the tile's registers, with the tile's 5% derates
 (data late and clock early for setup, the reverse for hold). Each check is
 a table of the slew at ``clk`` (5, 20, 40 and 80 ps) and the slew at the
 input (5, 20, 50, 100, 200 and 320 ps), so the top reads it at the slews
-of its own route. Clock-to-output arcs and the clock-tree path arcs come
-from ``write_timing_model`` without derates, and the top derates them as
-its own cells. Each input pin carries its extracted load as a range, so
-the top clocks the tile through the smaller load for setup and the larger
-for hold.
+of its own route. The late clock-to-output arcs and the clock-tree path
+arcs come from ``write_timing_model`` without derates, and the top
+derates them as its own cells. Each input pin carries its extracted load
+as a range, so the top clocks the tile through the smaller load for setup
+and the larger for hold.
+
+Every output also has an early clock-to-output arc, which the top reads
+for hold. It is measured in the same session from the tile's shortest
+path to the port, without derates, on the late arc's clock slews and on
+its loads (1.44 to 92.16 fF). The load is set on the port and the SPEF
+read again before each measurement, because OpenSTA times a load that is
+set after the parasitics on the old one. The top adds the output pin's
+capacitance to its net, and the measured arrival already contains the
+port's wire, so each early value is read off the sweep at its load less
+that capacitance.
+
+OpenSTA maps arcs that join the same pins with the same type and
+condition onto the first of them, so two plain ``rising_edge`` arcs
+would both time as the late one. The early arc therefore carries
+``sdf_cond : "early"``, which makes it an arc of its own. With two such
+arcs between a pin pair, the early analysis takes the smaller delay and
+slew and the late analysis the larger. Every early value is held at or
+below the late arc's, so late analysis reads the late arc alone. The
+measured slews exceed the late arc's at most points, and the early arc
+takes the late arc's slews there.
 
 ``make view-compare`` times the top on sign-off's netlists and parasitics
 at SS and FF, once with every tile as its netlist and SPEF and once
@@ -505,10 +525,15 @@ through the views, and compares the slack through every tile pin: the
 scan ports in shift mode, the others in function mode. A view may read at
 most 1.0 ps more slack than flat timing and at most 5.0 ps less.
 
-A clock-to-output arc has one table for early and late paths, and
-``write_timing_model`` fills it from the late path. The top therefore
-reads hold on ``res_*`` and ``scan_out`` later than flat timing does, and
-the comparison lists those pins as misses.
+``make view-arcs`` checks the clock-to-output arcs on the tile alone at
+SS, FF and TT. It reports the earliest and latest arrival at every output
+at clock slews of 20 and 50 ps and loads of 3 and 17 fF, once with the
+tile as its netlist and SPEF and once with the view placed in a wrapper,
+both under the function constraints with ``scan_en`` free. A view may
+read an arrival at most 1.0 ps kinder than flat timing. An early arrival
+may read at most 2.0 ps harsher and a late one at most 15.0 ps harsher,
+because the late arcs of ``write_timing_model`` already read up to
+12.6 ps later than flat timing at SS.
 
 Resets
 ------

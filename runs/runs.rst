@@ -305,3 +305,7 @@ Records
 ``views.rst``
    the tile's timing views against flat timing of top-route-f, their
    causes and the views written since.
+
+``view_arcs.rst``
+   the early clock-to-output arcs of the tile's views, checked at tile
+   level, and the trace of ``scan_in[1]`` setup.

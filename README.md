@@ -46,7 +46,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
 - top-route-h is the top built from an empty top folder, synthesis to placement at af82d4d and the tree stage on at 88a171b (the later commits change only the ECO stage and records), with the tile of the same flow (a build of an empty folder at ddcbcc7, whose tile stages af82d4d leaves unchanged in content). Its tree put the groups at 551.2 to 576.8 ps at SS on estimates and the tiles at 551.3 to 570.0 ps, with 2,825 delay buffers and 9,375 hold buffers; global routing ended with no overflow, setup +17.7 ps and hold -6.6 ps (1,354 hold buffers). Detailed routing ended with no violation (82 minutes). Flat timing of that route, before the ECO stage, puts the clock through the hierarchy at 77.8 ps at SS and 79.9 ps at FF, within the 100 ps target, but the crossbar misses setup into four tiles (worst -49.2 ps into `u_tile1` from `u_bank6`; -68.9 ps on a crossbar select register into `u_tile3`), where global routing had read +17.7 ps; the cause of that move is not yet read. Hold buffers after detailed route: 10,544 (11,755 on top-route-f at the same point), none on the crossbar. The ECO stage's first repair read setup -65.1 ps and hold -56.9 ps through the tiles' views and changed 4,992 cells; its whole route was running when this was written. A build folder that survives lets `make` go on from the detailed route, and the tile's ECO stage, whose script changed after the tile was built, runs again there first (`runs/top.rst`).
-- The tile's timing views (ddcbcc7) are timed on parasitics read back from SPEF, with no port drivers, and their checks are measured with the tile's derates over clock-pin slews of 5 to 80 ps and input slews of 5 to 320 ps. `make view-compare` on top-route-f still fails (52 pins): the operand, temperature and reset inputs read at most 2.3 ps kinder than flat timing on setup and never kinder on hold, but hold on the outputs (`res_*`, `scan_out`) reads up to 28.9 ps kinder and `scan_in` setup up to 28.7 ps kinder, because a clock-to-output arc has one table, which `write_timing_model` fills from the late path (`runs/views.rst`). On the old views `u_tile3/op_data[84]` read -6.7 ps where flat timing reads -23.0 ps; the new views read -21.8 ps.
+- The tile's timing views (ddcbcc7) are timed on parasitics read back from SPEF, with no port drivers, and their checks are measured with the tile's derates over clock-pin slews of 5 to 80 ps and input slews of 5 to 320 ps. `make view-compare` on top-route-f still fails (52 pins): the operand, temperature and reset inputs read at most 2.3 ps kinder than flat timing on setup and never kinder on hold, but hold on the outputs (`res_*`, `scan_out`) reads up to 28.9 ps kinder and `scan_in` setup up to 28.7 ps kinder, because a clock-to-output arc has one table, which `write_timing_model` fills from the late path (`runs/views.rst`). On the old views `u_tile3/op_data[84]` read -6.7 ps where flat timing reads -23.0 ps; the new views read -21.8 ps. Every output now also has an early clock-to-output arc, measured from the tile's shortest paths. Timed alone against its own flat timing, the tile's early arrivals read at most 0.3 ps harsher and never kinder at SS, FF and TT (they read up to 27.5 ps kinder before), and the late arcs are unchanged (`make view-arcs`, `runs/view_arcs.rst`). The top's comparison has not been run on these views, and the `scan_in[1]` setup figure was not traced to the view, which times that pin as the tile does alone; the top's flat session that would settle it was not run.
 - The tree stage (3312755) splits leaves over 55 ps of slew, moves late leaves only to drivers with fewer than ten loads and 40 fF, and takes delay buffers off late tiles. The placement estimates that it balances on put the registers 18 to 47 ps late and the tiles' clock pins 26 to 50 ps late against the route (top-route-f), so the ECO stage's first round sizes slow clock drivers and balances the groups again on the extracted route. On top-route-g the tree came within 17 ps at an insertion delay near 590 ps, with 2,629 delay buffers (`runs/top.rst`).
 - The ECO stage (948061b, 0569cdb) repairs and routes in rounds until the extracted route meets, two rounds at the top, each a whole route from the guides: an incremental route of 697 repaired tile cells stopped on DRT-1231. It has run on the tile (nothing to repair) and its repair session on top-route-f's route, not yet a whole round at the top.
 - top-route-g was stopped in global route: its hold repair at a 12 ps margin had not ended after 85 minutes. The margin is back at 4 ps (af82d4d).
@@ -77,6 +77,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make targets` | SLVT share per level and in all, tile utilization, tile channels |
 | `make flat-timing` | flat timing of both levels with the crossbar table and the skew through the hierarchy, from sign-off's netlists and parasitics and the routed databases |
 | `make view-compare` | slack through every tile pin with the tiles flat and through their views, at SS and FF, against the views' tolerance |
+| `make view-arcs` | earliest and latest arrival at every tile output with the tile flat and through its view alone, at SS, FF and TT |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
 `bash .ci/run` passed from a fresh clone with an empty HOME at cfc9ab2 in 24 minutes on this machine (rc 0, 1,454 s), with the top's tree stage running beside it; later commits change the tree and ECO stages, which CI does not run, the pending list and records.
