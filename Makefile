@@ -36,15 +36,17 @@ ci: model-test ci-tile-gpl tile-early-views signoff-function floorplan-check
 # the whole sign-off: both levels from the RTL to GDS, signoff on the tile and then the top, and the
 # project's own checks on the routed databases
 SIGNOFF_OUT := build/signoff
+# SIGNOFF_FLAGS=--release makes each level's sign-off run the release run, which allows nothing open
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-own
 signoff: signoff-tile signoff-top signoff-own
 
 signoff-tile: tile-final tile-gds tile-views
-	signoff run signoff/smu_tile.toml --out $(SIGNOFF_OUT)/smu_tile -j $(SIGNOFF_CORES)
+	signoff run signoff/smu_tile.toml --out $(SIGNOFF_OUT)/smu_tile -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile top-final top-gds top-views
-	signoff run signoff/smu_top.toml --out $(SIGNOFF_OUT)/smu_top -j $(SIGNOFF_CORES)
+	signoff run signoff/smu_top.toml --out $(SIGNOFF_OUT)/smu_top -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-own: signoff-top
 	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault view-compare view-compare-fault view-arcs view-arcs-fault

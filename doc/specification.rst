@@ -499,6 +499,14 @@ derates them as its own cells. Each input pin carries its extracted load
 as a range, so the top clocks the tile through the smaller load for setup
 and the larger for hold.
 
+Each input pin also carries a ``max_transition`` equal to the last slew
+of its tables: 320 ps on the data, reset, configuration and scan inputs,
+80 ps on ``clk``. The tables hold no slew beyond those, and 320 ps is the
+cells' own limit inside the tile, so the top's repair and sign-off hold
+every net into a tile to slews at which the view was measured. Without
+the limit the top's patch stage of top-route-h counted 184 tile inputs
+driven at more than 320 ps, up to 560.9 ps, on long crossbar nets.
+
 Every output also has an early clock-to-output arc, which the top reads
 for hold. It is measured in the same session from the tile's shortest
 path to the port, without derates, on the late arc's clock slews and on

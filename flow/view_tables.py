@@ -151,9 +151,14 @@ def main():
         if pin in ranges and text.strip().startswith("capacitance :") and base[line - 1].strip() == "direction : input;" \
                 or pin == "clk" and text.strip().startswith("capacitance :") and base[line - 1].strip() == "clock : true;":
             low, high = ranges[pin]
+            indent = text[:len(text) - len(text.lstrip())]
             output.append(text)
-            output.append(f"{text[:len(text) - len(text.lstrip())]}rise_capacitance_range ({low:.4f}, {high:.4f});")
-            output.append(f"{text[:len(text) - len(text.lstrip())]}fall_capacitance_range ({low:.4f}, {high:.4f});")
+            output.append(f"{indent}rise_capacitance_range ({low:.4f}, {high:.4f});")
+            output.append(f"{indent}fall_capacitance_range ({low:.4f}, {high:.4f});")
+            # The tables hold slews up to the last of their index, so a pin's slew limit is that slew: the top's
+            # repair and sign-off then hold the nets into the tile to what the view was measured at.
+            limit = clock_slews[-1] if pin == "clk" else input_slews[-1]
+            output.append(f"{indent}max_transition : {limit};")
             used_ranges.add(pin)
         elif text == "  lu_table_template(template_1) {":
             output.extend(templates)

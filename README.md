@@ -49,9 +49,9 @@ Open:
 
 - The release run (`make signoff` from a fresh clone with an empty build folder, then `signoff run --release`) has not been made. Its stages and both sign-off runs take about eight hours on this machine (the top's ECO and patch stages alone about 3.3 hours), longer than one working session, and the build resumes by stage.
 - Hold margins are small: flat timing reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +4.1 ps.
-- The top drives 184 tile inputs at more than 320 ps of slew, up to 560.9 ps, on the crossbar's long nets (patch stage of top-route-h). The tiles' views carry no slew limit, so neither the flow's repair nor sign-off, which times the tiles through their views, sees this. The tiles' first buffers are held to 320 ps in their own library. The fix is a slew limit on the views' inputs, which changes every top stage.
-- `make view-compare` still fails on top-route-h (51 misses): hold on the tiles' outputs reads up to 28.9 ps kinder through the views than flat, because a clock-to-output arc has one table filled from the late path. Early clock-to-output arcs beside the late ones close this on the tile alone (at most 0.3 ps harsher than flat, on a branch not yet in this build, since it changes every top stage). Flat timing, which reads the tiles' netlists, is the check that hold at the top rests on.
-- The crossbar path into the tiles carries four or five of the tile's own hold buffers at each operand input (about 120 ps at SS on `u_tile1/op_data[27]`), which its 0 ps minimum input delay asks for. A budget from the bank read register's minimum clock-to-output would give that time back to the crossbar.
+- top-route-h drives 184 tile inputs at more than 320 ps of slew, up to 560.9 ps, on the crossbar's long nets (its patch stage's count), because its tiles' views carried no slew limit, so neither the flow's repair nor sign-off, which times the tiles through their views, saw it. From 81a24c2 on, every input pin of the views carries `max_transition` at the last slew of its tables (320 ps; 80 ps on `clk`). No top has been built on these views yet: the release run is the first.
+- `make view-compare` fails on top-route-h (51 misses): hold on the tiles' outputs reads up to 28.9 ps kinder through the views than flat, because a clock-to-output arc had one table, filled from the late path. The views have had early clock-to-output arcs beside the late ones since 81a24c2, which read at most 0.3 ps harsher than flat on the tile alone (`make view-arcs`, `runs/view_arcs.rst`); the comparison at the top waits for a top built on them. Flat timing, which reads the tiles' netlists, is the check that hold at the top rests on.
+- The crossbar path into the tiles carries three to five of the tile's own hold buffers at each operand input (about 120 ps at SS on `u_tile1/op_data[27]`), which its 0 ps minimum input delay asks for. Flat timing of top-route-h at FF reads the worst crossbar hold path (`u_bank4/rdata[80]` into `u_tile6`) with the bank's clock 71 ps ahead of the tile register's after pessimism removal: without those buffers (about 40 ps at FF) it would keep about 12 ps. A minimum input delay budget above about 10 ps would therefore move the buffers to the top, not remove them, so the budget stays at 0 ps.
 - Hold buffers: 14,195 in the routed top, 6,535 of them on scan paths and 1,118 on stream inputs (`make hold-classes`). The ECO stage's hold repair after its clock balance added 3,618, mostly on scan inputs.
 - The workload's stream offer keeps both streams ahead of the core; the frame run's map is sent as fast as the core takes it, not at the camera's pace.
 - Mutants: the tile's two survivors are equivalent for every input that the walker can send (specification, Pipeline). Temperature bits 4 to 7 are set by no case.
