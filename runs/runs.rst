@@ -309,3 +309,7 @@ Records
 ``view_arcs.rst``
    the early clock-to-output arcs of the tile's views, checked at tile
    level, and the trace of ``scan_in[1]`` setup.
+
+``view_limits.rst``
+   the slew limits on the tile views' inputs, and top-route-h timed
+   through them.
