@@ -296,12 +296,14 @@ lists them too.
 ==========================  ================================================  ==========================
 item                        figure                                            run
 ==========================  ================================================  ==========================
-slew at the tile inputs     184 tile inputs over 320 ps, up to 560.9 ps,      patch stage of top-route-h
-                            which the tiles' views carry no limit for, so
-                            neither the flow nor sign-off sees them
+slew at the tile inputs     184 tile inputs over 320 ps, up to 560.9 ps, on   patch stage of
+                            top-route-h, whose views had no slew limit; the   top-route-h,
+                            views carry 320 ps on their inputs from edc2f10,  ``runs/view_limits.rst``
+                            and no top is built on them yet
 tile views                  hold through a tile's clock-to-output arc reads   ``make view-compare`` on
-                            up to 28.9 ps kinder than flat timing, which      top-route-f
-                            is what hold at the top rests on
+                            up to 28.9 ps kinder than flat timing on          top-route-h,
+                            top-route-h; the views' early arcs (81a24c2)      ``make view-arcs``
+                            read at most 0.3 ps harsher on the tile alone
 SRAM model                  timing rests on the kit's typical-only            every run
                             ``fakeram_256x128`` view with a 10% derate, so
                             bank paths are estimates, and the macro has no
