@@ -80,7 +80,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make view-compare` | slack through every tile pin with the tiles flat and through their views, at SS and FF, against the views' tolerance |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone with an empty HOME at 44b8f9c (rc 0, 1,297 s on this machine), beside the top's sign-off; later commits change only documents, records and the hand-off manifest. `make handoff` on this build wrote 18 files with both verdicts PASS (`views/MANIFEST`).
+`bash .ci/run` passed from a fresh clone with an empty HOME at 7e4a714 (rc 0, 1,274 s on this machine), beside the release build's ECO stage. `make handoff` on top-route-h wrote 18 files with both verdicts PASS (`views/MANIFEST`, written before the views gained early arcs and slew limits; the release build writes it again).
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
