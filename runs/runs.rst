@@ -289,6 +289,17 @@ DRC is the detailed router's violation count.
      - 0 router, 0 judged DRC markers
      - 163,168
      - 149,490
+   * - release-1.0
+     - top
+     - edc2f10 from a fresh clone and an empty build folder; tile repeats top-route-h's byte for byte
+     - patch stage (running when recorded)
+     - +8.0 (ECO round 2, routed)
+     - not read
+     - -43.4 (ECO round 2, routed; 216 endpoints, repair under way)
+     - 0
+     - 0 router (detailed and ECO route)
+     - not read
+     - 149,490
 
 Records
 -------
