@@ -295,7 +295,7 @@ DRC is the detailed router's violation count.
      - patch stage (running when recorded)
      - +8.0 (ECO round 2, routed)
      - not read
-     - -43.4 (ECO round 2, routed; 216 endpoints, repair under way)
+     - -43.4 at the worst corner (ECO round 2, routed; 216 endpoints, repair under way)
      - 0
      - 0 router (detailed and ECO route)
      - not read
