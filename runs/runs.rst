@@ -293,9 +293,9 @@ DRC is the detailed router's violation count.
      - top
      - edc2f10 from a fresh clone and an empty build folder; tile repeats top-route-h's byte for byte
      - patch stage (running when recorded)
-     - +8.0 (ECO round 2, routed)
+     - +7.5 (patch pass 2, routed)
      - not read
-     - -43.4 at the worst corner (ECO round 2, routed; 216 endpoints, repair under way)
+     - -0.2 at the worst corner (patch pass 2, routed; -43.4 after the ECO stage)
      - 0
      - 0 router (detailed and ECO route)
      - not read

@@ -47,7 +47,7 @@ top-route-h was built stage by stage: synthesis to placement at af82d4d, the tre
 
 Open:
 
-- Release 1.0 is being built: a fresh clone of edc2f10 with an empty build folder runs `make -j2 signoff SIGNOFF_FLAGS=--release` (each level's sign-off as its release run), the first top on the views with early arcs and input slew limits. The tile repeated top-route-h's tile byte for byte and passed its release sign-off (`SIGNOFF PASS`, 28 checks; `lock` not applicable in the clone's folder). The top had reached its patch stage at this writing: global route with no overflow, setup +18.9 ps and hold -1.6 ps, detailed route 0 violations in 70 minutes; the ECO stage's whole route (0 violations) read setup +8.0 ps and hold -43.4 ps on 216 endpoints in the merge and crossbar, which the patch stage was repairing (401 hold buffers in its first pass), and one tile input at 329.9 ps of slew against 184 up to 560.9 ps on top-route-h (`runs/top.rst`). Its stages and both sign-off runs take about eight hours on this machine, longer than one working session, and the build resumes by stage. Until it ends, the top's figures above are top-route-h's.
+- Release 1.0 is being built: a fresh clone of edc2f10 with an empty build folder runs `make -j2 signoff SIGNOFF_FLAGS=--release` (each level's sign-off as its release run), the first top on the views with early arcs and input slew limits. The tile repeated top-route-h's tile byte for byte and passed its release sign-off (`SIGNOFF PASS`, 28 checks; `lock` not applicable in the clone's folder). The top had reached its patch stage at this writing: global route with no overflow, setup +18.9 ps and hold -1.6 ps, detailed route 0 violations in 70 minutes; the ECO stage's whole route (0 violations) read setup +8.0 ps and hold -43.4 ps on 216 endpoints in the merge and crossbar, which the patch stage's first pass repaired with 401 hold buffers to setup +7.5 ps, hold -0.2 ps and no slew, load or fanout miss on the route (no tile input over 320 ps, worst 294.8 ps, against 184 up to 560.9 ps on top-route-h); its second pass was routing 13 nets at this writing (`runs/top.rst`). Its stages and both sign-off runs take about eight hours on this machine, longer than one working session, and the build resumes by stage. Until it ends, the top's figures above are top-route-h's.
 - Hold margins are small: flat timing reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +4.1 ps.
 - top-route-h drives 184 tile inputs at more than 320 ps of slew, up to 560.9 ps, on the crossbar's long nets (its patch stage's count), because its tiles' views carried no slew limit, so neither the flow's repair nor sign-off, which times the tiles through their views, saw it. From 81a24c2 on, every input pin of the views carries `max_transition` at the last slew of its tables (320 ps; 80 ps on `clk`). No top has been built on these views yet: the release run is the first.
 - `make view-compare` fails on top-route-h (51 misses): hold on the tiles' outputs reads up to 28.9 ps kinder through the views than flat, because a clock-to-output arc had one table, filled from the late path. The views have had early clock-to-output arcs beside the late ones since 81a24c2, which read at most 0.3 ps harsher than flat on the tile alone (`make view-arcs`, `runs/view_arcs.rst`); the comparison at the top waits for a top built on them. Flat timing, which reads the tiles' netlists, is the check that hold at the top rests on.
