@@ -3,15 +3,17 @@
 # and pins, so no wire moves. top-route-h's patch left place10895/Y at 320.3 ps against 320. Setup
 # paths within a margin are treated the same way.
 source [file dirname [info script]]/load.tcl
-read_db $build/patch.odb
+# the top's clock pin stage (flow/eco_clocks.tcl) stands between its patch and this stage
+set source [expr {$level eq "top" ? "clocks" : "patch"}]
+read_db $build/$source.odb
 set block [ord::get_db_block]
 
 # extracted parasitics and the function constraints, as in the ECO stage
 set ::clock_tree_built 1
 source $flow/stage_setup.tcl
 set_propagated_clock [all_clocks]
-exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=patch openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner $corners { read_spef -corner $corner $build/patch.spef }
+exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=$source openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners { read_spef -corner $corner $build/$source.spef }
 read_sdc $root/constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
@@ -29,7 +31,7 @@ puts [format "swap: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, load or fanout
 set setup_margin 3.0
 if {![llength $misses] && [sta::worst_slack -max] >= $setup_margin} {
   puts "swap: nothing to swap"
-  file copy -force $build/patch.odb $build/swap.odb
+  file copy -force $build/$source.odb $build/swap.odb
   file mtime $build/swap.odb [clock seconds]
   exit
 }
