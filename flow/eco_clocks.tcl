@@ -11,19 +11,16 @@ set block [ord::get_db_block]
 set limit 55.0
 
 # extracted parasitics and the function constraints, as in the ECO stage
-proc time_route {source} {
-  global build flow level root design corners
-  set ::clock_tree_built 1
-  source $flow/stage_setup.tcl
-  set_propagated_clock [all_clocks]
-  exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=$source openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner $corners { read_spef -corner $corner $build/$source.spef }
-  read_sdc $root/constraints/${design}_func.sdc
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-  set_propagated_clock [all_clocks]
-}
+set ::clock_tree_built 1
+source $flow/stage_setup.tcl
+set_propagated_clock [all_clocks]
+exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=patch openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners { read_spef -corner $corner $build/patch.spef }
+read_sdc $root/constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 # register clock pins over the limit, and the leaf drivers of their nets
 proc clock_pins {label} {
@@ -58,7 +55,6 @@ proc clock_pins {label} {
   return $over
 }
 
-time_route patch
 set over [clock_pins patch.odb]
 puts [format "clocks: patch.odb, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 if {![dict size $over]} {
