@@ -8,9 +8,10 @@ second, and OWN-1 to OWN-3 were found while the specification was
 written. Each row gives the failing case, its severity, the fix now in
 the specification, the test or run that covers it, and its status. The
 bench runs are those of the verification plan (``verification.rst``).
-A finding is closed when that test or run passes at 44b8f9c: the bench
-runs and gatesim in the sign-off of both levels, and the layout figures
-of top-route-h and its flat timing.
+A finding is closed when that test or run passes on release 1.0, the
+build of ff4c671: the bench runs and gatesim in the release sign-off of
+both levels, and the layout figures of the release build and its flat
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,7 @@ of top-route-h and its flat timing.
        map of top-route-b and the global route of the bank-row
        floorplan in ``runs/top.rst``; routing demand per bin at the inner
        corner (``make top-congestion``)
-     - closed: top-route-h routes with no global-route overflow and no detailed-route violation, and sign-off's routing and DRC checks pass
+     - closed: the release build routes with no global-route overflow and no detailed-route violation, and sign-off's routing and DRC checks pass
    * - DR-7
      - The crossbar budget under-derated the SRAM and left out skew and
        OCV.
@@ -85,7 +86,7 @@ of top-route-h and its flat timing.
      - Superseded by R2-4: the bank read register takes the SRAM delay out
        of the crossbar cycle. Skew and OCV stay in the budget.
      - flat-timing crossbar table at SS and FF (``make flat-timing``)
-     - closed: the crossbar table of top-route-h is met at SS and FF (worst setup +4.9 ps into ``u_tile1`` at SS, ``make flat-timing``)
+     - closed: the crossbar table of the release build is met at SS and FF (worst setup +6.2 ps into ``u_tile3`` at SS, ``make flat-timing``)
    * - DR-8
      - ``PRODUCTS = 8`` cannot keep the 24-cycle slot.
      - medium
@@ -101,7 +102,7 @@ of top-route-h and its flat timing.
      - hold at FF in each level's sign-off run; hold buffers between the
        input ports and their registers counted by the flow's report
        (494 in the routed tile, ``runs/tile.rst``)
-     - closed: hold passes at every corner in the sign-off of both levels (tile +2.1 ps, top +4.1 ps at FF), with 1,118 hold buffers on the top's stream inputs (``make hold-classes``)
+     - closed: hold passes at every corner in the sign-off of both levels (tile +2.1 ps, top +4.1 ps at FF), with 1,414 hold buffers on the top's stream inputs (``make hold-classes``)
    * - DR-10
      - A pending reverse walk and the next keypoint's forward walk need
        the same row slot, and either waiting deadlocks or writing corrupts.
@@ -144,7 +145,7 @@ of top-route-h and its flat timing.
      - A bank read register beside each macro starts the crossbar cycle.
        Address issue to tile operand becomes 5 cycles, the limit.
      - the assertion in ``smu_top``; crossbar table
-     - closed: the crossbar table of top-route-h is met at SS and FF (worst setup +4.9 ps into ``u_tile1`` at SS, ``make flat-timing``)
+     - closed: the crossbar table of the release build is met at SS and FF (worst setup +6.2 ps into ``u_tile3`` at SS, ``make flat-timing``)
    * - R2-5
      - Map data accepted before the configuration arrives deadlocks the
        core after a reset.

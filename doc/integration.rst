@@ -12,7 +12,7 @@ clocks (``clk``, ``pclk``) and two asynchronous resets (``rst_n``,
 grid.
 
 The figures on this page come from the runs that they name, most of them
-from top-route-h and its sign-off at 44b8f9c (``runs/top.rst``).
+from release 1.0, the build of ff4c671, and its sign-off (``runs/top.rst``).
 
 Outline and keep-outs
 ---------------------
@@ -48,7 +48,8 @@ Pin map
 -------
 
 Pins were read from top-route-h's routed database with ``make pin-map``
-(``flow/pin_map.tcl``). Each signal pin is a 0.024 um by 0.24 um shape on
+(``flow/pin_map.tcl``); the release build's floorplan equals
+top-route-h's byte for byte. Each signal pin is a 0.024 um by 0.24 um shape on
 the die edge, and the positions are the pins' centres along their edge.
 The pin placement is fixed by ``flow/top_floorplan.tcl`` and does not
 change with the route.
@@ -89,25 +90,25 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. The SoC must therefore balance its
 clock tree with the block's clock pin as a sink whose insertion delay is
 that mean arrival, as the top does for its tiles. The table gives it
-from the sign-off of top-route-h.
+from the release sign-off of the top.
 
 =========  =====================  ========  ===========  ==================================
 clock      pin                    function  scan shift   mean arrival at registers,
                                                          SS / TT / FF (ps)
 =========  =====================  ========  ===========  ==================================
-``clk``    south, M5, x = 201.18  938 ps    10 ns        521.7 / 398.3 / 329.3
-``pclk``   south, M5, x = 252.40  10 ns     10 ns        198.0 / 144.7 / 115.1
+``clk``    south, M5, x = 201.18  938 ps    10 ns        506.7 / 390.0 / 324.5
+``pclk``   south, M5, x = 252.40  10 ns     10 ns        198.9 / 145.2 / 115.6
 =========  =====================  ========  ===========  ==================================
 
-Flat timing of both levels (``make flat-timing``, top-route-h) gives the
+Flat timing of both levels (``make flat-timing``, release build) gives the
 spread of the ``clk`` arrivals around that mean.
 
 =============================  ==============  ==============
 registers                      SS (ps)         FF (ps)
 =============================  ==============  ==============
-top registers (14,957)         501.5 to 551.0  318.1 to 375.0
-SRAM clock pins (estimate)     519.1 to 535.8  324.4 to 336.3
-tile registers (15,064)        510.1 to 550.3  322.3 to 359.3
+top registers (14,957)         482.4 to 534.9  312.7 to 362.4
+SRAM clock pins (estimate)     500.1 to 523.4  319.3 to 347.7
+tile registers (15,064)        497.1 to 536.0  306.2 to 349.5
 =============================  ==============  ==============
 
 The block assumes a setup uncertainty of 28 ps and a hold uncertainty of
@@ -187,7 +188,7 @@ is high, both clocks run at 10 ns (100 MHz), and every port has a budget
 of 5 ns. ``scan_en`` also drives the test enable of every clock gate.
 
 =======  ========  ================  =================  ===================
-chains   clock     in                out                flops (top-route-h)
+chains   clock     in                out                flops (release)    
 =======  ========  ================  =================  ===================
 0 to 15  ``clk``   ``scan_in[j]``    ``scan_out[j]``    1,875 to 1,877 each
 16       ``pclk``  ``scan_in[16]``   ``scan_out[16]``   1,496
@@ -196,7 +197,7 @@ chains   clock     in                out                flops (top-route-h)
 Chain ``j`` of 0 to 15 enters tile ``j / 2`` straight from
 ``scan_in[j]``, leaves it at that tile's scan output, and then runs
 through top ``clk`` flops to ``scan_out[j]``. The flop counts are from
-the scan shift simulation of top-route-h's routed netlist (``make
+the scan shift simulation of the release build's routed netlist (``make
 scan-sim-top``, SCAN PASS). No ATPG patterns have been made, and capture is not simulated.
 
 Power
@@ -221,11 +222,9 @@ ahead of those pins comes on top of the block's budget.
 =====================  ==============================  ========================
 figure                 value                           run
 =====================  ==============================  ========================
-IR drop, top           1.10% (7.67 mV) on VDD,         sign-off of top-route-h
-                       1.16% (8.14 mV) on VSS
-IR drop, tile          0.25% (1.75 mV)                 sign-off of the tile at
-                                                       e515b60
-power on the workload  201.1 mW, of which 142.2 mW     sign-off of top-route-h
+IR drop, top           1.02% (7.11 mV), worse rail     release sign-off
+IR drop, tile          0.25% (1.74 mV)                 release sign-off
+power on the workload  201.5 mW, of which 142.2 mW     release sign-off   
                        in the tiles and SRAMs
 =====================  ==============================  ========================
 
@@ -283,9 +282,9 @@ by ``make top-views`` (``flow/top_abstract.tcl``), which ``make signoff``
 runs, and ``make handoff`` writes it from the routed database when the
 build has none. GDS, netlists and SPEF are too large to keep, so they
 are made by ``make handoff`` and named in the manifest by their hashes.
-``views/`` holds the abstracts and the tile's SS and FF Liberty of
-top-route-h and its tile, which sign-off's ``rebuilt`` check compared
-with the build at 44b8f9c.
+``views/`` holds the abstracts and the tile's SS and FF Liberty of the
+release build, which its release sign-off's ``rebuilt`` check compared
+with the fresh build (tile 3 of 3, top 1 of 1), and its manifest.
 
 Open items
 ----------
@@ -296,23 +295,26 @@ lists them too.
 ==========================  ================================================  ==========================
 item                        figure                                            run
 ==========================  ================================================  ==========================
-slew at the tile inputs     184 tile inputs over 320 ps, up to 560.9 ps, on   patch stage of
-                            top-route-h, whose views had no slew limit; the   top-route-h,
-                            views carry 320 ps on their inputs from edc2f10,  ``runs/view_limits.rst``
-                            and no top is built on them yet
-tile views                  hold through a tile's clock-to-output arc reads   ``make view-compare`` on
-                            up to 28.9 ps kinder than flat timing on          top-route-h,
-                            top-route-h; the views' early arcs (81a24c2)      ``make view-arcs``
-                            read at most 0.3 ps harsher on the tile alone
+tile views                  ``make view-compare`` fails on the release        ``make view-compare`` on
+                            build, 52 misses: hold through ``res_*`` reads    the release build,
+                            at most 2.7 ps kinder than flat (28.9 ps on       ``signoff/pending``
+                            top-route-h); inputs read up to 2.3 ps kinder
+                            for setup, ``scan_in[1]`` 5.5 ps;
+                            ``u_tile2/op_valid`` hold reads 54.8 ps harsher
+                            at SS, not traced
+hold margins                worst hold +2.7 ps at FF in flat timing, inside   ``make flat-timing`` and
+                            ``u_tile6`` on a scan path; the tile alone        the release sign-off
+                            +2.1 ps
+clock balance chains        the ECO stage puts each delay chain beside its    ECO and patch stages of
+                            leaf; on a leaf 113 um from its driver the wire   the release build,
+                            into the chain read 71.6 ps at FF, and the patch  ``runs/top.rst``
+                            stage's 401 hold buffers cover the skew
 SRAM model                  timing rests on the kit's typical-only            every run
                             ``fakeram_256x128`` view with a 10% derate, so
                             bank paths are estimates, and the macro has no
                             layout, so its cells are empty in the GDS
-LVS                         traces metal to the pins of every macro and       sign-off of top-route-h
+LVS                         traces metal to the pins of every macro and       the release sign-off
                             does not check inside the tiles
-release                     no run from a clean checkout has been made;       .
-                            top-route-h was built stage by stage with every
-                            stage's inputs equal in content to 44b8f9c
 mutants without a test      the tile's two survivors are equivalent at its    sign-off of both levels
                             ports (specification, Pipeline)
 own checks                  the scan shift simulation carries no timing, and  ``make scan-sim-top``,

@@ -505,7 +505,9 @@ of its tables: 320 ps on the data, reset, configuration and scan inputs,
 cells' own limit inside the tile, so the top's repair and sign-off hold
 every net into a tile to slews at which the view was measured. Without
 the limit the top's patch stage of top-route-h counted 184 tile inputs
-driven at more than 320 ps, up to 560.9 ps, on long crossbar nets.
+driven at more than 320 ps, up to 560.9 ps, on long crossbar nets;
+with it, the release build's patch stage left none over 320 ps (worst
+294.8 ps).
 
 Every output also has an early clock-to-output arc, which the top reads
 for hold. It is measured in the same session from the tile's shortest

@@ -291,14 +291,14 @@ DRC is the detailed router's violation count.
      - 149,490
    * - release-1.0
      - top
-     - edc2f10 from a fresh clone and an empty build folder; tile repeats top-route-h's byte for byte
-     - patch stage (running when recorded)
-     - +7.5 (patch pass 2, routed)
-     - not read
-     - -0.2 at the worst corner (patch pass 2, routed; -43.4 after the ECO stage)
+     - a fresh clone and an empty build folder: edc2f10 through the top's patch stage, ff4c671 from the clock pin stage on; tile repeats top-route-h's byte for byte
+     - release sign-off, SIGNOFF PASS (at edc2f10: SIGNOFF FAIL on one register clock pin, 71.1 ps at TT)
+     - +8.0 (sign-off); +6.2 in flat timing
      - 0
-     - 0 router (detailed and ECO route)
-     - not read
+     - +4.1 (sign-off); +2.7 in flat timing; -43.4 after the ECO stage's route
+     - 0
+     - 0 router, 0 judged DRC markers
+     - 164,804
      - 149,490
 
 Records
