@@ -55,6 +55,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
+- The release build ran from an empty folder at edc2f10 and went on at ff4c671 by stage, so no single run of `make signoff` at one commit has yet built the release from the RTL. A fresh clone of 0e72102, whose flow is ff4c671's, started `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` from an empty build folder when this was written; the whole run takes about eleven hours on this machine, longer than one working session, and resumes by stage.
 - `make view-compare` fails on the release build with 52 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher). With the early clock-to-output arcs, hold through the tiles' outputs reads at most 2.7 ps kinder than flat timing (28.9 ps on top-route-h). The inputs read up to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`; the swap stage keeps a 3 ps margin for it) and `scan_in[1]` 5.5 ps; setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher; `u_tile2/op_valid` hold reads 54.8 ps harsher at SS, not traced; each tile's `scan_in[0]` is timed only through the view. Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
 - Hold margins are small: flat timing of the release build reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +3.9 ps.
 - The ECO stage's clock balance puts each delay chain beside its leaf buffer. Where a leaf stands far from its tree driver, the wire into the chain's first buffer stays long: on the release build the wire from `clkbuf_6_26__f_clk_regs` into `clkbal_3547` read 71.6 ps and 215.9 ps of slew at FF on the route, and the ECO stage's hold repair, which had timed the chain without that wire, left -43.4 ps on 216 merge and crossbar endpoints that the patch stage then covered with 401 hold buffers (`runs/top.rst`). The skew between those groups stays in the routed top.
