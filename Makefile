@@ -48,8 +48,12 @@ signoff-tile: tile-final tile-gds tile-views
 signoff-top: signoff-tile top-final top-gds top-views
 	signoff run signoff/smu_top.toml --out $(SIGNOFF_OUT)/smu_top -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# The own checks run one at a time and in this order, since each -fault target reuses the timing data
+# of the check before it; under make -j they ran side by side, and view-compare-fault copied the flat
+# timing of view-compare while it was being written. -k runs every check after one that fails, and
+# make still ends with an error.
 signoff-own: signoff-top
-	$(MAKE) scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault view-compare view-compare-fault view-arcs view-arcs-fault
+	$(MAKE) -j1 -k scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault view-compare view-compare-fault view-arcs view-arcs-fault
 
 clean:
 	rm -rf build/flow build/ci build/signoff build/handoff
