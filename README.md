@@ -45,7 +45,7 @@ Release 1.0 is ff4c671. Its build ran in a fresh clone from an empty build folde
 - The build started at edc2f10 and ran `make -j2 signoff SIGNOFF_FLAGS=--release` from the RTL. The tile passed its release sign-off; the top's failed one check, `clocks`: one register clock pin, `u_cfg_sync/pending[20]$_DFF_P_/CLK`, read 71.1 ps of slew at TT against 60 ps, at the far end of a leaf whose driver stood 55.6 um from it (`runs/top.rst`). Every other check of the top passed.
 - e3c9c59 and ff4c671 added the top's clock pin stage (`flow/eco_clocks.tcl`) between the patch and swap stages: a leaf driver with a register clock pin over 55 ps at either corner moves to the middle of its registers, and only its two nets are routed again. The same build went on at ff4c671: each stage ran again only where the content of its inputs had changed. The tile's swap stage, whose script changed, wrote the same database, so nothing after it in the tile ran again; in the top, the clock pin stage (3,051 s, one driver moved 13.5 um, 0 routing violations) and everything after it ran. Every stage's inputs are, in content, those of ff4c671.
 - Release sign-off at ff4c671: `SIGNOFF PASS smu_tile` (29 checks, `lock` among them) and `SIGNOFF PASS smu_top` (31 checks); the figures above are from these runs.
-- `make signoff` wall time: 38,358 s (about 10.7 h) up to the end of the top's release sign-off, in four runs of make on one build folder: 19,019 s at edc2f10 to a session stop in the top's patch stage, 12,464 s at edc2f10 from the patch stage to the top's failed sign-off, 118 s at e3c9c59 (the new stage stopped on a script error, fixed in ff4c671), and 6,757 s at ff4c671 from the clock pin stage to the end of the top's release sign-off, with both levels' sign-off runs at eight jobs (`SIGNOFF_CORES=8`); the fourth run then went on into the own checks, which were still running when this was written. Top stage seconds: synthesis 206, floorplan 11, grid 128, scan 9, global placement 1,485, scan stitch 14, placement 123, tree 427, global route 1,765, detailed route 4,188, ECO 4,979, patch 6,275 (its resumed run), clock pins 3,051, swap 243, legalize 46, finish 57.
+- `make signoff` wall time: 40,682 s (about 11.3 h) in all, 38,358 s of it up to the end of the top's release sign-off, in four runs of make on one build folder: 19,019 s at edc2f10 to a session stop in the top's patch stage, 12,464 s at edc2f10 from the patch stage to the top's failed sign-off, 118 s at e3c9c59 (the new stage stopped on a script error, fixed in ff4c671), and 9,081 s at ff4c671 (6,757 s from the clock pin stage to the end of the top's release sign-off, with both levels' sign-off runs at eight jobs, `SIGNOFF_CORES=8`, then the own checks, which ended with an error at `view-compare`: rc 2). Top stage seconds: synthesis 206, floorplan 11, grid 128, scan 9, global placement 1,485, scan stitch 14, placement 123, tree 427, global route 1,765, detailed route 4,188, ECO 4,979, patch 6,275 (its resumed run), clock pins 3,051, swap 243, legalize 46, finish 57.
 - Own checks on the release build, run by hand on the same build folder beside and after its sign-off: `make scan-sim-tile`, `scan-sim-top` (SCAN PASS, 17 chains), `scan-sim-fault`, `xcheck` and `xcheck-fault`, `targets` and `targets-fault`, `flat-timing` (FLAT PASS) and `flat-timing-fault`, `view-arcs` and `view-arcs-fault`, `cell-count`, `hold-classes` and `hold-classes-fault` pass; `view-compare-fault` refuses its planted 70 ps setup fault; `make view-compare` fails (52 misses, below). `make signoff` runs the own checks after both sign-off runs. In the fourth run, under `make -j2`, they ran two at a time, and `view-compare-fault` copied `view-compare`'s flat timing while it was still being written and failed (its comparison found `ss_func_flat.tsv` incomplete); that run therefore ends with an error. From 3ba167f, `make signoff` runs the own checks one at a time in their order and goes on past a failing one (`-j1 -k`), still ending with an error while `view-compare` fails.
 - `make handoff` on the release build wrote 18 files with both verdicts PASS (`views/MANIFEST`).
 
