@@ -55,25 +55,10 @@ set ::clock_tree_built 1
 read_sdc [input_file COMPARE_SDC]
 set_propagated_clock [all_clocks]
 
-# An input is judged by the slack at the leaf pins that only its paths reach, inside the tile or at the
-# view's own pin. An output is judged by its worst path, because behind a view's output arc the vertex
-# slack read 62 ps more than the worst path through u_tile3/res_data[25] at SS.
-proc leaf_pins {pin inside} {
-  set tile [get_full_name [$pin instance]]
-  set found {}
-  set iterator [$pin connected_pin_iterator]
-  while {[$iterator has_next]} {
-    set other [$iterator next]
-    if {![$other is_load] || [$other is_hierarchical]} continue
-    set name [get_full_name $other]
-    if {[string match $tile/* $name] == $inside} {
-      lappend found $other
-    }
-  }
-  $iterator finish
-  return $found
-}
-
+# Every pin is judged by the worst path through it. Vertex slack is not used: behind a view's output arc
+# it read 62 ps more than the worst path through u_tile3/res_data[25] at SS, and at a flat tile's input
+# it read 211.96 ps at u_tile2/hold1544/A, the only load of u_tile2/op_valid, where the worst hold path
+# through that pin reads 159.03 ps (release 1.0 build, SS, function mode).
 set data [open $out w]
 foreach tile $tiles {
   foreach pin [get_pins $tile/*] {
@@ -82,19 +67,9 @@ foreach tile $tiles {
     if {$name eq "clk"} continue
     foreach {check side} {setup max hold min} {
       set worst ""
-      if {$direction eq "output"} {
-        set end [lindex [find_timing_paths -through $pin -path_delay $side -group_path_count 1] 0]
-        if {$end ne ""} {
-          set worst [sta::time_sta_ui [$end slack]]
-        }
-      } else {
-        foreach leaf [expr {$mode eq "view" ? [list $pin] : [leaf_pins $pin 1]}] {
-          set slack [get_property $leaf slack_$side]
-          if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
-          if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-          }
-        }
+      set end [lindex [find_timing_paths -through $pin -path_delay $side -group_path_count 1] 0]
+      if {$end ne ""} {
+        set worst [sta::time_sta_ui [$end slack]]
       }
       if {$worst ne ""} {
         puts $data [join [list $tile $name $direction $check [format %.2f $worst]] \t]
