@@ -55,6 +55,19 @@ set ::clock_tree_built 1
 read_sdc [input_file COMPARE_SDC]
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, as scan_en holds it in shift mode, so
+# the registers behind the clock gates of the top and of flat tiles had no clock there: each tile's
+# scan_in[0] reaches such a register and was timed only through the view, which is written with scan_en
+# free. In the circuit a gate with SE at 1 passes every edge; held at 0 here, it passes the clock as a
+# gated clock. Function mode holds SE at 0 already.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates] == 0} {
+  error "no clock gate found"
+}
+foreach gate $gates {
+  set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+}
+
 # Every pin is judged by the worst path through it. Vertex slack is not used: behind a view's output arc
 # it read 62 ps more than the worst path through u_tile3/res_data[25] at SS, and at a flat tile's input
 # it read 211.96 ps at u_tile2/hold1544/A, the only load of u_tile2/op_valid, where the worst hold path
