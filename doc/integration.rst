@@ -295,13 +295,14 @@ lists them too.
 ==========================  ================================================  ==========================
 item                        figure                                            run
 ==========================  ================================================  ==========================
-tile views                  ``make view-compare`` fails on the release        ``make view-compare`` on
-                            build, 52 misses: hold through ``res_*`` reads    the release build,
-                            at most 2.7 ps kinder than flat (28.9 ps on       ``signoff/pending``
-                            top-route-h); inputs read up to 2.3 ps kinder
-                            for setup, ``scan_in[1]`` 5.5 ps;
-                            ``u_tile2/op_valid`` hold reads 54.8 ps harsher
-                            at SS, not traced
+tile views                  ``make view-compare`` fails on the release        ``make view-compare`` of
+                            build, 18 misses: inputs read up to 2.3 ps        b8a6491 on the release
+                            kinder for setup, ``scan_in`` 5.5 ps in shift     build, ``runs/top.rst``,
+                            mode; hold through ``res_*`` reads at most        ``signoff/pending``
+                            2.7 ps kinder than flat (28.9 ps on
+                            top-route-h); ``res_*`` and ``scan_out`` setup
+                            up to 15.3 and 14.5 ps harsher; input hold
+                            never kinder, at most 4.2 ps harsher
 hold margins                worst hold +2.7 ps at FF in flat timing, inside   ``make flat-timing`` and
                             ``u_tile6`` on a scan path; the tile alone        the release sign-off
                             +2.1 ps

@@ -136,5 +136,13 @@ tolerance of 1.0 ps kinder and 5.0 ps harsher):
   not traced.
 * ``u_tile2/op_valid`` reads 50.9 ps harsher for hold at SS, not traced.
 
+On the release build, the last two items were traced to the
+comparison's flat sessions, not to the views (this run was not timed
+again). From 8a2bcb7 the comparison judges every pin by its
+worst path (the vertex slack at ``op_valid``'s load read 53 ps more than
+that path), and from b8a6491 its sessions hold the clock gates' ``SE``
+at 0, so that shift mode clocks the registers behind them. On the
+release build it then finds 18 misses (``runs/top.rst``, Release 1.0).
+
 Not run: the top's own sign-off through the new views, and the TT view
 against flat timing.

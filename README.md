@@ -46,7 +46,7 @@ Release 1.0 is ff4c671. Its build ran in a fresh clone from an empty build folde
 - e3c9c59 and ff4c671 added the top's clock pin stage (`flow/eco_clocks.tcl`) between the patch and swap stages: a leaf driver with a register clock pin over 55 ps at either corner moves to the middle of its registers, and only its two nets are routed again. The same build went on at ff4c671: each stage ran again only where the content of its inputs had changed. The tile's swap stage, whose script changed, wrote the same database, so nothing after it in the tile ran again; in the top, the clock pin stage (3,051 s, one driver moved 13.5 um, 0 routing violations) and everything after it ran. Every stage's inputs are, in content, those of ff4c671.
 - Release sign-off at ff4c671: `SIGNOFF PASS smu_tile` (29 checks, `lock` among them) and `SIGNOFF PASS smu_top` (31 checks); the figures above are from these runs.
 - `make signoff` wall time: 40,682 s (about 11.3 h) in all, 38,358 s of it up to the end of the top's release sign-off, in four runs of make on one build folder: 19,019 s at edc2f10 to a session stop in the top's patch stage, 12,464 s at edc2f10 from the patch stage to the top's failed sign-off, 118 s at e3c9c59 (the new stage stopped on a script error, fixed in ff4c671), and 9,081 s at ff4c671 (6,757 s from the clock pin stage to the end of the top's release sign-off, with both levels' sign-off runs at eight jobs, `SIGNOFF_CORES=8`, then the own checks, which ended with an error at `view-compare`: rc 2). Top stage seconds: synthesis 206, floorplan 11, grid 128, scan 9, global placement 1,485, scan stitch 14, placement 123, tree 427, global route 1,765, detailed route 4,188, ECO 4,979, patch 6,275 (its resumed run), clock pins 3,051, swap 243, legalize 46, finish 57.
-- Own checks on the release build, run by hand on the same build folder beside and after its sign-off: `make scan-sim-tile`, `scan-sim-top` (SCAN PASS, 17 chains), `scan-sim-fault`, `xcheck` and `xcheck-fault`, `targets` and `targets-fault`, `flat-timing` (FLAT PASS) and `flat-timing-fault`, `view-arcs` and `view-arcs-fault`, `cell-count`, `hold-classes` and `hold-classes-fault` pass; `view-compare-fault` refuses its planted 70 ps setup fault; `make view-compare` fails (52 misses, below). `make signoff` runs the own checks after both sign-off runs. In the fourth run, under `make -j2`, they ran two at a time, and `view-compare-fault` copied `view-compare`'s flat timing while it was still being written and failed (its comparison found `ss_func_flat.tsv` incomplete); that run therefore ends with an error. From 3ba167f, `make signoff` runs the own checks one at a time in their order and goes on past a failing one (`-j1 -k`), still ending with an error while `view-compare` fails.
+- Own checks on the release build, run by hand on the same build folder beside and after its sign-off: `make scan-sim-tile`, `scan-sim-top` (SCAN PASS, 17 chains), `scan-sim-fault`, `xcheck` and `xcheck-fault`, `targets` and `targets-fault`, `flat-timing` (FLAT PASS) and `flat-timing-fault`, `view-arcs` and `view-arcs-fault`, `cell-count`, `hold-classes` and `hold-classes-fault` pass; `view-compare-fault` refuses its planted 70 ps setup fault; `make view-compare` fails (52 misses with the check as of the release; 18 with the check as corrected in 8a2bcb7 and b8a6491, run by hand on the same build; below). `make signoff` runs the own checks after both sign-off runs. In the fourth run, under `make -j2`, they ran two at a time, and `view-compare-fault` copied `view-compare`'s flat timing while it was still being written and failed (its comparison found `ss_func_flat.tsv` incomplete); that run therefore ends with an error. From 3ba167f, `make signoff` runs the own checks one at a time in their order and goes on past a failing one (`-j1 -k`), still ending with an error while `view-compare` fails.
 - `make handoff` on the release build wrote 18 files with both verdicts PASS (`views/MANIFEST`).
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table with each finding's status (`doc/design_review.rst`), the bit-exact reference model and its cases, the whole RTL, the top testbench with eleven runs, the constraints of both levels and modes, the flow of both levels from synthesis to GDS, the sign-off of both levels, the crossbar table (`runs/crossbar_ss_ff.rst`), the hand-off views and their manifest, the integration notes (`doc/integration.rst`), and release 1.0.
@@ -55,8 +55,8 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- The release build ran from an empty folder at edc2f10 and went on at ff4c671 by stage, so no single run of `make signoff` at one commit has yet built the release from the RTL. A fresh clone of 3ba167f, whose flow is ff4c671's and whose Makefile runs the own checks one at a time, started `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` from an empty build folder when this was written; the whole run takes about eleven hours on this machine, longer than one working session, and resumes by stage.
-- `make view-compare` fails on the release build with 52 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher). With the early clock-to-output arcs, hold through the tiles' outputs reads at most 2.7 ps kinder than flat timing (28.9 ps on top-route-h). The inputs read up to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`; the swap stage keeps a 3 ps margin for it) and `scan_in[1]` 5.5 ps; setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher; `u_tile2/op_valid` hold reads 54.8 ps harsher at SS, not traced; each tile's `scan_in[0]` is timed only through the view. Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
+- The release build ran from an empty folder at edc2f10 and went on at ff4c671 by stage, so no single commit's `make signoff` has yet built the release from the RTL. A fresh clone of 3ba167f, whose flow is ff4c671's and whose Makefile runs the own checks one at a time, runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` from an empty build folder. Its first run of make stopped in the tile's detailed route; a second at the same commit went on by stage, and the tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 29 checks). When this was written the top was in its ECO stage; the whole build takes about eleven hours on this machine.
+- `make view-compare` fails on the release build. With the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the release build (4,464 s), it finds 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the swap stage keeps a 3 ps margin for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
 - Hold margins are small: flat timing of the release build reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +3.9 ps.
 - The ECO stage's clock balance puts each delay chain beside its leaf buffer. Where a leaf stands far from its tree driver, the wire into the chain's first buffer stays long: on the release build the wire from `clkbuf_6_26__f_clk_regs` into `clkbal_3547` read 71.6 ps and 215.9 ps of slew at FF on the route, and the ECO stage's hold repair, which had timed the chain without that wire, left -43.4 ps on 216 merge and crossbar endpoints that the patch stage then covered with 401 hold buffers (`runs/top.rst`). The skew between those groups stays in the routed top.
 - The crossbar path into the tiles carries three to five of the tile's own hold buffers at each operand input (about 120 ps at SS on `u_tile1/op_data[27]`), which its 0 ps minimum input delay asks for. Flat timing of top-route-h at FF reads the worst crossbar hold path (`u_bank4/rdata[80]` into `u_tile6`) with the bank's clock 71 ps ahead of the tile register's after pessimism removal: without those buffers (about 40 ps at FF) it would keep about 12 ps. A minimum input delay budget above about 10 ps would therefore move the buffers to the top, not remove them, so the budget stays at 0 ps.
