@@ -121,8 +121,22 @@ tolerance of 1.0 ps kinder and 5.0 ps harsher):
 
 * Inputs in function mode read 1.7 to 2.3 ps kinder for setup at both
   corners. The check tables are interpolated linearly between input
-  slews of 100 and 200 ps, where the margin is concave in the slew; a
-  denser index was not tried.
+  slews of 100 and 200 ps, where the margin is concave in the slew.
+  A denser index was tried once on the release build's routed tile, in
+  a scratch copy of 70b96f9 whose ``flow/views.tcl`` swept clock slews of
+  5, 20, 30, 40, 60 and 80 ps and input slews of 5, 20, 35, 50, 75, 100,
+  150, 200, 260 and 320 ps, with the view sessions of the comparison of
+  b8a6491 against its flat timing: input setup then read at most 2.0 ps
+  kinder at SS (2.3 before) and 1.7 ps at FF (2.1), hold at ``op_*``
+  2.4 ps harsher at most (2.9), and the misses stayed 18. Interpolation is
+  therefore not the main part. Inputs read kinder for setup and harsher
+  for hold by about the same amount, as a capture clock that comes later
+  through the view would. On ``u_tile2``'s hold path from
+  ``op_valid`` at SS, the top's clock driver of the tile,
+  ``clkbal_4218`` (``BUFx4f``, 9.9 fF), reads 29.7 ps into the view's
+  lumped clock pin and 27.4 ps into the flat tile's routed clock net.
+  The flow's views keep the index of 3ba167f; this was not traced
+  further.
 * Hold on ``res_*`` reads up to 28.9 ps kinder at SS and 15.0 ps at FF,
   and on ``scan_out`` up to 25.5 ps. A clock-to-output arc has one table,
   which ``write_timing_model`` fills from the late path with the larger
