@@ -55,7 +55,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- The release build ran from an empty folder at edc2f10 and went on at ff4c671 by stage, so no single commit's `make signoff` has yet built the release from the RTL. A fresh clone of 3ba167f, whose flow is ff4c671's and whose Makefile runs the own checks one at a time, runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` from an empty build folder. Its first run of make stopped in the tile's detailed route; a second at the same commit went on by stage, and the tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 29 checks). Every top stage through the patch stage has run again at 3ba167f, and each database it wrote so far (detailed route, ECO, the patch stage's first pass) equals the release build's byte for byte, as do the tile's routed database and its SS and FF Liberty. When this was written the top had reached its clock pin stage; the whole build takes about eleven hours on this machine.
+- The release build ran from an empty folder at edc2f10 and went on at ff4c671 by stage, so no single commit's `make signoff` has yet built the release from the RTL. A fresh clone of 3ba167f, whose flow is ff4c671's and whose Makefile runs the own checks one at a time, runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` from an empty build folder. Its first run of make stopped in the tile's detailed route; a second at the same commit went on by stage, and the tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 29 checks). Every top stage through the patch stage has run again at 3ba167f, and each database it wrote so far (detailed route, ECO, patch) equals the release build's byte for byte, as do the tile's routed database and its SS and FF Liberty. When this was written the top had reached its clock pin stage; the whole build takes about eleven hours on this machine.
 - `make view-compare` fails on the release build. With the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the release build (4,464 s), it finds 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the swap stage keeps a 3 ps margin for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
 - Hold margins are small: flat timing of the release build reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +3.9 ps.
 - The ECO stage's clock balance puts each delay chain beside its leaf buffer. Where a leaf stands far from its tree driver, the wire into the chain's first buffer stays long: on the release build the wire from `clkbuf_6_26__f_clk_regs` into `clkbal_3547` read 71.6 ps and 215.9 ps of slew at FF on the route, and the ECO stage's hold repair, which had timed the chain without that wire, left -43.4 ps on 216 merge and crossbar endpoints that the patch stage then covered with 401 hold buffers (`runs/top.rst`). The skew between those groups stays in the routed top.
