@@ -9,7 +9,7 @@ written. Each row gives the failing case, its severity, the fix now in
 the specification, the test or run that covers it, and its status. The
 bench runs are those of the verification plan (``verification.rst``).
 A finding is closed when that test or run passes on release 1.0, the
-build of ff4c671: the bench runs and gatesim in the release sign-off of
+build of 3ba167f: the bench runs and gatesim in the release sign-off of
 both levels, and the layout figures of the release build and its flat
 timing.
 

@@ -12,7 +12,7 @@ clocks (``clk``, ``pclk``) and two asynchronous resets (``rst_n``,
 grid.
 
 The figures on this page come from the runs that they name, most of them
-from release 1.0, the build of ff4c671, and its sign-off (``runs/top.rst``).
+from release 1.0, the build of 3ba167f, and its sign-off (``runs/top.rst``).
 
 Outline and keep-outs
 ---------------------

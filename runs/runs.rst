@@ -291,8 +291,8 @@ DRC is the detailed router's violation count.
      - 149,490
    * - release-1.0
      - top
-     - a fresh clone and an empty build folder: edc2f10 through the top's patch stage, ff4c671 from the clock pin stage on; tile repeats top-route-h's byte for byte
-     - release sign-off, SIGNOFF PASS (at edc2f10: SIGNOFF FAIL on one register clock pin, 71.1 ps at TT)
+     - 3ba167f: a fresh clone and an empty build folder, one commit in three runs of make; every database equals the first release build's (edc2f10 through the top's patch stage, ff4c671 from the clock pin stage on); tile repeats top-route-h's byte for byte
+     - release sign-off, SIGNOFF PASS at 3ba167f and at ff4c671 (at edc2f10: SIGNOFF FAIL on one register clock pin, 71.1 ps at TT)
      - +8.0 (sign-off); +6.2 in flat timing
      - 0
      - +4.1 (sign-off); +2.7 in flat timing; -43.4 after the ECO stage's route

@@ -6,11 +6,11 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-Release 1.0 is ff4c671, built by `make -j2 signoff SIGNOFF_FLAGS=--release` in a fresh clone from an empty build folder (started at edc2f10; see Release 1.0 below). Both levels pass their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS).
+Release 1.0 is 3ba167f, built by one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder (see Release 1.0 below). Both levels pass their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS).
 
 ## Targets and results
 
-Figures are from the release build's sign-off runs (`signoff run --release` on both levels, build of ff4c671) and its own checks, unless a row names another run. `runs/signoff.csv` still holds the record of top-route-h (44b8f9c) and the tile at 476578e, which the release runs' `record` check compared within its tolerance (top 18 of 18, tile 15 of 15).
+Figures are from the release build's sign-off runs (`signoff run --release` on both levels, build of 3ba167f) and its own checks, unless a row names another run. Every figure of both sign-off reports equals that of the earlier build (edc2f10, then ff4c671) but the simulation's run time. `runs/signoff.csv` still holds the record of top-route-h (44b8f9c) and the tile at 476578e, which the release runs' `record` check compared within its tolerance (top 18 of 18, tile 15 of 15).
 
 | target | limit | tile | top |
 |---|---|---|---|
@@ -40,14 +40,15 @@ Figures are from the release build's sign-off runs (`signoff run --release` on b
 
 ## Release 1.0
 
-Release 1.0 is ff4c671. Its build ran in a fresh clone from an empty build folder: at edc2f10 from the RTL through both levels' sign-off, and on at ff4c671 from the stage that ff4c671 changed.
+Release 1.0 is 3ba167f. A fresh clone of 3ba167f ran `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` from an empty build folder: both levels from the RTL to GDS and views, the tile's and then the top's release sign-off, then the own checks. Session stops ended the first two runs of make; each next run, at the same commit on the same folder, went on from the stage that had stopped, since a stage runs again only when the content of its inputs changes.
 
-- The build started at edc2f10 and ran `make -j2 signoff SIGNOFF_FLAGS=--release` from the RTL. The tile passed its release sign-off; the top's failed one check, `clocks`: one register clock pin, `u_cfg_sync/pending[20]$_DFF_P_/CLK`, read 71.1 ps of slew at TT against 60 ps, at the far end of a leaf whose driver stood 55.6 um from it (`runs/top.rst`). Every other check of the top passed.
-- e3c9c59 and ff4c671 added the top's clock pin stage (`flow/eco_clocks.tcl`) between the patch and swap stages: a leaf driver with a register clock pin over 55 ps at either corner moves to the middle of its registers, and only its two nets are routed again. The same build went on at ff4c671: each stage ran again only where the content of its inputs had changed. The tile's swap stage, whose script changed, wrote the same database, so nothing after it in the tile ran again; in the top, the clock pin stage (3,051 s, one driver moved 13.5 um, 0 routing violations) and everything after it ran. Every stage's inputs are, in content, those of ff4c671.
-- Release sign-off at ff4c671: `SIGNOFF PASS smu_tile` (29 checks, `lock` among them) and `SIGNOFF PASS smu_top` (31 checks); the figures above are from these runs.
-- `make signoff` wall time: 40,682 s (about 11.3 h) in all, 38,358 s of it up to the end of the top's release sign-off, in four runs of make on one build folder: 19,019 s at edc2f10 to a session stop in the top's patch stage, 12,464 s at edc2f10 from the patch stage to the top's failed sign-off, 118 s at e3c9c59 (the new stage stopped on a script error, fixed in ff4c671), and 9,081 s at ff4c671 (6,757 s from the clock pin stage to the end of the top's release sign-off, with both levels' sign-off runs at eight jobs, `SIGNOFF_CORES=8`, then the own checks, which ended with an error at `view-compare`: rc 2). Top stage seconds: synthesis 206, floorplan 11, grid 128, scan 9, global placement 1,485, scan stitch 14, placement 123, tree 427, global route 1,765, detailed route 4,188, ECO 4,979, patch 6,275 (its resumed run), clock pins 3,051, swap 243, legalize 46, finish 57.
-- Own checks on the release build, run by hand on the same build folder beside and after its sign-off: `make scan-sim-tile`, `scan-sim-top` (SCAN PASS, 17 chains), `scan-sim-fault`, `xcheck` and `xcheck-fault`, `targets` and `targets-fault`, `flat-timing` (FLAT PASS) and `flat-timing-fault`, `view-arcs` and `view-arcs-fault`, `cell-count`, `hold-classes` and `hold-classes-fault` pass; `view-compare-fault` refuses its planted 70 ps setup fault; `make view-compare` fails (52 misses with the check as of the release; 18 with the check as corrected in 8a2bcb7 and b8a6491, run by hand on the same build; below). `make signoff` runs the own checks after both sign-off runs. In the fourth run, under `make -j2`, they ran two at a time, and `view-compare-fault` copied `view-compare`'s flat timing while it was still being written and failed (its comparison found `ss_func_flat.tsv` incomplete); that run therefore ends with an error. From 3ba167f, `make signoff` runs the own checks one at a time in their order and goes on past a failing one (`-j1 -k`), still ending with an error while `view-compare` fails.
-- `make handoff` on the release build wrote 18 files with both verdicts PASS (`views/MANIFEST`).
+- Release sign-off at 3ba167f: `SIGNOFF PASS smu_tile` (29 checks, `lock` among them) and `SIGNOFF PASS smu_top` (31 checks); the figures above are from these runs.
+- Runs of make: the first from 07:01:55 to a session stop in the tile's detailed route (last output at 07:07:27; the stop's time was not recorded); the second from 07:40:29 to a session stop at 13:59:47 (22,758 s: the tile's detailed route on, the tile's release sign-off, the top from synthesis through its patch stage); the third from 14:23:15 to 17:20:30 (10,635 s: the top's clock pin stage on, 6,879 s to the end of the top's release sign-off, then the own checks). Both sign-off runs used eight jobs (`SIGNOFF_CORES=8`); `make signoff` runs the tile's sign-off again each time, so it passed in the second and the third run. The third run ended with rc 2, from `view-compare` (below).
+- Stage seconds, tile: synthesis 54, floorplan 8, grid 13, scan 7, global placement 52, scan stitch 8, placement 21, tree 35, global route 134, detailed route 810, ECO 37, patch 39, swap 40, legalize 12, finish 12. Top: synthesis 226, floorplan 13, grid 138, scan 11, global placement 1,400, scan stitch 12, placement 119, tree 416, global route 1,692, detailed route 4,404 (0 violations), ECO 5,948, patch 6,819 (three passes, last setup +7.8 ps and hold +3.8 ps), clock pins 3,151 (one leaf driver moved, 0 routing violations), swap 268, legalize 50, finish 63.
+- The build repeats the first release build (below) byte for byte: the tile's routed database and its SS and FF Liberty; the top's detailed route, ECO, patch, clock pin, swap and final databases and its routed netlist; the sign-off netlists of both levels. The GDS of both levels differ only in the write dates in their headers (`strmcmp` finds no difference), and the sign-off SPEF only in its `*DATE` line. Every figure of both sign-off reports equals the first build's but the simulation's run time.
+- Own checks in the third run (`make -j1 -k`): `scan-sim-tile`, `scan-sim-top` (SCAN PASS, 17 chains) and `scan-sim-fault`, `xcheck` and `xcheck-fault`, `targets` and `targets-fault`, `flat-timing` (FLAT PASS; its table and text equal the first build's) and `flat-timing-fault`, `view-compare-fault` (refuses the planted fault, `u_tile5/op_data[84]` 67.3 ps kinder), `view-arcs` (VIEW ARCS PASS) and `view-arcs-fault` pass; `view-compare` fails with 52 misses, the comparison as of 3ba167f. Run by hand on the same build: `make cell-count` (COUNT PASS, 141,366 synthesized, 164,804 routed), `hold-classes` (HOLDS PASS, 15,284 hold buffers) and `hold-classes-fault`, `handoff-fault`; and `make view-compare` with the comparison as corrected in 8a2bcb7 and b8a6491 (tree of 01d76e2, whose flow is 3ba167f's): VIEW COMPARE FAIL, 18 misses, the same table as on the first build (4,695 s).
+- `make handoff` on this build: HANDOFF PASS, 18 files, commit 3ba167f, both verdicts PASS (`views/MANIFEST`; the committed LEF and Liberty files equal the build's).
+- The first release build ran in a fresh clone from an empty folder at edc2f10 and failed one check of the top's release sign-off, `clocks`: one register clock pin, `u_cfg_sync/pending[20]$_DFF_P_/CLK`, read 71.1 ps of slew at TT against 60 ps, at the far end of a leaf whose driver stood 55.6 um from it (`runs/top.rst`). e3c9c59 and ff4c671 added the top's clock pin stage (`flow/eco_clocks.tcl`) between the patch and swap stages: a leaf driver with a register clock pin over 55 ps at either corner moves to the middle of its registers, and only its two nets are routed again. That build went on at ff4c671 by stage and passed both release sign-off runs (40,682 s of `make signoff` in four runs; stage seconds in `runs/top.rst`). Under `make -j2` its own checks ran two at a time and `view-compare-fault` read `view-compare`'s flat timing while it was still being written; 3ba167f runs them one at a time (`-j1 -k`). Since that build mixed two commits, 3ba167f was built again from an empty folder as above.
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table with each finding's status (`doc/design_review.rst`), the bit-exact reference model and its cases, the whole RTL, the top testbench with eleven runs, the constraints of both levels and modes, the flow of both levels from synthesis to GDS, the sign-off of both levels, the crossbar table (`runs/crossbar_ss_ff.rst`), the hand-off views and their manifest, the integration notes (`doc/integration.rst`), and release 1.0.
 
@@ -55,8 +56,8 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- The release build ran from an empty folder at edc2f10 and went on at ff4c671 by stage, so no single commit's `make signoff` has yet built the release from the RTL. A fresh clone of 3ba167f, whose flow is ff4c671's and whose Makefile runs the own checks one at a time, runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` from an empty build folder. Its first run of make stopped in the tile's detailed route; a second at the same commit went on by stage, and the tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 29 checks). Every top stage through the patch stage has run again at 3ba167f, and each database it wrote so far (detailed route, ECO, patch) equals the release build's byte for byte, as do the tile's routed database and its SS and FF Liberty. When this was written the top had reached its clock pin stage; the whole build takes about eleven hours on this machine.
-- `make view-compare` fails on the release build. With the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the release build (4,464 s), it finds 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the swap stage keeps a 3 ps margin for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
+- The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
+- `make view-compare` fails on the release build. With the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the build of 3ba167f (4,695 s) and on the first release build (4,464 s), it finds the same 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the swap stage keeps a 3 ps margin for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
 - Hold margins are small: flat timing of the release build reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +3.9 ps.
 - The ECO stage's clock balance puts each delay chain beside its leaf buffer. Where a leaf stands far from its tree driver, the wire into the chain's first buffer stays long: on the release build the wire from `clkbuf_6_26__f_clk_regs` into `clkbal_3547` read 71.6 ps and 215.9 ps of slew at FF on the route, and the ECO stage's hold repair, which had timed the chain without that wire, left -43.4 ps on 216 merge and crossbar endpoints that the patch stage then covered with 401 hold buffers (`runs/top.rst`). The skew between those groups stays in the routed top.
 - The crossbar path into the tiles carries three to five of the tile's own hold buffers at each operand input (about 120 ps at SS on `u_tile1/op_data[27]`), which its 0 ps minimum input delay asks for. Flat timing of top-route-h at FF reads the worst crossbar hold path (`u_bank4/rdata[80]` into `u_tile6`) with the bank's clock 71 ps ahead of the tile register's after pessimism removal: without those buffers (about 40 ps at FF) it would keep about 12 ps. A minimum input delay budget above about 10 ps would therefore move the buffers to the top, not remove them, so the budget stays at 0 ps.
@@ -89,7 +90,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make view-compare` | slack through every tile pin with the tiles flat and through their views, at SS and FF, against the views' tolerance |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone with an empty HOME at 47ce616, whose flow is the release's (rc 0, 1,448 s on this machine, beside the release build's sign-off). `make handoff` on the release build wrote 18 files with both verdicts PASS into `build/handoff`; `views/` keeps the tile's LEF and SS and FF Liberty, the top's LEF and the manifest, which sign-off's `rebuilt` check compares with a fresh build (the GDS, netlists and SPEF are too large to keep and are named in the manifest by their hashes).
+`bash .ci/run` passed from a fresh clone with an empty HOME at 47ce616, whose flow is the release's (rc 0, 1,448 s on this machine, beside the release build's sign-off). `make handoff` on the release build (3ba167f) wrote 18 files with both verdicts PASS into `build/handoff`; `views/` keeps the tile's LEF and SS and FF Liberty, the top's LEF and the manifest, which sign-off's `rebuilt` check compares with a fresh build (the GDS, netlists and SPEF are too large to keep and are named in the manifest by their hashes).
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
