@@ -320,4 +320,9 @@ mutants without a test      the tile's two survivors are equivalent at its    si
                             ports (specification, Pipeline)
 own checks                  the scan shift simulation carries no timing, and  ``make scan-sim-top``,
                             the four-state check covers one reset sequence    ``make xcheck``
+hash of GDS and SPEF        the GDS headers and the SPEF ``*DATE`` line       the build of 3ba167f
+                            carry their write dates, so the manifest's        against that of ff4c671
+                            sha256 of these files differs between builds of   (``strmcmp``, ``cmp``)
+                            the same commit; the layouts and parasitics are
+                            equal
 ==========================  ================================================  ==========================
