@@ -5,7 +5,9 @@ The plan was reviewed twice before design work, by readers who had only
 the requirements and the plan and who worked concrete cases through it.
 Findings DR-1 to DR-10 come from the first review, R2-1 to R2-6 from the
 second, and OWN-1 to OWN-3 were found while the specification was
-written. Each row gives the failing case, its severity, the fix now in
+written. R3-1 was found by the bench after release 1.0, and the pin
+release that mends it, a change of the walker's issue rules, was
+reviewed in the same way, which gave R3-2 to R3-6. Each row gives the failing case, its severity, the fix now in
 the specification, the test or run that covers it, and its status. The
 bench runs are those of the verification plan (``verification.rst``).
 A finding is closed when that test or run passes on release 1.0, the
@@ -190,3 +192,63 @@ timing.
        when a transfer starts.
      - ``rst_core`` (counters after the reset)
      - closed: ``rst_core`` passes
+   * - R3-1
+     - Keypoint K1 waits at the head for view-1 row 6, whose slot holds
+       row 2, while K2 behind it pins row 2 until its own forward walk
+       (``FWD_OFFSET`` -32, K1 window 4 to 6, K2 window 2 to 4). The map
+       port stops at 1,668 of 2,560 beats and no match beat comes.
+     - high
+     - A pin whose walk cannot issue before the map overwrites its row is
+       released, and the row is no longer available (specification, Row
+       residency). The map source waits for no keypoint beyond those that
+       the first stream-order rule names.
+     - ``directed`` (``directed_i`` and ``directed_j``, which stop both
+       streams on the RTL of release 1.0)
+     - open until the release build: ``directed`` passes on the RTL
+   * - R3-2
+     - The first stream-order rule can name keypoints that the core cannot
+       take: K0 waits for view-1 row 10, K0 to K3 fill the descriptor
+       FIFO and K4 the input register, and view-0 row 5 waits at the
+       source for K5 to K13, whose windows hold row 1.
+     - high
+     - The first rule bounds the keypoints that it names by the core's
+       queue: five places behind a forward walk that needs row ``R`` or a
+       later row, nine behind a reverse walk.
+     - the reference model refuses a case that breaks the bound
+     - open until the release build
+   * - R3-3
+     - The fourth stream-order rule assumed that the views alternate row
+       by row. With view 1 sent ahead, a keypoint at row 6 loses its
+       match row to view-1 row 10 before view-0 row 6 arrives.
+     - medium
+     - The rule is stated in map order, which gives the old row numbers
+       for rows sent view 0 and then view 1.
+     - the reference model's release rule on every case
+     - open until the release build
+   * - R3-4
+     - Between a forward walk's issue and its merge, the text let its
+       window rows be released as the reverse walk's, so the samples
+       could be masked or overwritten depending on the map's speed.
+     - medium
+     - The forward walk pins its window rows until its merge narrows them
+       to ``rq``.
+     - ``directed``, ``map_ahead``, ``kp_ahead`` (matches equal the
+       model's under any stall)
+     - open until the release build
+   * - R3-5
+     - What a fully masked reverse walk needs and pins was not stated, so
+       a later keypoint's release could depend on it.
+     - medium
+     - A reverse walk whose forward walk is not found, or whose match row
+       is not available, needs no row and pins none from the forward
+       merge on.
+     - ``directed_j`` (a keypoint whose forward walk loses every row)
+     - open until the release build
+   * - R3-6
+     - Wording: the record at acceptance and the release both said
+       "started", and the table and the held keypoint were not defined.
+     - low
+     - The release counts a row whose first beat has been written. The
+       microarchitecture defines the table and the held keypoint.
+     - .
+     - closed: text

@@ -56,12 +56,13 @@ Each stream follows AXI4-Stream: a transfer happens on a rising edge of
 data until the transfer. The ready outputs do not depend on the valid
 inputs in the same cycle.
 
-``map_tready`` is low when any of these holds:
+The map port takes beats into a queue of four entries. ``map_tready`` is
+low when the core is in reset or has no configuration, or when the queue
+is full. The beat at the head of the queue waits while any of these holds:
 
-* the core is in reset, or has no configuration
-* the beat starts a row (its column is 0) whose slot holds a row pinned by
-  an admitted keypoint, or a keypoint of the current frame is waiting for
-  its line
+* the beat starts a row (its column is 0) whose slot holds a pinned row
+  that is not released (see the specification, Row residency), or a
+  keypoint of the current frame is waiting for its line
 * the beat is a frame start of a new frame and the current frame's
   keypoints are not finished (see the specification, Frames)
 * the walker reads the beat's two banks in this cycle
@@ -128,12 +129,16 @@ to 0x120    ``F0_22``                    ``f[i][j]`` at ``0x100 + 4 * (3i + j)``
 
 The matrix entries read back sign-extended from bit 23.
 
-APB accesses have no wait states. These complete with ``apb_pslverr``
+Outside a reset of the APB side, APB accesses have no wait states. An
+access that waits while the APB side is in reset completes once
+``apb_pready`` rises, with the response of the registers as they stand
+then (their reset values). These complete with ``apb_pslverr``
 high and have no other effect: an access to an address not in the table,
 a write to a read-only register, a read of ``CTRL``, a commit while a
 commit is outstanding, and, while the core is in reset, a commit or a read
-of ``KP_COUNT`` or ``KEPT_COUNT`` (read data 0). ``STATUS`` and the
-counters show the core's last snapshot, which is at most about 40 ns old.
+of ``KP_COUNT`` or ``KEPT_COUNT`` (read data 0). ``STATUS[1]`` and the
+counters show the core's last snapshot, which is at most seven ``pclk``
+cycles and one ``clk`` cycle old when the access completes.
 
 Requests that meet
 ------------------

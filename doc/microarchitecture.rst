@@ -91,6 +91,23 @@ row start that moves up to the head does not wait a cycle for it. A
 frame-start beat still waits one cycle at the head for the frame-start
 check.
 
+For the same row start the walker releases the pins that the
+specification's Row residency releases. The walker's keypoint table has
+eight entries, one for each admitted keypoint until its match beat, and
+the held keypoint is the one in the keypoint input register once its
+line is known. The walker registers, for each table entry, whether its
+unissued forward walk and its unissued reverse walk (once the reverse
+line is known) need a row whose first beat has not been written, and for
+the held keypoint whether its forward walk does. An entry's age in the
+table gives the walks that come first. A pin is released in a cycle in
+which it hits the row start and the pinning walk, or a walk that comes
+first, has its flag set. The flags are not used in the cycle after a row
+start, when they still count that row as not started. A pin of a walk
+that has issued and has not yet narrowed its rows is never released. The
+release clears the row from the entry's available, needed and pinned
+rows, and a released match row sets a flag that masks the whole reverse
+walk. The row start is then written by the next check.
+
 Bank interface
 --------------
 

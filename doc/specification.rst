@@ -150,7 +150,7 @@ reverse line of a true match passes through the keypoint::
     Ra  = (y16 + 64) >> 7
     lor = clamp(Ra - 1, 0, ROWS - 3)
 
-A reverse sample is masked when the forward walk found nothing, the row
+A reverse sample is masked when the forward walk is not found, the row
 ``rq`` was not available, the reverse line is invalid, its row lies
 outside ``lor`` to ``lor + 2``, or that row was not available.
 
@@ -257,7 +257,7 @@ accepted and dropped.
 A frame-start beat for a new frame waits until the keypoints of the
 current frame are finished: a keypoint with ``kp_tlast`` of the current
 frame has been accepted, or a keypoint of a later frame is waiting in
-the keypoint input register, and every admitted keypoint of the current frame
+the keypoint input register, and every accepted keypoint of the current frame
 has its reverse merge result, so a configuration applied at the frame
 start never reaches the previous frame's work. A map frame without keypoints is therefore
 closed by the first keypoint of a later frame, and a core reset in the
@@ -299,13 +299,51 @@ A walk waits only for the available window rows that its line crosses.
 The forward walk issues once those rows are resident. After the forward
 merge a keypoint pins only the match row ``rq`` in view 1, and after its
 reverse line only the view-0 rows that the reverse line crosses. The
-reverse walk issues once those rows and ``rq`` are resident. A window
-never holds more than three of the four slots of a view, so the map can
-always write a row that a waiting walk needs. A keypoint whose two walks
-need rows in both views that the map order cannot give together (its
-forward line crossing a view-1 row that comes after the view-0 row which
-overwrites a row of its reverse window) would wait for good, and the
-stream order below excludes it.
+reverse walk issues once those rows and ``rq`` are resident. A line
+crosses the rows from the row of its first column to the row of its last.
+The rows that a walk waits for are the rows that it needs.
+
+Walks issue in the order of acceptance. Forward walks keep that order
+among themselves, reverse walks keep it too, and a keypoint's reverse walk
+follows its forward walk. A keypoint is admitted only after the keypoint
+eight places ahead of it has sent its match beat, so its forward walk
+also follows that reverse walk. Count the keypoints that the core walks
+in a map frame from 0 in acceptance order, those walked fully masked
+among them. For keypoint ``k`` the walks that come first are then
+
+===============  ========================================================
+walk of ``k``    walks that come first
+===============  ========================================================
+forward          forward walks of keypoints 0 to ``k - 1``, reverse walks
+                 of keypoints 0 to ``k - 8``
+reverse          forward walks of keypoints 0 to ``k``, reverse walks of
+                 keypoints 0 to ``k - 1``
+===============  ========================================================
+
+A pin whose walk cannot issue before the map overwrites the pinned row is
+released instead of holding the map. The view-1 window rows are pinned by
+the forward walk until its merge narrows them to ``rq``, and ``rq`` is
+then pinned by the reverse walk. The view-0 rows are pinned by the
+reverse walk. A reverse walk whose forward walk is not found, or whose
+match row is not available, needs no row and pins none from the forward
+merge on. When the beat that starts row ``R + 4`` of a view is the next
+row start in the map queue, the pin on row ``R`` of that view is released
+if the pinning walk, or a walk that comes first, needs a row whose first
+beat has not been written. Since the map is one stream, this holds
+exactly when such a walk needs a row whose first beat comes at or after
+the first beat of row ``R + 4``, so the release follows from the two
+streams alone. A released row is no longer
+available. A released forward row masks the forward samples in it and,
+when it becomes the match row, the whole reverse walk. A released match
+row masks the whole reverse walk, and a released view-0 row the reverse
+samples in it. A keypoint whose forward line crosses a view-1 row
+that comes after the view-0 row which overwrites a row of its reverse
+window loses that reverse row in this way, and the stream order below
+keeps such lines out.
+
+A row start then waits only for walks that need no row after it, and
+those walks can issue, so under the stream order below the map never
+stops for good, whatever the order of the keypoints.
 
 Stream order
 ------------
@@ -315,22 +353,29 @@ The sources must keep this order:
 
 * a map row ``R`` of either view may start only after every keypoint whose
   window holds row ``R - 4`` of that view has been accepted
-  (``kp_tvalid`` and ``kp_tready`` high)
+  (``kp_tvalid`` and ``kp_tready`` high); those keypoints must fit the
+  core's queue, so none of them may come five or more places after a
+  keypoint whose forward walk needs row ``R`` of that view or a row that
+  starts after it, or nine or more places after one whose reverse walk
+  does
 * the keypoints of frame ``f``, up to the one with ``kp_tlast``, or the
   first keypoint of a later frame, must be sent without waiting for map
   beats of frame ``f + 1``
-* the map rows of frame ``f`` must be sent without waiting for later
-  keypoints of frame ``f``
-* the forward line of a keypoint must not cross a view-1 row numbered
-  ``lor + 4`` or higher, where ``lor`` is the first row of its reverse
-  window, and its reverse window must not reach a view-0 row numbered
-  ``rq + 5`` or higher, because the map writes view-1 row ``rq + 4``
-  over the pinned match row first; for near-rectified pairs the forward
-  rows lie within a row of the keypoint's own row, far inside these
-  bounds
+* the map source waits for no keypoint beyond those that the first rule
+  names
+* the forward line of a keypoint must not cross a view-1 row that starts
+  after view-0 row ``lor + 4``, where ``lor`` is the first row of its
+  reverse window, and the reverse window of a found keypoint must not
+  reach a view-0 row that starts after view-1 row ``rq + 4``, which
+  overwrites the pinned match row; with the rows sent in order, view 0
+  and then view 1 of each row, these are view-1 rows ``lor + 4`` and up
+  and view-0 rows ``rq + 5`` and up, and for near-rectified pairs the
+  forward rows lie within a row of the keypoint's own row, far inside
+  these bounds
 
-A keypoint that arrives after its rows were overwritten is walked with
-those rows masked. Keypoints normally arrive sorted by row. With the map
+Any keypoint order that keeps these rules is served. A keypoint that
+arrives after its rows were overwritten is walked with those rows masked.
+Keypoints normally arrive sorted by row. With the map
 held one row ahead of the keypoints, three rows of each view are in use
 and the fourth slot is written during the walks.
 
@@ -627,7 +672,7 @@ The status request holds through a reset of one domain and is cleared
 only while both are in reset, because the APB side may not yet have seen
 ``rst_n`` when the core's own reset starts. The APB side copies a snapshot
 only while neither reset is asserted, and clears its copy while either is,
-so ``STATUS`` and the counters read 0 until a new snapshot arrives after a
+so ``STATUS[1]`` and the counters read 0 until a new snapshot arrives after a
 reset.
 
 Test

@@ -3,7 +3,9 @@ SUWANNEE-SMU verification
 
 The reference model ``model/smu_model.py`` computes every match beat from
 the configuration, the map frames and the keypoints, bit for bit, without
-timing. ``tests/gen_cases.py`` uses it to write the test cases under
+timing. The rows that a walk loses follow from the order of the two
+streams alone, by the acceptance and release rules of the specification
+(Row residency). ``tests/gen_cases.py`` uses it to write the test cases under
 ``tests/cases``. The self-checking testbench ``tb/smu_tb.sv`` drives a case
 into ``smu_top``, applies backpressure and resets, and compares every match
 beat with the model's.
@@ -33,7 +35,9 @@ file           one line
 
 The ``wait_*`` fields carry the stream order of the specification, so a
 case gives the same matches under any backpressure. Cases that test late
-keypoints set ``wait_map`` past the beats that overwrite their rows.
+keypoints set ``wait_map`` past the beats that overwrite their rows. Cases
+that test released pins send keypoints out of row order, and their map
+rows wait only as the first stream-order rule requires.
 
 Generated frames
 ----------------
@@ -90,7 +94,9 @@ run               what it covers
                   released at the forward merge; the same pair with
                   reverse walks that wait for their view-0 rows while later
                   walks are skipped; late keypoints whose reverse rows are
-                  all gone while their forward rows stay; ``T = 8``
+                  all gone while their forward rows stay; ``T = 8``; two
+                  pairs of keypoints out of row order, whose pins are
+                  released because an earlier walk needs a later row
 ``frames``        back-to-back frames of different pairs, an empty frame,
                   keypoints of an earlier frame, a frame ended by
                   ``kp_tlast`` and then silence (DR-3)

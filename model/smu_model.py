@@ -336,6 +336,28 @@ class StreamOrder:
     def beat_after(self, beat, kp):
         return kp < self.need_kp[beat]
 
+    # a row start must not wait for a keypoint that queues behind a walk which needs that row or a later one
+    def check_queue(self, frame, results, walks):
+        for place, (index, result) in enumerate(results):
+            if not result.walked or result.forward.available is None:
+                continue
+            windows = [(1, result.forward.low_row + k) for k in range(3)]
+            windows += [(0, result.reverse.low_row + k) for k in range(3)]
+            for view, row in windows:
+                start = frame.row_start.get((view, row + 4))
+                if start is None or not self.beat_after(start, index):
+                    continue
+                for name, latest, distance in (("forward", walks.forward, 5), ("reverse", walks.reverse, 9)):
+                    if place < distance or latest[place - distance] < start:
+                        continue
+                    for ahead, (blocking, other) in enumerate(results[:place - distance + 1]):
+                        needs = getattr(other, name).needs if other.walked else []
+                        if latest_start(frame, needs) >= start:
+                            view_needed, row_needed = max(needs, key=lambda key: frame.row_start.get(key, NEVER))
+                            raise CaseError(f"view {view} row {row + 4} waits for keypoint {index}, "
+                                            f"{place - ahead} places after keypoint {blocking}, "
+                                            f"whose {name} walk needs view {view_needed} row {row_needed}")
+
 
 # keypoint walk
 
@@ -345,6 +367,8 @@ class Walk:
     start: int = 0
     low_row: int = 0
     available: list = None
+    released: list = None
+    needs: list = field(default_factory=list)
     samples: list = field(default_factory=list)
     tiles: list = field(default_factory=list)
     result: MergeResult = None
@@ -362,6 +386,8 @@ class MatchResult:
     rq: int = 0
     kept: bool = False
     word: int = 0
+    match_released: bool = False
+    walk_index: int = 0
 
 
 def run_walk(walk, query, count, frame, view, config, masked_all):
@@ -371,7 +397,7 @@ def run_walk(walk, query, count, frame, view, config, masked_all):
         row = walk.line.row(column) if walk.line.valid else 0
         masked = masked_all or not walk.line.valid
         masked = masked or not walk.low_row <= row <= walk.low_row + 2
-        masked = masked or not walk.available[row - walk.low_row]
+        masked = masked or not walk.available[row - walk.low_row] or walk.released[row - walk.low_row]
         value = None
         state = walk.tiles[i % TILES]
         if not masked:
@@ -395,8 +421,49 @@ def availability(frame, view, low_row, kp_index, order):
     return flags
 
 
-def walk_keypoint(kp, kp_index, frame, config, order):
+# walks that issue ahead of each walk of a frame, as the latest first beat that they need
+NOTHING = -1
+NEVER = float("inf")
+
+
+def latest_start(frame, needs):
+    return max([frame.row_start.get(key, NEVER) for key in needs], default=NOTHING)
+
+
+class WalkOrder:
+    def __init__(self):
+        self.forward = []
+        self.reverse = []
+
+    def add(self, walks, latest):
+        walks.append(max(walks[-1], latest) if walks else latest)
+
+    def before_forward(self, k):
+        return max(self.forward[k - 1] if k > 0 else NOTHING, self.reverse[k - 8] if k >= 8 else NOTHING)
+
+    def before_reverse(self, k):
+        return max(self.forward[k], self.reverse[k - 1] if k > 0 else NOTHING)
+
+
+# a pin on row R goes when a walk that must issue first needs a row from the start of row R + 4 on
+def release(frame, view, walk, latest):
+    flags = []
+    for row in range(walk.low_row, walk.low_row + 3):
+        overwrite = frame.row_start.get((view, row + 4))
+        flags.append(walk.available[row - walk.low_row] and overwrite is not None and latest >= overwrite)
+    return flags
+
+
+def crossed_rows(walk, view, count):
+    ends = [walk.line.row(walk.start), walk.line.row(walk.start + count - 1)]
+    rows = range(max(min(ends), walk.low_row), min(max(ends), walk.low_row + 2) + 1)
+    return [(view, row) for row in rows
+            if walk.available[row - walk.low_row] and not walk.released[row - walk.low_row]]
+
+
+def walk_keypoint(kp, kp_index, frame, config, order, walks):
     result = MatchResult(kp, frame, True)
+    k = result.walk_index = len(walks.reverse)
     matrix = config.matrix(frame.pair)
     x16, y16 = kp.x16, kp.y16
     rows = config.rows
@@ -408,8 +475,12 @@ def walk_keypoint(kp, kp_index, frame, config, order):
         forward.low_row = forward_low_row(forward.line, forward.start, rows)
     if forward.line.valid and result.inside:
         forward.available = availability(frame, 1, forward.low_row, kp_index, order)
+        forward.released = release(frame, 1, forward, walks.before_forward(k))
     query = unpack_descriptor(kp.data)
     run_walk(forward, query, FORWARD_SAMPLES, frame, 1, config, not result.inside)
+    if forward.available is not None:
+        forward.needs = crossed_rows(forward, 1, FORWARD_SAMPLES)
+    walks.add(walks.forward, latest_start(frame, forward.needs))
     result.forward = forward
     found = forward.result.found
 
@@ -422,13 +493,33 @@ def walk_keypoint(kp, kp_index, frame, config, order):
         result.cq = min((forward.result.position + 32) >> 6, 127)
         result.rq = clamp(forward.line.row(result.cq), forward.low_row, forward.low_row + 2)
         query_available = forward.available[result.rq - forward.low_row]
+        query_available = query_available and not forward.released[result.rq - forward.low_row]
         reverse.line = make_line(reverse_line(matrix, result.cq, result.rq))
-        if query_available:
-            reverse_query = unpack_descriptor(frame.word(1, result.rq, result.cq))
     else:
         reverse.line = Line([0, 0, 0], False)
-    if found and query_available and reverse.line.valid:
-        reverse.available = availability(frame, 0, reverse.low_row, kp_index, order)
+
+    # match row and view-0 pins of the reverse walk
+    if found and query_available:
+        latest = walks.before_reverse(k)
+        match = (1, result.rq)
+        overwrite = frame.row_start.get((1, result.rq + 4))
+        result.match_released = overwrite is not None and latest >= overwrite
+        if reverse.line.valid and not result.match_released:
+            reverse.available = availability(frame, 0, reverse.low_row, kp_index, order)
+            reverse.released = release(frame, 0, reverse, max(latest, latest_start(frame, [match])))
+            reverse.needs = crossed_rows(reverse, 0, REVERSE_SAMPLES)
+
+            # the match row and a view-0 row never release each other
+            if overwrite is not None and latest_start(frame, reverse.needs) >= overwrite:
+                assert reverse.released == release(frame, 0, reverse, latest)
+                result.match_released = True
+        if result.match_released:
+            query_available = False
+            reverse.needs = []
+        else:
+            reverse.needs.append(match)
+            reverse_query = unpack_descriptor(frame.word(1, result.rq, result.cq))
+    walks.add(walks.reverse, latest_start(frame, reverse.needs))
     run_walk(reverse, reverse_query, REVERSE_SAMPLES, frame, 0, config, not (found and query_available))
     result.reverse = reverse
 
@@ -493,15 +584,22 @@ def run_case(writes, beats, keypoints):
     config = config_from_writes(writes)
     frames = parse_frames(beats)
     order = StreamOrder(beats, keypoints)
+    walk_orders = [WalkOrder() for _ in frames]
     results = []
     for index, (number, current) in enumerate(assign_frames(frames, keypoints, order)):
         frame = frames[number]
+        walks = walk_orders[number]
         if current:
-            result = walk_keypoint(keypoints[index], index, frame, config, order)
+            result = walk_keypoint(keypoints[index], index, frame, config, order, walks)
         else:
-            result = MatchResult(keypoints[index], frame, False)
+            result = MatchResult(keypoints[index], frame, False, walk_index=len(walks.reverse))
+            walks.add(walks.forward, NOTHING)
+            walks.add(walks.reverse, NOTHING)
         result.word = match_word(result)
         results.append(result)
+    for frame, walks in zip(frames, walk_orders):
+        order.check_queue(frame, [(index, result) for index, result in enumerate(results) if result.frame is frame],
+                          walks)
     return config, frames, results
 
 
@@ -634,7 +732,9 @@ def bank_address(view, row, half, column):
 def print_walk(name, walk, view, first_cycle):
     line = walk.line
     print(f"{name} line L = {line.coefficients}, valid {line.valid}, s = {line.slope}, t = {line.intercept}")
-    print(f"  start {walk.start}, rows {walk.low_row} to {walk.low_row + 2}, available {walk.available}")
+    print(f"  start {walk.start}, rows {walk.low_row} to {walk.low_row + 2}, available {walk.available}, "
+          f"released {walk.released}")
+    print(f"  needs {[f'view {v} row {r}' for v, r in walk.needs]}")
     print(f"  rotation half 0 {walk.start % 8}, half 1 {(walk.start + 4) % 8}")
     print("  i  column  row  tile  cycles  bank0 addr0  bank1 addr1  masked  score   tile state after (M, S, P)")
     for i, column, row, masked, value, state in walk.samples:
@@ -654,7 +754,8 @@ def trace(folder, ident):
     config, _, results = run_case(writes, beats, keypoints)
     result = next(result for result in results if result.keypoint.ident == ident)
     kp = result.keypoint
-    print(f"keypoint {ident:#06x}: x16 {kp.x16}, y16 {kp.y16}, frame {kp.frame}, pair {result.frame.pair}")
+    print(f"keypoint {ident:#06x}: x16 {kp.x16}, y16 {kp.y16}, frame {kp.frame}, pair {result.frame.pair}, "
+          f"walk order {result.walk_index}")
     print(f"config T {config.temperature}, offset {config.forward_offset}, rows {config.rows}, "
           f"score_min {config.score_min}, F {config.matrix(result.frame.pair)}")
     print_walk("forward", result.forward, 1, 2)
@@ -664,7 +765,7 @@ def trace(folder, ident):
                 w = weight(walk.result.maximum - state.maximum, config.temperature)
                 print(f"  {walk_name} tile {tile}: M {state.maximum}, S {state.weights}, P {state.positions}, "
                       f"w {w}, S term {state.weights * w >> 14}, P term {state.positions * w >> 14}")
-    print(f"cq {result.cq}, rq {result.rq}")
+    print(f"cq {result.cq}, rq {result.rq}, match row released {result.match_released}")
     print_walk("reverse", result.reverse, 0, 20)
     print(f"kept {result.kept}: |{result.reverse.result.position} - {kp.x16 >> 1}| <= 64, beat {result.word:016x}")
 

@@ -78,6 +78,8 @@ module smu_walker (
   logic [1:0]        frame_pair;
   logic              last_seen;
   logic signed [7:0] row_done [2];
+  logic signed [7:0] row_started [2];
+  logic              row_wrote;
   logic [1:0]        pair_select;
   logic [215:0]      pair_f;
 
@@ -189,6 +191,7 @@ module smu_walker (
   logic signed [16:0] e_rs [8];
   logic signed [25:0] e_rbase [8];
   logic              e_rmask [8];
+  logic              e_qdrop [8];
 
   // descriptor queue
   logic [2:0]        desc_count;
@@ -290,6 +293,43 @@ module smu_walker (
   logic              unknown_hit;
   logic              table_empty;
   logic              closing;
+
+  // pin release
+  logic [3:0]        table_count;
+  logic [3:0]        fwd_count;
+  logic [3:0]        rev_count;
+  logic              table_full;
+  logic [2:0]        age [8];
+  logic [7:0]        f_open;
+  logic [7:0]        r_open;
+  logic [7:0]        f_late;
+  logic [7:0]        r_late;
+  logic [7:0]        f_wait;
+  logic [7:0]        r_wait;
+  logic              adm_late;
+  logic              adm_wait;
+  logic              release_check;
+  logic signed [8:0] release_target;
+  logic [6:0]        release_low [8];
+  logic [2:0]        release_avail [8];
+  logic signed [9:0] release_offset [8];
+  logic [7:0]        release_pin;
+  logic [6:0]        adm_release_low;
+  logic [2:0]        adm_release_avail;
+  logic signed [9:0] adm_release_offset;
+  logic              adm_release_pin;
+  logic [7:0]        before_fwd;
+  logic [7:0]        before_rev;
+  logic [7:0]        release_hit;
+  logic [2:0]        fwd_clear [8];
+  logic [2:0]        rev_clear [8];
+  logic [7:0]        query_clear;
+  logic              adm_release;
+  logic [2:0]        adm_fclear;
+  logic [2:0]        adm_rclear;
+  logic [2:0]        adm_favail_kept;
+  logic [2:0]        adm_fneed_kept;
+  logic [2:0]        adm_ravail_kept;
 
   // forward results
   logic              p1_valid;
@@ -398,7 +438,11 @@ module smu_walker (
       last_seen <= 1'b0;
       row_done[0] <= -8'sd1;
       row_done[1] <= -8'sd1;
+      row_started[0] <= -8'sd1;
+      row_started[1] <= -8'sd1;
+      row_wrote <= 1'b0;
     end else begin
+      row_wrote <= beat_take && beat_col == 7'd0;
       if (frame_start) begin
         have_frame <= 1'b1;
         frame_number <= beat_frame;
@@ -406,9 +450,14 @@ module smu_walker (
         last_seen <= 1'b0;
         row_done[0] <= -8'sd1;
         row_done[1] <= -8'sd1;
+        row_started[0] <= 8'sd0;
+        row_started[1] <= -8'sd1;
       end else begin
         if ((beat_take && beat_last) || (next_take && next_last)) begin
           row_done[beat_view] <= $signed({1'b0, beat_row});
+        end
+        if (beat_take && beat_col == 7'd0) begin
+          row_started[beat_view] <= $signed({1'b0, beat_row});
         end
         if (adm_go && kp_current && kp_last) begin
           last_seen <= 1'b1;
@@ -597,8 +646,16 @@ module smu_walker (
       adm_lor <= '0;
       adm_ravail <= '0;
       adm_kcol <= '0;
+    end else begin
+      adm_favail <= adm_favail_kept;
+      adm_fneed <= adm_fneed_kept;
+      adm_ravail <= adm_ravail_kept;
     end
   end
+
+  assign adm_favail_kept = adm_favail & ~adm_fclear;
+  assign adm_fneed_kept = adm_fneed & ~adm_fclear;
+  assign adm_ravail_kept = adm_ravail & ~adm_rclear;
 
   // admission is decided a cycle ahead so that the input register can take the
   // next keypoint in the cycle in which this one leaves. the window, queue space
@@ -642,12 +699,24 @@ module smu_walker (
       e_base[adm_ptr[2:0]] <= adm_base;
       e_x0[adm_ptr[2:0]] <= adm_x0;
       e_lof[adm_ptr[2:0]] <= adm_lof;
-      e_favail[adm_ptr[2:0]] <= adm_favail;
-      e_fneed[adm_ptr[2:0]] <= adm_fneed;
       e_mask[adm_ptr[2:0]] <= adm_mask;
       e_xr[adm_ptr[2:0]] <= adm_xr;
       e_lor[adm_ptr[2:0]] <= adm_lor;
-      e_ravail[adm_ptr[2:0]] <= adm_ravail;
+    end
+  end
+
+  // table: available rows, less the released ones
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (adm_go && adm_ptr[2:0] == 3'(e)) begin
+        e_favail[e] <= adm_favail_kept;
+        e_fneed[e] <= adm_fneed_kept;
+        e_ravail[e] <= adm_ravail_kept;
+      end else begin
+        e_favail[e] <= e_favail[e] & ~fwd_clear[e];
+        e_fneed[e] <= e_fneed[e] & ~fwd_clear[e];
+        e_ravail[e] <= e_ravail[e] & ~rev_clear[e];
+      end
     end
   end
 
@@ -659,21 +728,38 @@ module smu_walker (
       if (!rst_n) begin
         e_pin[e] <= 1'b0;
       end else if (adm_go && adm_ptr[2:0] == 3'(e)) begin
-        e_pin[e] <= (|adm_favail) || (|adm_ravail);
+        e_pin[e] <= (|adm_favail_kept) || (|adm_ravail_kept);
       end else if (b_kind == WORD_RS && b_last && b_half && b_tag == 3'(e)) begin
         e_pin[e] <= 1'b0;
       end
       if (adm_go && adm_ptr[2:0] == 3'(e)) begin
-        e_fpin[e] <= adm_favail;
+        e_fpin[e] <= adm_favail_kept;
       end else if (p4_valid && p4_tag == 3'(e)) begin
         e_fpin[e] <= p4_pin;
+      end else if (query_clear[e]) begin
+        e_fpin[e] <= '0;
+      end else begin
+        e_fpin[e] <= e_fpin[e] & ~fwd_clear[e];
       end
       if (adm_go && adm_ptr[2:0] == 3'(e)) begin
-        e_rpin[e] <= adm_ravail;
-      end else if (d2_valid && d2_tag == 3'(e)) begin
-        e_rpin[e] <= d2_rneed;
-      end else if (lr_skip && lr_idx == 3'(e)) begin
+        e_rpin[e] <= adm_ravail_kept;
+      end else if (query_clear[e] || (lr_skip && lr_idx == 3'(e))) begin
         e_rpin[e] <= '0;
+      end else if (d2_valid && d2_tag == 3'(e)) begin
+        e_rpin[e] <= d2_rneed & ~rev_clear[e] & {3{!e_qdrop[e]}};
+      end else begin
+        e_rpin[e] <= e_rpin[e] & ~rev_clear[e];
+      end
+    end
+  end
+
+  // a released match row masks the whole reverse walk
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (adm_go && adm_ptr[2:0] == 3'(e)) begin
+        e_qdrop[e] <= 1'b0;
+      end else if (query_clear[e]) begin
+        e_qdrop[e] <= 1'b1;
       end
     end
   end
@@ -711,7 +797,7 @@ module smu_walker (
       if (d2_valid && d2_tag == 3'(e)) begin
         e_rs[e] <= d2_s;
         e_rbase[e] <= d2_base;
-        e_rmask[e] <= !d2_ok;
+        e_rmask[e] <= !d2_ok || e_qdrop[e];
       end else if (lr_skip && lr_idx == 3'(e)) begin
         e_rs[e] <= '0;
         e_rbase[e] <= '0;
@@ -856,7 +942,7 @@ module smu_walker (
       f_s <= e_s[head_idx];
       f_x0 <= e_x0[head_idx];
       f_lof <= e_lof[head_idx];
-      f_favail <= e_favail[head_idx];
+      f_favail <= e_favail[head_idx] & ~fwd_clear[head_idx];
       f_mask <= e_mask[head_idx];
     end
     if (take_fwd) begin
@@ -869,8 +955,8 @@ module smu_walker (
       r_s <= e_rs[rsel_idx];
       r_xr <= e_xr[rsel_idx];
       r_lor <= e_lor[rsel_idx];
-      r_ravail <= e_ravail[rsel_idx];
-      r_mask <= e_rmask[rsel_idx];
+      r_ravail <= e_ravail[rsel_idx] & ~rev_clear[rsel_idx];
+      r_mask <= e_rmask[rsel_idx] || e_qdrop[rsel_idx] || query_clear[rsel_idx];
       r_cq <= e_cq[rsel_idx];
       r_rq_slot <= e_rq[rsel_idx][1:0];
     end
@@ -1097,6 +1183,113 @@ module smu_walker (
   assign unknown_hit = kp_current && !adm_known
     && ($signed({1'b0, row_number}) > (row_view ? $signed(kp_seen1) : $signed(kp_seen0)));
 
+  // pin release
+  // A pin whose walk must wait for a walk that needs a row not yet started
+  // can never be read before the first row start in the queue overwrites
+  // it, so it is released. The release works on the row start checked in
+  // the cycle before, which is still the first one unless it was written
+  // then. The waits are registered a cycle ahead, and neither is used in
+  // the cycle after a row start, when they still count that row.
+  assign table_count = adm_ptr - rres_ptr;
+  assign fwd_count = fwd_ptr - rres_ptr;
+  assign rev_count = rsel_ptr - rres_ptr;
+  assign table_full = (table_count == 4'd8);
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      age[e] = 3'(e) - rres_ptr[2:0];
+      f_open[e] = ({1'b0, age[e]} < table_count) && ({1'b0, age[e]} >= fwd_count);
+      r_open[e] = ({1'b0, age[e]} < table_count) && ({1'b0, age[e]} >= rev_count);
+      f_late[e] = 1'b0;
+      r_late[e] = (|e_fpin[e]) && ($signed({2'b00, e_rq[e]}) > 9'(row_started[1]));
+      for (int k = 0; k < 3; k++) begin
+        if (e_fneed[e][k] && ($signed({2'b00, e_lof[e]} + 9'(k)) > 9'(row_started[1]))) begin
+          f_late[e] = 1'b1;
+        end
+        if (e_rpin[e][k] && ($signed({2'b00, e_lor[e]} + 9'(k)) > 9'(row_started[0]))) begin
+          r_late[e] = 1'b1;
+        end
+      end
+    end
+    adm_late = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      if (adm_fneed[k] && ($signed({2'b00, adm_lof} + 9'(k)) > 9'(row_started[1]))) begin
+        adm_late = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (!rst_n) begin
+        f_wait[e] <= 1'b0;
+        r_wait[e] <= 1'b0;
+      end else begin
+        f_wait[e] <= f_open[e] && f_late[e];
+        r_wait[e] <= r_open[e] && e_rdy[e] && r_late[e];
+      end
+    end
+    if (!rst_n) begin
+      adm_wait <= 1'b0;
+    end else begin
+      adm_wait <= kp_current && adm_known && adm_late;
+    end
+  end
+
+  assign release_check = row_ok_valid && !row_wrote;
+  assign release_target = $signed({2'b00, row_ok_number}) - 9'sd4;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      release_low[e] = row_ok_view ? e_lof[e] : e_lor[e];
+      release_avail[e] = row_ok_view ? e_fpin[e] : e_rpin[e];
+      release_offset[e] = 10'(release_target) - $signed({3'b000, release_low[e]});
+      release_pin[e] = e_pin[e] && release_offset[e] >= 0 && release_offset[e] <= 2
+        && release_avail[e][release_offset[e][1:0]];
+    end
+    adm_release_low = row_ok_view ? adm_lof : adm_lor;
+    adm_release_avail = row_ok_view ? adm_favail : adm_ravail;
+    adm_release_offset = 10'(release_target) - $signed({3'b000, adm_release_low});
+    adm_release_pin = kp_current && adm_known && adm_release_offset >= 0 && adm_release_offset <= 2
+      && adm_release_avail[adm_release_offset[1:0]];
+  end
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      before_fwd[e] = 1'b0;
+      before_rev[e] = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        if (f_wait[i] && age[i] < age[e]) begin
+          before_fwd[e] = 1'b1;
+        end
+        if ((f_wait[i] || r_wait[i]) && age[i] <= age[e]) begin
+          before_rev[e] = 1'b1;
+        end
+      end
+      if (row_ok_view && f_open[e]) begin
+        release_hit[e] = release_check && release_pin[e] && before_fwd[e];
+      end else if (row_ok_view) begin
+        release_hit[e] = release_check && release_pin[e] && e_pre[e] && r_open[e] && before_rev[e];
+      end else begin
+        release_hit[e] = release_check && release_pin[e] && r_open[e] && before_rev[e];
+      end
+      fwd_clear[e] = (release_hit[e] && row_ok_view && f_open[e]) ? 3'(3'd1 << release_offset[e][1:0]) : 3'd0;
+      rev_clear[e] = (release_hit[e] && !row_ok_view) ? 3'(3'd1 << release_offset[e][1:0]) : 3'd0;
+      query_clear[e] = release_hit[e] && row_ok_view && !f_open[e];
+    end
+  end
+
+  // the held keypoint's forward walk also waits for the oldest reverse walk when the table is full
+  always_comb begin
+    if (row_ok_view) begin
+      adm_release = release_check && adm_release_pin && ((|f_wait) || (table_full && r_wait[rres_ptr[2:0]]));
+    end else begin
+      adm_release = release_check && adm_release_pin && ((|f_wait) || (|r_wait) || adm_wait);
+    end
+    adm_fclear = (adm_release && row_ok_view) ? 3'(3'd1 << adm_release_offset[1:0]) : 3'd0;
+    adm_rclear = (adm_release && !row_ok_view) ? 3'(3'd1 << adm_release_offset[1:0]) : 3'd0;
+  end
+
   // frame start gate
   assign table_empty = (adm_ptr == rres_ptr);
   assign closing = last_seen || (kp_valid && (kp_wait || kp_later));
@@ -1179,7 +1372,7 @@ module smu_walker (
   // reverse lines, one at a time in keypoint order
   assign lr_idx = rline_ptr[2:0];
   assign lr_go = (rline_ptr != adm_ptr) && e_pre[lr_idx] && !lr_busy && !lr_line_busy;
-  assign lr_skip = lr_go && !e_need[lr_idx];
+  assign lr_skip = lr_go && (!e_need[lr_idx] || e_qdrop[lr_idx]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1187,11 +1380,11 @@ module smu_walker (
       lr_busy <= 1'b0;
       lr_start <= 1'b0;
     end else begin
-      lr_start <= lr_go && e_need[lr_idx];
+      lr_start <= lr_go && !lr_skip;
       if (lr_go) begin
         rline_ptr <= rline_ptr + 4'd1;
       end
-      if (lr_go && e_need[lr_idx]) begin
+      if (lr_go && !lr_skip) begin
         lr_busy <= 1'b1;
       end else if (lr_done) begin
         lr_busy <= 1'b0;

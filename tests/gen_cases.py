@@ -366,17 +366,21 @@ class Case:
     results: list = None
     generated: model.GeneratedFrame = None
 
-    def run(self, late=frozenset()):
+    def run(self, late=frozenset(), released=frozenset()):
         beats = [model.MapBeat(*beat) for beat in self.beats]
         _, _, self.results = model.run_case(self.writes, beats, self.keypoints)
 
-        # only keypoints sent late may find rows overwritten
+        # only keypoints sent late may find rows overwritten, and pins go only where the case says
         for result in self.results:
-            if result.keypoint.ident in late or not result.walked:
+            if not result.walked:
                 continue
-            for walk in (result.forward, result.reverse):
-                if walk.available is not None and not all(walk.available):
-                    raise model.CaseError(f"{self.name}: keypoint {result.keypoint.ident:#x} lost rows")
+            ident = result.keypoint.ident
+            walks = (result.forward, result.reverse)
+            if ident not in late and any(walk.available is not None and not all(walk.available) for walk in walks):
+                raise model.CaseError(f"{self.name}: keypoint {ident:#x} lost rows")
+            lost = result.match_released or any(walk.released and any(walk.released) for walk in walks)
+            if lost != (ident in released):
+                raise model.CaseError(f"{self.name}: keypoint {ident:#x} {'lost' if lost else 'kept'} pinned rows")
         return self.results
 
     def write(self):
@@ -415,12 +419,12 @@ def stream_keypoints(flat):
     return result
 
 
-def make_case(name, writes, frames, policy="row_ahead", dropped_rows=0, rng=None):
+def make_case(name, writes, frames, policy="row_ahead", dropped_rows=0, rng=None, released=frozenset()):
     config = model.config_from_writes(writes)
     layout = build_layout(frames, dropped_rows, rng)
     flat = schedule(frames, layout, config, policy)
     case = Case(name, writes, layout.beats, stream_keypoints(flat))
-    case.run(frozenset(kp.ident for _, kp in flat if kp.late_after is not None))
+    case.run(frozenset(kp.ident for _, kp in flat if kp.late_after is not None), released)
     return case
 
 
@@ -674,6 +678,55 @@ def directed_h():
     return make_case("directed_h", apb_writes(8, -32, 10, model.SCORE_LOW, matrices), [frame])
 
 
+# view-1 rows climb 0.015 a column, so a line on the right reaches the row written over the next keypoint's window
+CLIMBING_MATRIX = [[0, 0, 60000], [0, 0, -4000000], [69120, 4000000, -7260000]]
+
+
+def directed_i():
+    rng = random.Random(2009)
+    scene = Scene(rng, 2, 10, 1.1)
+    scene.pair = Pair([[1, 0, 0], [-0.01728, 1, 1.815], [0, 0, 1]], [[1, 0, 0], [0.015, 1, 0], [0, 0, 1]], 1)
+    frame = FrameSpec(9, 2, 10, scene.maps())
+
+    # raster order: the first needs view-1 row 6, which the map starts only after the second arrives
+    first = scene.keypoint(12000 / 128, 500 / 128, 0x5400, 9)
+    second = scene.keypoint(1000 / 128, 520 / 128, 0x5401, 9)
+    second.last = 1
+    for kp in (first, second):
+        kp.early = True
+    frame.keypoints.extend([first, second])
+
+    # row 6 takes slot 2 over the second's released forward row 2
+    plant(frame, 1, 6, 4, second.descriptor)
+    matrices = default_matrices()
+    matrices[2] = CLIMBING_MATRIX
+    writes = apb_writes(16, -32, 10, model.SCORE_LOW, matrices)
+    return make_case("directed_i", writes, [frame], released=frozenset([0x5401]))
+
+
+# rectified lines
+LEVEL_MATRIX = [[0, 0, 0], [0, 0, -8000000], [0, 8000000, 0]]
+
+
+def directed_j():
+    rng = random.Random(2010)
+    scene = Scene(rng, 0, 10, 2.3)
+    scene.pair = Pair(rotation(0.0, 0.0), rotation(0.0, 0.0), 1)
+    frame = FrameSpec(10, 0, 10, scene.maps())
+
+    # row 6 ahead of row 2: rows 5 and 6 of both views start over the second's windows
+    first = scene.keypoint(9000 / 128, 768 / 128, 0x5500, 10)
+    second = scene.keypoint(7000 / 128, 256 / 128, 0x5501, 10)
+    second.last = 1
+    for kp in (first, second):
+        kp.early = True
+    frame.keypoints.extend([first, second])
+    matrices = default_matrices()
+    matrices[0] = LEVEL_MATRIX
+    writes = apb_writes(16, -32, 10, model.SCORE_LOW, matrices)
+    return make_case("directed_j", writes, [frame], released=frozenset([0x5501]))
+
+
 def rst_reverse():
     rng = random.Random(5003)
     scene, frame = scene_frame(rng, 9, 0, 4, [1], 14, 0xB001)
@@ -725,6 +778,8 @@ def all_cases():
         directed_f(),
         directed_g(),
         directed_h(),
+        directed_i(),
+        directed_j(),
         frames_case(),
         two_frames("map_ahead", 4001, (0, 1), (1, 2), 8, range(1, 7), 10, 0x7000, "map_ahead"),
         two_frames("kp_ahead", 4002, (0, 1), (2, 0), 8, range(1, 7), 10, 0x8000, "kp_ahead"),
@@ -854,6 +909,29 @@ Case contents
    resident. Their forward walks are found, and their reverse lines lie on
    the top row of the reverse window, where every sample is masked.
 
+``directed_i``
+   The matrix ``[[0, 0, 60000], [0, 0, -4000000], [69120, 4000000,
+   -7260000]]`` tilts the view-1 rows by 0.015 rows a column. Keypoint
+   ``0x5400`` (``x16`` 12000, ``y16`` 500) walks from column 61 across
+   view-1 rows 5 and 6 of its window 4 to 6. Keypoint ``0x5401`` (``x16``
+   1000, ``y16`` 520) follows it in raster order, with its line on rows 2
+   and 3 of the window 2 to 4. Both are offered with the frame start. View-1
+   row 6 waits until ``0x5401`` is accepted and is then written over its
+   row 2, whose pin is released because the forward walk of ``0x5400``
+   needs row 6. The eight forward samples of ``0x5401`` in row 2 are
+   masked. Row 6 holds the descriptor of ``0x5401`` at column 4, so a
+   sample read from the overwritten slot would win its walk.
+
+``directed_j``
+   The rectified matrix ``[[0, 0, 0], [0, 0, -8000000], [0, 8000000,
+   0]]``, with keypoint ``0x5500`` on row 6 (``x16`` 9000) sent ahead of
+   ``0x5501`` on row 2 (``x16`` 7000), both with the frame start. Rows 5 to
+   7 of both views wait for ``0x5501``. Rows 5 and 6 of view 0 and of view
+   1 then start over rows 1 and 2 of its windows before view-1 row 6 is
+   complete, which the forward walk of ``0x5500`` needs, so those pins are
+   released. The forward walk of ``0x5501`` lies on row 2 and is masked in
+   every sample, so it finds nothing, while ``0x5500`` is kept.
+
 ``frames``
    128 beats of a row before the first frame start, which are dropped.
    Then frames 14 (pair 0), 15 (pair 1, no keypoints), 0 (pair 2) and 1
@@ -888,7 +966,7 @@ Running the cases
 -----------------
 
 ``frames`` must start right after ``rst_n``, because its first beats come
-before any frame start. ``directed_a`` to ``directed_h`` run in this order
+before any frame start. ``directed_a`` to ``directed_j`` run in this order
 in one simulation, with both resets between them. Their frame numbers follow one
 another, so the first keypoints of a case wait for its own frame start.
 Each case's ``apb.hex`` is written and committed after the last match beat

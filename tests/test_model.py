@@ -235,3 +235,127 @@ def test_generated_view1_is_shifted_view0():
         shift = frame.disparity(row)
         assert 4 <= shift <= 24
         assert frame.word(1, row, 10) == frame.view0(row, 10 + shift)
+
+
+# pin release
+
+def row_order_case(matrix, rows, positions, late=frozenset(), late_after=(0, 0)):
+    writes = [(0x010, rows)] + [(0x100 + 4 * (3 * i + j), matrix[i][j] & 0xFFFFFF)
+                                for i in range(3) for j in range(3)] + [(0x000, 1)]
+    config = model.config_from_writes(writes)
+
+    # rows R + 4 wait for every keypoint whose window holds row R, except those sent late
+    waits = {}
+    for index, (x16, y16) in enumerate(positions):
+        if index in late:
+            continue
+        line = model.make_line(model.forward_line(matrix, x16, y16))
+        forward_low = model.forward_low_row(line, model.forward_start(x16, config.forward_offset), rows)
+        for view, low in ((1, forward_low), (0, model.reverse_low_row(y16, rows))):
+            for row in range(low + 4, low + 7):
+                waits[(view, row)] = index + 1
+    beats = []
+    wait = 0
+    for row in range(rows):
+        for view in (0, 1):
+            wait = max(wait, waits.get((view, row), 0))
+            for column in range(128):
+                user = view << 2 | row << 3 | int(row == view == column == 0) << 10
+                beats.append(model.MapBeat(wait, int(column == 127), user, model.pack_descriptor([1] * 32)))
+    view, row = late_after
+    late_wait = (2 * row + view) * 128 + 1
+    keypoints = [model.Keypoint(late_wait if index in late else 1, int(index == len(positions) - 1), 0,
+                                index << 32 | y16 << 16 | x16, model.pack_descriptor([1] * 32))
+                 for index, (x16, y16) in enumerate(positions)]
+    return model.run_case(writes, beats, keypoints)[2]
+
+
+def released_rows(result):
+    return [(name, walk.low_row + offset)
+            for name, walk in (("forward", result.forward), ("reverse", result.reverse)) if walk.released
+            for offset, flag in enumerate(walk.released) if flag]
+
+
+def test_walks_that_come_first():
+    walks = model.WalkOrder()
+    for k in range(12):
+        walks.add(walks.forward, 500 if k == 3 else model.NOTHING)
+        walks.add(walks.reverse, 900 if k == 2 else model.NOTHING)
+    assert [walks.before_forward(k) for k in (0, 3, 4, 9, 10)] == [-1, -1, 500, 500, 900]
+    assert [walks.before_reverse(k) for k in (0, 2, 3)] == [-1, -1, 900]
+
+
+def test_rows_behind_an_earlier_walk_are_released():
+    first, second = row_order_case(RECTIFIED, 10, [(9000, 768), (7000, 256)])
+    assert released_rows(first) == [] and first.kept
+    assert second.forward.available == [True, True, True]
+    assert released_rows(second) == [("forward", 1), ("forward", 2)]
+    assert not second.forward.result.found and second.word >> 49 & 7 == 0
+
+
+def test_keypoints_in_row_order_release_nothing():
+    positions = [(2000 + 4000 * i, 128 * row) for row in range(1, 9) for i in range(3)]
+    results = row_order_case(RECTIFIED, 10, positions)
+    assert [result.walk_index for result in results] == list(range(24))
+    for result in results:
+        assert released_rows(result) == [] and not result.match_released
+        assert result.forward.result.found and result.reverse.result.found
+
+
+# view 1 five rows above view 0: the reverse walk needs view-0 row rq + 5, after view-1 row rq + 4
+def test_match_row_released_by_its_own_reverse_rows():
+    (result,) = row_order_case([[0, 0, 0], [0, 0, -4096], [0, 4096, -20480]], 12, [(8000, 7 * 128)])
+    assert result.rq == 2 and result.match_released
+    assert result.forward.result.found and not result.reverse.result.found
+
+
+# view 1 four rows below view 0 and rising: view-0 rows 6 to 8 overwrite the reverse window, row 8 only
+# after the match row 7 has started but before view-1 row 8, which the forward walk also needs
+def test_reverse_rows_released_by_its_own_forward_walk():
+    (result,) = row_order_case([[0, 0, 31], [0, 0, -4096], [0, 4096, 15974]], 12, [(8000, 3 * 128)])
+    assert result.forward.needs == [(1, 7), (1, 8)]
+    assert result.rq == 7 and not result.match_released
+    assert released_rows(result) == [("reverse", 2), ("reverse", 3), ("reverse", 4)]
+    assert result.reverse.needs == [(1, 7)]
+    assert result.forward.result.found and not result.reverse.result.found
+
+
+# queue bound
+
+def queue_case(matrix, first_row, row, count, late=frozenset(), late_after=(0, 0)):
+    positions = [(8000, first_row * 128)] + [(1000 * i, row * 128) for i in range(1, count + 1)]
+    return row_order_case(matrix, 16, positions, late, late_after)
+
+
+# the first keypoint needs view-1 row 10, and rows 5 to 7 wait for the keypoints of row 2 behind it
+def test_keypoints_beyond_the_queue_are_refused():
+    with pytest.raises(model.CaseError) as error:
+        queue_case(RECTIFIED, 10, 2, 13)
+    assert str(error.value) == ("view 1 row 5 waits for keypoint 5, 5 places after keypoint 0, "
+                                "whose forward walk needs view 1 row 10")
+
+
+def test_keypoints_within_the_queue_are_served():
+    results = queue_case(RECTIFIED, 10, 2, 4)
+    assert results[0].forward.needs == [(1, 10)] and results[0].kept
+    for result in results[1:]:
+        assert released_rows(result) == [("forward", 1), ("forward", 2), ("forward", 3)]
+
+
+# keypoints sent after view-1 row 7 has started hold up none of rows 5 to 7
+def test_late_keypoints_are_not_queued():
+    results = queue_case(RECTIFIED, 10, 2, 13, frozenset(range(5, 14)), (1, 7))
+    assert results[0].kept
+    for result in results[5:]:
+        assert result.forward.available == [False, False, False] and not result.forward.result.found
+
+
+# view 1 four rows above view 0: only the reverse walk of the first keypoint needs a row after view-1 row 7
+def test_reverse_walks_queue_nine_places():
+    shifted = [[0, 0, 0], [0, 0, -4096], [0, 4096, -16384]]
+    first = queue_case(shifted, 10, 8, 8)[0]
+    assert first.forward.needs == [(1, 6)] and first.reverse.needs == [(0, 10), (1, 6)]
+    with pytest.raises(model.CaseError) as error:
+        queue_case(shifted, 10, 8, 9)
+    assert str(error.value) == ("view 1 row 7 waits for keypoint 9, 9 places after keypoint 0, "
+                                "whose reverse walk needs view 0 row 10")
