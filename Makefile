@@ -59,8 +59,8 @@ clean:
 	rm -rf build/flow build/ci build/signoff build/handoff
 
 # hand-off views of both levels and their manifest, from the build that sign-off read. The target has no
-# prerequisites, so it never starts a flow stage: it copies what the build holds and fails on anything
-# missing, before it copies.
+# prerequisites, so it never starts a flow stage: it copies what the build holds and fails, before it
+# copies, on anything missing, on a verdict other than PASS and on a file that differs from sign-off's.
 HANDOFF_FLOW ?= $(FLOW_OUT)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_OUT ?= build/handoff
@@ -69,7 +69,8 @@ HANDOFF_OUT ?= build/handoff
 handoff:
 	$(PYTHON) flow/handoff.py --flow $(HANDOFF_FLOW) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_OUT)
 
-# the hand-off must refuse a build whose top has no readable verdict
+# the hand-off must refuse a build whose top has no readable verdict, a top verdict of OPEN, and a tile SS
+# view that differs from the one that sign-off read
 handoff-fault:
 	@rm -rf build/handoff_fault && mkdir -p build/handoff_fault/signoff/smu_tile build/handoff_fault/signoff/smu_top
 	cp $(HANDOFF_SIGNOFF)/smu_tile/report.json build/handoff_fault/signoff/smu_tile/
@@ -78,6 +79,26 @@ handoff-fault:
 		--out build/handoff_fault/out > build/handoff_fault/handoff.log
 	grep "^HANDOFF FAIL no verdict for smu_top" build/handoff_fault/handoff.log
 	test ! -e build/handoff_fault/out
+	for level in smu_tile smu_top; do \
+		mkdir -p build/handoff_fault/open/$$level && ln -s $(abspath $(HANDOFF_SIGNOFF))/$$level/* build/handoff_fault/open/$$level/ || exit 1; \
+	done
+	rm build/handoff_fault/open/smu_top/report.json
+	sed -f tests/cases/handoff_fault_verdict.sed $(HANDOFF_SIGNOFF)/smu_top/report.json > build/handoff_fault/open/smu_top/report.json
+	! cmp -s $(HANDOFF_SIGNOFF)/smu_top/report.json build/handoff_fault/open/smu_top/report.json
+	! $(PYTHON) flow/handoff.py --flow $(HANDOFF_FLOW) --signoff build/handoff_fault/open \
+		--out build/handoff_fault/open_out > build/handoff_fault/open.log
+	grep "^HANDOFF FAIL verdict for smu_top is OPEN in " build/handoff_fault/open.log
+	test ! -e build/handoff_fault/open_out
+	for level in tile top; do \
+		mkdir -p build/handoff_fault/flow/$$level && ln -s $(abspath $(HANDOFF_FLOW))/$$level/* build/handoff_fault/flow/$$level/ || exit 1; \
+	done
+	rm build/handoff_fault/flow/tile/smu_tile_ss.lib
+	sed -f tests/cases/view_fault_setup.sed $(HANDOFF_FLOW)/tile/smu_tile_ss.lib > build/handoff_fault/flow/tile/smu_tile_ss.lib
+	! cmp -s $(HANDOFF_FLOW)/tile/smu_tile_ss.lib build/handoff_fault/flow/tile/smu_tile_ss.lib
+	! $(PYTHON) flow/handoff.py --flow build/handoff_fault/flow --signoff $(HANDOFF_SIGNOFF) \
+		--out build/handoff_fault/view_out > build/handoff_fault/view.log
+	grep -E "^HANDOFF FAIL smu_tile_ss.lib differs from the file that sign-off of smu_t(ile|op) read as " build/handoff_fault/view.log
+	test ! -e build/handoff_fault/view_out
 
 # wall time of each flow stage that this build folder has run, from the .seconds files that the stages write
 .PHONY: stage-times
@@ -120,6 +141,7 @@ BENCH_OUT := build/bench
 .PHONY: bench bench-fault
 
 bench:
+	@mkdir -p $(BENCH_OUT)/obj
 	verilator --binary --timing -j 4 -Wno-fatal --top-module smu_tb -Mdir $(BENCH_OUT)/obj -o smu_tb \
 		rtl/*.sv tb/fakeram_256x128.sv tb/ICGx1_ASAP7_75t_L.sv tb/smu_tb.sv > $(BENCH_OUT).log 2>&1 \
 		|| { tail -20 $(BENCH_OUT).log; exit 1; }
@@ -220,10 +242,12 @@ flat-timing:
 	$(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/ss.data --ff $(FLAT_OUT)/ff.data --wires $(FLAT_OUT)/wires.data \
 		--rst $(FLAT_OUT)/crossbar_ss_ff.rst --text $(FLAT_OUT)/flat_timing.txt
 
-# the table must refuse a crossbar that has lost most of its cycle, and a top in which the net into
-# u_tile5 op_data[13] has lost its wire
+# the table must refuse a crossbar that has lost most of its cycle, a hold miss from u_tile5 res_data[57]
+# into the merge at FF, and a top in which the net into u_tile5 op_data[13] has lost its wire
 flat-timing-fault:
-	$(call flat_sta,$(FLAT_OUT)/fault,tests/cases/flat_fault_period.sdc)
+	@mkdir -p $(FLAT_OUT)/fault
+	cat tests/cases/flat_fault_period.sdc tests/cases/flat_fault_hold.sdc > $(FLAT_OUT)/fault/faults.sdc
+	$(call flat_sta,$(FLAT_OUT)/fault,$(FLAT_OUT)/fault/faults.sdc)
 	FAULT_DB=$(FLAT_TOP_DB) FAULT_OUT=$(FLAT_OUT)/fault/top.odb $(OPENROAD) -python tests/cases/flat_fault_wire.py \
 		> $(FLAT_OUT)/fault/fault_wire.log 2>&1 || { tail -20 $(FLAT_OUT)/fault/fault_wire.log; exit 1; }
 	$(call flat_wires,$(FLAT_OUT)/fault,$(FLAT_OUT)/fault/top.odb)
@@ -234,6 +258,7 @@ flat-timing-fault:
 	grep "^FLAT FAIL [0-9]* crossbar entries miss, worst u_tile[0-7] setup at SS" $(FLAT_OUT)/fault/table.log
 	grep "^FLAT FAIL .*; 1 crossbar nets have no routed length, first crossbar net of [^ ]* to u_tile5: [^ ]* is unrouted in the top database" \
 		$(FLAT_OUT)/fault/table.log
+	grep "^FLAT FAIL .*; path group clk hold at FF misses by [0-9.]* ps, u_tile5/[^ ]* to u_merge/" $(FLAT_OUT)/fault/table.log
 
 # tile views against flat timing at SS and FF: the slack through every tile pin with the tile as its
 # netlist and SPEF, and again with the tile as its view, in function mode and for the scan ports in shift

@@ -242,12 +242,13 @@ Hand-off views
 ``make handoff`` copies the views of both levels from the build that
 sign-off read (``build/flow`` and ``build/signoff``) into
 ``build/handoff``, with a ``MANIFEST`` that gives each file's size,
-SHA-256, the commit of the checkout, the sign-off verdict of its level
-read from ``build/signoff/NAME/report.json``, whether sign-off read that
-file (or the database that it was written from), and its source. The
-target has no prerequisites, so it never starts a flow stage, and it
-fails before it copies anything when a file or a verdict is missing
-(``make handoff-fault`` shows the latter). The variables
+SHA-256, the commit at which the build's finish stage ran, the sign-off
+verdict of its level read from ``build/signoff/NAME/report.json``, whether
+sign-off read that file (or the database that it was written from), and
+its source. The target has no prerequisites, so it never starts a flow
+stage. It fails before it copies anything when a file or a verdict is
+missing, when a verdict is not PASS, and when a file differs from the one
+that sign-off read (``make handoff-fault`` plants the last three). The variables
 ``HANDOFF_FLOW``, ``HANDOFF_SIGNOFF`` and ``HANDOFF_OUT`` point it at
 another build.
 

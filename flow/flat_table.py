@@ -4,6 +4,7 @@ import sys
 from pathlib import Path
 
 SKEW_TARGET_PS = 100.0
+TREE_SINKS = 200
 TILES = [f"u_tile{index}" for index in range(8)]
 BANKS = [f"u_bank{index}" for index in range(8)]
 GROUPS = {"top": "top registers", "sram": "SRAM clock pins", "tile": "tile registers"}
@@ -15,7 +16,8 @@ def read_corner(path):
     lines = [line.split("\t") for line in path.read_text().splitlines() if line]
     if not lines or lines[-1] != ["end"]:
         raise ValueError(f"{path} is incomplete, so its sta session did not finish")
-    corner = {"crossbar": {}, "xnet": {}, "read": {}, "inputs": {}, "clock": {}, "design": {}, "netlist": {}}
+    corner = {"crossbar": {}, "xnet": {}, "read": {}, "inputs": {}, "clock": {}, "design": {}, "group": {},
+              "netlist": {}}
     for fields in lines[:-1]:
         kind = fields[0]
         if kind in ("corner", "clocks", "extra_sdc", "clock_net"):
@@ -26,6 +28,8 @@ def read_corner(path):
             corner["netlist"][fields[1]] = fields[2]
         elif kind == "design":
             corner["design"][fields[1]] = (float(fields[2]), fields[3], fields[4])
+        elif kind == "group":
+            corner["group"][fields[1], fields[2]] = (float(fields[3]), fields[4], fields[5])
         elif kind in ("crossbar", "read"):
             corner[kind][fields[1], fields[2]] = (float(fields[3]), int(fields[4]), fields[5:])
         elif kind == "xnet":
@@ -34,6 +38,14 @@ def read_corner(path):
             corner["inputs"][fields[1]] = (float(fields[3]), fields[4])
         elif kind == "clock":
             corner["clock"][fields[1]] = (int(fields[2]), float(fields[3]), float(fields[4]))
+    for kind in ("clocks", "parasitics", "clock_net"):
+        if kind not in corner:
+            raise ValueError(f"{path} has no {kind} line")
+    for check in ("setup", "hold"):
+        if check not in corner["design"]:
+            raise ValueError(f"{path} has no worst {check} path of the design")
+        if not any(key[0] == check for key in corner["group"]):
+            raise ValueError(f"{path} lists no path group with {check} paths")
     for tile in TILES:
         for check in ("setup", "hold"):
             if (tile, check) not in corner["crossbar"]:
@@ -123,11 +135,13 @@ def main():
         if "extra_sdc" in corner:
             lines.append(f"{name}: extra constraints from {corner['extra_sdc']}.")
     clocks = ss["clocks"]
-    tree = max(int(ss.get("clock_net", 0)), int(ff.get("clock_net", 0)))
+    tree = max(int(ss["clock_net"]), int(ff["clock_net"]))
     lines.append(f"Clocks are {clocks}. The widest clock net drives {tree} register clock pins.")
-    if tree > 200 and clocks == "propagated":
+    if tree > TREE_SINKS and clocks == "propagated":
         lines.append("The netlists have no clock tree, so with propagated clocks every slack and clock figure "
                      "below is meaningless.")
+    if tree > TREE_SINKS:
+        failures.append(f"no clock tree, the widest clock net drives {tree} register clock pins, over {TREE_SINKS}")
     lines.append("")
 
     # whole design
@@ -140,6 +154,31 @@ def main():
             slack, start, end = corner["design"][check]
             lines.append(f"  {name} {check}: {start} to {end}{sram_mark(start + ' ' + end)}")
     lines.append("")
+
+    # worst path of each path group
+    checks = [("setup", "SS"), ("setup", "FF"), ("hold", "SS"), ("hold", "FF")]
+    groups = sorted({group for corner in corners.values() for _, group in corner["group"]})
+    width = max(len(group) for group in groups) + 2
+    lines.append(f"{'Path group':<{width}} " + " ".join(f"{check + ' ' + name:>10}" for check, name in checks))
+    for group in groups:
+        cells = [corners[name]["group"].get((check, group)) for check, name in checks]
+        lines.append(f"{group:<{width}} " + " ".join(f"{cell[0]:>10.1f}" if cell else f"{'.':>10}" for cell in cells))
+    lines.append("")
+    for check, name in checks:
+        corner = corners[name]
+        missed = False
+        for group in groups:
+            if (check, group) not in corner["group"]:
+                continue
+            slack, start, end = corner["group"][check, group]
+            if slack < 0:
+                missed = True
+                failures.append(f"path group {group} {check} at {name} misses by {-slack:.1f} ps, "
+                                f"{start} to {end}{sram_mark(start + ' ' + end)}")
+        slack, start, end = corner["design"][check]
+        if slack < 0 and not missed:
+            failures.append(f"design {check} at {name} misses by {-slack:.1f} ps, "
+                            f"{start} to {end}{sram_mark(start + ' ' + end)}")
 
     # crossbar nets with their routed length
     lengths = {}
@@ -190,7 +229,6 @@ def main():
                 "shared": len(ss["xnet"][driver][2]),
             })
         rows.append(row)
-    checks = [("setup", "SS"), ("setup", "FF"), ("hold", "SS"), ("hold", "FF")]
 
     lines.append("Crossbar cycle (E4), bank read registers to the tile input registers, slack (ps) and source bank")
     lines.append(f"{'tile':<8} " + " ".join(f"{check + ' ' + name:>17}" for check, name in checks) + f" {'paths':>6} worst")

@@ -132,6 +132,14 @@ foreach {side check} {max setup min hold} {
   }
   set start [get_full_name [[[$worst path] start_path] pin]]
   puts $data "design\t$check\t[picoseconds [$worst slack]]\t$start\t[get_full_name [[$worst path] pin]]"
+
+  # worst path of each path group
+  foreach group [sta::path_group_names] {
+    set end [lindex [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1] 0]
+    if {$end eq ""} continue
+    set start [get_full_name [[[$end path] start_path] pin]]
+    puts $data "group\t$check\t$group\t[picoseconds [$end slack]]\t$start\t[get_full_name [[$end path] pin]]"
+  }
 }
 report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins fanout} -digits 1 > $out/[string tolower $corner]_design_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap input_pins fanout} -digits 1 > $out/[string tolower $corner]_design_hold.rpt

@@ -6,7 +6,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # A stage reruns when the content of its inputs changes: its .hash file is rewritten only then.
-# Each stage writes its wall time in seconds, lock wait included, beside its log (make stage-times).
+# Each stage writes its wall time in seconds, lock wait included, beside its log (make stage-times), and
+# the commit that it ran at, which make handoff names.
 # Stages of one level write in place, so two runs of a level take turns on its lock file.
 define content_hash
 	@mkdir -p $(dir $1)
@@ -23,7 +24,8 @@ $(FLOW_OUT)/$1/$(or $5,$2.odb): $(FLOW_OUT)/$1/$2.hash
 	@echo "flow: $1 $2"
 	@start=$$$$(date +%s); FLOW_LEVEL=$1 flock $(FLOW_OUT)/$1/.lock $(OPENROAD) $3 > $(FLOW_OUT)/$1/$2.log 2>&1 \
 		|| { tail -30 $(FLOW_OUT)/$1/$2.log; exit 1; }; \
-		echo "$1 $2 $$$$(( $$$$(date +%s) - start ))" > $(FLOW_OUT)/$1/$2.seconds
+		echo "$1 $2 $$$$(( $$$$(date +%s) - start ))" > $(FLOW_OUT)/$1/$2.seconds; \
+		git describe --always --abbrev=7 --dirty=-changed --exclude='*' > $(FLOW_OUT)/$1/$2.commit
 endef
 
 # $(call gds,LEVEL,DESIGN,GDS_FILES): the final DEF streamed out with the cells' layouts merged in, through

@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -30,6 +31,8 @@ VIEWS = [
     ("smu_top", "smu_top_tt.spef", "signoff", "smu_top/parasitics/TT.spef"),
 ]
 
+FOLDERS = {"smu_tile": "tile", "smu_top": "top"}
+
 # views made here from the routed database when the build has no file of them
 DERIVED = {
     "smu_tile_physical.v": ("tile/final.odb", "flow/physical_netlist.tcl", "NETLIST"),
@@ -46,13 +49,19 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def commit(checkout):
-    head = subprocess.run(["git", "-C", checkout, "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
-    if head.returncode != 0:
+# commit of the level's build, as its finish stage recorded it
+def build_commit(flow, level):
+    path = os.path.join(flow, FOLDERS[level], "finish.commit")
+    try:
+        with open(path) as record:
+            text = record.read().strip()
+    except OSError as error:
+        print(f"HANDOFF FAIL no build commit for {level}: {error}")
         return None
-    changed = subprocess.run(["git", "-C", checkout, "status", "--porcelain", "--untracked-files=no"],
-                             capture_output=True, text=True)
-    return head.stdout.strip() + ("-changed" if changed.stdout.strip() else "")
+    if not re.fullmatch(r"[0-9a-f]{7,40}(-changed)?", text):
+        print(f"HANDOFF FAIL no build commit for {level} in {path}: {text!r}")
+        return None
+    return text
 
 
 # the level's verdict and the hashes of the files that its run read
@@ -61,10 +70,18 @@ def verdict(signoff, level):
     try:
         with open(path) as report:
             data = json.load(report)
-        return data["verdict"], data.get("inputs", {})
-    except (OSError, ValueError, KeyError) as error:
+        status = data["verdict"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"HANDOFF FAIL no verdict for {level} in {path}: {error}")
         return None, {}
+    if status != "PASS":
+        print(f"HANDOFF FAIL verdict for {level} is {status} in {path}, not PASS")
+        status = None
+    inputs = data.get("inputs")
+    if not isinstance(inputs, dict) or not inputs:
+        print(f"HANDOFF FAIL sign-off of {level} in {path} names no file that it read")
+        return None, {}
+    return status, inputs
 
 
 def derive(name, flow, out, checkout, log):
@@ -95,14 +112,12 @@ def main():
 
     # everything is looked up before anything is copied
     failed = False
-    revision = commit(checkout)
-    if revision is None:
-        print(f"HANDOFF FAIL {checkout} is no git checkout")
-        failed = True
     levels = {}
-    for level in sorted({view[0] for view in VIEWS}):
+    commits = {}
+    for level in FOLDERS:
         levels[level] = verdict(arguments.signoff, level)
-        failed |= levels[level][0] is None
+        commits[level] = build_commit(arguments.flow, level)
+        failed |= levels[level][0] is None or commits[level] is None
     plan = []
     for level, name, folder, source in VIEWS:
         path = os.path.join(folders[folder], source) if source else None
@@ -113,6 +128,29 @@ def main():
         else:
             print(f"HANDOFF FAIL missing {path or os.path.join(arguments.flow, DERIVED[name][0])}")
             failed = True
+
+    # files that sign-off read
+    # A view written here counts as signed when sign-off read the database that it comes from.
+    signed = {}
+    for level, name, source, path, origin in plan:
+        read = DERIVED[name][0] if path is None else source
+        known = [(reader, key, value) for reader, (status, inputs) in levels.items() for key, value in inputs.items()
+                 if key == read or key.endswith("/" + read)]
+        if not known:
+            signed[name] = "."
+            continue
+        digest = sha256(path if path is not None else os.path.join(arguments.flow, read))
+        signed[name] = "yes"
+        for reader, key, value in known:
+            if value != digest:
+                label = name if path is not None else f"{name} (from {read})"
+                print(f"HANDOFF FAIL {label} differs from the file that sign-off of {reader} read as {key}")
+                signed[name] = "no"
+                failed = True
+    for level in FOLDERS:
+        if levels[level][1] and not any(signed.get(name) == "yes" for owner, name, *_ in plan if owner == level):
+            print(f"HANDOFF FAIL sign-off read none of the {level} views, so none of them is signed")
+            failed = True
     if failed:
         print("HANDOFF FAIL nothing copied")
         return 1
@@ -121,10 +159,6 @@ def main():
         shutil.rmtree(arguments.out)
     os.makedirs(arguments.out)
     log = os.path.join(arguments.out, "handoff.log")
-    recorded = {}
-    for status, inputs in levels.values():
-        for key, value in inputs.items():
-            recorded.setdefault(key, value)
 
     rows = []
     for level, name, source, path, origin in plan:
@@ -134,17 +168,8 @@ def main():
         elif not derive(name, arguments.flow, arguments.out, checkout, log):
             failed = True
             continue
-        digest = sha256(target)
-
-        # a written view counts as signed when sign-off read the database that it comes from
-        read = DERIVED[name][0] if path is None else source
-        known = next((value for key, value in recorded.items() if key == read or key.endswith("/" + read)), None)
-        if known is not None and path is None:
-            digest_read = sha256(os.path.join(arguments.flow, read))
-        else:
-            digest_read = digest
-        signed = "." if known is None else ("yes" if known == digest_read else "no")
-        rows.append((name, os.path.getsize(target), digest, revision, level, levels[level][0], signed, origin))
+        rows.append((name, os.path.getsize(target), sha256(target), commits[level], level, levels[level][0],
+                     signed[name], origin))
 
     header = ("file", "bytes", "sha256", "commit", "level", "verdict", "signed", "source")
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
@@ -155,10 +180,11 @@ def main():
     if failed:
         print(f"HANDOFF FAIL {arguments.out} is incomplete")
         return 1
-    for row in rows:
-        if row[6] == "no":
-            print(f"HANDOFF NOTE {row[0]} differs from the file that sign-off of {row[4]} read")
-    print(f"HANDOFF PASS {len(rows)} files in {arguments.out}, commit {revision}, "
+    if len(set(commits.values())) == 1:
+        built = f"commit {commits['smu_top']}"
+    else:
+        built = "commits " + ", ".join(f"{level} {commit}" for level, commit in commits.items())
+    print(f"HANDOFF PASS {len(rows)} files in {arguments.out}, {built}, "
           + ", ".join(f"{level} {status}" for level, (status, _) in levels.items()))
     return 0
 
