@@ -111,7 +111,12 @@ run               what it covers
                   by a keypoint whose reverse walk is masked in every tile
 ``rst_apb``       ``presetn`` alone in mid-traffic and in each cycle of a
                   commit and a status transfer (DR-2), and during a commit
-                  that waits for a frame start
+                  that waits for a frame start; then an access set up on
+                  each of the last two edges of a minimum ``presetn`` and
+                  on each of the first four edges after it: every register
+                  against its reset value, each error case, writes read
+                  back, two commits in a row, and with ``rst_n`` also low
+                  a commit, the counters, ``STATUS`` and ``TEMP``
 ``rst_both``      both resets together, at their minimum lengths, from a
                   random state
 ``apb``           every register, ``apb_pslverr`` cases, a commit during a

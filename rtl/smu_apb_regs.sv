@@ -67,6 +67,8 @@ module smu_apb_regs (
   // The address, direction and write data are stable from the setup phase
   // on, so the response is decided there and drives the access phase from
   // registers. Each APB port then has a whole pclk cycle outside the block.
+  // A wait cycle decides it again, so an access that waits out a reset of
+  // the APB side completes with the registers as they stand after it.
   assign setup = apb_psel && !apb_penable;
   assign access = apb_psel && apb_penable && apb_pready;
   assign waiting = apb_psel && apb_penable && !apb_pready;
@@ -92,7 +94,7 @@ module smu_apb_regs (
   always_ff @(posedge pclk) begin
     if (!prst_ports_n) begin
       apb_pslverr <= 1'b0;
-    end else if (setup) begin
+    end else if (setup || waiting) begin
       apb_pslverr <= error;
     end else if (!waiting) begin
       apb_pslverr <= 1'b0;
@@ -170,7 +172,7 @@ module smu_apb_regs (
   always_ff @(posedge pclk) begin
     if (!prst_ports_n) begin
       apb_prdata <= 32'd0;
-    end else if (setup) begin
+    end else if (setup || waiting) begin
       apb_prdata <= (apb_pwrite || error) ? 32'd0 : read_data;
     end else if (!waiting) begin
       apb_prdata <= 32'd0;

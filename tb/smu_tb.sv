@@ -1367,6 +1367,9 @@ module smu_tb;
     release_gate();
     wait_case_done();
     check_counters(STATUS_CONFIGURED);
+
+    // accesses in the first pclk cycles after presetn and held through it
+    apb_reset_first_cycles();
   endtask
 
   // writes the case's configuration again and pulses presetn at an offset from the commit's access edge
@@ -1387,6 +1390,204 @@ module smu_tb;
     #(3.0 * PCLK_PERIOD);
     check_reset_registers();
     wait_status(STATUS_COPY | STATUS_CONFIGURED | STATUS_CORE_RESET, STATUS_CONFIGURED, "after presetn at a commit");
+  endtask
+
+  // Each access below has a presetn pulse of its own. Its setup phase is sampled on edge 3 or 4
+  // of presetn (setup_edge -1 and 0), so that it waits through the release, or on one of the
+  // first four pclk edges after presetn rises.
+  task automatic apb_reset_first_cycles();
+    gate_frame_starts = 0;
+    for (int setup_edge = -1; setup_edge <= 4; setup_edge++) begin
+      $display("presetn pulses with one access each, %s", setup_name(setup_edge));
+      restart_case("short2", 0);
+      apb_reset_registers(setup_edge);
+      wait_case_done();
+      check_counters(STATUS_CONFIGURED);
+    end
+
+    // commits of the reset values with no frame start after them, then rst_n clears them
+    stop_streams();
+    for (int setup_edge = -1; setup_edge <= 4; setup_edge++) begin
+      apb_reset_commit(setup_edge);
+    end
+
+    // rst_n low from the fall of presetn until the access is done
+    for (int setup_edge = -1; setup_edge <= 4; setup_edge++) begin
+      apb_reset_core_accesses(setup_edge);
+    end
+    restart_case("short", 0);
+    configure(0);
+    wait_case_done();
+    check_counters();
+  endtask
+
+  function automatic string setup_name(int setup_edge);
+    if (setup_edge <= 0) begin
+      return $sformatf("set up on edge %0d of presetn", APB_RESET_CYCLES + setup_edge);
+    end
+    return $sformatf("set up on edge %0d after presetn", setup_edge);
+  endfunction
+
+  // presetn for its minimum length from just after a pclk edge, with one access. With core_reset,
+  // rst_n falls with presetn and rises once the access is done and rst_n has had its minimum length.
+  task automatic apb_reset_access(int setup_edge, bit core_reset, bit write, logic [11:0] address,
+                                  logic [31:0] wdata, output logic [31:0] rdata, output logic slverr);
+    real fall_time;
+    real remaining;
+    @(posedge pclk);
+    #(random_real(0.1, APB_DRIVE - 0.1));
+    fall_time = $realtime;
+    fork
+      begin
+        presetn = 1'b0;
+        if (core_reset) begin
+          rst_n = 1'b0;
+        end
+        #(PCLK_PERIOD * APB_RESET_CYCLES);
+        presetn = 1'b1;
+      end
+      begin
+        // apb_transfer drives the setup phase after the next pclk edge
+        #(PCLK_PERIOD * (APB_RESET_CYCLES + setup_edge - 1.5));
+        apb_transfer(write, address, wdata, rdata, slverr);
+      end
+      begin
+        if (core_reset) begin
+          clk_wait(8);
+          expect_not_ready = 1;
+        end
+      end
+    join
+    if (core_reset) begin
+      remaining = fall_time + clk_period * CORE_RESET_CYCLES - $realtime;
+      if (remaining > 0.0) begin
+        #(remaining);
+      end
+      rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic apb_reset_check(int setup_edge, bit core_reset, bit write, logic [11:0] address, logic [31:0] data,
+                                 logic [31:0] expected, logic [31:0] mask, bit expect_error);
+    logic [31:0] rdata;
+    logic slverr;
+    string access;
+    bit counter;
+    int low;
+    int high;
+
+    // a counter reads 0 until the first snapshot after presetn arrives, and that snapshot can
+    // have been taken before presetn fell, so the low bound is read 100 ns ahead
+    counter = !write && !expect_error && (address == REG_KP_COUNT || address == REG_KEPT_COUNT);
+    low = address == REG_KP_COUNT ? beats_since_reset : kept_since_reset;
+    if (counter) begin
+      #(100.0);
+    end
+    apb_reset_access(setup_edge, core_reset, write, address, data, rdata, slverr);
+    high = address == REG_KP_COUNT ? beats_since_reset : kept_since_reset;
+
+    if (write) begin
+      access = $sformatf("APB write %h to %h %s", data, address, setup_name(setup_edge));
+    end else begin
+      access = $sformatf("APB read of %h %s", address, setup_name(setup_edge));
+    end
+    if (core_reset) begin
+      access = {access, " with rst_n low"};
+    end
+    if (slverr !== expect_error) begin
+      fail($sformatf("%s: pslverr %b, expected %b", access, slverr, expect_error));
+    end else if (counter) begin
+      if ($isunknown(rdata) || (rdata != 32'h0 && (int'(rdata) < low || int'(rdata) > high))) begin
+        fail($sformatf("%s: %0d, expected 0 or %0d to %0d", access, rdata, low, high));
+      end
+    end else if (!write && (rdata & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: %h, expected %h (mask %h)", access, rdata, expected, mask));
+    end
+  endtask
+
+  task automatic apb_check_at(string where, logic [11:0] address, logic [31:0] expected, logic [31:0] mask,
+                              bit expect_error);
+    logic [31:0] data;
+    logic slverr;
+    apb_read(address, data, slverr);
+    if (slverr !== expect_error) begin
+      fail($sformatf("APB read of %h %s: pslverr %b, expected %b", address, where, slverr, expect_error));
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("APB read of %h %s: %h, expected %h (mask %h)", address, where, data, expected, mask));
+    end
+  endtask
+
+  task automatic apb_reset_registers(int setup_edge);
+    logic [11:0] unmapped [$];
+    logic [11:0] refused [$];
+    logic [11:0] address;
+    string where;
+
+    // reset values
+    apb_reset_check(setup_edge, 0, 0, REG_CTRL, 32'h0, 32'h0, 32'h0, 1);
+    apb_reset_check(setup_edge, 0, 0, REG_STATUS, 32'h0, 32'h0, ~STATUS_CONFIGURED, 0);
+    apb_reset_check(setup_edge, 0, 0, REG_TEMP, 32'h0, 32'd16, 32'hFFFFFFFF, 0);
+    apb_reset_check(setup_edge, 0, 0, REG_FWD_OFFSET, 32'h0, 32'h000000E0, 32'hFFFFFFFF, 0);
+    apb_reset_check(setup_edge, 0, 0, REG_ROWS, 32'h0, 32'd96, 32'hFFFFFFFF, 0);
+    apb_reset_check(setup_edge, 0, 0, REG_SCORE_MIN, 32'h0, 32'h00080000, 32'hFFFFFFFF, 0);
+    apb_reset_check(setup_edge, 0, 0, REG_KP_COUNT, 32'h0, 32'h0, 32'hFFFFFFFF, 0);
+    apb_reset_check(setup_edge, 0, 0, REG_KEPT_COUNT, 32'h0, 32'h0, 32'hFFFFFFFF, 0);
+    for (int pair = 0; pair < 3; pair++) begin
+      for (int entry = 0; entry < 9; entry++) begin
+        apb_reset_check(setup_edge, 0, 0, matrix_address(pair, entry), 32'h0, 32'h0, 32'hFFFFFFFF, 0);
+      end
+    end
+
+    // errors, and no commit after a refused write
+    unmapped = '{12'h020, 12'h0C0, 12'h124, 12'h1A4, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_reset_check(setup_edge, 0, 0, unmapped[i], 32'h0, 32'h0, 32'h0, 1);
+    end
+    refused = {REG_STATUS, REG_KP_COUNT, REG_KEPT_COUNT, unmapped};
+    foreach (refused[i]) begin
+      apb_reset_check(setup_edge, 0, 1, refused[i], 32'hFFFFFFFF, 32'h0, 32'h0, 1);
+      where = $sformatf("after a write to %h %s", refused[i], setup_name(setup_edge));
+      apb_check_at(where, REG_STATUS, 32'h0, STATUS_OUTSTANDING | STATUS_COPY, 0);
+    end
+    check_reset_registers();
+
+    // writes, read back before the next presetn
+    apb_reset_write(setup_edge, REG_TEMP, 32'hA5A5A5C3);
+    apb_reset_write(setup_edge, REG_FWD_OFFSET, 32'hFFFFFF7F);
+    apb_reset_write(setup_edge, REG_ROWS, 32'h000000C8);
+    apb_reset_write(setup_edge, REG_SCORE_MIN, 32'h12345678);
+    address = matrix_address((setup_edge + 1) % 3, setup_edge + 4);
+    apb_reset_write(setup_edge, address, matrix_pattern((setup_edge + 1) % 3, setup_edge + 4));
+  endtask
+
+  task automatic apb_reset_write(int setup_edge, logic [11:0] address, logic [31:0] data);
+    apb_reset_check(setup_edge, 0, 1, address, data, 32'h0, 32'h0, 0);
+    apb_check_at({"after a write ", setup_name(setup_edge)}, address, register_value(address, data), 32'hFFFFFFFF, 0);
+  endtask
+
+  // the first commit after presetn is taken, and a second one right behind it finds it outstanding
+  task automatic apb_reset_commit(int setup_edge);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_reset_check(setup_edge, 0, 1, REG_CTRL, 32'h1, 32'h0, 32'h0, 0);
+    apb_transfer(1, REG_CTRL, 32'h1, rdata, slverr);
+    if (slverr !== 1'b1) begin
+      fail($sformatf("APB write 00000001 to 000 behind a commit %s: pslverr %b, expected 1",
+                     setup_name(setup_edge), slverr));
+    end
+    wait_status(STATUS_OUTSTANDING | STATUS_COPY, STATUS_COPY, {"after a commit ", setup_name(setup_edge)});
+  endtask
+
+  task automatic apb_reset_core_accesses(int setup_edge);
+    string where;
+    where = {"after a commit ", setup_name(setup_edge), " with rst_n low"};
+    apb_reset_check(setup_edge, 1, 1, REG_CTRL, 32'h1, 32'h0, 32'h0, 1);
+    clk_wait(200);
+    apb_check_at(where, REG_STATUS, 32'h0, STATUS_ALL, 0);
+    apb_reset_check(setup_edge, 1, 0, REG_KP_COUNT, 32'h0, 32'h0, 32'hFFFFFFFF, 1);
+    apb_reset_check(setup_edge, 1, 0, REG_KEPT_COUNT, 32'h0, 32'h0, 32'hFFFFFFFF, 1);
+    apb_reset_check(setup_edge, 1, 0, REG_STATUS, 32'h0, STATUS_CORE_RESET, 32'hFFFFFFFF, 0);
+    apb_reset_check(setup_edge, 1, 0, REG_TEMP, 32'h0, 32'd16, 32'hFFFFFFFF, 0);
   endtask
 
   // run
