@@ -11,7 +11,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# scan_en is low in function mode
+# scan_en is held low in function mode, since it changes only while the clocks run at the shift period
 set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads

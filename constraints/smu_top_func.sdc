@@ -19,7 +19,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# scan_en is low in function mode
+# scan_en is held low in function mode, since it changes only while the clocks run at the shift period
 set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads

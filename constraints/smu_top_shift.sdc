@@ -19,9 +19,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# scan_en is high while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -32,7 +29,7 @@ set apb_outside [at_mean_arrival pclk]
 
 # core ports at half the shift period
 set core_inputs [get_ports {map_tvalid map_tdata[*] map_tuser[*] map_tlast kp_tvalid kp_tdata[*] kp_tuser[*] kp_tid[*]
-  kp_tlast match_tready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  kp_tlast match_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_outputs [get_ports {map_tready kp_tready match_tvalid match_tdata[*] match_tlast scan_out[0] scan_out[1]
   scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
@@ -49,6 +46,20 @@ set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan enable at half the shift period of both clocks
+# scan_en stays free, so that its paths to every SE pin and clock gate test enable are timed on the
+# shift clocks, on which it changes. Held at 1 it would also stop OpenSTA passing the clock through the
+# ICG cells, and their registers would go untimed.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+# Each register takes scan_en against its own clock above, so the paths that start from the other
+# clock's delay are bounded by one shift period in place of the crossing bound, which no path from a
+# 5 ns input delay could meet.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # resets
 # rst_n and presetn are asynchronous and enter two-flop synchronizers only, so they are bounded to one core cycle

@@ -165,7 +165,7 @@ keypoint stream      ``kp_tvalid``, ``kp_tdata``, ``kp_tuser``,        clk    42
 match stream         ``match_tvalid``, ``match_tdata``,                clk    375 ps    5 ns
                      ``match_tlast`` out, ``match_tready`` in
 APB                  ``apb_*``                                         pclk   5 ns      5 ns
-scan enable          ``scan_en``                                       clk    469 ps    5 ns
+scan enable          ``scan_en``                                       both   held low  5 ns
 scan chains 0 to 15  ``scan_in[15:0]``                                 clk    150 ps    5 ns
 scan chains 0 to 15  ``scan_out[15:0]``                                clk    469 ps    5 ns
 scan chain 16        ``scan_in[16]``, ``scan_out[16]``                 pclk   5 ns      5 ns
@@ -185,7 +185,10 @@ Scan
 
 Full scan uses ``SDFHx1`` flops on 17 chains. In shift mode ``scan_en``
 is high, both clocks run at 10 ns (100 MHz), and every port has a budget
-of 5 ns. ``scan_en`` also drives the test enable of every clock gate.
+of 5 ns. ``scan_en`` also drives the test enable of every clock gate. It
+changes only while the clocks run at the shift period, so shift mode
+times its paths to every scan flop and clock gate against both clocks
+with its 5 ns budget, and function mode holds it low.
 
 =======  ========  ================  =================  ===================
 chains   clock     in                out                flops (release)    

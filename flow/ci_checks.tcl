@@ -16,44 +16,6 @@ foreach line [split $text \n] {
 utl::redirectStringBegin
 check_setup -verbose
 set text [string trim [utl::redirectStringEnd]]
-
-# OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift mode the registers behind clock
-# gates, and the scan inputs that they feed, read as unconstrained; sign-off times them, so they are set aside
-proc gated {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
-proc scan_source {iterm} {
-  set net [$iterm getNet]
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set inst [$driver getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return [scan_source [$inst findITerm A]] }
-    return $inst
-  }
-  return NULL
-}
-set by_name {}
-foreach inst [$block getInsts] { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
-set gated_endpoints 0
-set lines {}
-foreach line [split $text \n] {
-  if {$mode eq "shift" && [regexp {^\s+(\S+)/SI$} $line -> name]} {
-    set inst [dict get $by_name $name]
-    set source [scan_source [$inst findITerm SI]]
-    if {[gated $inst] || ($source ne "NULL" && [$source findITerm CLK] ne "NULL" && [gated $source])} {
-      incr gated_endpoints
-      continue
-    }
-  }
-  lappend lines $line
-}
-if {[llength $lines] == 1 && [regexp {There are \d+ unconstrained endpoints} [lindex $lines 0]]} { set lines {} }
-if {$mode eq "shift"} { puts "ci: $gated_endpoints scan inputs behind clock gates left to sign-off in shift mode" }
-set text [string trim [join $lines \n]]
 if {$text ne ""} { lappend failures "check_setup $mode:\n$text" }
 
 # macros placed inside the die, on the manufacturing grid, apart, and in an orientation the grid serves

@@ -8,7 +8,8 @@ if {$stage eq "place"} {
   estimate_parasitics -placement
 } else {
   # the routed layout: extracted parasitics (one rule set for both corners) before the constraints,
-  # so that the port budgets count from the extracted tree, then propagated clocks
+  # so that the port budgets count from the extracted tree, then propagated clocks; setRC.tcl also
+  # gives the cut layers the kit's via resistances, which the technology LEF lacks
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 rc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

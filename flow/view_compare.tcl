@@ -55,11 +55,10 @@ set ::clock_tree_built 1
 read_sdc [input_file COMPARE_SDC]
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, as scan_en holds it in shift mode, so
-# the registers behind the clock gates of the top and of flat tiles had no clock there: each tile's
-# scan_in[0] reaches such a register and was timed only through the view, which is written with scan_en
-# free. In the circuit a gate with SE at 1 passes every edge; held at 0 here, it passes the clock as a
-# gated clock. Function mode holds SE at 0 already.
+# The clock gates' SE pins are held at 0, as function mode holds them through scan_en. In shift mode
+# scan_en is free, and holding the gates keeps the comparison of each tile's scan_en pin on its paths to
+# the scan flops, which the view carries, since OpenSTA passes no clock edge through a gate whose SE is
+# held at 1.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates] == 0} {
   error "no clock gate found"

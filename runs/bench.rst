@@ -77,3 +77,45 @@ run with the new case.
 
    PASS  coverage     3 of 3 items passed, 60 s
    PASS  mutants      2 of 2 items passed, 466 s
+
+Pin release and the APB response after a reset
+-----------------------------------------------
+
+Two faults were found on the RTL of release 1.0 by inputs outside the
+bench's cases. Each got a test that fails on that RTL before the RTL was
+mended.
+
+Queued keypoints whose forward windows lie two or more rows apart, the
+later one lower, stopped both streams. The first keypoint waited at the
+head of the FIFO for view-1 row 6, whose slot holds row 2, and the second
+pinned row 2 until its own forward walk, which issues after the first.
+The cases ``directed_i`` (inputs in raster order, forward windows 4 to 6
+and 2 to 4) and ``directed_j`` (a rectified pair, keypoints at rows 6 and
+2) reproduce it. The mend releases such a pin (specification, Row
+residency), and the model masks the released rows: the second keypoint
+of ``directed_i`` loses forward row 2 and keeps rows 3 and 4, the second
+of ``directed_j`` loses forward rows 1 and 2, which hold all of its line.
+
+An APB access set up while the APB side was still in reset completed
+with read data 0 and no error. ``rst_apb`` now sets up accesses on the
+last two edges of a minimum ``presetn`` and on the first four edges after
+it.
+
+=====================  ==========================================  ==============
+run                    RTL of release 1.0                          RTL now
+=====================  ==========================================  ==============
+``directed``           ``BENCH FAIL directed at 64654.933 ns: no    BENCH PASS
+                       transfer for 20000 cycles: map 1668/2560
+                       kp 2/2 match 0/2`` (``directed_i``);
+                       ``directed_j`` alone stops at map 1284/2560
+``rst_apb``            BENCH FAIL, 96 failures of the new checks    BENCH PASS,
+                       in four positions (limit lifted), first      also seeds 1
+                       ``APB read of 000 set up on edge 3 of        to 8 and
+                       presetn: pslverr 0, expected 1``             1.3 ns
+every other run        pass                                        pass
+=====================  ==========================================  ==============
+
+``FIGURE keypoint_cycles`` stays 24 on ``workload``, and the ``frame`` run
+gives ``frame_latency_us 4.83`` and ``frame_keypoint_cycles 24``. These
+runs were made with the bench built by ``make bench`` on the RTL named;
+the sign-off runs of the new RTL are in the release build's record.
