@@ -25,7 +25,8 @@ $(FLOW_OUT)/$1/$(or $5,$2.odb): $(FLOW_OUT)/$1/$2.hash
 	@start=$$$$(date +%s); FLOW_LEVEL=$1 flock $(FLOW_OUT)/$1/.lock $(OPENROAD) $3 > $(FLOW_OUT)/$1/$2.log 2>&1 \
 		|| { tail -30 $(FLOW_OUT)/$1/$2.log; exit 1; }; \
 		echo "$1 $2 $$$$(( $$$$(date +%s) - start ))" > $(FLOW_OUT)/$1/$2.seconds; \
-		git describe --always --abbrev=7 --dirty=-changed --exclude='*' > $(FLOW_OUT)/$1/$2.commit
+		{ git describe --always --abbrev=7 --dirty=-changed --exclude='*' 2>/dev/null || echo "no git checkout"; } \
+			> $(FLOW_OUT)/$1/$2.commit
 endef
 
 # $(call gds,LEVEL,DESIGN,GDS_FILES): the final DEF streamed out with the cells' layouts merged in, through
