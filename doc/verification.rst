@@ -96,7 +96,15 @@ run               what it covers
                   walks are skipped; late keypoints whose reverse rows are
                   all gone while their forward rows stay; ``T = 8``; two
                   pairs of keypoints out of row order, whose pins are
-                  released because an earlier walk needs a later row
+                  released because an earlier walk needs a later row;
+                  groups out of row order whose forward rows are released
+                  because the first keypoint's forward walk needs a later
+                  row, and whose match rows because only its reverse walk
+                  does, with the first keypoint and the first released
+                  one in every table entry; a reverse line's view-0 row
+                  released in the same way; and keypoints held in the
+                  keypoint input register behind a full FIFO while rows
+                  of both their views are released
 ``frames``        back-to-back frames of different pairs, an empty frame,
                   keypoints of an earlier frame, a frame ended by
                   ``kp_tlast`` and then silence (DR-3)

@@ -727,6 +727,67 @@ def directed_j():
     return make_case("directed_j", writes, [frame], released=frozenset([0x5501]))
 
 
+# view 1 two rows above view 0
+RAISED_MATRIX = [[0, 0, 0], [0, 0, -4096], [0, 4096, -8192]]
+
+
+def directed_k():
+    rng = random.Random(2011)
+    scene = Scene(rng, 1, 16, 2.9)
+    scene.pair = Pair(rotation(0.0, 0.0), rotation(0.0, -2.0), 1)
+    frame = FrameSpec(11, 1, 16, scene.maps())
+
+    # a keypoint on row v, then keypoints on row v - 3 whose view-1 row v - 6 is released for its forward
+    # walk and whose match row v - 5 for its reverse walk alone
+    groups = [(row, [row - 3] * 2) for row in range(6, 13)]
+
+    # groups of three and five put the first keypoint and its first follower in every table entry, and the
+    # last keypoint is held behind a full FIFO
+    groups.append((14, [11, 11, 11, 10]))
+    ident = 0x5600
+    released = set()
+    for row, followers in groups:
+        for place, kp_row in enumerate([row] + followers):
+            frame.keypoints.extend(scene.keypoint_row(kp_row, 1, ident, 11, unmatched=0.0))
+            if place:
+                released.add(ident)
+            ident += 1
+    for kp in frame.keypoints:
+        kp.early = True
+    frame.keypoints[-1].last = 1
+    matrices = default_matrices()
+    matrices[1] = RAISED_MATRIX
+    writes = apb_writes(3, -32, 16, model.SCORE_LOW, matrices)
+    return make_case("directed_k", writes, [frame], released=frozenset(released))
+
+
+# view-1 rows fall a row for every 32 columns of the keypoint, so view 1 lies a row below view 0 at column 40
+# and a row above it at column 104, and every reverse line climbs a row in 32 columns
+SHEARED_MATRIX = [[0, 0, 0], [0, 0, -4096], [-128, 4096, 9216]]
+
+
+def directed_l():
+    rng = random.Random(2012)
+    scene = Scene(rng, 2, 8, 0.8)
+    scene.pair = Pair([[1, 0, 0], [1 / 32, 1, -2.25], [0, 0, 1]], [[1, 0, 0], [0, 1, 0], [0, 0, 1]], 1)
+    frame = FrameSpec(12, 2, 8, scene.maps())
+
+    # view-0 row 5 starts over the second keypoint's reverse line while only the first keypoint's reverse
+    # walk needs it; the third waits for view-1 row 6 with three keypoints behind it, so the last is held
+    # while view-0 rows 5 and 6 and view-1 row 6 start over its windows
+    spots = [(104.0, 5.0), (54.4, 1.45), (40.0, 5.0), (32.0, 3.0), (44.0, 3.0), (52.0, 3.0), (40.0, 2.0)]
+    for offset, (u0, v0) in enumerate(spots):
+        kp = scene.keypoint(u0, v0, 0x5700 + offset, 12)
+        kp.early = True
+        frame.keypoints.append(kp)
+    frame.keypoints[-1].last = 1
+    matrices = default_matrices()
+    matrices[2] = SHEARED_MATRIX
+    writes = apb_writes(3, -32, 8, model.SCORE_LOW, matrices)
+    released = frozenset([0x5701, 0x5703, 0x5704, 0x5705, 0x5706])
+    return make_case("directed_l", writes, [frame], released=released)
+
+
 def rst_reverse():
     rng = random.Random(5003)
     scene, frame = scene_frame(rng, 9, 0, 4, [1], 14, 0xB001)
@@ -780,6 +841,8 @@ def all_cases():
         directed_h(),
         directed_i(),
         directed_j(),
+        directed_k(),
+        directed_l(),
         frames_case(),
         two_frames("map_ahead", 4001, (0, 1), (1, 2), 8, range(1, 7), 10, 0x7000, "map_ahead"),
         two_frames("kp_ahead", 4002, (0, 1), (2, 0), 8, range(1, 7), 10, 0x8000, "kp_ahead"),
@@ -932,6 +995,42 @@ Case contents
    released. The forward walk of ``0x5501`` lies on row 2 and is masked in
    every sample, so it finds nothing, while ``0x5500`` is kept.
 
+``directed_k``
+   View 1 lies two rows above view 0 (matrix ``[[0, 0, 0], [0, 0,
+   -4096], [0, 4096, -8192]]``). Seven groups follow one another a row
+   apart, each a keypoint on row ``v`` (6 to 12) and two keypoints on row
+   ``v - 3``, whose forward window is ``v - 6`` to ``v - 4`` and whose
+   match row is ``v - 5``. View-1 row ``v - 2`` starts over their row
+   ``v - 6`` while the forward walk of the first keypoint needs it, and
+   view-1 row ``v - 1`` over their match row while only the first
+   keypoint's reverse walk waits, for view-0 row ``v``. Both pins are
+   released, so the reverse walks of the two are masked. The last group is
+   ``0x5615`` on row 14, three keypoints on row 11 that lose their rows in
+   the same way, and ``0x5619`` on row 10. While ``0x5615`` waits for
+   view-1 row 12 with the three behind it in the FIFO, ``0x5619`` is held
+   in the keypoint input register, and view-1 rows 11 and 12 start over
+   rows 7 and 8 of its forward window, which are released, so its
+   forward walk on row 8 finds nothing. The groups hold three and five
+   keypoints, so both the first keypoint and the first of its followers
+   take every table entry in some group, whatever the entry of
+   ``0x5600``.
+
+``directed_l``
+   The matrix ``[[0, 0, 0], [0, 0, -4096], [-128, 4096, 9216]]`` puts view
+   1 a row below view 0 at column 40 and a row above it at column 104, and
+   its reverse lines climb a row in 32 columns. The reverse walk of
+   ``0x5700`` (column 104, row 5) needs view-0 row 5, which starts over row
+   1 of the reverse window of ``0x5701`` (``x16`` 6963, ``y16`` 186)
+   while no other walk waits. The pin is released, and ten of the sixteen
+   reverse samples of ``0x5701`` are masked while six on row 2 remain.
+   Keypoint ``0x5702`` (column 40, row 5) then waits for view-1 row 6 with
+   ``0x5703`` to ``0x5705`` (row 3) behind it in the FIFO, so ``0x5706``
+   (column 40, row 2) is held in the keypoint input register while view-0
+   rows 5 and 6 and view-1 row 6 start over rows 1 and 2 of its reverse
+   window and row 2 of its forward window. Those pins and the view-0 row 2
+   of ``0x5703`` to ``0x5705`` are released. The forward walk of
+   ``0x5706`` is found on row 3, and its reverse walk on row 2 is masked.
+
 ``frames``
    128 beats of a row before the first frame start, which are dropped.
    Then frames 14 (pair 0), 15 (pair 1, no keypoints), 0 (pair 2) and 1
@@ -966,7 +1065,7 @@ Running the cases
 -----------------
 
 ``frames`` must start right after ``rst_n``, because its first beats come
-before any frame start. ``directed_a`` to ``directed_j`` run in this order
+before any frame start. ``directed_a`` to ``directed_l`` run in this order
 in one simulation, with both resets between them. Their frame numbers follow one
 another, so the first keypoints of a case wait for its own frame start.
 Each case's ``apb.hex`` is written and committed after the last match beat

@@ -359,3 +359,82 @@ def test_reverse_walks_queue_nine_places():
         queue_case(shifted, 10, 8, 9)
     assert str(error.value) == ("view 1 row 7 waits for keypoint 9, 9 places after keypoint 0, "
                                 "whose reverse walk needs view 0 row 10")
+
+
+# released pins of the directed cases
+
+CASES = Path(__file__).resolve().parent / "cases"
+
+
+def case_results(name):
+    writes, beats, keypoints, _ = model.read_case(CASES / name)
+    return model.run_case(writes, beats, keypoints)[2]
+
+
+# the walk of keypoint k that pins a row, and the walks that come first, which need a row from the beat start on
+def waiting_walks(results, k, walk, start):
+    frame = results[k].frame
+    last_forward, last_reverse = (k - 1, k - 8) if walk == "forward" else (k, k)
+    found = []
+    for j, other in enumerate(results[:k + 1]):
+        for name, last in (("forward", last_forward), ("reverse", last_reverse)):
+            if j <= last and model.latest_start(frame, getattr(other, name).needs) >= start:
+                found.append((name, j))
+    return found
+
+
+def test_directed_k_releases_in_every_table_entry():
+    results = case_results("directed_k")
+    frame = results[0].frame
+    leads = [k for k, result in enumerate(results) if not released_rows(result) and not result.match_released]
+    assert leads == list(range(0, 22, 3))
+    for k, result in enumerate(results[:25]):
+        lead = max(j for j in leads if j <= k)
+        if k == lead:
+            continue
+        low = result.forward.low_row
+        assert released_rows(result) == [("forward", low)] and result.match_released and result.rq == low + 1
+        assert waiting_walks(results, k, "forward", frame.row_start[(1, low + 4)]) == [("forward", lead)]
+        assert waiting_walks(results, k, "reverse", frame.row_start[(1, low + 5)]) == [("reverse", lead)]
+
+    # keypoint 25 is held while the head four places ahead waits for a later row
+    low = results[25].forward.low_row
+    assert released_rows(results[25]) == [("forward", low), ("forward", low + 1)]
+    for row in (low + 4, low + 5):
+        assert ("forward", 21) in waiting_walks(results, 25, "forward", frame.row_start[(1, row)])
+
+    # the releasing reverse walks, and the followers right behind them, take every table entry
+    assert sorted(lead % 8 for lead in leads) == list(range(8))
+
+
+def test_directed_l_releases_by_reverse_walk_and_of_held_keypoint():
+    results = case_results("directed_l")
+    frame = results[0].frame
+    second, held = results[1], results[6]
+    assert released_rows(second) == [("reverse", 0), ("reverse", 1)]
+    assert waiting_walks(results, 1, "reverse", frame.row_start[(0, 5)]) == [("reverse", 0)]
+    assert sum(sample[3] for sample in second.reverse.samples) == 10 and second.reverse.result.found
+    for result in results[3:6]:
+        assert released_rows(result) == [("reverse", 2)] and result.reverse.result.found
+
+    # held behind keypoint 2, which waits for view-1 row 6 with keypoints 3 to 5 in the FIFO
+    assert released_rows(held) == [("forward", 2), ("reverse", 1), ("reverse", 2)]
+    assert held.forward.result.found and not held.reverse.result.found
+    for view, row in ((0, 5), (0, 6), (1, 6)):
+        walk = "reverse" if view == 0 else "forward"
+        assert ("forward", 2) in waiting_walks(results, 6, walk, frame.row_start[(view, row)])
+
+
+# fourth stream rule
+@pytest.mark.parametrize("name", ["directed_k", "directed_l"])
+def test_lines_stay_ahead_of_the_rows_that_overwrite_them(name):
+    for result in case_results(name):
+        frame = result.frame
+        if not result.walked or result.forward.available is None:
+            continue
+        limit = frame.row_start.get((0, result.reverse.low_row + 4), model.NEVER)
+        assert all(frame.row_start[key] < limit for key in result.forward.needs)
+        if result.forward.result.found:
+            limit = frame.row_start.get((1, result.rq + 4), model.NEVER)
+            rows = range(result.reverse.low_row, result.reverse.low_row + 3)
+            assert all(frame.row_start[(0, row)] < limit for row in rows)
