@@ -6,6 +6,8 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
+Release 1.2 is being built at a83180d (Release 1.2 below). It changes the walker (a pin whose walk cannot issue before the map overwrites its row is released), the APB response to an access that waits out `presetn`, the shift-mode constraints of both levels, and the flat-timing and hand-off checks. Its `make signoff` has not finished, so that commit is not signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+
 Release 1.0 is 3ba167f, built by one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder (see Release 1.0 below). Both levels pass their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS).
 
 ## Targets and results
@@ -38,6 +40,20 @@ Figures are from the release build's sign-off runs (`signoff run --release` on b
 | scan shift simulation (`make scan-sim-tile`, `scan-sim-top`) | every chain | SCAN PASS, chains of 942 and 941 flops, routed netlist | SCAN PASS on the routed netlist with the routed tile: 16 chains of 1,875 to 1,877 flops and one of 1,496 (pclk) |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | XCHECK PASS on the RTL of both levels | |
 
+## Release 1.2
+
+Release 1.2 is a83180d once its build passes. Its changes against release 1.0:
+
+- RTL, `smu_walker`: forward walks issue from the head of the keypoint FIFO while a row start waited for the pins of every admitted keypoint, so a later keypoint whose forward window lay two or more rows below the head's could pin the slot that the head needed and stop both streams. The walker now releases such a pin, and the row is masked for that keypoint (specification, Row residency). The specification's Stream order says that the map source waits for no keypoint beyond those of its first rule, bounds those by the core's queue, and states its fourth rule in map order. The change was reviewed as the architecture was (`doc/design_review.rst`, R3-1 to R3-6). The reference model applies the release and refuses a case that breaks the queue bound; no earlier case changes.
+- RTL, `smu_apb_regs`: an access set up while the APB side was still in reset completed with read data 0 and no error. The response is now decided again in each wait cycle.
+- Tests: directed cases `directed_i` to `directed_l` stop the map on the RTL of release 1.0 and pass now; `rst_apb` sets up accesses on the last two edges of a minimum `presetn` and on the first four edges after it, and fails on the RTL of release 1.0 (96 failures in four positions). Every bench run passes on the RTL (`runs/bench.rst`); `FIGURE keypoint_cycles` is 24 and the frame run's latency 4.83 us.
+- Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, and the routed ones stay those of release 1.0.
+- Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). Both were run on synthetic inputs only so far.
+- The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
+- Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
+
+Its build runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone of a83180d from an empty build folder, started at 11:20:37; it had not finished when this was written.
+
 ## Release 1.0
 
 Release 1.0 is 3ba167f. A fresh clone of 3ba167f ran `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` from an empty build folder: both levels from the RTL to GDS and views, the tile's and then the top's release sign-off, then the own checks. Session stops ended the first two runs of make; each next run, at the same commit on the same folder, went on from the stage that had stopped, since a stage runs again only when the content of its inputs changes.
@@ -52,10 +68,13 @@ Release 1.0 is 3ba167f. A fresh clone of 3ba167f ran `make -j2 signoff SIGNOFF_F
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table with each finding's status (`doc/design_review.rst`), the bit-exact reference model and its cases, the whole RTL, the top testbench with eleven runs, the constraints of both levels and modes, the flow of both levels from synthesis to GDS, the sign-off of both levels, the crossbar table (`runs/crossbar_ss_ff.rst`), the hand-off views and their manifest, the integration notes (`doc/integration.rst`), and release 1.0.
 
-RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL freeze sections). The top's die is the 388.8 um square L with its northeast quarter excluded. The RTL has not changed since.
+RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL freeze sections). The top's die is the 388.8 um square L with its northeast quarter excluded. The RTL changed after release 1.0 in `smu_walker` (9d408f0) and `smu_apb_regs` (8100f87); the ports and the tile did not change.
 
 Open:
 
+- Release 1.2: the build of a83180d has not finished, so neither level is signed off at that commit and no figure of the table is yet of its RTL, constraints or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0 and may move with the new walker beyond `record`'s 2%.
+- The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
+- `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
 - `make view-compare` fails on the release build. With the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the build of 3ba167f (4,695 s) and on the first release build (4,464 s), it finds the same 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the swap stage keeps a 3 ps margin for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
 - Hold margins are small: flat timing of the release build reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +3.9 ps.
