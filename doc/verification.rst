@@ -102,9 +102,14 @@ run               what it covers
                   row, and whose match rows because only its reverse walk
                   does, with the first keypoint and the first released
                   one in every table entry; a reverse line's view-0 row
-                  released in the same way; and keypoints held in the
+                  released in the same way; keypoints held in the
                   keypoint input register behind a full FIFO while rows
-                  of both their views are released
+                  of both their views are released; and groups whose
+                  match rows are released while only the first
+                  keypoint's reverse walk needs a later row and no later
+                  keypoint is in the core, with that keypoint in every
+                  table entry and the released ones in the seven entries
+                  after it
 ``frames``        back-to-back frames of different pairs, an empty frame,
                   keypoints of an earlier frame, a frame ended by
                   ``kp_tlast`` and then silence (DR-3)
@@ -214,6 +219,13 @@ reset of ``sum[1]`` lost        ``rst_core`` (``rst_reverse``), for the tile lev
 ``lr_idx == 7`` inverted        ``directed`` (``directed_g``), in the reverse line
                                 of table entry 7: a skipped walk clears the line
                                 of a waiting reverse walk
+``adm_release_offset[1]``       ``directed`` (``directed_k``), a held keypoint
+stuck at 1                      that loses window offset 1
+``release_pin`` of one entry    ``directed`` (``directed_k``), forward-row
+stuck at 0                      releases in every table entry
+``r_wait[2]`` stuck at 0        ``directed`` (``directed_m``), releases whose
+                                only cause is the reverse walk of a keypoint one
+                                to seven places ahead, from every entry
 ==============================  ==================================================
 
 Two tile mutants survive, and both are equivalent for every input that the
@@ -221,8 +233,9 @@ walker can send (specification, Pipeline): the inverted clock at the clock
 gate of the reverse walk's half-1 query register, and the inverted
 ``sample_valid`` enable of the operand stage's temperature register.
 
-With these cases, ``signoff run --only lock,design,bench,mutants`` at commit
-d49fe80 gives the following.
+The tile's RTL has not changed since ``signoff run --only
+lock,design,bench,mutants`` at commit d49fe80. The top's draw follows its
+RTL, and was run again with ``directed_m`` on the RTL of a83180d.
 
 =========  ==============  ==============  =========================
 level      all mutants     control         survivors
@@ -231,10 +244,10 @@ tile       29 of 30        19 of 20        the two equivalent ones
 top        30 of 30        20 of 20        none
 =========  ==============  ==============  =========================
 
-Before them the same draw gave 28 of 30 and 19 of 20 on the tile, and 26
-of 30 and 19 of 20 at the top. The new cases lengthen the simulated time
-of ``directed`` from 33 us to 43 us and of ``rst_core`` from 18 us to
-45 us.
+On that RTL without ``directed_k``, ``directed_l`` and ``directed_m`` the
+top's draw left three survivors in the pin release, and with
+``directed_k`` and ``directed_l`` one (``r_wait[2]``). The directed run
+now ends at 71 us of simulated time.
 
 The same scores and survivors were read again once ``frame`` and the
 sustained offer of ``workload`` had joined the runs (``signoff run --only

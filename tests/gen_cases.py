@@ -20,6 +20,7 @@ VIEW_NOISE = 2.0
 KEYPOINT_NOISE = 1.0
 MARGIN_COLUMNS = 48
 MARGIN_ROWS = 4
+MAP_QUEUE_BEATS = 4
 
 
 # geometry in map pixels
@@ -145,6 +146,7 @@ class KeypointSpec:
     walked: bool = True
     late_after: tuple = None
     early: bool = False
+    after_row: tuple = None
     wait_map: int = 0
 
 
@@ -292,7 +294,7 @@ def schedule(frames, layout, config, policy):
     # keypoints in the order of the rows they need, specials kept in place
     for index, frame in enumerate(frames):
         normal = [k for k, kp in enumerate(frame.keypoints)
-                  if kp.walked and kp.late_after is None and not kp.early]
+                  if kp.walked and kp.late_after is None and not kp.early and kp.after_row is None]
         ordered = sorted((frame.keypoints[k] for k in normal),
                          key=lambda kp: needed_rows(kp, index, frame, layout, config))
         for k, kp in zip(normal, ordered):
@@ -313,6 +315,9 @@ def schedule(frames, layout, config, policy):
         previous_closed = index > 0 and any(other.last for other in frames[index - 1].keypoints)
         if kp.late_after is not None:
             kp.wait_map = layout.row_start[(index,) + kp.late_after] + 1
+        # once the row's first beat has left the map queue, so that its row start is decided without the keypoint
+        elif kp.after_row is not None:
+            kp.wait_map = layout.row_start[(index,) + kp.after_row] + MAP_QUEUE_BEATS + 1
         elif policy == "row_ahead" and kp.walked:
             kp.wait_map = needed_rows(kp, index, frames[index], layout, config)
         else:
@@ -788,6 +793,45 @@ def directed_l():
     return make_case("directed_l", writes, [frame], released=released)
 
 
+# view 1 three rows above view 0
+LIFTED_MATRIX = [[0, 0, 0], [0, 0, -4096], [0, 4096, -12288]]
+
+
+def directed_m():
+    rng = random.Random(2013)
+    scene = Scene(rng, 0, 22, 1.7)
+    scene.pair = Pair(rotation(0.0, 0.0), rotation(0.0, -3.0), 1)
+    frame = FrameSpec(13, 0, 22, scene.maps())
+
+    # a keypoint on row v and seven on row v - 2, whose match row v - 5 is overwritten by view-1 row v - 1
+    # while only the first keypoint's reverse walk needs a later row, view-0 row v; a keypoint outside the
+    # map pads the group to nine, so that the first keypoint moves on by one table entry, and it and the
+    # next group wait until that row start has been written
+    ident = 0x5800
+    released = set()
+    for row in range(6, 22, 2):
+        for place, kp_row in enumerate([row] + [row - 2] * 7):
+            (kp,) = scene.keypoint_row(kp_row, 1, ident, 13, unmatched=0.0)
+            if row == 6:
+                kp.early = True
+            else:
+                kp.after_row = (1, row - 3)
+            if place:
+                released.add(ident)
+            frame.keypoints.append(kp)
+            ident += 1
+        kp = scene.keypoint(60.0, row, ident, 13)
+        kp.x16 = 16384 + 128 * row
+        kp.after_row = (1, row - 1)
+        frame.keypoints.append(kp)
+        ident += 1
+    frame.keypoints[-1].last = 1
+    matrices = default_matrices()
+    matrices[0] = LIFTED_MATRIX
+    writes = apb_writes(3, -32, 22, model.SCORE_LOW, matrices)
+    return make_case("directed_m", writes, [frame], released=frozenset(released))
+
+
 def rst_reverse():
     rng = random.Random(5003)
     scene, frame = scene_frame(rng, 9, 0, 4, [1], 14, 0xB001)
@@ -843,6 +887,7 @@ def all_cases():
         directed_j(),
         directed_k(),
         directed_l(),
+        directed_m(),
         frames_case(),
         two_frames("map_ahead", 4001, (0, 1), (1, 2), 8, range(1, 7), 10, 0x7000, "map_ahead"),
         two_frames("kp_ahead", 4002, (0, 1), (2, 0), 8, range(1, 7), 10, 0x8000, "kp_ahead"),
@@ -1031,6 +1076,21 @@ Case contents
    of ``0x5703`` to ``0x5705`` are released. The forward walk of
    ``0x5706`` is found on row 3, and its reverse walk on row 2 is masked.
 
+``directed_m``
+   View 1 lies three rows above view 0 (matrix ``[[0, 0, 0], [0, 0,
+   -4096], [0, 4096, -12288]]``). Eight groups follow one another two rows
+   apart, each a keypoint on row ``v`` (6 to 20), seven keypoints on row
+   ``v - 2``, whose match row is view-1 row ``v - 5``, and a keypoint
+   outside the map. View-1 row ``v - 1`` starts over that match row while
+   only the reverse walk of the first keypoint needs a later row, view-0
+   row ``v``. The seven match rows are released, so the reverse walks of
+   the seven are masked. The keypoint outside the map and the next group
+   are offered only once the first beat of view-1 row ``v - 1`` has left
+   the map queue, so no later keypoint is in the core at that row start.
+   With nine keypoints to a group, the first keypoint takes every table
+   entry, whatever the entry of ``0x5800``, and the seven released
+   keypoints of its group take the seven entries after it.
+
 ``frames``
    128 beats of a row before the first frame start, which are dropped.
    Then frames 14 (pair 0), 15 (pair 1, no keypoints), 0 (pair 2) and 1
@@ -1065,7 +1125,7 @@ Running the cases
 -----------------
 
 ``frames`` must start right after ``rst_n``, because its first beats come
-before any frame start. ``directed_a`` to ``directed_l`` run in this order
+before any frame start. ``directed_a`` to ``directed_m`` run in this order
 in one simulation, with both resets between them. Their frame numbers follow one
 another, so the first keypoints of a case wait for its own frame start.
 Each case's ``apb.hex`` is written and committed after the last match beat

@@ -425,8 +425,38 @@ def test_directed_l_releases_by_reverse_walk_and_of_held_keypoint():
         assert ("forward", 2) in waiting_walks(results, 6, walk, frame.row_start[(view, row)])
 
 
+# the view-0 rows that a reverse line crosses, as if none of its pins had gone
+def crossed_reverse_rows(result):
+    walk = result.reverse
+    ends = [walk.line.row(walk.start), walk.line.row(walk.start + model.REVERSE_SAMPLES - 1)]
+    return [(0, row) for row in range(max(min(ends), walk.low_row), min(max(ends), walk.low_row + 2) + 1)]
+
+
+def test_directed_m_releases_by_an_earlier_reverse_walk_alone():
+    results = case_results("directed_m")
+    frame = results[0].frame
+    leads = list(range(0, len(results), 9))
+    for lead in leads:
+        assert released_rows(results[lead]) == [] and not results[lead].match_released
+        start = frame.row_start[(1, results[lead + 1].rq + 4)]
+        for k in range(lead + 1, lead + 8):
+            result = results[k]
+            assert released_rows(result) == [] and result.match_released
+            assert frame.row_start[(1, result.rq + 4)] == start
+            assert waiting_walks(results, k, "reverse", start) == [("reverse", lead)]
+            assert all(frame.row_start[key] < start for key in crossed_reverse_rows(result) + [(1, result.rq)])
+
+        # the padding keypoint and the next group are offered only once that row start has left the map queue
+        padding = results[lead + 8]
+        assert not padding.inside and padding.forward.needs == [] and padding.reverse.needs == []
+        assert padding.keypoint.wait_map > start + 4
+
+    # the releasing reverse walks take every table entry, each with released pins in the seven entries after it
+    assert sorted(lead % 8 for lead in leads) == list(range(8))
+
+
 # fourth stream rule
-@pytest.mark.parametrize("name", ["directed_k", "directed_l"])
+@pytest.mark.parametrize("name", ["directed_k", "directed_l", "directed_m"])
 def test_lines_stay_ahead_of_the_rows_that_overwrite_them(name):
     for result in case_results(name):
         frame = result.frame
