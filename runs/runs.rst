@@ -300,6 +300,28 @@ DRC is the detailed router's violation count.
      - 0 router, 0 judged DRC markers
      - 164,804
      - 149,490
+   * - release-1.2
+     - tile
+     - a83180d: a fresh clone and an empty build folder; RTL, flow and views equal release 1.0's, constraints of shift mode new
+     - release sign-off, SIGNOFF PASS (28 checks; ``lock`` not applicable, with no copy of the locked limits beside the clone)
+     - +16.1 (sign-off); shift mode +3,975.3
+     - 0
+     - +2.1 (sign-off), also in shift mode
+     - 0
+     - 0
+     - 20,803
+     - 4,556
+   * - release-1.2
+     - top
+     - a83180d, same build
+     - not finished: synthesis (144,412 cells) and the stages after it were running
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
 
 Records
 -------

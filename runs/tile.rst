@@ -135,3 +135,39 @@ byte for byte equal to those signed off at 4e07bac, and ``strmcmp`` found
 the two GDS files equal in layout (they differ in their header dates);
 only the SPEF's header date differed. The sign-off of 4e07bac therefore
 stands for the tile of this commit.
+
+release-1.2 at a83180d
+----------------------
+
+A fresh clone of a83180d ran ``make -j2 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` from an empty build folder. The tile's RTL and flow are
+those of release 1.0, so its databases and views came out as before: the
+``rebuilt`` check found the committed LEF and SS and FF Liberty equal to
+the build's, and ``record`` found all 15 figures within their tolerance.
+Only shift mode is new (``scan_en`` free with its 5 ns budget).
+
+::
+
+   SIGNOFF PASS smu_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+
+``lock`` was not applicable, since the clone had no copy of the locked
+limits beside it to compare with; one was put there for the later
+sign-off runs of this build.
+
+=============  ============  ============  ============
+figure         SS            TT            FF
+=============  ============  ============  ============
+setup, func    +16.1 ps      +78.7 ps      +110.6 ps
+hold, func     +12.5 ps      +7.6 ps       +2.1 ps
+setup, shift   +3,975.3 ps   +4,237.3 ps   +4,376.4 ps
+hold, shift    +12.5 ps      +7.6 ps       +2.1 ps
+=============  ============  ============  ============
+
+The timed endpoints rose from 7,672 to 9,559, the 1,883 flop ``SE`` pins
+and 4 clock-gate test enables that ``scan_en`` now reaches, and the
+exceptions fell from 2 to 1 (the shift mode's case analysis). IR drop is
+0.25% (1.74 mV) and power 8.72 mW, as before. Stage seconds: synthesis
+89, floorplan 10, grid 21, scan 10, global placement 102, scan stitch 13,
+placement 35, tree 56, global route 198, detailed route 1,284, ECO 60,
+patch 62, swap 69, legalize 22, finish 23 (the machine also ran the top's
+bench and mutation runs at the time).
