@@ -160,3 +160,43 @@ release build it then finds 18 misses (``runs/top.rst``, Release 1.0).
 
 Not run: the top's own sign-off through the new views, and the TT view
 against flat timing.
+
+Tile clock pin against its RC net (release-1.2 tile)
+----------------------------------------------------
+
+The routed tile of the release-1.2 build (a83180d, equal to release
+1.0's) was timed in a small wrapper with OpenSTA, once as its netlist
+with its SPEF and once as its SS and FF views, with the same clock driver
+on ``clk``, eight launch registers into ``op_*``, ``cfg_temp`` and
+``rst_n``, and seven capture registers on ``res_*``, under the tile's
+constraints. The tile's ``clk`` net carries 4.94 fF of wire and two
+``BUFx12f`` inputs, 0.73 and 0.79 kOhm from the pin, and the view lumps
+all of it into the pin (8.32 to 9.46 fF at SS). The driver is 0.8 to
+2.4 ps slower into the lumped pin than into the RC net, but the slew at
+the pin is not slower in the view.
+
+Slack through the view minus flat, over the compared pins (ps, positive
+is kinder in the view):
+
+======  ============  ============  ============  ==============  ============
+corner  driver        input setup   input hold    output setup    output hold
+======  ============  ============  ============  ==============  ============
+SS      ideal clock   -0.06, +0.31  -0.45, -0.16  -13.53, -12.00  +0.10, +1.49
+SS      ``BUFx4f``    +1.10, +1.47  -2.04, -1.75  -15.12, -13.59  +1.26, +2.65
+SS      ``BUFx12f``   +0.91, +1.29  -1.97, -1.68  -15.06, -13.52  +1.07, +2.46
+FF      ideal clock   -0.13, +0.07  -0.01, +0.23  -6.63, -5.67    +0.13, +0.55
+FF      ``BUFx12f``   +0.73, +0.92  -1.15, -0.91  -7.77, -6.81    +0.99, +1.40
+======  ============  ============  ============  ==============  ============
+
+The lumped pin explains the sign of every miss of release 1.0's
+``make view-compare`` but the harsher hold at ``res_*``, and about 1.5 ps
+of the input setup misses (up to 2.3 ps at the top). The output setup is
+12 to 13.5 ps harsher even with an ideal clock: it comes from the late
+clock-to-output arcs that ``write_timing_model`` writes, not from the pin.
+A clock pin capacitance equal to the effective load (6.2 to 6.7 fF at SS
+for ``BUFx12f``) clocks the view early and makes input hold up to 3.95 ps
+kinder with a ``BUFx4f`` driver; the capacitance that matches flat timing
+depends on the driver and its wire (6.86 to 8.69 fF at SS, 6.68 to
+9.38 fF at FF over ``BUFx4f`` to ``BUFx16f``). The views were not
+changed, and the top was not timed in this run; a change of the pin would
+move every top stage.
