@@ -314,13 +314,13 @@ DRC is the detailed router's violation count.
    * - release-1.2
      - top
      - a83180d, same build
-     - not finished: synthesis (144,412 cells) and the stages after it were running
+     - global route (detailed route running): synthesis 144,412 cells, tree setup +0.1 and hold +4.0 after repair (flow report)
+     - +23.3 at global route (flow repair's figure, worst ``u_walker/row_ok``)
      - .
+     - +4.0 after the global route's hold repair
+     - 0
      - .
-     - .
-     - .
-     - .
-     - .
+     - 159,203 after global route
      - .
 
 Records

@@ -52,7 +52,7 @@ Release 1.2 is a83180d once its build passes. Its changes against release 1.0:
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 
-Its build runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone of a83180d from an empty build folder, started at 11:20:37. The tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 28 checks; `lock` was not applicable, with no copy of the locked limits beside the clone), with every figure of release 1.0 and the new shift mode (setup +3,975.3 ps at SS, hold +2.1 ps at FF; `runs/tile.rst`). The top had reached its global placement when this was written; its stages and sign-off, the own checks and the hand-off are still to run. A build of 7e7f612 differs from it only in `directed_m` and the documents, which no flow stage reads.
+Its build runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone of a83180d from an empty build folder, started at 11:20:37. The tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 28 checks; `lock` was not applicable, with no copy of the locked limits beside the clone), with every figure of release 1.0 and the new shift mode (setup +3,975.3 ps at SS, hold +2.1 ps at FF; `runs/tile.rst`). The top had reached its detailed route when this was written: synthesis 144,412 cells, placement with no setup violation, the tree with setup +0.1 ps and hold +4.0 ps after repair, and global route with no overflow and setup +23.3 ps at SS (worst at `u_walker/row_ok`, a path that the release does not lengthen). Its detailed route and later stages, its release sign-off, the own checks and the hand-off are still to run. A build of 7e7f612 differs from it only in `directed_m` and the documents, which no flow stage reads.
 
 ## Release 1.0
 
