@@ -318,7 +318,7 @@ ARCS_SPEF ?= $(FLOW_OUT)/tile/smu_tile_CORNER.spef
 ARCS_OUT ?= build/view_arcs
 ARCS_KINDER ?= 1.0
 ARCS_HARSHER ?= 2.0
-ARCS_LATE_HARSHER ?= 15.0
+ARCS_LATE_HARSHER ?= 2.0
 ARCS_LIMITS = --kinder $(ARCS_KINDER) --harsher $(ARCS_HARSHER) --late-harsher $(ARCS_LATE_HARSHER)
 
 # $(call arcs_sta,OUT,MODES,VIEWS): one sta session for each corner and timing mode

@@ -15,12 +15,14 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads
-# The timing views are written without drivers. A driver's delay would be counted into every arc that
-# starts at its port, and the top times its own driver into the tile's pin, so the views take slews instead.
+# The timing views are written without drivers and loads, since the top times its own driver into each
+# input pin and its own load on each output. A driver's delay would be counted into every arc that starts
+# at its port, so the views take slews instead. A load that is set when the parasitics are first timed
+# stays in the driver's reduced net, and write_timing_model adds each load of its index to it.
 if {![info exists ::timing_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 4 [all_outputs]
 }
-set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

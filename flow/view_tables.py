@@ -32,6 +32,25 @@ def at_load(loads, values, load):
     return values[segment - 1] + (values[segment] - values[segment - 1]) * (load - low) / (high - low)
 
 
+def sweep_rows(sweep, side, pin, name, clock_slews, arc_loads, output_capacitance):
+    """Rows of one clock-to-output table from the sweep. The top adds the pin's capacitance to its net, while
+    the sweep's arrivals already hold the port's wire, so each value is read at its load less that capacitance,
+    between the sweep's points, which start at no load."""
+    edge = "rise" if "rise" in name else "fall"
+    measure = 0 if name.startswith("cell_") else 1
+    loads = [float(load) for load in arc_loads.split(",")]
+    points = [0.0] + loads
+    rows = []
+    for clock in clock_slews:
+        keys = [(pin, edge, clock, f"{load:.5f}") for load in points]
+        missing = [key for key in keys if key not in sweep]
+        if missing:
+            sys.exit(f"VIEW FAIL no {side} path to a {edge} at {pin} at {missing[0][3]} fF in the sweep")
+        values = [sweep[key][measure] for key in keys]
+        rows.append([at_load(points, values, load - output_capacitance) for load in loads])
+    return rows
+
+
 def table(indent, name, template, first, second, rows):
     lines = [f"{indent}{name}({template}) {{", f'{indent}  index_1("{first}");', f'{indent}  index_2("{second}");']
     joined = f'", \\\n{indent}         "'.join(row(values) for values in rows)
@@ -53,10 +72,13 @@ def main():
     for line in (arguments.sweep / "capacitance.tsv").read_text().splitlines():
         port, low, high = line.split("\t")
         ranges[port] = (float(low), float(high))
-    early = {}
-    for line in (arguments.sweep / "early.tsv").read_text().splitlines():
-        clock, load, port, edge, arrival, slew = line.split("\t")
-        early[(port, edge, clock, f"{float(load):.5f}")] = (float(arrival), float(slew))
+    swept = {}
+    for side in ("early", "late"):
+        swept[side] = {}
+        for line in (arguments.sweep / f"{side}.tsv").read_text().splitlines():
+            clock, load, port, edge, arrival, slew = line.split("\t")
+            swept[side][(port, edge, clock, f"{float(load):.5f}")] = (float(arrival), float(slew))
+    early = swept["early"]
     margins = {}
     for line in (arguments.sweep / "checks.tsv").read_text().splitlines():
         clock, data, port, edge, check, value = line.split("\t")
@@ -93,6 +115,7 @@ def main():
     used = set()
     used_ranges = set()
     early_pins = set()
+    late_pins = set()
     capped = [0, 0]
     late = {}
     timing_indent = None
@@ -123,19 +146,10 @@ def main():
             indent = timing_indent
             output.extend([text, f"{indent}timing() {{", related, f"{indent}  timing_type : rising_edge;", f'{indent}  sdf_cond : "early";'])
             for name, (arc_loads, rows) in late.items():
-                edge = "rise" if "rise" in name else "fall"
                 measure = 0 if name.startswith("cell_") else 1
-                loads = [float(load) for load in arc_loads.split(",")]
                 values = []
-                for clock, late_row in zip(clock_slews, rows):
-                    keys = [(pin, edge, clock, f"{load:.5f}") for load in loads]
-                    missing = [key for key in keys if key not in early]
-                    if missing:
-                        sys.exit(f"VIEW FAIL no early path to a {edge} at {pin} at {missing[0][3]} fF in the sweep")
-                    # The top adds the pin's capacitance to its net, while the sweep's arrivals already hold
-                    # the port's wire, so each value is read at its load less that capacitance.
-                    swept = [early[key][measure] for key in keys]
-                    measured = [at_load(loads, swept, load - output_capacitance) for load in loads]
+                measured_rows = sweep_rows(early, "early", pin, name, clock_slews, arc_loads, output_capacitance)
+                for measured, late_row in zip(measured_rows, rows):
                     capped[measure] += sum(value > bound for value, bound in zip(measured, late_row))
                     values.append([min(value, bound) for value, bound in zip(measured, late_row)])
                 output.extend(table(indent + "  ", name, "delay_template", clock_index, arc_loads, values))
@@ -180,7 +194,12 @@ def main():
             continue
         elif delay:
             arc_loads = row(numbers(base[line + 1], INDEX))
-            rows = [numbers(models[clock][line + 2], VALUES) for clock in clock_slews]
+            if check_type == "rising_edge":
+                # write_timing_model's own values hold the load at which the parasitics were first timed
+                rows = sweep_rows(swept["late"], "late", pin, delay.group(2), clock_slews, arc_loads, output_capacitance)
+                late_pins.add(pin)
+            else:
+                rows = [numbers(models[clock][line + 2], VALUES) for clock in clock_slews]
             output.extend(table(delay.group(1), delay.group(2), "delay_template", clock_index, arc_loads, rows))
             if check_type == "rising_edge":
                 late[delay.group(2)] = (arc_loads, rows)
@@ -195,12 +214,13 @@ def main():
     extra = sorted({key[:3] for key in margins} - {key[:3] for key in used})
     if extra:
         sys.exit(f"VIEW FAIL the sweep has checks that the model lacks, first {extra[0]}")
-    extra = sorted({key[0] for key in early} - early_pins)
-    if extra:
-        sys.exit(f"VIEW FAIL the sweep has early paths to outputs that have no late arc, first {extra[0]}")
+    for side, pins in (("early", early_pins), ("late", late_pins)):
+        extra = sorted({key[0] for key in swept[side]} - pins)
+        if extra:
+            sys.exit(f"VIEW FAIL the sweep has {side} paths to outputs that have no arc in the model, first {extra[0]}")
     arguments.output.write_text("\n".join(output))
     print(f"view: {len(used) // len(input_slews) // len(clock_slews)} check tables from {len(margins)} margins, "
-          f"{len(early_pins)} early arcs ({capped[0]} delays and {capped[1]} slews held at the late arc's), {arguments.output}")
+          f"{len(late_pins)} late arcs from the sweep, {len(early_pins)} early arcs ({capped[0]} delays and {capped[1]} slews held at the late arc's), {arguments.output}")
 
 
 if __name__ == "__main__":

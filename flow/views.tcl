@@ -80,8 +80,9 @@ foreach port [all_inputs] {
 close $file
 
 # write_timing_model leaves out the derates, which the top applies to the view's delay arcs but not to
-# its checks. Its models give the pins, clock to output and the tree's latency. The checks are taken
-# from the worst path of each input edge to each register, with the tile's derates.
+# its checks. Its models give the pins, their capacitances, the arcs and the tree's latency; the values
+# of the checks and of clock to output are taken from sweeps. The checks are taken from the worst path of
+# each input edge to each register, with the tile's derates.
 set checks [open $sweep/checks.tsv w]
 foreach clock_slew $clock_slews {
   set_input_transition $clock_slew [get_ports clk]
@@ -118,15 +119,18 @@ foreach clock_slew $clock_slews {
 }
 close $checks
 
-# The early clock to output is measured at each port on the late tables' loads, without derates as
-# write_timing_model measures the late one, since the top derates both arcs. A load that is set after
-# the parasitics is timed on the old one until they are read again.
+# Clock to output, early and late, is measured at each port with no load and on the loads of
+# write_timing_model's tables, without derates, since the top derates the arcs. write_timing_model sets each load of its index on the
+# port but times it on the net as the parasitics were reduced at the first timing, and a load that is set
+# after the parasitics is timed on the old one until they are read again, so the parasitics are read
+# again at each load. Each path must start at a register: an input to output path would count its
+# input delay into the arc.
 set file [open $sweep/model_[lindex $clock_slews 0].lib]
 regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} [read $file] -> loads
 close $file
 unset_timing_derate
-set early [open $sweep/early.tsv w]
-foreach load [split $loads ,] {
+set arcs [dict create min [open $sweep/early.tsv w] max [open $sweep/late.tsv w]]
+foreach load [concat 0 [split $loads ,]] {
   set_load $load [all_outputs]
   if {$source_db eq "final"} {
     read_spef $build/${design}_$corners.spef
@@ -137,13 +141,21 @@ foreach load [split $loads ,] {
     set_input_transition $clock_slew [get_ports clk]
     foreach port [all_outputs] {
       foreach edge {rise fall} {
-        set end [lindex [find_timing_paths -path_delay min -${edge}_to $port -group_path_count 1] 0]
-        if {$end eq ""} continue
-        set arrival [sta::time_sta_ui [[$end path] arrival]]
-        set slew [get_property $port slew_min_$edge]
-        puts $early [join [list $clock_slew [string trim $load] [get_full_name $port] $edge [format %.5f $arrival] [format %.5f $slew]] \t]
+        dict for {side file} $arcs {
+          set end [lindex [find_timing_paths -path_delay $side -${edge}_to $port -group_path_count 1] 0]
+          if {$end eq ""} continue
+          set start [[[$end path] start_path] pin]
+          if {[get_property $start is_port]} {
+            error "the $side path to a $edge at [get_full_name $port] starts at the port [get_full_name $start]"
+          }
+          set arrival [sta::time_sta_ui [[$end path] arrival]]
+          set slew [get_property $port slew_${side}_$edge]
+          puts $file [join [list $clock_slew [string trim $load] [get_full_name $port] $edge [format %.5f $arrival] [format %.5f $slew]] \t]
+        }
       }
     }
   }
 }
-close $early
+dict for {side file} $arcs {
+  close $file
+}
