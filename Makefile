@@ -53,7 +53,7 @@ signoff-top: signoff-tile top-final top-gds top-views
 # timing of view-compare while it was being written. -k runs every check after one that fails, and
 # make still ends with an error.
 signoff-own: signoff-top
-	$(MAKE) -j1 -k scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault view-compare view-compare-fault view-arcs view-arcs-fault
+	$(MAKE) -j1 -k scan-sim-tile scan-sim-top scan-sim-fault xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault spef-ports-fault view-compare view-compare-fault view-arcs view-arcs-fault
 
 clean:
 	rm -rf build/flow build/ci build/signoff build/handoff
@@ -214,15 +214,27 @@ FLAT_TOP_DB ?= $(FLOW_OUT)/top/final.odb
 FLAT_TILE_DB ?= $(FLOW_OUT)/tile/final.odb
 FLAT_OUT ?= build/flat
 
+# $(call tile_spef,OUT,CORNER,VARIABLE): the tile's SPEF of the corner as the flat sessions read it, with the
+# coupling capacitances of its port nets grounded (flow/spef_ports.py), in the shell variable; empty for none
+define tile_spef
+	$3=$(subst CORNER,$2,$(FLAT_TILE_SPEF)); \
+	if [ -n "$$$3" ]; then \
+		$(PYTHON) flow/spef_ports.py $$$3 $1/tile_$2.spef > $1/tile_$2.log 2>&1 \
+			|| { cat $1/tile_$2.log; exit 1; }; \
+		$3=$1/tile_$2.spef; \
+	fi
+endef
+
 # $(call flat_sta,OUT,EXTRA_SDC): one sta session for each corner
 define flat_sta
 	@mkdir -p $1
 	@rm -f $1/ss.data $1/ff.data
 	@for corner in SS FF; do \
 		echo "flat timing: $$corner"; \
+		$(call tile_spef,$1,$$corner,tile_spef); \
 		FLAT_CORNER=$$corner FLAT_OUT=$1 FLAT_SDC=$(FLAT_SDC) FLAT_SDC_EXTRA=$2 FLAT_CLOCKS=$(FLAT_CLOCKS) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-		FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_TILE_SPEF=$(subst CORNER,$$corner,$(FLAT_TILE_SPEF)) \
+		FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_TILE_SPEF=$$tile_spef \
 		sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $1/$$corner.log 2>&1 \
 			|| { tail -20 $1/$$corner.log; echo "FLAT FAIL sta stopped at $$corner, see $1/$$corner.log"; exit 1; }; \
 	done
@@ -234,7 +246,7 @@ define flat_wires
 		> $1/wires.log 2>&1 || { tail -20 $1/wires.log; echo "FLAT FAIL wire lengths not read, see $1/wires.log"; exit 1; }
 endef
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault spef-ports-fault
 
 flat-timing:
 	$(call flat_sta,$(FLAT_OUT),)
@@ -260,6 +272,13 @@ flat-timing-fault:
 		$(FLAT_OUT)/fault/table.log
 	grep "^FLAT FAIL .*; path group clk hold at FF misses by [0-9.]* ps, u_tile5/[^ ]* to u_merge/" $(FLAT_OUT)/fault/table.log
 
+# the SPEF copy must refuse a port net whose coupling capacitance names none of the net's nodes
+spef-ports-fault:
+	@mkdir -p $(FLAT_OUT)/fault
+	! $(PYTHON) flow/spef_ports.py tests/cases/spef_ports_fault.spef $(FLAT_OUT)/fault/spef_ports.spef > $(FLAT_OUT)/fault/spef_ports.log 2>&1
+	grep "^SPEF FAIL line 21 of tests/cases/spef_ports_fault.spef couples 0 nodes of net \*2" $(FLAT_OUT)/fault/spef_ports.log
+	test ! -e $(FLAT_OUT)/fault/spef_ports.spef
+
 # tile views against flat timing at SS and FF: the slack through every tile pin with the tile as its
 # netlist and SPEF, and again with the tile as its view, in function mode and for the scan ports in shift
 # mode, on the sign-off netlists and parasitics unless the variables name others; CORNER in the view's
@@ -274,6 +293,7 @@ define compare_sta
 	@mkdir -p $1
 	@for corner in SS FF; do \
 		lower=$$(echo $$corner | tr A-Z a-z); \
+		$(call tile_spef,$1,$$corner,tile_spef); \
 		for constraints in func shift; do \
 			for mode in $2; do \
 				echo "view compare: $$corner $$constraints $$mode"; \
@@ -282,7 +302,7 @@ define compare_sta
 				COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_OUT=$1/$$name.tsv \
 				COMPARE_SDC=constraints/smu_top_$$constraints.sdc COMPARE_VIEW=$(subst CORNER,$$lower,$3) \
 				COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-				COMPARE_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) COMPARE_TILE_SPEF=$(subst CORNER,$$corner,$(FLAT_TILE_SPEF)) \
+				COMPARE_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) COMPARE_TILE_SPEF=$$tile_spef \
 				sta -no_init -no_splash -threads 4 -exit flow/view_compare.tcl > $1/$$name.log 2>&1 \
 					|| { tail -20 $1/$$name.log; echo "VIEW COMPARE FAIL sta stopped at $$name, see $1/$$name.log"; exit 1; }; \
 			done; \
