@@ -14,6 +14,9 @@
 # its SS view, so that the tile's registers and not its pin are balanced.
 
 set balance_buffer BUFx4f_ASAP7_75t_L
+if {$balance_buffer ni $clock_buffers} {
+  error "the balance buffer $balance_buffer is not a clock buffer, for which the tile's views bound the clock pin"
+}
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDbUnitsPerMicron]
 

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 # one tree from the clock port, BUFx12 at the root, routed on the clock layers of this level
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
 # Each SRAM takes the register tree's leaf buffer nearest its clock pin. A leaf chosen by the bank's

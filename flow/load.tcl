@@ -8,6 +8,10 @@ set design [dict get {tile smu_tile top smu_top} $level]
 # the top, whose placement and routing are seven times the tile's
 set_thread_count [dict get {tile 4 top 8} $level]
 
+# the clock tree's buffers, which also drive the tiles' clock pins at the top, so that the tile's views
+# bound their clock pin for each of them
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
 # routing layers: tiles end on M5, the top on M7, with M8 and M9 for its supplies
 set signal_layers [dict get {tile M2-M5 top M2-M7} $level]
 set clock_layers [dict get {tile M4-M5 top M4-M7} $level]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import re
 import sys
 from pathlib import Path
@@ -51,6 +52,87 @@ def sweep_rows(sweep, side, pin, name, clock_slews, arc_loads, output_capacitanc
     return rows
 
 
+def liberty_tables(path, cell):
+    """The rising delay and slew tables of a buffer's arc from A to Y in a Liberty file: input slews, loads, rows."""
+    text = (gzip.open(path, "rt") if path.suffix == ".gz" else open(path)).read()
+    start = text.find(f"cell ({cell})")
+    if start < 0:
+        sys.exit(f"VIEW FAIL {path} has no cell {cell}")
+    tables = {}
+    for name in ("cell_rise", "rise_transition"):
+        found = re.compile(name + r' \(\w+\) \{\s*index_1 \("([^"]+)"\);\s*index_2 \("([^"]+)"\);\s*values \(([^;]+)\);').search(text, start)
+        if not found or not text[start:found.start()].count('related_pin : "A"'):
+            sys.exit(f"VIEW FAIL no {name} table from A in {cell} of {path}")
+        rows = [[float(value) for value in line.split(",")] for line in re.findall(r'"([^"]+)"', found.group(3))]
+        tables[name] = ([float(value) for value in found.group(1).split(",")], [float(value) for value in found.group(2).split(",")], rows)
+    return tables
+
+
+def between(points, values, x):
+    """Linear interpolation in a sorted index, extending the end segments, as OpenSTA reads tables."""
+    segment = next((index for index in range(1, len(points) - 1) if x < points[index]), len(points) - 1)
+    low, high = points[segment - 1], points[segment]
+    return values[segment - 1] + (values[segment] - values[segment - 1]) * (x - low) / (high - low)
+
+
+def lookup(table, slew, load):
+    slews, loads, rows = table
+    return between(slews, [between(loads, row, load) for row in rows], slew)
+
+
+def clock_pin(path):
+    """The clock pin's capacitance range: for each clock buffer of the top and input slew, the lumped load at
+    which its delay and slew into the pin, with the tile's register clock for that slew at the pin, give
+    the register clock measured with the buffer on the routed net; the lowest early and the highest late.
+    The pin's net has resistance ahead of its first buffers, so the driver sees less than its whole load."""
+    ramps = {"min": [], "max": []}
+    drivers = []
+    library = None
+    lines = path.read_text().splitlines()
+    if lines == ["ideal"]:
+        return None, ["an ideal clock, the extracted range kept"]
+    for line in lines:
+        fields = line.split("\t")
+        if fields[0] == "library":
+            library = Path(fields[1])
+        elif fields[0] == "ramp":
+            ramps["min"].append((float(fields[1]), float(fields[2])))
+            ramps["max"].append((float(fields[1]), float(fields[3])))
+        elif fields[0] == "driver":
+            drivers.append((fields[1], float(fields[2]), {"min": float(fields[3]), "max": float(fields[4])}))
+        else:
+            sys.exit(f"VIEW FAIL {path} has an unknown line: {line}")
+    if library is None or len(ramps["min"]) < 2 or not drivers:
+        sys.exit(f"VIEW FAIL {path} lacks the library, the ramps or the drivers")
+    bounds = {"min": None, "max": None}
+    solved = []
+    for cell, slew, measured in drivers:
+        tables = liberty_tables(library, cell)
+        for side in ("min", "max"):
+            points = [ramp for ramp, _ in ramps[side]]
+            latencies = [latency for _, latency in ramps[side]]
+
+            # OpenSTA's arrival at a port with a driving cell counts the cell's delay beyond its delay at no load
+            def error(load):
+                delay = lookup(tables["cell_rise"], slew, load) - lookup(tables["cell_rise"], slew, 0.0)
+                pin_slew = lookup(tables["rise_transition"], slew, load)
+                return delay + between(points, latencies, pin_slew) - measured[side]
+
+            low, high = 0.1, 100.0
+            if not error(low) < 0 < error(high):
+                sys.exit(f"VIEW FAIL no clock pin load between {low} and {high} fF gives the {side} register clock for {cell} at {slew} ps")
+            for _ in range(60):
+                middle = (low + high) / 2
+                low, high = (middle, high) if error(middle) < 0 else (low, middle)
+            load = (low + high) / 2
+            solved.append(f"{cell} {slew:g} ps {side} {load:.3f} fF")
+            if bounds[side] is None or (load < bounds[side] if side == "min" else load > bounds[side]):
+                bounds[side] = load
+    if bounds["min"] > bounds["max"]:
+        sys.exit(f"VIEW FAIL the clock pin's early load {bounds['min']:.3f} fF exceeds its late load {bounds['max']:.3f} fF")
+    return (bounds["min"], bounds["max"]), solved
+
+
 def table(indent, name, template, first, second, rows):
     lines = [f"{indent}{name}({template}) {{", f'{indent}  index_1("{first}");', f'{indent}  index_2("{second}");']
     joined = f'", \\\n{indent}         "'.join(row(values) for values in rows)
@@ -72,6 +154,11 @@ def main():
     for line in (arguments.sweep / "capacitance.tsv").read_text().splitlines():
         port, low, high = line.split("\t")
         ranges[port] = (float(low), float(high))
+    if "clk" not in ranges:
+        sys.exit("VIEW FAIL capacitance.tsv has no clk")
+    bound, solved = clock_pin(arguments.sweep / "clock.tsv")
+    if bound is not None:
+        ranges["clk"] = bound
     swept = {}
     for side in ("early", "late"):
         swept[side] = {}
@@ -166,7 +253,8 @@ def main():
                 or pin == "clk" and text.strip().startswith("capacitance :") and base[line - 1].strip() == "clock : true;":
             low, high = ranges[pin]
             indent = text[:len(text) - len(text.lstrip())]
-            output.append(text)
+            # the clock pin's single capacitance is its late bound
+            output.append(f"{indent}capacitance : {high:.4f};" if pin == "clk" and bound is not None else text)
             output.append(f"{indent}rise_capacitance_range ({low:.4f}, {high:.4f});")
             output.append(f"{indent}fall_capacitance_range ({low:.4f}, {high:.4f});")
             # The tables hold slews up to the last of their index, so a pin's slew limit is that slew: the top's
@@ -219,6 +307,7 @@ def main():
         if extra:
             sys.exit(f"VIEW FAIL the sweep has {side} paths to outputs that have no arc in the model, first {extra[0]}")
     arguments.output.write_text("\n".join(output))
+    print(f"view: clock pin {ranges['clk'][0]:.4f} to {ranges['clk'][1]:.4f} fF from " + ", ".join(solved))
     print(f"view: {len(used) // len(input_slews) // len(clock_slews)} check tables from {len(margins)} margins, "
           f"{len(late_pins)} late arcs from the sweep, {len(early_pins)} early arcs ({capped[0]} delays and {capped[1]} slews held at the late arc's), {arguments.output}")
 

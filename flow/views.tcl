@@ -159,3 +159,47 @@ foreach load [concat 0 [split $loads ,]] {
 dict for {side file} $arcs {
   close $file
 }
+
+# The top drives the clock pin with one of the clock buffers, whose delay and slew the view takes from a
+# lumped load, while the pin's net has 0.7 to 0.8 kOhm of wire ahead of its first buffers: the driver is
+# faster into the routed net than into the lumped pin. The register clocks are measured here for ideal
+# ramps at the pin and with each clock buffer driving the routed net from several input slews, without
+# derates; flow/view_tables.py finds the pin capacitance at which each driver's delay and slew into it
+# give the routed register clock, early and late, and writes the range that bounds them.
+proc register_clock {pins side} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set value [get_property $pin arrival_${side}_rise]
+    if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
+      error "[get_full_name $pin] has no $side clock arrival"
+    }
+    set total [expr {$total + $value}]
+    incr count
+  }
+  return [format %.5f [expr {$total / $count}]]
+}
+# The placed tile's views, which CI writes, have an ideal clock and keep the pin's extracted range.
+set file [open $sweep/clock.tsv w]
+if {$source_db ne "final"} {
+  puts $file "ideal"
+  close $file
+  exit
+}
+set register_pins [all_registers -edge_triggered -clock_pins]
+if {[llength $register_pins] == 0} {
+  error "the tile has no register clock pins"
+}
+set code [string toupper $corners]
+puts $file "library\t$platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${code}_nldm_220122.lib.gz"
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports clk]
+  puts $file [join [list ramp $clock_slew [register_clock $register_pins min] [register_clock $register_pins max]] \t]
+}
+foreach cell $clock_buffers {
+  foreach driver_slew {10 20 40} {
+    set_driving_cell -lib_cell $cell -pin Y -input_transition $driver_slew [get_ports clk]
+    puts $file [join [list driver $cell $driver_slew [register_clock $register_pins min] [register_clock $register_pins max]] \t]
+  }
+}
+close $file
