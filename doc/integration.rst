@@ -286,9 +286,13 @@ by ``make top-views`` (``flow/top_abstract.tcl``), which ``make signoff``
 runs, and ``make handoff`` writes it from the routed database when the
 build has none. GDS, netlists and SPEF are too large to keep, so they
 are made by ``make handoff`` and named in the manifest by their hashes.
-``views/`` holds the abstracts and the tile's SS and FF Liberty of the
-release build, which its release sign-off's ``rebuilt`` check compared
-with the fresh build (tile 3 of 3, top 1 of 1), and its manifest.
+``views/`` holds the abstracts and the manifest of release 1.0, whose
+release sign-off's ``rebuilt`` check compared them with the fresh build
+(tile 3 of 3, top 1 of 1). Its SS and FF Liberty of the tile are those
+that the current ``flow/views.tcl`` and ``flow/view_tables.py`` write
+from the routed tile of the release-1.2 build (a83180d, whose tile
+equals release 1.0's), so the manifest's hashes of those two files are
+not theirs.
 
 Open items
 ----------
@@ -302,11 +306,16 @@ item                        figure                                            ru
 tile views                  ``make view-compare`` fails on the release        ``make view-compare`` of
                             build, 18 misses: inputs read up to 2.3 ps        b8a6491 on the release
                             kinder for setup, ``scan_in`` 5.5 ps in shift     build, ``runs/top.rst``,
-                            mode; hold through ``res_*`` reads at most        ``signoff/pending``
-                            2.7 ps kinder than flat (28.9 ps on
-                            top-route-h); ``res_*`` and ``scan_out`` setup
+                            mode; hold through ``res_*`` reads at most        ``signoff/pending``;
+                            2.7 ps kinder than flat (28.9 ps on               wrapper runs in
+                            top-route-h); ``res_*`` and ``scan_out`` setup    ``runs/views.rst``
                             up to 15.3 and 14.5 ps harsher; input hold
-                            never kinder, at most 4.2 ps harsher
+                            never kinder, at most 4.2 ps harsher. The
+                            views and the flat reference changed after
+                            a83180d (clock to output, clock pin range,
+                            port-net coupling); in a wrapper around the
+                            tile no check then reads more than 0.98 ps
+                            kinder; not yet compared on a routed top
 hold margins                worst hold +2.7 ps at FF in flat timing, inside   ``make flat-timing`` and
                             ``u_tile6`` on a scan path; the tile alone        the release sign-off
                             +2.1 ps

@@ -530,19 +530,38 @@ TT, which ``flow/views.tcl`` writes in one OpenROAD session for each
 corner. The session extracts the tile with the kit's cut resistances
 (17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, as at sign-off), reads the
 SPEF back and times the function constraints with ``scan_en`` free. It
-sets no port drivers, because the top times its own driver into each tile
-pin.
+sets no port drivers and no output loads, because the top times its own
+driver into each tile pin and its own load on each output. A load that
+is set when the parasitics are first timed stays in the driver's reduced
+net, and ``write_timing_model`` would add each load of its index to it.
 
 Each setup and hold check of an input is the worst over the paths from
 that edge of the input to the tile's registers, with the tile's 5% derates
 (data late and clock early for setup, the reverse for hold). Each check is
 a table of the slew at ``clk`` (5, 20, 40 and 80 ps) and the slew at the
 input (5, 20, 50, 100, 200 and 320 ps), so the top reads it at the slews
-of its own route. The late clock-to-output arcs and the clock-tree path
-arcs come from ``write_timing_model`` without derates, and the top
-derates them as its own cells. Each input pin carries its extracted load
-as a range, so the top clocks the tile through the smaller load for setup
-and the larger for hold.
+of its own route. The clock-tree path arcs come from
+``write_timing_model`` without derates, and the top derates them as its
+own cells. Each data input pin carries its extracted load as a range, so
+the top clocks the tile through the smaller load for setup and the larger
+for hold.
+
+The top drives ``clk`` from one of its clock buffers (``BUFx4f``,
+``BUFx6f``, ``BUFx12f``; ``flow/load.tcl``). The pin's net has 0.7 to
+0.8 kOhm of wire ahead of the tile's first clock buffers, so the driver
+sees less than the net's whole capacitance, while the view's pin is a
+lumped load. The session measures the tile's mean register clock, early
+and late and without derates, for ideal ramps at the pin at the four
+clock slews and with each clock buffer on the routed net at input slews
+of 10, 20 and 40 ps. ``flow/view_tables.py`` finds for each buffer and
+slew the pin capacitance at which the buffer's delay and slew from its
+Liberty tables, with the register clock at that slew, give the measured
+register clock, and gives ``clk`` the range from the lowest early value
+to the highest late one (6.90 to 8.65 fF at SS, 6.37 to 8.19 fF at FF,
+6.49 to 8.26 fF at TT on the release-1.2 tile), so that the view clocks
+the tile no later than flat timing for early analysis and no earlier for
+late analysis with any of those buffers next to the pin. Its single
+``capacitance`` is the late value.
 
 Each input pin also carries a ``max_transition`` equal to the last slew
 of its tables: 320 ps on the data, reset, configuration and scan inputs,
@@ -554,15 +573,17 @@ driven at more than 320 ps, up to 560.9 ps, on long crossbar nets;
 with it, the release build's patch stage left none over 320 ps (worst
 294.8 ps).
 
-Every output also has an early clock-to-output arc, which the top reads
-for hold. It is measured in the same session from the tile's shortest
-path to the port, without derates, on the late arc's clock slews and on
-its loads (1.44 to 92.16 fF). The load is set on the port and the SPEF
-read again before each measurement, because OpenSTA times a load that is
-set after the parasitics on the old one. The top adds the output pin's
-capacitance to its net, and the measured arrival already contains the
-port's wire, so each early value is read off the sweep at its load less
-that capacitance.
+Every output has a late and an early clock-to-output arc, which the top
+reads for setup and for hold. Both are measured in the session from the
+tile's longest and shortest path to the port, without derates, on the
+clock slews of the check tables, with no load and on the loads of the
+tables (1.44 to 92.16 fF). The load is set on the port and the SPEF read
+again before each measurement, because OpenSTA times a load that is set
+after the parasitics on the old one; ``write_timing_model`` sets its own
+loads that way, so its values are not used. A path that starts at a port
+stops the session. The top adds the output pin's capacitance to its net,
+and the measured arrival already contains the port's wire, so each value
+is read off the sweep at its load less that capacitance.
 
 OpenSTA maps arcs that join the same pins with the same type and
 condition onto the first of them, so two plain ``rising_edge`` arcs
@@ -570,25 +591,28 @@ would both time as the late one. The early arc therefore carries
 ``sdf_cond : "early"``, which makes it an arc of its own. With two such
 arcs between a pin pair, the early analysis takes the smaller delay and
 slew and the late analysis the larger. Every early value is held at or
-below the late arc's, so late analysis reads the late arc alone. The
-measured slews exceed the late arc's at most points, and the early arc
-takes the late arc's slews there.
+below the late arc's, so late analysis reads the late arc alone; where a
+measured early slew exceeds the late one, the early arc takes the late
+arc's slew.
 
 ``make view-compare`` times the top on sign-off's netlists and parasitics
 at SS and FF, once with every tile as its netlist and SPEF and once
 through the views, and compares the slack through every tile pin: the
 scan ports in shift mode, the others in function mode. A view may read at
-most 1.0 ps more slack than flat timing and at most 5.0 ps less.
+most 1.0 ps more slack than flat timing and at most 5.0 ps less. Flat
+sessions read each tile with ``read_spef -path``, where OpenSTA drops the
+coupling capacitances of the tile's port nets; ``make view-compare`` and
+``make flat-timing`` therefore read a copy of the tile's SPEF in which
+those are ground capacitances (``flow/spef_ports.py``), as the tile
+timed alone counts them.
 
 ``make view-arcs`` checks the clock-to-output arcs on the tile alone at
 SS, FF and TT. It reports the earliest and latest arrival at every output
 at clock slews of 20 and 50 ps and loads of 3 and 17 fF, once with the
 tile as its netlist and SPEF and once with the view placed in a wrapper,
 both under the function constraints with ``scan_en`` free. A view may
-read an arrival at most 1.0 ps kinder than flat timing. An early arrival
-may read at most 2.0 ps harsher and a late one at most 15.0 ps harsher,
-because the late arcs of ``write_timing_model`` already read up to
-12.6 ps later than flat timing at SS.
+read an arrival at most 1.0 ps kinder and at most 2.0 ps harsher than
+flat timing.
 
 Resets
 ------

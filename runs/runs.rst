@@ -337,7 +337,9 @@ Records
    the workload's throughput figure and the whole-frame run.
 ``views.rst``
    the tile's timing views against flat timing of top-route-f, their
-   causes and the views written since.
+   causes and the views written since; the tile's clock pin in a
+   wrapper, and the clock-to-output arcs, clock pin range and flat
+   port-net coupling changed after a83180d.
 
 ``view_arcs.rst``
    the early clock-to-output arcs of the tile's views, checked at tile

@@ -200,3 +200,102 @@ depends on the driver and its wire (6.86 to 8.69 fF at SS, 6.68 to
 9.38 fF at FF over ``BUFx4f`` to ``BUFx16f``). The views were not
 changed, and the top was not timed in this run; a change of the pin would
 move every top stage.
+
+Clock to output, clock pin and flat port nets (after a83180d)
+-------------------------------------------------------------
+
+All figures of this section come from the routed tile of the release-1.2
+build (a83180d, the tile of release 1.0), timed at tile level and in the
+wrapper of the previous section (OpenSTA 3.1.0, one driver or an ideal
+ramp on ``clk``, wrapper registers on eight inputs and seven outputs),
+with views written by ``flow/views.tcl`` and ``flow/view_tables.py`` of
+the tree that follows a83180d. No top was timed through these views.
+
+Three causes were found.
+
+* The tile's function SDC set 4 fF on every output in the view session
+  too. ``read_sdc`` times the tile once (``at_mean_arrival``), the
+  parasitics keep that load in the driver's reduced net, and
+  ``write_timing_model`` adds each load of its index to it. For
+  ``res_data[36]`` at SS, 20 ps at ``clk`` and 1.44 fF, the view held
+  282.40 ps; the same session with only the ``set_load`` line left out
+  wrote 270.71 ps, and the tile timed flat at that load 270.57 ps. Over
+  all outputs the late arcs were 9.7 to 12.2 ps slow at SS. This is the
+  12.0 to 13.5 ps of output setup (5% derate included) that the wrapper
+  read with an ideal clock.
+* ``write_timing_model`` times each load of its index on the net as it
+  was reduced at the first timing. With the SDC load gone, ``make
+  view-arcs`` read the late arcs up to 3.6 ps kinder than flat timing at
+  17 fF (SS). The late arcs are now measured like the early ones: from
+  the longest path to each port, with no load and on each load of the
+  tables, the SPEF read again at each load, and read off at the load less
+  the pin's capacitance.
+* In a flat session the tile is read by ``read_spef -path``. OpenSTA then
+  joins each of the tile's port nets to the outer net at the hierarchical
+  pin and drops the coupling capacitances of the port net's own section.
+  The output buffer of ``res_data[0]`` drove 1.053 fF in the wrapper's
+  flat session, against 0.549 fF of capture pin, 0.343 fF of wrapper wire
+  and 0.578 fF of tile net (0.426 fF of it coupling); with the couplings
+  written as ground capacitances it drove 1.46 fF. Nets inside the tile
+  and the input port nets timed the same either way. This made the
+  wrapper's flat reference, and that of ``make view-compare`` and ``make
+  flat-timing``, too fast on tile outputs: the 1.49 ps of output hold that
+  the previous section put on the early arcs was this. Those two checks now
+  read a copy of the tile's SPEF with the port nets' couplings grounded
+  (``flow/spef_ports.py``; 7,087 capacitances on 220 port nets).
+
+The clock pin now takes the capacitance range that bounds the top's clock
+buffers. The view session measures the tile's mean register clock for
+ideal ramps at ``clk`` and with ``BUFx4f``, ``BUFx6f`` and ``BUFx12f``
+on the routed net at input slews of 10, 20 and 40 ps; the pin load at
+which each buffer's own tables give the same register clock is, at SS,
+7.63 to 7.68 fF early and 8.60 to 8.65 fF late for ``BUFx4f``, 6.90 to
+7.06 and 7.51 to 7.67 fF for ``BUFx12f``. The wrapper sweep of the
+previous section found 7.66 / 8.63 fF and 7.03 / 7.61 fF for the same
+buffers without a wire. The range runs from the lowest early load to the
+highest late one: 6.8952 to 8.6481 fF at SS, 6.3658 to 8.1920 fF at FF,
+6.4872 to 8.2560 fF at TT (8.3187 to 9.4585 fF at SS before).
+
+Slack through the tile pins, view minus flat, over the wrapper's pins
+(ps, positive is kinder in the view), flat with the couplings grounded:
+
+======  ============  ====  ==============  ==============  ==============  ==============
+corner  driver        wire  input setup     input hold      output setup    output hold
+======  ============  ====  ==============  ==============  ==============  ==============
+SS      ideal ramp    .     -0.06 to +0.31  -0.45 to -0.16  +0.07 to +0.10  -0.19 to -0.15
+SS      ``BUFx4f``    0     -1.40 to -1.02  -0.48 to -0.20  +0.03 to +0.06  -1.53 to -1.48
+SS      ``BUFx4f``    20    -1.77 to -1.39  -0.37 to -0.08  +0.15 to +0.18  -1.90 to -1.85
+SS      ``BUFx12f``   0     -0.16 to +0.22  -1.30 to -1.01  -0.79 to -0.75  -0.29 to -0.24
+SS      ``BUFx12f``   20    -0.42 to -0.04  -0.88 to -0.59  -0.36 to -0.33  -0.55 to -0.50
+FF      ideal ramp    .     -0.13 to +0.07  -0.01 to +0.23  +0.02 to +0.14  -0.03 to +0.00
+FF      ``BUFx4f``    0     -1.06 to -0.87  -0.06 to +0.17  -0.03 to +0.09  -0.96 to -0.93
+FF      ``BUFx4f``    20    -1.71 to -1.52  +0.75 to +0.98  +0.78 to +0.90  -1.61 to -1.58
+FF      ``BUFx12f``   0     -0.23 to -0.04  -0.37 to -0.13  -0.33 to -0.22  -0.13 to -0.10
+FF      ``BUFx12f``   20    -1.25 to -1.06  +0.64 to +0.87  +0.67 to +0.79  -1.15 to -1.12
+======  ============  ====  ==============  ==============  ==============  ==============
+
+Wire is um of M5 between the driver and the pin. With the views of a83180d
+and the flat reference as extracted, the same wrapper read input setup up
+to 1.47 ps kinder, output setup up to 15.12 ps harsher and output hold up
+to 2.65 ps kinder (``BUFx4f`` at SS, no wire). With the couplings grounded
+and the views of a83180d, output setup read up to 16.34 ps harsher. No
+case now reads more than 1.0 ps kinder; the largest is 0.98 ps of input
+hold at FF with 20 um of wire, where the late bound of 8.19 fF lies below
+the wrapper sweep's 9.05 fF for ``BUFx4f``. The routed release-1.2 top
+(a83180d, detailed route) drives every tile clock pin from a ``BUFx4f``
+balance buffer, 2.5 to 3.1 um from the pin on seven tiles and 19.3 um on
+``u_tile6``.
+
+``make view-arcs`` on the new views: VIEW ARCS PASS, late arrivals at most
+0.3 ps kinder at SS and 0.2 ps at FF and TT, early ones at most 0.3 ps
+harsher, with the late limit lowered from 15.0 to 2.0 ps; ``make
+view-arcs-fault`` still fails. Against the views of a83180d the check
+tables are equal; late delays move by -12.1 to +3.9 ps at SS, the larger
+ones at the largest loads; late slews by up to +73.8 ps at 92 fF, where
+``write_timing_model``'s were short, and the early slews, held at the late
+ones, with them.
+
+Not run: the top through these views (``make view-compare``), the scan
+ports in shift mode, and the views' effect on the top's stages. The
+views change every input of the top's flow, so a build of this tree runs
+every top stage again; the tile's layout does not change.

@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-Release 1.2 is being built at a83180d (Release 1.2 below). It changes the walker (a pin whose walk cannot issue before the map overwrites its row is released), the APB response to an access that waits out `presetn`, the shift-mode constraints of both levels, and the flat-timing and hand-off checks. Its `make signoff` has not finished, so that commit is not signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+Release 1.2 is being built at a83180d (Release 1.2 below). It changes the walker (a pin whose walk cannot issue before the map overwrites its row is released), the APB response to an access that waits out `presetn`, the shift-mode constraints of both levels, and the flat-timing and hand-off checks. Its `make signoff` has not finished, so that commit is not signed off, and the figures below are those of release 1.0 unless a row says otherwise. The tile's timing views and the flat reference of `make view-compare` and `make flat-timing` changed after a83180d (93cc2d2, 2442b3c, 377d663); the tile's layout does not change with them, but a build of the current tree runs every top stage again.
 
 Release 1.0 is 3ba167f, built by one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder (see Release 1.0 below). Both levels pass their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS).
 
@@ -51,8 +51,9 @@ Release 1.2 is a83180d once its build passes. Its changes against release 1.0:
 - Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). Both were run on synthetic inputs only so far.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
+- Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 0.98 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
 
-Its build runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone of a83180d from an empty build folder, started at 11:20:37. The tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 28 checks; `lock` was not applicable, with no copy of the locked limits beside the clone), with every figure of release 1.0 and the new shift mode (setup +3,975.3 ps at SS, hold +2.1 ps at FF; `runs/tile.rst`). The top had reached its detailed route when this was written: synthesis 144,412 cells, placement with no setup violation, the tree with setup +0.1 ps and hold +4.0 ps after repair, and global route with no overflow and setup +23.3 ps at SS (worst at `u_walker/row_ok`, a path that the release does not lengthen). Its detailed route and later stages, its release sign-off, the own checks and the hand-off are still to run. A build of 7e7f612 differs from it only in `directed_m` and the documents, which no flow stage reads.
+Its build runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone of a83180d from an empty build folder, started at 11:20:37 and run again on the same folder from 14:21 after a session stop, going on from the detailed route. The tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 28 checks with `lock` not applicable in the first run, 29 with `lock` passing in the second), with every figure of release 1.0 and the new shift mode (setup +3,975.3 ps at SS, hold +2.1 ps at FF; `runs/tile.rst`). The top: synthesis 144,412 cells, placement with no setup violation, the tree with setup +0.1 ps and hold +4.0 ps after repair, global route with no overflow and setup +23.3 ps at SS (worst at `u_walker/row_ok`, a path that the release does not lengthen), detailed route with 0 violations (4,593 s). Its ECO and later stages, its release sign-off, the own checks and the hand-off are still to run. A build of 7e7f612 differs from it only in `directed_m` and the documents, which no flow stage reads; a build of the current tree differs in the tile's views and so in every top stage.
 
 ## Release 1.0
 
@@ -63,7 +64,7 @@ Release 1.0 is 3ba167f. A fresh clone of 3ba167f ran `make -j2 signoff SIGNOFF_F
 - Stage seconds, tile: synthesis 54, floorplan 8, grid 13, scan 7, global placement 52, scan stitch 8, placement 21, tree 35, global route 134, detailed route 810, ECO 37, patch 39, swap 40, legalize 12, finish 12. Top: synthesis 226, floorplan 13, grid 138, scan 11, global placement 1,400, scan stitch 12, placement 119, tree 416, global route 1,692, detailed route 4,404 (0 violations), ECO 5,948, patch 6,819 (three passes, last setup +7.8 ps and hold +3.8 ps), clock pins 3,151 (one leaf driver moved, 0 routing violations), swap 268, legalize 50, finish 63.
 - The build repeats the first release build (below) byte for byte: the tile's routed database and its SS and FF Liberty; the top's detailed route, ECO, patch, clock pin, swap and final databases and its routed netlist; the sign-off netlists of both levels. The GDS of both levels differ only in the write dates in their headers (`strmcmp` finds no difference), and the sign-off SPEF only in its `*DATE` line. Every figure of both sign-off reports equals the first build's but the simulation's run time.
 - Own checks in the third run (`make -j1 -k`): `scan-sim-tile`, `scan-sim-top` (SCAN PASS, 17 chains) and `scan-sim-fault`, `xcheck` and `xcheck-fault`, `targets` and `targets-fault`, `flat-timing` (FLAT PASS; its table and text equal the first build's) and `flat-timing-fault`, `view-compare-fault` (refuses the planted fault, `u_tile5/op_data[84]` 67.3 ps kinder), `view-arcs` (VIEW ARCS PASS) and `view-arcs-fault` pass; `view-compare` fails with 52 misses, the comparison as of 3ba167f. Run by hand on the same build: `make cell-count` (COUNT PASS, 141,366 synthesized, 164,804 routed), `hold-classes` (HOLDS PASS, 15,284 hold buffers) and `hold-classes-fault`, `handoff-fault`; and `make view-compare` with the comparison as corrected in 8a2bcb7 and b8a6491 (tree of 01d76e2, whose flow is 3ba167f's): VIEW COMPARE FAIL, 18 misses, the same table as on the first build (4,695 s).
-- `make handoff` on this build: HANDOFF PASS, 18 files, commit 3ba167f, both verdicts PASS (`views/MANIFEST`; the committed LEF and Liberty files equal the build's).
+- `make handoff` on this build: HANDOFF PASS, 18 files, commit 3ba167f, both verdicts PASS (`views/MANIFEST`; the LEF and Liberty files committed then equalled the build's).
 - The first release build ran in a fresh clone from an empty folder at edc2f10 and failed one check of the top's release sign-off, `clocks`: one register clock pin, `u_cfg_sync/pending[20]$_DFF_P_/CLK`, read 71.1 ps of slew at TT against 60 ps, at the far end of a leaf whose driver stood 55.6 um from it (`runs/top.rst`). e3c9c59 and ff4c671 added the top's clock pin stage (`flow/eco_clocks.tcl`) between the patch and swap stages: a leaf driver with a register clock pin over 55 ps at either corner moves to the middle of its registers, and only its two nets are routed again. That build went on at ff4c671 by stage and passed both release sign-off runs (40,682 s of `make signoff` in four runs; stage seconds in `runs/top.rst`). Under `make -j2` its own checks ran two at a time and `view-compare-fault` read `view-compare`'s flat timing while it was still being written; 3ba167f runs them one at a time (`-j1 -k`). Since that build mixed two commits, 3ba167f was built again from an empty folder as above.
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/microarchitecture.rst`, a worked example), the review table with each finding's status (`doc/design_review.rst`), the bit-exact reference model and its cases, the whole RTL, the top testbench with eleven runs, the constraints of both levels and modes, the flow of both levels from synthesis to GDS, the sign-off of both levels, the crossbar table (`runs/crossbar_ss_ff.rst`), the hand-off views and their manifest, the integration notes (`doc/integration.rst`), and release 1.0.
@@ -76,7 +77,7 @@ Open:
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
-- `make view-compare` fails on release 1.0's build, and the views of release 1.2 are the same. A wrapper run on the tile (`runs/views.rst`, last section) puts about 1.5 ps of the input setup misses on the view's lumped clock pin, and 12 to 13.5 ps of the output setup misses on `write_timing_model`'s late clock-to-output arcs; the harsher hold at `res_*` is not explained. On release 1.0's build, with the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the build of 3ba167f (4,695 s) and on the first release build (4,464 s), it finds the same 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the swap stage keeps a 3 ps margin for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
+- `make view-compare` fails on release 1.0's build, and the views of the a83180d build are the same. The views and the flat reference changed after a83180d (Release 1.2 above) for the causes found in a wrapper around the tile (`runs/views.rst`, last two sections): the lumped clock pin, the late clock-to-output arcs and their slews, and the port nets' coupling dropped from flat timing. No top was compared through the new views; the shift-mode misses at `scan_in` were not traced. On release 1.0's build, with the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the build of 3ba167f (4,695 s) and on the first release build (4,464 s), it finds the same 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the swap stage keeps a 3 ps margin for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
 - Hold margins are small: flat timing of the release build reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +3.9 ps.
 - The ECO stage's clock balance puts each delay chain beside its leaf buffer. Where a leaf stands far from its tree driver, the wire into the chain's first buffer stays long: on the release build the wire from `clkbuf_6_26__f_clk_regs` into `clkbal_3547` read 71.6 ps and 215.9 ps of slew at FF on the route, and the ECO stage's hold repair, which had timed the chain without that wire, left -43.4 ps on 216 merge and crossbar endpoints that the patch stage then covered with 401 hold buffers (`runs/top.rst`). The skew between those groups stays in the routed top.
 - The crossbar path into the tiles carries three to five of the tile's own hold buffers at each operand input (about 120 ps at SS on `u_tile1/op_data[27]`), which its 0 ps minimum input delay asks for. Flat timing of top-route-h at FF reads the worst crossbar hold path (`u_bank4/rdata[80]` into `u_tile6`) with the bank's clock 71 ps ahead of the tile register's after pessimism removal: without those buffers (about 40 ps at FF) it would keep about 12 ps. A minimum input delay budget above about 10 ps would therefore move the buffers to the top, not remove them, so the budget stays at 0 ps.
@@ -109,7 +110,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make view-compare` | slack through every tile pin with the tiles flat and through their views, at SS and FF, against the views' tolerance |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone of 7e7f612 with an empty HOME (rc 0, 1,932 s, beside the top's global placement of the release-1.2 build; at e7e682c, with release 1.0's flow, it took 1,228 s alone). Its early run of the top on the new constraints reads 37,885 timed endpoints, 15 exceptions and 3,115 excepted endpoints. `make handoff` on the release build (3ba167f) wrote 18 files with both verdicts PASS into `build/handoff`; `views/` keeps the tile's LEF and SS and FF Liberty, the top's LEF and the manifest, which sign-off's `rebuilt` check compares with a fresh build (the GDS, netlists and SPEF are too large to keep and are named in the manifest by their hashes).
+`bash .ci/run` passed from a fresh clone of 7e7f612 with an empty HOME (rc 0, 1,932 s, beside the top's global placement of the release-1.2 build; at e7e682c, with release 1.0's flow, it took 1,228 s alone). Its early run of the top on the new constraints reads 37,885 timed endpoints, 15 exceptions and 3,115 excepted endpoints. `make handoff` on the release build (3ba167f) wrote 18 files with both verdicts PASS into `build/handoff`; `views/` keeps the tile's LEF and SS and FF Liberty, the top's LEF and the manifest, which sign-off's `rebuilt` check compares with a fresh build (the GDS, netlists and SPEF are too large to keep and are named in the manifest by their hashes). The manifest and the LEF files are release 1.0's; the two Liberty files are this tree's, written from the routed tile of the a83180d build, so the manifest's hashes of them are not theirs.
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
