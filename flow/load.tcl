@@ -9,7 +9,8 @@ set design [dict get {tile smu_tile top smu_top} $level]
 set_thread_count [dict get {tile 4 top 8} $level]
 
 # the clock tree's buffers, which also drive the tiles' clock pins at the top, so that the tile's views
-# bound their clock pin for each of them
+# bound their clock pin for each of them; the ECO's upsizing of clock drivers acts only at 240 ps of slew
+# on a net without registers, beyond the 80 ps that the views allow at the tile's clock pin
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # routing layers: tiles end on M5, the top on M7, with M8 and M9 for its supplies
