@@ -314,7 +314,7 @@ tile views                  ``make view-compare`` fails on the release        ``
                             views and the flat reference changed after
                             a83180d (clock to output, clock pin range,
                             port-net coupling); in a wrapper around the
-                            tile no check then reads more than 0.98 ps
+                            tile no check then reads more than 1.00 ps
                             kinder; not yet compared on a routed top
 hold margins                worst hold +2.7 ps at FF in flat timing, inside   ``make flat-timing`` and
                             ``u_tile6`` on a scan path; the tile alone        the release sign-off

@@ -539,8 +539,9 @@ Each setup and hold check of an input is the worst over the paths from
 that edge of the input to the tile's registers, with the tile's 5% derates
 (data late and clock early for setup, the reverse for hold). Each check is
 a table of the slew at ``clk`` (5, 20, 40 and 80 ps) and the slew at the
-input (5, 20, 50, 100, 200 and 320 ps), so the top reads it at the slews
-of its own route. The clock-tree path arcs come from
+input (5, 20, 35, 50, 75, 100, 150, 200, 260 and 320 ps, since the margin
+is concave in the input slew), so the top reads it at the slews of its
+own route. The clock-tree path arcs come from
 ``write_timing_model`` without derates, and the top derates them as its
 own cells. Each data input pin carries its extracted load as a range, so
 the top clocks the tile through the smaller load for setup and the larger

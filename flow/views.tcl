@@ -56,12 +56,14 @@ if {$source_db eq "final"} {
   estimate_parasitics -placement
 }
 
-# slews at the clock pin and at the other inputs, which index every table of the view
+# slews at the clock pin and at the other inputs, which index every table of the view; a check's margin is
+# concave in the input slew, and between input slews of 100 and 200 ps the table read up to 0.88 ps of
+# setup kinder than the tile at 150 ps, so the inputs take ten slews
 set sweep $build/views_$corners
 file delete -force $sweep
 file mkdir $sweep
 set clock_slews {5 20 40 80}
-set input_slews {5 20 50 100 200 320}
+set input_slews {5 20 35 50 75 100 150 200 260 320}
 set file [open $sweep/slews w]
 puts $file "clock $clock_slews"
 puts $file "input $input_slews"

@@ -257,21 +257,22 @@ highest late one: 6.8952 to 8.6481 fF at SS, 6.3658 to 8.1920 fF at FF,
 6.4872 to 8.2560 fF at TT (8.3187 to 9.4585 fF at SS before).
 
 Slack through the tile pins, view minus flat, over the wrapper's pins
-(ps, positive is kinder in the view), flat with the couplings grounded:
+(ps, positive is kinder in the view), flat with the couplings grounded,
+views with ten input slews in their check tables (below):
 
 ======  ============  ====  ==============  ==============  ==============  ==============
 corner  driver        wire  input setup     input hold      output setup    output hold
 ======  ============  ====  ==============  ==============  ==============  ==============
-SS      ideal ramp    .     -0.06 to +0.31  -0.45 to -0.16  +0.07 to +0.10  -0.19 to -0.15
-SS      ``BUFx4f``    0     -1.40 to -1.02  -0.48 to -0.20  +0.03 to +0.06  -1.53 to -1.48
-SS      ``BUFx4f``    20    -1.77 to -1.39  -0.37 to -0.08  +0.15 to +0.18  -1.90 to -1.85
-SS      ``BUFx12f``   0     -0.16 to +0.22  -1.30 to -1.01  -0.79 to -0.75  -0.29 to -0.24
-SS      ``BUFx12f``   20    -0.42 to -0.04  -0.88 to -0.59  -0.36 to -0.33  -0.55 to -0.50
-FF      ideal ramp    .     -0.13 to +0.07  -0.01 to +0.23  +0.02 to +0.14  -0.03 to +0.00
-FF      ``BUFx4f``    0     -1.06 to -0.87  -0.06 to +0.17  -0.03 to +0.09  -0.96 to -0.93
-FF      ``BUFx4f``    20    -1.71 to -1.52  +0.75 to +0.98  +0.78 to +0.90  -1.61 to -1.58
-FF      ``BUFx12f``   0     -0.23 to -0.04  -0.37 to -0.13  -0.33 to -0.22  -0.13 to -0.10
-FF      ``BUFx12f``   20    -1.25 to -1.06  +0.64 to +0.87  +0.67 to +0.79  -1.15 to -1.12
+SS      ideal ramp    .     -0.16 to +0.10  -0.15 to +0.08  +0.07 to +0.10  -0.19 to -0.15
+SS      ``BUFx4f``    0     -1.49 to -1.24  -0.18 to +0.04  +0.03 to +0.06  -1.53 to -1.48
+SS      ``BUFx4f``    20    -1.87 to -1.61  -0.07 to +0.16  +0.15 to +0.18  -1.90 to -1.85
+SS      ``BUFx12f``   0     -0.26 to +0.00  -1.00 to -0.78  -0.79 to -0.75  -0.29 to -0.24
+SS      ``BUFx12f``   20    -0.51 to -0.26  -0.58 to -0.35  -0.36 to -0.33  -0.55 to -0.50
+FF      ideal ramp    .     -0.17 to +0.07  -0.01 to +0.24  +0.02 to +0.14  -0.03 to +0.00
+FF      ``BUFx4f``    0     -1.10 to -0.87  -0.06 to +0.19  -0.03 to +0.09  -0.96 to -0.93
+FF      ``BUFx4f``    20    -1.75 to -1.52  +0.75 to +1.00  +0.78 to +0.90  -1.61 to -1.58
+FF      ``BUFx12f``   0     -0.28 to -0.04  -0.37 to -0.12  -0.33 to -0.22  -0.13 to -0.10
+FF      ``BUFx12f``   20    -1.29 to -1.06  +0.64 to +0.89  +0.67 to +0.79  -1.15 to -1.12
 ======  ============  ====  ==============  ==============  ==============  ==============
 
 Wire is um of M5 between the driver and the pin. With the views of a83180d
@@ -279,9 +280,22 @@ and the flat reference as extracted, the same wrapper read input setup up
 to 1.47 ps kinder, output setup up to 15.12 ps harsher and output hold up
 to 2.65 ps kinder (``BUFx4f`` at SS, no wire). With the couplings grounded
 and the views of a83180d, output setup read up to 16.34 ps harsher. No
-case now reads more than 1.0 ps kinder; the largest is 0.98 ps of input
+case now reads more than 1.0 ps kinder; the largest is 1.00 ps of input
 hold at FF with 20 um of wire, where the late bound of 8.19 fF lies below
-the wrapper sweep's 9.05 fF for ``BUFx4f``. The routed release-1.2 top
+the wrapper sweep's 9.05 fF for ``BUFx4f``: the bound covers the buffers
+next to the pin, not a wire ahead of it.
+
+A check's margin is concave in the input slew. Timed on the tile alone at
+SS with 20 ps at ``clk``, every input checked (``op_data[84]``,
+``op_valid``, ``rst_n``, ``cfg_temp[0]``, ``scan_in[0]``, ``scan_in[1]``)
+read its setup margin up to 0.88 ps smaller and its hold margin up to
+0.80 ps larger by linear interpolation between the index slews of 100 and
+200 ps than measured at 150 ps (0.46 to 0.53 ps at 35 ps, 0.55 to 0.70 ps
+at 75 ps; at most 0.04 ps between 200 and 320 ps). The views' check tables
+now take input slews of 5, 20, 35, 50, 75, 100, 150, 200, 260 and 320 ps
+(six before); the session takes 253 s at SS. The table above is of these
+views; with six slews the ideal ramp read input setup up to 0.31 ps kinder
+at SS. The routed release-1.2 top
 (a83180d, detailed route) drives every tile clock pin from a ``BUFx4f``
 balance buffer, 2.5 to 3.1 um from the pin on seven tiles and 19.3 um on
 ``u_tile6``.
