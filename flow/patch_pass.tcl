@@ -94,7 +94,20 @@ foreach inst [$block getInsts] {
     incr released
   }
 }
-puts "patch: pass $pass, $changed cells new, resized or moved, $released nets to be routed again"
+# the cells at whose pins an earlier attempt of this pass found no access point (flow/eco_patch.tcl)
+set cells [expr {[info exists ::env(FLOW_PATCH_RELEASE)] ? [split [string trim $::env(FLOW_PATCH_RELEASE)] " "] : {}}]
+foreach name $cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  if {$inst eq "NULL"} { error "patch: no cell $name, whose nets were to be routed again" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+}
+puts "patch: pass $pass, $changed cells new, resized or moved, [llength $cells] cells without access, $released nets to be routed again"
 if {$changed == 0} {
   puts "patch: the repair changed no cell, the misses above stand"
   file copy -force $build/$source.odb $build/patch.odb
