@@ -4,8 +4,9 @@
 # to repair, or the last one, writes patch.odb.
 # Among the standing wires the router can find a pin without access point on a cell that the repair did
 # not touch, and stops with DRT-1231 (release-1.2 build, pass 1: u_walker/qry_desc[168]'s D pin, eight
-# minutes into the route). The pass then runs again with the wires of that cell's nets taken up too, up to
-# five times.
+# minutes into the route). The pass then runs again with the wires of the nets of that cell and of the
+# cells that touch it taken up too, from the third attempt also of those within 2 um more an attempt, up
+# to five times.
 set flow [file dirname [file normalize [info script]]]
 set level $::env(FLOW_LEVEL)
 set build [file dirname $flow]/build/flow/$level
@@ -21,7 +22,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {
       exec env FLOW_LEVEL=$level FLOW_PATCH_SOURCE=$source FLOW_PATCH_PASS=$pass FLOW_PATCH_LAST=$last \
-        FLOW_PATCH_RELEASE=[join $release " "] openroad -no_init -exit $flow/patch_pass.tcl > $build/patch_$pass.log 2>@1
+        FLOW_PATCH_RELEASE=[join $release " "] FLOW_PATCH_RADIUS=[expr {2.0 * max(0, $attempt - 2)}] openroad -no_init -exit $flow/patch_pass.tcl > $build/patch_$pass.log 2>@1
     } message]} break
     set file [open $build/patch_$pass.log]
     set text [read $file]
@@ -32,7 +33,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     file rename -force $build/patch_$pass.log $build/patch_${pass}_attempt_$attempt.log
     set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
     puts "patch: pass $pass, attempt $attempt stopped with DRT-1231 at $pin; the wires of $cell's nets go too"
-    lappend release $cell
+    if {$cell ni $release} { lappend release $cell }
   }
   puts [exec grep {^patch:} $build/patch_$pass.log]
   if {[file exists $build/patch.odb]} {

@@ -94,20 +94,39 @@ foreach inst [$block getInsts] {
     incr released
   }
 }
-# the cells at whose pins an earlier attempt of this pass found no access point (flow/eco_patch.tcl)
+# the cells at whose pins an earlier attempt of this pass found no access point, and those within the
+# attempt's radius of them (flow/eco_patch.tcl)
 set cells [expr {[info exists ::env(FLOW_PATCH_RELEASE)] ? [split [string trim $::env(FLOW_PATCH_RELEASE)] " "] : {}}]
+set radius [expr {[info exists ::env(FLOW_PATCH_RADIUS)] ? $::env(FLOW_PATCH_RADIUS) : 0.0}]
+set dbu [$block getDbUnitsPerMicron]
+set boxes {}
 foreach name $cells {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
   if {$inst eq "NULL"} { error "patch: no cell $name, whose nets were to be routed again" }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr released
+  set box [$inst getBBox]
+  set margin [expr {round($radius * $dbu)}]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set near 0
+if {[llength $boxes]} {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set hit 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set hit 1 }
+    }
+    if {!$hit} continue
+    incr near
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
   }
 }
-puts "patch: pass $pass, $changed cells new, resized or moved, [llength $cells] cells without access, $released nets to be routed again"
+puts "patch: pass $pass, $changed cells new, resized or moved, [llength $cells] cells without access and $near cells at or within [format %.1f $radius] um of them, $released nets to be routed again"
 if {$changed == 0} {
   puts "patch: the repair changed no cell, the misses above stand"
   file copy -force $build/$source.odb $build/patch.odb
