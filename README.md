@@ -6,7 +6,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-Release 1.2 is being built at 58499a7 (Release 1.2 below). It changes the walker (a pin whose walk cannot issue before the map overwrites its row is released), the APB response to an access that waits out `presetn`, the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its `make signoff` has not finished, so that commit is not signed off, and the figures below are those of release 1.0 unless a row says otherwise. An earlier build of the same RTL at a83180d stopped in the top's patch stage (Release 1.2 below).
+Release 1.2 is being built at 574b057 (Release 1.2 below). It changes the walker (a pin whose walk cannot issue before the map overwrites its row is released), the APB response to an access that waits out `presetn`, the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its `make signoff` has not finished, so that commit is not signed off, and the figures below are those of release 1.0 unless a row says otherwise. An earlier build of the same RTL at a83180d stopped in the top's patch stage (Release 1.2 below).
 
 Release 1.0 is 3ba167f, built by one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder (see Release 1.0 below). Both levels pass their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS).
 
@@ -42,7 +42,7 @@ Figures are from the release build's sign-off runs (`signoff run --release` on b
 
 ## Release 1.2
 
-Release 1.2 is 58499a7 once its build passes. Its changes against release 1.0:
+Release 1.2 is 574b057 once its build passes. Its changes against release 1.0:
 
 - RTL, `smu_walker`: forward walks issue from the head of the keypoint FIFO while a row start waited for the pins of every admitted keypoint, so a later keypoint whose forward window lay two or more rows below the head's could pin the slot that the head needed and stop both streams. The walker now releases such a pin, and the row is masked for that keypoint (specification, Row residency). The specification's Stream order says that the map source waits for no keypoint beyond those of its first rule, bounds those by the core's queue, and states its fourth rule in map order. The change was reviewed as the architecture was (`doc/design_review.rst`, R3-1 to R3-6). The reference model applies the release and refuses a case that breaks the queue bound; no earlier case changes.
 - RTL, `smu_apb_regs`: an access set up while the APB side was still in reset completed with read data 0 and no error. The response is now decided again in each wait cycle.
@@ -50,11 +50,11 @@ Release 1.2 is 58499a7 once its build passes. Its changes against release 1.0:
 - Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, and the routed ones stay those of release 1.0.
 - Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). Both were run on synthetic inputs only so far.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
-- Flow, after a83180d: the top's patch stage of the a83180d build stopped with DRT-1231 (a pin without access point, `u_walker/qry_desc[168]`'s D pin, on a cell that the repair had not touched) eight minutes into pass 1's route around the standing wires. A pass that stops so now runs again with that cell's wires taken up too, up to five times (`flow/eco_patch.tcl`, `flow/patch_pass.tcl`); the retry has not yet run on a route.
+- Flow, after a83180d: the top's patch stage of the a83180d build stopped with DRT-1231 (a pin without access point, `u_walker/qry_desc[168]`'s D pin, on a cell that the repair had not touched) eight minutes into pass 1's route around the standing wires. A pass that stops so now runs again with the wires of that cell and of the cells that touch it taken up too, from the third attempt also of those within 2 um more an attempt, up to five times (`flow/eco_patch.tcl`, `flow/patch_pass.tcl`).
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 - Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 1.00 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
 
-The build of a83180d ran `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, started at 11:20:37 and run again on the same folder from 14:21 after a session stop, going on from the detailed route. The tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 28 checks with `lock` not applicable in the first run, 29 with `lock` passing in the second), with every figure of release 1.0 and the new shift mode (setup +3,975.3 ps at SS, hold +2.1 ps at FF; `runs/tile.rst`). The top: synthesis 144,412 cells, placement with no setup violation, the tree with setup +0.1 ps and hold +4.0 ps after repair, global route with no overflow and setup +23.3 ps at SS (worst at `u_walker/row_ok`, a path that the release does not lengthen), detailed route with 0 violations (4,593 s), ECO 4,882 s (round 1 on the route: setup -19.2 ps and hold -57.0 ps after the clock balance, which added 1,030 delay buffers and upsized 6 drivers; round 2: setup +3.5 ps, hold -6.8 ps, 18 slew, load or fanout misses for the patch stage), then the patch stage's stop above. The build of 58499a7 started at 17:50:04 in a fresh clone from an empty build folder; a build of a later commit differs from it only in the documents.
+The build of a83180d ran `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, started at 11:20:37 and run again on the same folder from 14:21 after a session stop, going on from the detailed route. The tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 28 checks with `lock` not applicable in the first run, 29 with `lock` passing in the second), with every figure of release 1.0 and the new shift mode (setup +3,975.3 ps at SS, hold +2.1 ps at FF; `runs/tile.rst`). The top: synthesis 144,412 cells, placement with no setup violation, the tree with setup +0.1 ps and hold +4.0 ps after repair, global route with no overflow and setup +23.3 ps at SS (worst at `u_walker/row_ok`, a path that the release does not lengthen), detailed route with 0 violations (4,593 s), ECO 4,882 s (round 1 on the route: setup -19.2 ps and hold -57.0 ps after the clock balance, which added 1,030 delay buffers and upsized 6 drivers; round 2: setup +3.5 ps, hold -6.8 ps, 18 slew, load or fanout misses for the patch stage), then the patch stage's stop above. The build of 574b057 started at 17:52:06 in a fresh clone from an empty build folder; a build of a later commit differs from it only in the documents.
 
 ## Release 1.0
 
@@ -74,7 +74,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the build of 58499a7 has not finished, so neither level is signed off at that commit and no figure of the table is yet of its RTL, constraints or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0 and may move with the new walker and views beyond `record`'s 2%.
+- Release 1.2: the build of 574b057 has not finished, so neither level is signed off at that commit and no figure of the table is yet of its RTL, constraints or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0 and may move with the new walker and views beyond `record`'s 2%.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
