@@ -50,7 +50,7 @@ Release 1.2 is 574b057 once its build passes. Its changes against release 1.0:
 - Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, and the routed ones stay those of release 1.0.
 - Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). Both were run on synthetic inputs only so far.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
-- Flow, after a83180d: the top's patch stage of the a83180d build stopped with DRT-1231 (a pin without access point, `u_walker/qry_desc[168]`'s D pin, on a cell that the repair had not touched) eight minutes into pass 1's route around the standing wires. A pass that stops so now runs again with the wires of that cell and of the cells that touch it taken up too, from the third attempt also of those within 2 um more an attempt, up to five times (`flow/eco_patch.tcl`, `flow/patch_pass.tcl`).
+- Flow, after a83180d: the top's patch stage of the a83180d build stopped with DRT-1231 (a pin without access point, `u_walker/qry_desc[168]`'s D pin, on a cell that the repair had not touched) eight minutes into pass 1's route around the standing wires. A pass that stops so now runs again with the wires of that cell and of the cells that touch it taken up too, from the third attempt also of those within 2 um more an attempt, up to five times (`flow/eco_patch.tcl`, `flow/patch_pass.tcl`). The retry has not run on a route: a run of pass 1 on the a83180d build's ECO database was killed by the kernel for memory beside the new build, in the route's first optimization iteration, before the point where the first run had stopped.
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 - Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 1.00 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
 
