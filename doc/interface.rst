@@ -154,11 +154,13 @@ A commit during a frame
    frame start replaces the pending set, and only the last one takes effect.
 
 A reverse and a forward walk on one row slot
-   A row stays pinned until every keypoint that needs it has issued its
-   reverse walk, so the reverse query and samples read the row that the
-   forward walk read. When the head keypoint waits for a row that a pinned
-   slot must give up, the pending reverse walks issue in reverse-only slots
-   until the pins are released.
+   A row stays pinned until every keypoint that needs it has issued the
+   walk that reads it, or until the pin is released (see the specification,
+   Row residency), and a released row is masked for that keypoint, so a
+   reverse walk never reads a row other than the one that its forward walk
+   read. When the head keypoint waits for a row that a pinned slot must give
+   up, the pending reverse walks issue in reverse-only slots until the slot
+   is free.
 
 APB during ``rst_n``
    A commit or a counter read completes with ``apb_pslverr``. Every other

@@ -267,8 +267,9 @@ Row residency
 -------------
 
 For each view the core counts the map rows of the current frame that
-have been written completely. Rows of a view arrive in order from row 0,
-each as 128 beats in column order with ``map_tlast`` on column 127.
+have been written completely. A frame carries rows 0 to ``ROWS`` - 1 of
+both views. Rows of a view arrive in order from row 0, each as 128
+beats in column order with ``map_tlast`` on column 127.
 The core counts columns itself, from 0 at a frame-start beat and after
 each beat with ``map_tlast``. The
 newest complete row ``N`` of a view has slot ``N mod 4``. A row ``R`` of
@@ -280,7 +281,8 @@ the current frame is
 * missing when it is older than the resident rows
 
 When a keypoint of the current frame is accepted at the port, the core
-records for each view the newest row that has started. Once its line is
+records for each view the newest row whose first beat the map port
+accepted in an earlier cycle. Once its line is
 computed, each of its six window rows (three forward rows in view 1,
 three reverse rows in view 0) is marked available when it was resident or
 pending at that moment, and not available when it was missing. A keypoint
@@ -403,11 +405,12 @@ word per tile every ``16 / PRODUCTS`` cycles and a slot is
 products meet the throughput of one keypoint per 24 cycles.
 
 The reverse walk of a keypoint runs in a later slot, once its forward
-merge and its reverse line are done. Each slot takes the oldest ready
-reverse walk. When a reverse walk is ready and no keypoint can issue
-(the end of a frame, an empty FIFO, or a head waiting for rows), the
-walker issues a reverse-only slot of 6 cycles (2 query and 4 sample
-cycles, at 16 products), so no match waits for a later keypoint.
+merge and its reverse line are done. Each slot takes the oldest pending
+reverse walk once it is ready. When a reverse walk is ready and no
+keypoint can issue (the end of a frame, an empty FIFO, or a head
+waiting for rows), the walker issues a reverse-only slot of 6 cycles
+(2 query and 4 sample cycles, at 16 products), so no match waits for a
+later keypoint.
 
 A keypoint is admitted only when the match output has room for its beat,
 counting every admitted keypoint that has not yet sent one, so admission
