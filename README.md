@@ -6,9 +6,9 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 ![smu_top routed](runs/smu_top_route.png)
 
-Release 1.2 is being built at 574b057 (Release 1.2 below). It changes the walker (a pin whose walk cannot issue before the map overwrites its row is released), the APB response to an access that waits out `presetn`, the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its `make signoff` has not finished, so that commit is not signed off, and the figures below are those of release 1.0 unless a row says otherwise. An earlier build of the same RTL at a83180d stopped in the top's patch stage (Release 1.2 below).
+Release 1.0 (3ba167f) is the last finished and signed-off layout: one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, with both levels passing their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks; Release 1.0 below). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS). Release 1.0 has two faults, mended in the RTL since: an APB access set up while the APB side is still in reset, or held through it, completes with read data 0 and no error; and two queued keypoints whose forward windows lie two or more rows apart, the later one lower, stop both streams.
 
-Release 1.0 is 3ba167f, built by one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder (see Release 1.0 below). Both levels pass their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS).
+Release 1.2 is 574b057 (Release 1.2 below). It mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build has not finished: the tile passes its release sign-off, and the top has reached its ECO stage, on a detailed route with 0 violations. No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
 
 ## Targets and results
 
@@ -54,7 +54,20 @@ Release 1.2 is 574b057 once its build passes. Its changes against release 1.0:
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 - Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 1.00 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
 
-The build of a83180d ran `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, started at 11:20:37 and run again on the same folder from 14:21 after a session stop, going on from the detailed route. The tile passed its release sign-off there (`SIGNOFF PASS smu_tile`, 28 checks with `lock` not applicable in the first run, 29 with `lock` passing in the second), with every figure of release 1.0 and the new shift mode (setup +3,975.3 ps at SS, hold +2.1 ps at FF; `runs/tile.rst`). The top: synthesis 144,412 cells, placement with no setup violation, the tree with setup +0.1 ps and hold +4.0 ps after repair, global route with no overflow and setup +23.3 ps at SS (worst at `u_walker/row_ok`, a path that the release does not lengthen), detailed route with 0 violations (4,593 s), ECO 4,882 s (round 1 on the route: setup -19.2 ps and hold -57.0 ps after the clock balance, which added 1,030 delay buffers and upsized 6 drivers; round 2: setup +3.5 ps, hold -6.8 ps, 18 slew, load or fanout misses for the patch stage), then the patch stage's stop above. The build of 574b057 started at 17:52:06 in a fresh clone from an empty build folder (`runs/top.rst`, Release 1.2); a build of a later commit differs from it only in the documents. Its tile's routed database equals that of the a83180d build byte for byte, its SS and FF Liberty equal `views/`, and the tile passed its release sign-off (`SIGNOFF PASS smu_tile`, 29 checks, `rebuilt` 3 of 3 and `lock` among them): setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW. The top reached its detailed route at 19:11 (global route with no overflow, setup +20.6 ps at SS after repair). That build folder was lost with its machine, and the build of 574b057 was started again from an empty folder at 20:50:02 on a machine whose stages take 1.8 to 3.5 times as long: the tile passed its release sign-off again with the same figures (1,057 s), its SS and FF Liberty again equal `views/`, and the top's stages through global route made the same figures (`runs/top.rst`, Release 1.2). Its detailed route was stopped 26 minutes in, since it could not end before the session did. make, run again on the same folder at 02:59:55, went on from the global-route database: the tile's release sign-off passed again (29 checks, same figures), and the top's detailed route ended with 0 violations in 10,318 s. The ECO stage's first round read the route at setup -12.7 ps and hold -17.7 ps after its clock balance (762 delay buffers) and repaired to +15.6 ps and +8.0 ps before its whole route (3,272 hold buffers); that route could not end before the session did and was stopped, so the ECO stage runs again from the detailed-route database. The own checks that read only the tile passed on that folder (`xcheck`, `scan-sim-tile`, `view-arcs`), and `xcheck-fault`, `scan-sim-fault`, `spef-ports-fault` and `view-arcs-fault` refused their faults (`runs/top.rst`, Release 1.2). The top's ECO stage and later stages, its release sign-off, the own checks that read the top and the hand-off are still to run.
+### The build of 574b057
+
+The build runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone of 574b057 from an empty build folder; make, run again on the same folder, goes on from the first stage whose inputs changed in content. A build of a later commit that changes only documents is the same build. On the machine that this project runs on, the top's detailed route takes about 2.9 h, and its ECO and patch stages about 3 and 4 h (`runs/top.rst`, Release 1.2), so the build spans several sessions and goes on only on a folder that survives between them. Each time the folder was lost with its machine, the build started again from an empty folder, and every stage that it repeated gave the same figures.
+
+What it has reached:
+
+- Tile: `SIGNOFF PASS smu_tile` in release mode (29 checks, `rebuilt` 3 of 3 and `lock` among them): setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW. Its routed database equals that of the a83180d build byte for byte, and its SS and FF Liberty equal `views/`.
+- Top: synthesis to global route with no overflow (setup +20.6 ps at SS after repair, 158,427 cells), then detailed route with 0 violations (10,318 s, 1,247,327 um of wire). The ECO stage's first round read that route at setup -12.7 ps and hold -17.7 ps after its clock balance (762 delay buffers) and repaired it to +15.6 ps and +8.0 ps (3,272 hold buffers); the whole route that ends the round has not yet ended in any run.
+- The own checks that read only the tile (`xcheck`, `scan-sim-tile`, `view-arcs`) pass on the build's folder, and their fault targets and `spef-ports-fault` refuse their faults.
+- The folder of the current start (from empty at 22:21:15) repeated the tile's stages and release sign-off and the top's stages through detailed route with the same figures (detailed route 9,756 s, 0 violations, the same wire length); its ECO stage started at 04:01 (`runs/top.rst`, Release 1.2).
+
+Still to run: the rest of the top's ECO stage, patch (whose retry after DRT-1231 has not run on a route), clock pins, swap, legalize, finish, GDS and views; the top's release sign-off; the own checks that read the top, `make flat-timing` with the crossbar table among them; and `make handoff`.
+
+An earlier build of the same RTL at a83180d, with the views and flat reference as they were before, stopped in the top's patch stage with DRT-1231 (the Flow item above; `runs/top.rst`, Release 1.2).
 
 ## Release 1.0
 
