@@ -4,9 +4,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(FLOW_LEVEL)
 set build $root/build/flow/$level
 set design [dict get {tile smu_tile top smu_top} $level]
-# threads are fixed per level, since runs repeat exactly only at one count: four for the tile, eight for
-# the top, whose placement and routing are seven times the tile's
-set_thread_count [dict get {tile 4 top 8} $level]
+# threads are fixed per level, since runs repeat exactly only at one count: four for the tile, fourteen for
+# the top, whose placement and routing are seven times the tile's and which runs after the tile's stages,
+# one core short of the fifteen of the build machine
+set_thread_count [dict get {tile 4 top 14} $level]
 
 # the clock tree's buffers, which also drive the tiles' clock pins at the top, so that the tile's views
 # bound their clock pin for each of them; the ECO's upsizing of clock drivers acts only at 240 ps of slew
