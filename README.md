@@ -8,7 +8,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 Release 1.0 (3ba167f) is the last finished and signed-off layout: one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, with both levels passing their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks; Release 1.0 below). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS). Release 1.0 has two faults, mended in the RTL since: an APB access set up while the APB side is still in reset, or held through it, completes with read data 0 and no error; and two queued keypoints whose forward windows lie two or more rows apart, the later one lower, stop both streams.
 
-Release 1.2 is 574b057 (Release 1.2 below). It mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build has not finished: the tile passes its release sign-off, and the top has reached its ECO stage, on a detailed route with 0 violations. No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+Release 1.2 is ee4f1b6 (Release 1.2 below): 574b057, with the top's flow stages on fourteen threads. It mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build has not finished: the tile passes its release sign-off, and the top has ended its patch stage with setup +9.5 ps and hold +3.9 ps at SS on the route and 15 max-slew misses in `u_walker/u_line_rev`. No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Figures are from the release build's sign-off runs (`signoff run --release` on b
 
 ## Release 1.2
 
-Release 1.2 is 574b057 once its build passes. Its changes against release 1.0:
+Release 1.2 is ee4f1b6 once its build passes. Its changes against release 1.0:
 
 - RTL, `smu_walker`: forward walks issue from the head of the keypoint FIFO while a row start waited for the pins of every admitted keypoint, so a later keypoint whose forward window lay two or more rows below the head's could pin the slot that the head needed and stop both streams. The walker now releases such a pin, and the row is masked for that keypoint (specification, Row residency). The specification's Stream order says that the map source waits for no keypoint beyond those of its first rule, bounds those by the core's queue, and states its fourth rule in map order. The change was reviewed as the architecture was (`doc/design_review.rst`, R3-1 to R3-6). The reference model applies the release and refuses a case that breaks the queue bound; no earlier case changes.
 - RTL, `smu_apb_regs`: an access set up while the APB side was still in reset completed with read data 0 and no error. The response is now decided again in each wait cycle.
@@ -54,20 +54,19 @@ Release 1.2 is 574b057 once its build passes. Its changes against release 1.0:
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 - Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 1.00 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
 
-### The build of 574b057
+### The build of ee4f1b6
 
-The build runs `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone of 574b057 from an empty build folder; make, run again on the same folder, goes on from the first stage whose inputs changed in content. A build of a later commit that changes only documents is the same build. On the machine that this project runs on, the top's detailed route takes about 2.9 h, and its ECO and patch stages about 3 and 4 h (`runs/top.rst`, Release 1.2), so the build spans several sessions and goes on only on a folder that survives between them. Each time the folder was lost with its machine, the build started again from an empty folder, and every stage that it repeated gave the same figures.
+ee4f1b6 is 574b057 with the top's flow stages on fourteen threads in place of eight (`flow/load.tcl`); the tile keeps four, and each count stays fixed, so that runs repeat exactly. At eight threads the top's stages after its global route took longer than one working session of the build machine, and the build folder was lost with its machine between sessions; the builds of 574b057 reached, at most, the whole route of the top's ECO stage (`runs/top.rst`, Release 1.2).
 
-What it has reached:
+The build runs in a fresh clone of ee4f1b6 from an empty build folder: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off with `make signoff-top -o signoff-tile SIGNOFF_FLAGS=--release SIGNOFF_CORES=10` (the recipe of `make signoff`, without a second run of the tile's sign-off) and, beside it, the own checks that `make signoff` runs. make, run again on the same folder, goes on from the first stage whose inputs changed in content. A build of a later commit that changes only documents is the same build.
 
-- Tile: `SIGNOFF PASS smu_tile` in release mode (29 checks, `rebuilt` 3 of 3 and `lock` among them): setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW. Its routed database equals that of the a83180d build byte for byte, and its SS and FF Liberty equal `views/`.
-- Top: synthesis to global route with no overflow (setup +20.6 ps at SS after repair, 158,427 cells), then detailed route with 0 violations (10,318 s, 1,247,327 um of wire). The ECO stage's first round read that route at setup -12.7 ps and hold -17.7 ps after its clock balance (762 delay buffers) and repaired it to +15.6 ps and +8.0 ps (3,272 hold buffers); the whole route that ends the round has not yet ended in any run.
-- The own checks that read only the tile (`xcheck`, `scan-sim-tile`, `view-arcs`) pass on the build's folder, and their fault targets and `spef-ports-fault` refuse their faults.
-- The folder of the current start (from empty at 22:21:15) repeated the tile's stages and release sign-off and the top's stages through detailed route with the same figures (detailed route 9,756 s, 0 violations, the same wire length); its ECO stage started at 04:01 (`runs/top.rst`, Release 1.2).
+What it has reached (started 15:04:30):
 
-Still to run: the rest of the top's ECO stage, patch (whose retry after DRT-1231 has not run on a route), clock pins, swap, legalize, finish, GDS and views; the top's release sign-off; the own checks that read the top, `make flat-timing` with the crossbar table among them; and `make handoff`.
+- Tile: `SIGNOFF PASS smu_tile` in release mode (29 checks, `rebuilt` 3 of 3 and `lock` among them, 836 s on four cores): setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW. Its routed database equals that of the 574b057 builds byte for byte, and its SS and FF Liberty equal `views/`.
+- Top, on fourteen threads, with the figures of the 574b057 builds at every stage that both ran: synthesis to global route with no overflow (359 endpoints repaired, 471 hold buffers), detailed route with 0 violations (2,927 s, 1,247,327 um of wire, peak 37.2 GB by the router's count). The ECO stage (3,606 s) read setup -12.7 ps and hold -17.7 ps after its first round's clock balance (762 delay buffers), routed the whole design again to 0 violations, and ended its second round at setup +10.2 ps and hold -7.4 ps, which the patch stage takes up.
+- The patch stage (4,846 s, three passes) ended at setup +9.5 ps and hold +3.9 ps at SS on the route, with 0 routing violations and no cell without access point (its retry after DRT-1231 did not run). 15 max-slew misses stand in `u_walker/u_line_rev`, at the `A2` pins of 15 cells: 320.3 to 389.6 ps against 320 ps. Release 1.0's build had none; they stood through the ECO and patch stages' repair, and no sign-off has yet read them.
 
-An earlier build of the same RTL at a83180d, with the views and flat reference as they were before, stopped in the top's patch stage with DRT-1231 (the Flow item above; `runs/top.rst`, Release 1.2).
+Still to run: the clock pin stage (started 19:51), swap, legalize, finish, GDS and views; the top's release sign-off; the own checks, `make flat-timing` with the crossbar table among them; and `make handoff`.
 
 ## Release 1.0
 
@@ -87,7 +86,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the build of 574b057 has not finished, so the top is not signed off at that commit; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0 and may move with the new walker and views beyond `record`'s 2%.
+- Release 1.2: the build of ee4f1b6 has not finished, so the top is not signed off at that commit; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0 and may move with the new walker and views beyond `record`'s 2%.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
