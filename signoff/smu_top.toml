@@ -120,20 +120,20 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_cfg_sync.u_rst_n_sync.meta", "u_rst_core.u_sync.meta"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous core reset, asserted and released through reset synchronizers in each domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_cfg_sync.u_presetn_sync.meta", "u_rst_apb.u_sync.meta"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous APB reset, asserted and released through reset synchronizers in each domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_apb.rst_core_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the APB side's internal reset, synchronized into the core domain"
 
 [[crossing]]
