@@ -15,9 +15,7 @@ set_propagated_clock [all_clocks]
 exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=$source openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners { read_spef -corner $corner $build/$source.spef }
 read_sdc $root/constraints/${design}_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_en
 set_propagated_clock [all_clocks]
 
 with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }

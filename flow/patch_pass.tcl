@@ -11,9 +11,7 @@ set_propagated_clock [all_clocks]
 exec env FLOW_LEVEL=$level FLOW_EXTRACT_DB=$source openroad -no_init -threads 4 -exit $flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners { read_spef -corner $corner $build/$source.spef }
 read_sdc $root/constraints/${design}_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_en
 set_propagated_clock [all_clocks]
 
 # The tiles' views carry no slew limit, and set_max_transition takes no pins, so the slew at the tiles'
