@@ -8,7 +8,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 Release 1.0 (3ba167f) is the last finished and signed-off layout: one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, with both levels passing their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks; Release 1.0 below). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS). Release 1.0 has two faults, mended in the RTL since: an APB access set up while the APB side is still in reset, or held through it, completes with read data 0 and no error; and two queued keypoints whose forward windows lie two or more rows apart, the later one lower, stop both streams.
 
-Release 1.2 is ee4f1b6 (Release 1.2 below): 574b057, with the top's flow stages on fourteen threads. It mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build has not finished: the tile passes its release sign-off, and the top has ended its patch stage with setup +9.5 ps and hold +3.9 ps at SS on the route and 15 max-slew misses in `u_walker/u_line_rev`. No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its latest build, of ee4f1b6 (574b057 with the top's flow stages on fourteen threads), ran every stage from an empty folder: the tile passes its release sign-off, `make flat-timing` passes with the crossbar table met at SS and FF, and the top's release sign-off fails on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three, and their build has not run. No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Figures are from the release build's sign-off runs (`signoff run --release` on b
 
 ## Release 1.2
 
-Release 1.2 is ee4f1b6 once its build passes. Its changes against release 1.0:
+Release 1.2 is the first commit after 574b057 whose build passes both release sign-offs. Its changes against release 1.0:
 
 - RTL, `smu_walker`: forward walks issue from the head of the keypoint FIFO while a row start waited for the pins of every admitted keypoint, so a later keypoint whose forward window lay two or more rows below the head's could pin the slot that the head needed and stop both streams. The walker now releases such a pin, and the row is masked for that keypoint (specification, Row residency). The specification's Stream order says that the map source waits for no keypoint beyond those of its first rule, bounds those by the core's queue, and states its fourth rule in map order. The change was reviewed as the architecture was (`doc/design_review.rst`, R3-1 to R3-6). The reference model applies the release and refuses a case that breaks the queue bound; no earlier case changes.
 - RTL, `smu_apb_regs`: an access set up while the APB side was still in reset completed with read data 0 and no error. The response is now decided again in each wait cycle.
@@ -60,13 +60,19 @@ ee4f1b6 is 574b057 with the top's flow stages on fourteen threads in place of ei
 
 The build runs in a fresh clone of ee4f1b6 from an empty build folder: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off with `make signoff-top -o signoff-tile SIGNOFF_FLAGS=--release SIGNOFF_CORES=10` (the recipe of `make signoff`, without a second run of the tile's sign-off) and, beside it, the own checks that `make signoff` runs. make, run again on the same folder, goes on from the first stage whose inputs changed in content. A build of a later commit that changes only documents is the same build.
 
-What it has reached (started 15:04:30):
+What it reached (started 15:04:30; the flow ended at 20:08:30, the top's release sign-off at 21:03:53):
 
-- Tile: `SIGNOFF PASS smu_tile` in release mode (29 checks, `rebuilt` 3 of 3 and `lock` among them, 836 s on four cores): setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW. Its routed database equals that of the 574b057 builds byte for byte, and its SS and FF Liberty equal `views/`.
-- Top, on fourteen threads, with the figures of the 574b057 builds at every stage that both ran: synthesis to global route with no overflow (359 endpoints repaired, 471 hold buffers), detailed route with 0 violations (2,927 s, 1,247,327 um of wire, peak 37.2 GB by the router's count). The ECO stage (3,606 s) read setup -12.7 ps and hold -17.7 ps after its first round's clock balance (762 delay buffers), routed the whole design again to 0 violations, and ended its second round at setup +10.2 ps and hold -7.4 ps, which the patch stage takes up.
-- The patch stage (4,846 s, three passes) ended at setup +9.5 ps and hold +3.9 ps at SS on the route, with 0 routing violations and no cell without access point (its retry after DRT-1231 did not run). 15 max-slew misses stand in `u_walker/u_line_rev`, at the `A2` pins of 15 cells: 320.3 to 389.6 ps against 320 ps. Release 1.0's build had none; they stood through the ECO and patch stages' repair, and no sign-off has yet read them.
+- Tile: `SIGNOFF PASS smu_tile` in release mode (29 checks, `rebuilt` 3 of 3, `lock` and `record` 15 of 15 among them, 836 s on four cores): setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW. Its routed database equals that of the 574b057 builds byte for byte, and its SS and FF Liberty equal `views/`.
+- Top flow, on fourteen threads, with the figures of the 574b057 builds at every stage that both ran: synthesis to global route with no overflow (359 endpoints repaired, 471 hold buffers), detailed route with 0 violations (2,927 s, 1,247,327 um of wire), ECO (3,606 s: 762 delay buffers in the clock balance, the whole design routed again to 0 violations), patch (4,846 s, three passes, no cell without access point, so its retry after DRT-1231 did not run), clock pins (305 s, worst register clock pin 53.1 ps), swap, legalize and finish: 162,525 cells, 17.9% SLVT, setup +9.5 ps at SS and hold +3.9 ps at FF in the flow's own report, 15 max-slew misses standing.
+- Top release sign-off (`signoff run --release`, ten cores, 3,317 s): `SIGNOFF FAIL smu_top (not signed off): 27 passed; failed: crossings, slack, electrical, record`. Setup +9.5, +146.9 and +203.7 ps at SS, TT and FF in function mode, +656.9, +740.5 and +788.4 ps in shift mode; hold +8.9, +8.7 and +3.9 ps in function mode, +1.4, +2.4 and -1.1 ps in shift mode; IR drop 0.99% (6.92 mV); 199.1 mW; 144,412 synthesized and 162,525 placed cells; `keypoint_cycles` 24; frame latency 4.83 us; 1,252,579 um of wire. The four failures:
+  - crossings: 5 reset crossings unlisted in shift mode (`rst_n`, `presetn` and `u_rst_apb.rst_core_n` into their synchronizers). The entries named function mode only; since the shift-mode change the clocks reach these synchronizers in shift mode too. 23318f4 lists them in both modes; `signoff run --only crossings` with it passes on this build (10 of 10).
+  - slack: hold in shift mode at FF, `scan_en` to `u_apb_regs/reg_f[366]` `SE`, -1.07 ps, 2 of 51,106 endpoints. The flow's stages timed `scan_en` against `clk` only, so no stage repaired its hold at the `pclk` registers. 35b30c4 times it against both clocks, as the shift constraints do; the flow's session then reads that pin at -0.19 ps on this build's final database, where it had no check before.
+  - electrical: 13 to 15 pins over the 320 ps slew limit at each corner and mode, worst 389.6 ps at FF: the `A2` pins in `u_walker/u_line_rev` on one net, which the walker's single tie cell `u_walker/_61957_` drove over 284 um of wire to 25 loads. Synthesis maps each module's constants to one tie cell, and no stage split its fanout. 79357fe runs `repair_tie_fanout` in the top's floorplan: on this build's synthesized netlist, 43 tie cells with one load each.
+  - record: `excepted_endpoints` 52,576 against the 3,115 that `runs/signoff.csv` took from the early run on the synthesized netlist; the file is to be renewed with `--record` from the passing build.
+- Own checks on this build: `make flat-timing` FLAT PASS, with the crossbar table met at SS and FF (worst setup +10.9 ps into `u_tile3` from `u_bank3` at SS, worst hold +81.0 ps into `u_tile6` at FF), the clock spread through the hierarchy 46.9 ps at SS and 47.2 ps at FF, whole-design setup +9.7 and +199.2 ps and hold +8.9 and +3.0 ps at SS and FF. `make targets` TARGETS PASS (SLVT 9.66% tile, 17.85% top, 13.71% in all; channels 11.796 to 11.844 um). `scan-sim-tile`, `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496), `xcheck`, `view-arcs` and `spef-ports-fault` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults. `flat-timing-fault` fails: its period and wire faults are refused, but its planted hold fault (`set_min_delay 200` through `u_tile5/res_data[57]`) made no hold miss on this build (no path in the `path delay` group for hold; `u_tile5` keeps +168.5 ps of hold at FF); the cause is not traced (`signoff/pending`). `view-compare` was still running at this record's commit.
+- `make handoff` was not run, since the top's verdict is FAIL.
 
-Still to run: the clock pin stage (started 19:51), swap, legalize, finish, GDS and views; the top's release sign-off; the own checks, `make flat-timing` with the crossbar table among them; and `make handoff`.
+Still to run: the build of the commit that carries 23318f4, 35b30c4 and 79357fe, from an empty folder (on this machine about 5 h to the end of the flow and 1 h for the top's release sign-off), then `record` renewed with `--record` and committed if only its figures move, the own checks and `make handoff`.
 
 ## Release 1.0
 
@@ -86,7 +92,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the build of ee4f1b6 has not finished, so the top is not signed off at that commit; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0 and may move with the new walker and views beyond `record`'s 2%.
+- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of the commits that mend it has not run, so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0 and may move with the new walker and views beyond `record`'s 2%.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
