@@ -69,10 +69,10 @@ What it reached (started 15:04:30; the flow ended at 20:08:30, the top's release
   - slack: hold in shift mode at FF, `scan_en` to `u_apb_regs/reg_f[366]` `SE`, -1.07 ps, 2 of 51,106 endpoints. The flow's stages timed `scan_en` against `clk` only, so no stage repaired its hold at the `pclk` registers. 35b30c4 times it against both clocks, as the shift constraints do; the flow's session then reads that pin at -0.19 ps on this build's final database, where it had no check before.
   - electrical: 13 to 15 pins over the 320 ps slew limit at each corner and mode, worst 389.6 ps at FF: the `A2` pins in `u_walker/u_line_rev` on one net, which the walker's single tie cell `u_walker/_61957_` drove over 284 um of wire to 25 loads. Synthesis maps each module's constants to one tie cell, and no stage split its fanout. 79357fe runs `repair_tie_fanout` in the top's floorplan: on this build's synthesized netlist, 43 tie cells with one load each.
   - record: `excepted_endpoints` 52,576 against the 3,115 that `runs/signoff.csv` took from the early run on the synthesized netlist; the file is to be renewed with `--record` from the passing build.
-- Own checks on this build: `make flat-timing` FLAT PASS, with the crossbar table met at SS and FF (worst setup +10.9 ps into `u_tile3` from `u_bank3` at SS, worst hold +81.0 ps into `u_tile6` at FF), the clock spread through the hierarchy 46.9 ps at SS and 47.2 ps at FF, whole-design setup +9.7 and +199.2 ps and hold +8.9 and +3.0 ps at SS and FF. `make targets` TARGETS PASS (SLVT 9.66% tile, 17.85% top, 13.71% in all; channels 11.796 to 11.844 um). `scan-sim-tile`, `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496), `xcheck`, `view-arcs` and `spef-ports-fault` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults. `flat-timing-fault` fails: its period and wire faults are refused, but its planted hold fault (`set_min_delay 200` through `u_tile5/res_data[57]`) made no hold miss on this build (no path in the `path delay` group for hold; `u_tile5` keeps +168.5 ps of hold at FF); the cause is not traced (`signoff/pending`). `view-compare` was still running at this record's commit.
+- Own checks on this build: `make flat-timing` FLAT PASS, with the crossbar table met at SS and FF (worst setup +10.9 ps into `u_tile3` from `u_bank3` at SS, worst hold +81.0 ps into `u_tile6` at FF), the clock spread through the hierarchy 46.9 ps at SS and 47.2 ps at FF, whole-design setup +9.7 and +199.2 ps and hold +8.9 and +3.0 ps at SS and FF. `make targets` TARGETS PASS (SLVT 9.66% tile, 17.85% top, 13.71% in all; channels 11.796 to 11.844 um). `scan-sim-tile`, `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496), `xcheck`, `view-arcs` and `spef-ports-fault` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults. `flat-timing-fault` fails: its period and wire faults are refused, but its planted hold fault (`set_min_delay 200` through `u_tile5/res_data[57]`) made no hold miss on this build (no path in the `path delay` group for hold; `u_tile5` keeps +168.5 ps of hold at FF); the cause is not traced (`signoff/pending`). `view-compare` ran beside the sign-off and had not ended its last session (FF, shift mode, through the views) at this record's commit, so it has no result for this build.
 - `make handoff` was not run, since the top's verdict is FAIL.
 
-Still to run: the build of the commit that carries 23318f4, 35b30c4 and 79357fe, from an empty folder (on this machine about 5 h to the end of the flow and 1 h for the top's release sign-off), then `record` renewed with `--record` and committed if only its figures move, the own checks and `make handoff`.
+Still to run: the build of the commit that carries 23318f4, 35b30c4 and 79357fe (755a136; started from an empty folder at 21:25:32 and reaching the tile's views by 22:03, to be run again from wherever its folder survives) (on this machine about 5 h to the end of the flow and 1 h for the top's release sign-off), then `record` renewed with `--record` and committed if only its figures move, the own checks and `make handoff`.
 
 ## Release 1.0
 
