@@ -254,8 +254,8 @@ flat-timing:
 	$(PYTHON) flow/flat_table.py --ss $(FLAT_OUT)/ss.data --ff $(FLAT_OUT)/ff.data --wires $(FLAT_OUT)/wires.data \
 		--rst $(FLAT_OUT)/crossbar_ss_ff.rst --text $(FLAT_OUT)/flat_timing.txt
 
-# the table must refuse a crossbar that has lost most of its cycle, a hold miss from u_tile5 res_data[57]
-# into the merge at FF, and a top in which the net into u_tile5 op_data[13] has lost its wire
+# the table must refuse a crossbar that has lost most of its cycle, a hold miss at FF into the merge register
+# that u_tile5 res_data[57] feeds, and a top in which the net into u_tile5 op_data[13] has lost its wire
 flat-timing-fault:
 	@mkdir -p $(FLAT_OUT)/fault
 	cat tests/cases/flat_fault_period.sdc tests/cases/flat_fault_hold.sdc > $(FLAT_OUT)/fault/faults.sdc
@@ -270,7 +270,7 @@ flat-timing-fault:
 	grep "^FLAT FAIL [0-9]* crossbar entries miss, worst u_tile[0-7] setup at SS" $(FLAT_OUT)/fault/table.log
 	grep "^FLAT FAIL .*; 1 crossbar nets have no routed length, first crossbar net of [^ ]* to u_tile5: [^ ]* is unrouted in the top database" \
 		$(FLAT_OUT)/fault/table.log
-	grep "^FLAT FAIL .*; path group clk hold at FF misses by [0-9.]* ps, u_tile5/[^ ]* to u_merge/" $(FLAT_OUT)/fault/table.log
+	grep "^FLAT FAIL .*; path group clk hold at FF misses by [0-9.]* ps, [^ ]* to u_merge/capture_max\[5\]\[15\]" $(FLAT_OUT)/fault/table.log
 
 # the SPEF copy must refuse a port net whose coupling capacitance names none of the net's nodes
 spef-ports-fault:
