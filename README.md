@@ -8,7 +8,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 Release 1.0 (3ba167f) is the last finished and signed-off layout: one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, with both levels passing their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks; Release 1.0 below). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS). Release 1.0 has two faults, mended in the RTL since: an APB access set up while the APB side is still in reset, or held through it, completes with read data 0 and no error; and two queued keypoints whose forward windows lie two or more rows apart, the later one lower, stop both streams.
 
-Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its latest build, of ee4f1b6 (574b057 with the top's flow stages on fourteen threads), ran every stage from an empty folder: the tile passes its release sign-off, `make flat-timing` passes with the crossbar table met at SS and FF, and the top's release sign-off fails on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three, and their build has not run. No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build of ee4f1b6 (574b057 with the top's flow stages on fourteen threads) ran every stage from an empty folder: the tile passed its release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three. A build of 1244ba8, which carries them, stopped in the top's grid stage on the tie cells that 79357fe adds; d64f9b6 mends that, and its build is running (The build of d64f9b6 below). No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
 
 ## Targets and results
 
@@ -48,11 +48,19 @@ Release 1.2 is the first commit after 574b057 whose build passes both release si
 - RTL, `smu_apb_regs`: an access set up while the APB side was still in reset completed with read data 0 and no error. The response is now decided again in each wait cycle.
 - Tests: directed cases `directed_i` to `directed_m` stop the map on the RTL of release 1.0 and pass now (`directed_m` landed at 7e7f612, after the a83180d build started, and kills the last mutant that survived in the release logic: the top's mutation run there catches 30 of 30 and 20 of 20 control mutants); `rst_apb` sets up accesses on the last two edges of a minimum `presetn` and on the first four edges after it, and fails on the RTL of release 1.0 (96 failures in four positions). Every bench run passes on the RTL (`runs/bench.rst`); `FIGURE keypoint_cycles` is 24 and the frame run's latency 4.83 us.
 - Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, and the routed ones stay those of release 1.0.
-- Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). Both were run on synthetic inputs only so far.
+- Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). On the routed build of ee4f1b6, `flat-timing-fault`'s hold fault, a `set_min_delay 200` through `u_tile5/res_data[57]`, made no miss. On the synthesized netlists of the 1244ba8 build with ideal clocks, OpenSTA's search of the whole design did not apply that exception, nor one to the merge register's `D` pin or from the tile register, while `report_checks -through` or `-to` read it (-166.1 ps at FF); `flat-timing` reads the worst path of each group from the whole-design search. 7f9f276 plants the fault as 200 ps of hold uncertainty at the clock pin of the merge register that `u_tile5/res_data[57]` feeds: on those netlists, -162.1 ps at FF into `u_merge/capture_max[5][15]`. A `set_min_delay` in a mode's constraints would likewise not reach `flat-timing`'s figures; the constraints of both levels have none.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
 - Flow, after a83180d: the top's patch stage of the a83180d build stopped with DRT-1231 (a pin without access point, `u_walker/qry_desc[168]`'s D pin, on a cell that the repair had not touched) eight minutes into pass 1's route around the standing wires. A pass that stops so now runs again with the wires of that cell and of the cells that touch it taken up too, from the third attempt also of those within 2 um more an attempt, up to five times (`flow/eco_patch.tcl`, `flow/patch_pass.tcl`). The retry has not run on a route: a run of pass 1 on the a83180d build's ECO database was killed by the kernel for memory beside the new build, in the route's first optimization iteration, before the point where the first run had stopped.
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 - Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 1.00 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
+
+### The build of d64f9b6
+
+The build runs in a fresh clone from an empty build folder with the commands of the ee4f1b6 build below: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off and, beside it, the own checks. Both levels' flow stages keep ee4f1b6's thread counts (tile four, top fourteen).
+
+- The clone was first at 1244ba8 (started 02:50:03). The tile ran from synthesis to its views, and its release sign-off passed: `SIGNOFF PASS smu_tile`, 29 checks, every figure as on the ee4f1b6 build (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW; 19,713 synthesized and 20,803 placed cells). The top's synthesis (426 s) and floorplan ran; the floorplan's `repair_tie_fanout` gave 42 `TIELO` and 1 `TIEHI` cells, one load each. The top's grid stage then stopped (PSM-0069, 03:58): `check_power_grid` found the 43 new tie cells unconnected. `repair_tie_fanout` places each tie at its load, the loads were not yet placed, and so the ties stood in the die's corner, off the rails; no earlier build had run the grid stage on 79357fe's floorplan.
+- d64f9b6 unplaces the ties at the end of the floorplan, and global placement places them with the other cells. The clone moved to d64f9b6 and make ran again on the same folder (04:45:25). No tile stage ran again, since their inputs are unchanged in content; the tile's release sign-off ran again at d64f9b6 and passed with the same figures (29 checks). The top ran again from its floorplan (17 s, 43 tie cells unplaced), grid (212 s, both nets connected) and scan (16 s); global placement started at 04:49. The tile's stages carry 1244ba8 as their commit and the top's d64f9b6; 1244ba8 and d64f9b6 differ in `flow/top_floorplan.tcl`, the own check `flat-timing-fault` (7f9f276) and documents, none of which the tile's stages read.
+- At this record's commit the top's global placement was running. At the ee4f1b6 build's stage times, the top's flow ends about 4 h 15 min after global placement starts, and its release sign-off takes about 1 h more.
 
 ### The build of ee4f1b6
 
@@ -72,7 +80,7 @@ What it reached (started 15:04:30; the flow ended at 20:08:30, the top's release
 - Own checks on this build: `make flat-timing` FLAT PASS, with the crossbar table met at SS and FF (worst setup +10.9 ps into `u_tile3` from `u_bank3` at SS, worst hold +81.0 ps into `u_tile6` at FF), the clock spread through the hierarchy 46.9 ps at SS and 47.2 ps at FF, whole-design setup +9.7 and +199.2 ps and hold +8.9 and +3.0 ps at SS and FF. `make targets` TARGETS PASS (SLVT 9.66% tile, 17.85% top, 13.71% in all; channels 11.796 to 11.844 um). `scan-sim-tile`, `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496), `xcheck`, `view-arcs` and `spef-ports-fault` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults. `flat-timing-fault` fails: its period and wire faults are refused, but its planted hold fault (`set_min_delay 200` through `u_tile5/res_data[57]`) made no hold miss on this build (no path in the `path delay` group for hold; `u_tile5` keeps +168.5 ps of hold at FF); the cause is not traced (`signoff/pending`). `view-compare` ran beside the sign-off and had not ended its last session (FF, shift mode, through the views) at this record's commit, so it has no result for this build.
 - `make handoff` was not run, since the top's verdict is FAIL.
 
-Still to run: the build of the commit that carries 23318f4, 35b30c4 and 79357fe (755a136; started from an empty folder at 21:25:32 and reaching the tile's views by 22:03, to be run again from wherever its folder survives) (on this machine about 5 h to the end of the flow and 1 h for the top's release sign-off), then `record` renewed with `--record` and committed if only its figures move, the own checks and `make handoff`.
+The build of the commits that carry 23318f4, 35b30c4 and 79357fe is The build of d64f9b6 above; a first build of 755a136 reached the tile's views before its folder was lost with the machine.
 
 ## Release 1.0
 
@@ -92,7 +100,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of the commits that mend it has not run, so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0 and may move with the new walker and views beyond `record`'s 2%.
+- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of d64f9b6, which carries the mends, has not reached it (The build of d64f9b6 above), so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
