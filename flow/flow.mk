@@ -161,7 +161,7 @@ $(eval $(call stage,top,floorplan,flow/top_floorplan.tcl,$(FLOW_OUT)/top/synth.v
 $(eval $(call stage,top,pdn,flow/top_pdn.tcl,$(FLOW_OUT)/top/floorplan.odb))
 $(eval $(call stage,top,scan,flow/scan_swap.tcl,$(FLOW_OUT)/top/pdn.odb))
 $(eval $(call stage,top,global_place,flow/global_place.tcl,$(FLOW_OUT)/top/scan.odb $(TOP_SDC)))
-$(eval $(call stage,top,scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/top/global_place.odb $(TOP_SDC)))
+$(eval $(call stage,top,scan_stitch,flow/top_scan_stitch.tcl,$(FLOW_OUT)/top/global_place.odb flow/scan_stitch.tcl $(TOP_SDC)))
 $(eval $(call stage,top,place,flow/place.tcl,$(FLOW_OUT)/top/scan_stitch.odb $(TOP_SDC)))
 $(eval $(call stage,top,report,flow/report.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) flow/layout_png.py,place_report.txt))
 

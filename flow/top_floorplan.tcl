@@ -100,24 +100,6 @@ place_group {match_*} M5 south [expr {$west_x + 10}] [expr {$west_x + 46}]
 place_group {pclk presetn apb_*} M5 south [expr {$west_x + 50}] [expr {$west_x + 74}]
 place_group {scan_*} M5 south [expr {$west_x + 84}] [expr {$west_x + 118}]
 
-# Synthesis maps the constants of each module to one tie cell (hilomap -singleton), so a tie could drive
-# loads across the die: the walker's TIELO reached 25 pins over 284 um of wire, 390 ps of slew at FF, which
-# no repair takes up. Each load gets a tie cell of its own, placed beside it. The tile's netlist has none.
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie] 0]
-}
-# repair_tie_fanout places each new tie at its load, and the loads are not placed yet, so the ties stood
-# at the die's corner off the rails, where the grid's connectivity check stopped on them (PSM-0069).
-# They are unplaced again, and global placement places them with the other cells.
-set ties 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match {TIE*_ASAP7_75t_*} [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus NONE
-    incr ties
-  }
-}
-puts "tie cells unplaced: $ties"
-
 # well taps, with rows cut 2 um around every macro
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
