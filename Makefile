@@ -29,9 +29,12 @@ floorplan-check: check-floorplan-tile check-floorplan-tile-fault
 
 test: model-test signoff-function
 
-# CI takes the tile to placement only, and the top's synthesis and early run read the placed tile's views
+# CI takes the tile to placement only, and the top's synthesis and early run read the placed tile's views;
+# the top's floorplan and grid stages then run on them, since the grid stage's connectivity check
+# (check_power_grid on VDD and VSS) stops on any cell of the floorplan that stands off the rails
 ci: model-test ci-tile-gpl tile-early-views signoff-function floorplan-check
 	$(MAKE) -o $(FLOW_OUT)/tile/smu_tile.lef early
+	$(MAKE) -o $(FLOW_OUT)/tile/smu_tile.lef $(FLOW_OUT)/top/pdn.odb
 
 # the whole sign-off: both levels from the RTL to GDS, signoff on the tile and then the top, and the
 # project's own checks on the routed databases

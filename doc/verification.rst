@@ -226,7 +226,23 @@ stuck at 0                      releases in every table entry
 ``r_wait[2]`` stuck at 0        ``directed`` (``directed_m``), releases whose
                                 only cause is the reverse walk of a keypoint one
                                 to seven places ahead, from every entry
+reset value of                  ``directed`` (``directed_n``), for ``u_tile0``:
+``position_sum[1]`` all ones    the first reverse walk after the resets, every
+(``smu_tile_softmax``)          sample at the lowest score, at ``T = 1``, where
+                                the empty state's weight ``w(4096)`` is 1024;
+                                the reverse position reads 3,703 for 3,823 (UQ7.6)
 ==============================  ==================================================
+
+The last of these is not in sign-off's draw. With the reset value of the
+reverse position sum set to all ones, every run passed before
+``directed_n``: a tile's first sample of a walk weighs the empty state by
+``w(x + 524288)``, which is zero unless ``T`` is at most 3 and the score
+lies within 15,360 of the lowest, and at ``T = 0``, where it is 16384, the
+state's -1 in ``P`` cannot move a rounded position; a tile whose samples
+are all masked keeps ``S = 0`` and takes no part in the merge. That mutant was built
+and run through every bench run on the RTL of 45ee485: only ``directed``
+fails, in ``directed_n``'s one match beat, and the unchanged RTL passes
+it.
 
 Two tile mutants survive, and both are equivalent for every input that the
 walker can send (specification, Pipeline): the inverted clock at the clock
@@ -247,7 +263,7 @@ top        30 of 30        20 of 20        none
 On that RTL without ``directed_k``, ``directed_l`` and ``directed_m`` the
 top's draw left three survivors in the pin release, and with
 ``directed_k`` and ``directed_l`` one (``r_wait[2]``). The directed run
-now ends at 71 us of simulated time.
+now ends at 74 us of simulated time (71 us before ``directed_n``).
 
 The same scores and survivors were read again once ``frame`` and the
 sustained offer of ``workload`` had joined the runs (``signoff run --only

@@ -832,6 +832,24 @@ def directed_m():
     return make_case("directed_m", writes, [frame], released=frozenset(released))
 
 
+# every view-1 descriptor 127 and every view-0 descriptor -128 in each channel: each sample of the walks
+# below scores -520192, the lowest score there is, 4096 above the empty state's maximum
+def directed_n():
+    rows = 4
+    maps = [{(r, c): [-128] * CHANNELS for r in range(rows) for c in range(COLUMNS)},
+            {(r, c): [127] * CHANNELS for r in range(rows) for c in range(COLUMNS)}]
+    frame = FrameSpec(14, 0, rows, maps)
+
+    # the first walks of both kinds after the resets: at T = 1 the first sample of each tile weighs the
+    # empty state by w(4096) = 1024, so a tile state that the reset did not empty shows in both positions
+    first = KeypointSpec(64 * 128, 2 * 128, 0x5900, [-128] * CHANNELS, 14)
+    first.last = 1
+    frame.keypoints.append(first)
+    matrices = default_matrices()
+    matrices[0] = LEVEL_MATRIX
+    return make_case("directed_n", apb_writes(1, -32, rows, model.SCORE_LOW, matrices), [frame])
+
+
 def rst_reverse():
     rng = random.Random(5003)
     scene, frame = scene_frame(rng, 9, 0, 4, [1], 14, 0xB001)
@@ -888,6 +906,7 @@ def all_cases():
         directed_k(),
         directed_l(),
         directed_m(),
+        directed_n(),
         frames_case(),
         two_frames("map_ahead", 4001, (0, 1), (1, 2), 8, range(1, 7), 10, 0x7000, "map_ahead"),
         two_frames("kp_ahead", 4002, (0, 1), (2, 0), 8, range(1, 7), 10, 0x8000, "kp_ahead"),
@@ -1091,6 +1110,17 @@ Case contents
    entry, whatever the entry of ``0x5800``, and the seven released
    keypoints of its group take the seven entries after it.
 
+``directed_n``
+   Every view-0 descriptor is -128 and every view-1 descriptor 127 in each
+   channel, on the rectified matrix of ``directed_j`` at ``T = 1``. One
+   keypoint (``0x5900``, column 64, row 2, descriptor -128 in each
+   channel) follows the resets, so its forward and reverse walks are the
+   first of their kinds in every tile. Every sample scores -520192, 4096
+   above the empty state's maximum, and the first sample of each tile
+   weighs the empty state by ``w(4096) = 1024``, so a weight sum or a
+   position sum that a reset did not empty moves the position of that
+   walk.
+
 ``frames``
    128 beats of a row before the first frame start, which are dropped.
    Then frames 14 (pair 0), 15 (pair 1, no keypoints), 0 (pair 2) and 1
@@ -1125,7 +1155,7 @@ Running the cases
 -----------------
 
 ``frames`` must start right after ``rst_n``, because its first beats come
-before any frame start. ``directed_a`` to ``directed_m`` run in this order
+before any frame start. ``directed_a`` to ``directed_n`` run in this order
 in one simulation, with both resets between them. Their frame numbers follow one
 another, so the first keypoints of a case wait for its own frame start.
 Each case's ``apb.hex`` is written and committed after the last match beat
