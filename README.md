@@ -8,7 +8,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 Release 1.0 (3ba167f) is the last finished and signed-off layout: one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, with both levels passing their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks; Release 1.0 below). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS). Release 1.0 has two faults, mended in the RTL since: an APB access set up while the APB side is still in reset, or held through it, completes with read data 0 and no error; and two queued keypoints whose forward windows lie two or more rows apart, the later one lower, stop both streams.
 
-Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build of ee4f1b6 (574b057 with the top's flow stages on fourteen threads) ran every stage from an empty folder: the tile passed its release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three. A build of 1244ba8, which carries them, stopped in the top's grid stage on the tie cells that 79357fe adds; d64f9b6 mends that, and its build is running (The build of d64f9b6 below). No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build of ee4f1b6 (574b057 with the top's flow stages on fourteen threads) ran every stage from an empty folder: the tile passed its release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three. A build of 1244ba8, which carries them, stopped in the top's grid stage on the tie cells that 79357fe adds; d64f9b6 mended that but placed the top worse, and 45ee485 repairs the ties after global placement instead; its build is running (The build of 45ee485 below). No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Release 1.2 is the first commit after 574b057 whose build passes both release si
 
 - RTL, `smu_walker`: forward walks issue from the head of the keypoint FIFO while a row start waited for the pins of every admitted keypoint, so a later keypoint whose forward window lay two or more rows below the head's could pin the slot that the head needed and stop both streams. The walker now releases such a pin, and the row is masked for that keypoint (specification, Row residency). The specification's Stream order says that the map source waits for no keypoint beyond those of its first rule, bounds those by the core's queue, and states its fourth rule in map order. The change was reviewed as the architecture was (`doc/design_review.rst`, R3-1 to R3-6). The reference model applies the release and refuses a case that breaks the queue bound; no earlier case changes.
 - RTL, `smu_apb_regs`: an access set up while the APB side was still in reset completed with read data 0 and no error. The response is now decided again in each wait cycle.
-- Tests: directed cases `directed_i` to `directed_m` stop the map on the RTL of release 1.0 and pass now (`directed_m` landed at 7e7f612, after the a83180d build started, and kills the last mutant that survived in the release logic: the top's mutation run there catches 30 of 30 and 20 of 20 control mutants); `rst_apb` sets up accesses on the last two edges of a minimum `presetn` and on the first four edges after it, and fails on the RTL of release 1.0 (96 failures in four positions). Every bench run passes on the RTL (`runs/bench.rst`); `FIGURE keypoint_cycles` is 24 and the frame run's latency 4.83 us.
+- Tests: directed cases `directed_i` to `directed_m` stop the map on the RTL of release 1.0 and pass now (`directed_m` landed at 7e7f612, after the a83180d build started, and kills the last mutant that survived in the release logic: the top's mutation run there catches 30 of 30 and 20 of 20 control mutants); `rst_apb` sets up accesses on the last two edges of a minimum `presetn` and on the first four edges after it, and fails on the RTL of release 1.0 (96 failures in four positions). `directed_n` (7112f71) follows the resets with one keypoint whose forward and reverse walks score every sample at the lowest score at `T = 1`, so a weight sum or position sum that a reset did not empty moves the walk's position: with the reset value of `u_tile0`'s reverse position sum set to all ones, every bench run passed before it, and now `directed` fails in its one beat (`doc/verification.rst`, Mutants). Every bench run passes on the RTL (`runs/bench.rst`); `FIGURE keypoint_cycles` is 24 and the frame run's latency 4.83 us.
 - Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, and the routed ones stay those of release 1.0.
 - Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). On the routed build of ee4f1b6, `flat-timing-fault`'s hold fault, a `set_min_delay 200` through `u_tile5/res_data[57]`, made no miss. On the synthesized netlists of the 1244ba8 build with ideal clocks, OpenSTA's search of the whole design did not apply that exception, nor one to the merge register's `D` pin or from the tile register, while `report_checks -through` or `-to` read it (-166.1 ps at FF); `flat-timing` reads the worst path of each group from the whole-design search. 7f9f276 plants the fault as 200 ps of hold uncertainty at the clock pin of the merge register that `u_tile5/res_data[57]` feeds: on those netlists, -162.1 ps at FF into `u_merge/capture_max[5][15]`. A `set_min_delay` in a mode's constraints would likewise not reach `flat-timing`'s figures; the constraints of both levels have none.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
@@ -54,13 +54,16 @@ Release 1.2 is the first commit after 574b057 whose build passes both release si
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 - Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 1.00 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
 
-### The build of d64f9b6
+### The build of 45ee485
 
-The build runs in a fresh clone from an empty build folder with the commands of the ee4f1b6 build below: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off and, beside it, the own checks. Both levels' flow stages keep ee4f1b6's thread counts (tile four, top fourteen).
+The build runs in a fresh clone with the commands of the ee4f1b6 build below: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off and, beside it, the own checks. Both levels' flow stages keep ee4f1b6's thread counts (tile four, top fourteen). The folder started empty at 1244ba8; make, run again on it at d64f9b6 and then at 45ee485, ran each stage whose inputs had changed in content (`runs/top.rst`, the sections on d64f9b6 and 45ee485).
 
-- The clone was first at 1244ba8 (started 02:50:03). The tile ran from synthesis to its views, and its release sign-off passed: `SIGNOFF PASS smu_tile`, 29 checks, every figure as on the ee4f1b6 build (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW; 19,713 synthesized and 20,803 placed cells). The top's synthesis (426 s) and floorplan ran; the floorplan's `repair_tie_fanout` gave 42 `TIELO` and 1 `TIEHI` cells, one load each. The top's grid stage then stopped (PSM-0069, 03:58): `check_power_grid` found the 43 new tie cells unconnected. `repair_tie_fanout` places each tie at its load, the loads were not yet placed, and so the ties stood in the die's corner, off the rails; no earlier build had run the grid stage on 79357fe's floorplan.
-- d64f9b6 unplaces the ties at the end of the floorplan, and global placement places them with the other cells. The clone moved to d64f9b6 and make ran again on the same folder (04:45:25). No tile stage ran again, since their inputs are unchanged in content; the tile's release sign-off ran again at d64f9b6 and passed with the same figures (29 checks). The top ran again from its floorplan (17 s, 43 tie cells unplaced), grid (212 s, both nets connected) and scan (16 s); global placement started at 04:49. The tile's stages carry 1244ba8 as their commit and the top's d64f9b6; 1244ba8 and d64f9b6 differ in `flow/top_floorplan.tcl`, the own check `flat-timing-fault` (7f9f276) and documents, none of which the tile's stages read.
-- At this record's commit the top's global placement was running. At the ee4f1b6 build's stage times, the top's flow ends about 4 h 15 min after global placement starts, and its release sign-off takes about 1 h more.
+- 1244ba8 (from 02:50:03): the tile ran from synthesis to its views, and its release sign-off passed: `SIGNOFF PASS smu_tile`, 29 checks, every figure as on the ee4f1b6 build. The top's synthesis (426 s) and floorplan ran; the floorplan's `repair_tie_fanout` gave 43 tie cells, which it placed at their unplaced loads in the die's corner, off the rails, and the top's grid stage stopped on them (PSM-0069).
+- d64f9b6 set those ties unplaced at the end of the floorplan. Its global placement, which placed them, gave a placement that missed setup by 41.9 ps after the tree (41 endpoints, 8,287 hold buffers) and by 41.7 ps after global route (984 hold buffers), where the ee4f1b6 build met it (+0.2 ps, 7,568; +20.6 ps, 471). The run was stopped in detailed route.
+- 45ee485 puts the floorplan back as it was at ee4f1b6 and repairs the ties after global placement, in the top's scan stitch stage (`flow/top_scan_stitch.tcl`), which places each tie at its placed load and stops unless every tie drives one load. make ran again on the folder from 14:27:47; the top ran from its floorplan on, and no tile stage ran again. The tile's stages carry 1244ba8 as their commit and the top's 45ee485; the two differ in no file that the tile's stages read.
+- Top stage seconds at 45ee485: floorplan 23, grid 203 (VDD and VSS each connected), scan 18, global placement 2,098, scan stitch 20 (42 tie cells, one load each), placement 162 (12 endpoints at -23.4 ps, none after repair), tree 591 (+0.16 ps after repair, 7,569 hold buffers), global route 1,674 (no overflow; +20.6 ps after repair, 403 hold buffers), detailed route 5,318 (0 violations, 1,246,297 um), ECO 6,260 (804 delay buffers in the clock balance, the design routed again to 0 violations, setup +1.3 ps and hold -17.4 ps in its last round). The patch stage started at 19:00.
+- The tile's release sign-off ran again at 7112f71, which adds `directed_n` (Release 1.2 above) and changes no file that a flow stage reads: `SIGNOFF PASS smu_tile`, 29 checks (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW; 19,713 synthesized and 20,803 placed cells; mutants 96.7% and 95.0% of control mutants).
+- At this record's commit the top's patch stage was running; its clock pin, swap, legalize and finish stages, GDS and views, its release sign-off, the own checks that read the top and `make handoff` had not run.
 
 ### The build of ee4f1b6
 
@@ -80,7 +83,7 @@ What it reached (started 15:04:30; the flow ended at 20:08:30, the top's release
 - Own checks on this build: `make flat-timing` FLAT PASS, with the crossbar table met at SS and FF (worst setup +10.9 ps into `u_tile3` from `u_bank3` at SS, worst hold +81.0 ps into `u_tile6` at FF), the clock spread through the hierarchy 46.9 ps at SS and 47.2 ps at FF, whole-design setup +9.7 and +199.2 ps and hold +8.9 and +3.0 ps at SS and FF. `make targets` TARGETS PASS (SLVT 9.66% tile, 17.85% top, 13.71% in all; channels 11.796 to 11.844 um). `scan-sim-tile`, `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496), `xcheck`, `view-arcs` and `spef-ports-fault` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults. `flat-timing-fault` fails: its period and wire faults are refused, but its planted hold fault (`set_min_delay 200` through `u_tile5/res_data[57]`) made no hold miss on this build (no path in the `path delay` group for hold; `u_tile5` keeps +168.5 ps of hold at FF); the cause is not traced (`signoff/pending`). `view-compare` ran beside the sign-off and had not ended its last session (FF, shift mode, through the views) at this record's commit, so it has no result for this build.
 - `make handoff` was not run, since the top's verdict is FAIL.
 
-The build of the commits that carry 23318f4, 35b30c4 and 79357fe is The build of d64f9b6 above; a first build of 755a136 reached the tile's views before its folder was lost with the machine.
+The build of the commits that carry 23318f4, 35b30c4 and 79357fe is The build of 45ee485 above; a first build of 755a136 reached the tile's views before its folder was lost with the machine.
 
 ## Release 1.0
 
@@ -100,7 +103,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of d64f9b6, which carries the mends, has not reached it (The build of d64f9b6 above), so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
+- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of 45ee485, which carries the mends, has not reached it (The build of 45ee485 above), so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
@@ -122,7 +125,7 @@ The project needs these installed tools, all on the chip machine image: `signoff
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the tile's placement with the floorplan and scan target check and its planted fault, and `signoff run --early` on the tile's placed database and on the top's netlist, which is synthesized against timing views of the placed tile.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the tile's placement with the floorplan and scan target check and its planted fault, and `signoff run --early` on the tile's placed database and on the top's netlist, which is synthesized against timing views of the placed tile; the top's floorplan and grid stages then run on those views, with the grid stage's connectivity check of both supplies.
 
 | command | result |
 |---|---|
@@ -137,7 +140,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make view-compare` | slack through every tile pin with the tiles flat and through their views, at SS and FF, against the views' tolerance |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone of 87e72fc with an empty HOME (rc 0, 1,295 s, beside the 574b057 build's tile sign-off and the top's synthesis to tree; at e7e682c, with release 1.0's flow, it took 1,228 s alone). Its early run of the top on the new constraints reads 37,885 timed endpoints, 15 exceptions and 3,115 excepted endpoints. `make handoff` on the release build (3ba167f) wrote 18 files with both verdicts PASS into `build/handoff`; `views/` keeps the tile's LEF and SS and FF Liberty, the top's LEF and the manifest, which sign-off's `rebuilt` check compares with a fresh build (the GDS, netlists and SPEF are too large to keep and are named in the manifest by their hashes). The manifest and the LEF files are release 1.0's; the two Liberty files are this tree's, written from the routed tile of the a83180d build, so the manifest's hashes of them are not theirs.
+`bash .ci/run` passed from a fresh clone of 7112f71 with an empty HOME (rc 0, 4,905 s at the lowest priority beside the 45ee485 build's detailed route and ECO; from a fresh clone of 87e72fc, without the top's floorplan and grid stages, 1,295 s beside the 574b057 build's tile sign-off and the top's synthesis to tree). Its early run of the top on the new constraints reads 37,885 timed endpoints, 15 exceptions and 3,115 excepted endpoints. `make handoff` on the release build (3ba167f) wrote 18 files with both verdicts PASS into `build/handoff`; `views/` keeps the tile's LEF and SS and FF Liberty, the top's LEF and the manifest, which sign-off's `rebuilt` check compares with a fresh build (the GDS, netlists and SPEF are too large to keep and are named in the manifest by their hashes). The manifest and the LEF files are release 1.0's; the two Liberty files are this tree's, written from the routed tile of the a83180d build, so the manifest's hashes of them are not theirs.
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
