@@ -61,9 +61,9 @@ The build runs in a fresh clone with the commands of the ee4f1b6 build below: `m
 - 1244ba8 (from 02:50:03): the tile ran from synthesis to its views, and its release sign-off passed: `SIGNOFF PASS smu_tile`, 29 checks, every figure as on the ee4f1b6 build. The top's synthesis (426 s) and floorplan ran; the floorplan's `repair_tie_fanout` gave 43 tie cells, which it placed at their unplaced loads in the die's corner, off the rails, and the top's grid stage stopped on them (PSM-0069).
 - d64f9b6 set those ties unplaced at the end of the floorplan. Its global placement, which placed them, gave a placement that missed setup by 41.9 ps after the tree (41 endpoints, 8,287 hold buffers) and by 41.7 ps after global route (984 hold buffers), where the ee4f1b6 build met it (+0.2 ps, 7,568; +20.6 ps, 471). The run was stopped in detailed route.
 - 45ee485 puts the floorplan back as it was at ee4f1b6 and repairs the ties after global placement, in the top's scan stitch stage (`flow/top_scan_stitch.tcl`), which places each tie at its placed load and stops unless every tie drives one load. make ran again on the folder from 14:27:47; the top ran from its floorplan on, and no tile stage ran again. The tile's stages carry 1244ba8 as their commit and the top's 45ee485; the two differ in no file that the tile's stages read.
-- Top stage seconds at 45ee485: floorplan 23, grid 203 (VDD and VSS each connected), scan 18, global placement 2,098, scan stitch 20 (42 tie cells, one load each), placement 162 (12 endpoints at -23.4 ps, none after repair), tree 591 (+0.16 ps after repair, 7,569 hold buffers), global route 1,674 (no overflow; +20.6 ps after repair, 403 hold buffers), detailed route 5,318 (0 violations, 1,246,297 um), ECO 6,260 (804 delay buffers in the clock balance, the design routed again to 0 violations, setup +1.3 ps and hold -17.4 ps in its last round). The patch stage started at 19:00: pass 1 (55 hold buffers, 61 cells changed) routed to 0 violations by 20:10, pass 2 read setup +1.5 ps and hold -1.1 ps and changed 19 cells, routed to 0 violations by 21:20, and pass 3 was running.
+- Top stage seconds at 45ee485: floorplan 23, grid 203 (VDD and VSS each connected), scan 18, global placement 2,098, scan stitch 20 (42 tie cells, one load each), placement 162 (12 endpoints at -23.4 ps, none after repair), tree 591 (+0.16 ps after repair, 7,569 hold buffers), global route 1,674 (no overflow; +20.6 ps after repair, 403 hold buffers), detailed route 5,318 (0 violations, 1,246,297 um), ECO 6,260 (804 delay buffers in the clock balance, the design routed again to 0 violations, setup +1.3 ps and hold -17.4 ps in its last round). The patch stage started at 19:00: pass 1 (55 hold buffers, 61 cells changed) routed to 0 violations by 20:10, pass 2 read setup +1.5 ps and hold -1.1 ps and changed 19 cells, routed to 0 violations by 21:20, and pass 3 changed nothing more and left setup +1.5 ps and hold -2.6 ps in the flow's own report (`u_bank4/u_sram/wd_in[55]` -2.57 ps, three more endpoints down to -0.97 ps, all at `clk`) and 3 slew, load or fanout misses standing (8,864 s). The clock pin stage started at 21:41.
 - The tile's release sign-off ran again at 7112f71, which adds `directed_n` (Release 1.2 above) and changes no file that a flow stage reads: `SIGNOFF PASS smu_tile`, 29 checks (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW; 19,713 synthesized and 20,803 placed cells; mutants 96.7% and 95.0% of control mutants).
-- At this record's commit the top's patch stage was in its third pass; its clock pin, swap, legalize and finish stages, GDS and views, its release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run. make goes on from the patch stage on the same folder; the top's release sign-off of the ee4f1b6 build took 3,317 s on ten cores.
+- At this record's commit the top's clock pin stage was running; its swap, legalize and finish stages, GDS and views, its release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run. make goes on from the clock pin stage on the same folder; whether sign-off reads the patch stage's hold misses at the banks' write data is not known until it runs; the top's release sign-off of the ee4f1b6 build took 3,317 s on ten cores.
 
 ### The build of ee4f1b6
 
