@@ -1,9 +1,11 @@
-# Legal placement of the swap stage's routed database. Cells that overlap are moved by the legalizer with
-# every other cell locked, their nets lose their wires and are routed again on new guides. A database
-# that passes check_placement is copied as it stands. Until the repair session locked only unchanged cells,
-# top-route-f's ECO left two resized cells overlapping their neighbours.
+# Legal placement of the routed database of the swap stage (tile) or of the hold stage (top). Cells that
+# overlap are moved by the legalizer with every other cell locked, their nets lose their wires and are
+# routed again on new guides. A database that passes check_placement is copied as it stands. Until the repair
+# session locked only unchanged cells, top-route-f's ECO left two resized cells overlapping their neighbours.
 source [file dirname [info script]]/load.tcl
-read_db $build/swap.odb
+# the top's hold stage (flow/eco_hold.tcl) stands between its swap and this stage
+set source [expr {$level eq "top" ? "hold" : "swap"}]
+read_db $build/$source.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $flow/stage_setup.tcl
@@ -12,7 +14,7 @@ set_propagated_clock [all_clocks]
 set report $build/legalize_overlaps.json
 if {![catch {check_placement -report_file_name $report}]} {
   puts "eco_legalize: placement legal, nothing to move"
-  file copy -force $build/swap.odb $build/legal.odb
+  file copy -force $build/$source.odb $build/legal.odb
   # a copy keeps the source's date, which make would read as older than this stage's inputs
   file mtime $build/legal.odb [clock seconds]
   exit

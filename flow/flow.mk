@@ -172,7 +172,8 @@ $(eval $(call stage,top,eco,flow/eco.tcl,$(FLOW_OUT)/top/droute.odb flow/extract
 $(eval $(call stage,top,patch,flow/eco_patch.tcl,$(FLOW_OUT)/top/eco.odb flow/patch_pass.tcl flow/extract.tcl $(TOP_SDC)))
 $(eval $(call stage,top,clocks,flow/eco_clocks.tcl,$(FLOW_OUT)/top/patch.odb flow/extract.tcl $(TOP_SDC)))
 $(eval $(call stage,top,swap,flow/eco_swap.tcl,$(FLOW_OUT)/top/clocks.odb flow/extract.tcl $(TOP_SDC)))
-$(eval $(call stage,top,legalize,flow/eco_legalize.tcl,$(FLOW_OUT)/top/swap.odb $(TOP_SDC),legal.odb))
+$(eval $(call stage,top,hold,flow/eco_hold.tcl,$(FLOW_OUT)/top/swap.odb flow/extract.tcl $(TOP_SDC)))
+$(eval $(call stage,top,legalize,flow/eco_legalize.tcl,$(FLOW_OUT)/top/hold.odb $(TOP_SDC),legal.odb))
 $(eval $(call stage,top,finish,flow/finish.tcl,$(FLOW_OUT)/top/legal.odb $(TOP_SDC),final.odb))
 $(FLOW_OUT)/top/final_report.hash: $(FLOW_OUT)/top/final.odb flow/report.tcl flow/load.tcl $(TOP_SDC) flow/layout_png.py FLOW_FORCE
 	$(call content_hash,$@,$(filter-out FLOW_FORCE,$^))
