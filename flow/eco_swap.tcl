@@ -34,7 +34,10 @@ if {![llength $misses] && [sta::worst_slack -max] >= $setup_margin} {
   exit
 }
 
-# drivers of the missing nets, clock tree cells and registers aside
+# Drivers of the missing nets, clock gates and clock tree cells aside. A register drives a miss where its
+# scan output runs far: on the 45ee485 build u_bank0/sram_wdata[60]'s QN reached u_bank4's scan input 41 um
+# away at 329.4 ps at SS, and 289.7 ps with the register on SLVT. The top's hold stage after this one
+# repairs the hold that a faster register output costs.
 set swapped 0
 foreach {line name} $misses {
   set pin [get_pins -quiet $name]
@@ -42,7 +45,7 @@ foreach {line name} $misses {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|ICG)} $master] || [regexp {^(clkbuf|clkbal|clkload|delaybuf)} [$inst getName]]} continue
+    if {[regexp {^ICG} $master] || [regexp {^(clkbuf|clkbal|clkload|delaybuf)} [$inst getName]]} continue
     if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
     $inst swapMaster [[ord::get_db] findMaster $twin]
     puts "swap: [$inst getName] on $twin for $name"
