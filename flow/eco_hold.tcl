@@ -1,11 +1,11 @@
 # Hold stage of the top, between the swap and the legalization. The patch stage repairs hold with 4 ps of
 # margin and times the new buffers' nets on wire load until they are routed, and its last pass only reads
 # the route: on the 45ee485 build that pass read -2.6 ps at u_bank4/u_sram/wd_in[55], an endpoint that
-# pass 2 had read at +2.6 ps and buffered, and 5.1 ps less arrival after the route. Here each pass reads the
-# extracted route; a pass that reads no hold miss writes hold.odb as it stands, else it inserts hold buffers
-# with the margin below, places them with every other cell locked and routes only their nets, and the
-# next pass reads that route. Setup is not given up for hold (repair_timing keeps each path's setup slack).
-# Each pass runs in a session of its own, since the router peaks near 40 GB at the top.
+# pass 2 had read at +2.6 ps and buffered; routed, its data arrived 5.1 ps earlier. Here each pass reads
+# the extracted route; a pass that reads no hold miss writes hold.odb as it stands, else it inserts hold
+# buffers with the margin below, places them with every other cell locked and routes only their nets, and
+# the next pass reads that route. Each pass runs in a session of its own, since the router peaks near 40 GB
+# at the top.
 set flow [file dirname [file normalize [info script]]]
 set level $::env(FLOW_LEVEL)
 
@@ -79,10 +79,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The margin covers the error of the wire-load timing of the new nets seen above (5.1 ps) with room.
+# The hold margin covers the error of the wire-load timing of the new nets seen above (5.1 ps) with room;
+# a buffer goes in only where the path keeps 3 ps of setup, the margin of the swap stage for the same error.
 set margin 10
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin
+repair_timing -hold -hold_margin $margin -setup_margin 3
 hold_read "repaired, new nets on wire load,"
 
 # only the new cells move in legalization
