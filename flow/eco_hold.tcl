@@ -18,8 +18,25 @@ if {![info exists ::env(FLOW_HOLD_PASS)]} {
   set source swap
   for {set pass 1} {$pass <= $passes} {incr pass} {
     puts "hold: pass $pass on $source.odb"
-    exec env FLOW_LEVEL=$level FLOW_HOLD_SOURCE=$source FLOW_HOLD_PASS=$pass FLOW_HOLD_LAST=[expr {$pass == $passes ? 1 : 0}] \
-      openroad -no_init -exit $flow/eco_hold.tcl > $build/hold_$pass.log 2>@1
+    # A route that stops with DRT-1231 (a pin without access point) runs again with the wires of that cell's
+    # nets and of its neighbours' taken up too, as in the patch stage (flow/eco_patch.tcl), up to three times.
+    set release {}
+    for {set attempt 1} {1} {incr attempt} {
+      if {![catch {
+        exec env FLOW_LEVEL=$level FLOW_HOLD_SOURCE=$source FLOW_HOLD_PASS=$pass FLOW_HOLD_LAST=[expr {$pass == $passes ? 1 : 0}] \
+          FLOW_HOLD_RELEASE=[join $release " "] openroad -no_init -exit $flow/eco_hold.tcl > $build/hold_$pass.log 2>@1
+      } message]} break
+      set file [open $build/hold_$pass.log]
+      set text [read $file]
+      close $file
+      if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error "hold: pass $pass stopped ($message), see $build/hold_$pass.log"
+      }
+      file rename -force $build/hold_$pass.log $build/hold_${pass}_attempt_$attempt.log
+      set cell [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      puts "hold: pass $pass, attempt $attempt stopped with DRT-1231 at $pin; the wires of $cell's nets and its neighbours' go too"
+      if {$cell ni $release} { lappend release $cell }
+    }
     puts [exec grep {^hold:} $build/hold_$pass.log]
     if {[file exists $build/hold.odb]} {
       puts "hold: done after pass $pass"
@@ -112,7 +129,62 @@ foreach inst [$block getInsts] {
   }
 }
 # the nets that the repair made or cut have no wires already; the router routes every net without one
-puts "hold: pass $pass, $changed cells new or changed, wires of $released more nets taken up"
+# The first route of the 45ee485 build's hold stage stopped with DRT-1231 at a register's D pin in its
+# third iteration, around standing wires. The nets of every cell that touches a new or changed cell, and
+# of each cell named by an earlier attempt's DRT-1231 and its neighbours, lose their wires too.
+set names [expr {[info exists ::env(FLOW_HOLD_RELEASE)] ? [split [string trim $::env(FLOW_HOLD_RELEASE)] " "] : {}}]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  lappend boxes [$inst getBBox]
+}
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set cells [get_cells -quiet $name]
+    if {![llength $cells]} { error "hold: no cell $name, whose nets were to be routed again" }
+    set inst [sta::sta_to_db_inst $cells]
+  }
+  lappend boxes [$inst getBBox]
+}
+# cells by 10 um bins of their outline, so that each box meets only the cells of its own bins
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins $bx,$by $inst
+    }
+  }
+}
+set near [dict create]
+foreach box $boxes {
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach inst [dict get $bins $bx,$by] {
+        set other [$inst getBBox]
+        if {[$other xMax] >= [$box xMin] && [$other xMin] <= [$box xMax] && [$other yMax] >= [$box yMin] && [$other yMin] <= [$box yMax]} {
+          dict set near [$inst getName] $inst
+        }
+      }
+    }
+  }
+}
+# macros and clock nets keep their wires: a tile's pin nets are the crossbar, and clock nets are routed on
+# their own rules
+dict for {name inst} $near {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+}
+puts "hold: pass $pass, $changed cells new or changed, [llength $names] cells named by DRT-1231, [dict size $near] cells at or next to them, wires of $released more nets taken up"
 if {$changed == 0} {
   puts "hold: the repair changed no cell, the misses above stand"
   file copy -force $build/$source.odb $build/hold.odb
