@@ -98,9 +98,13 @@ foreach inst [$block getInsts] {
 
 # The hold margin covers the error of the wire-load timing of the new nets seen above (5.1 ps) with room;
 # a buffer goes in only where the path keeps 3 ps of setup, the margin of the swap stage for the same error.
+# The repair takes the worst endpoints first and stops at 0.03% of the cells in buffers (about 50): with
+# 10 ps on every endpoint it buffered 1,523 endpoints with 1,419 buffers on the 446b1ef build, and the
+# route around the standing wires stopped twice with DRT-1231 in its third iteration, while the patch
+# stage's passes of 19 to 61 changed cells routed clean.
 set margin 10
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 3
+repair_timing -hold -hold_margin $margin -setup_margin 3 -max_buffer_percent 0.03
 hold_read "repaired, new nets on wire load,"
 
 # only the new cells move in legalization
