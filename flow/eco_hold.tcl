@@ -104,7 +104,11 @@ foreach inst [$block getInsts] {
 # stage's passes of 19 to 61 changed cells routed clean.
 set margin 10
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 3 -max_buffer_percent 0.03
+# the resizer ends a repair that reaches the buffer count with RSZ-0060, an error; any other error stops
+if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 3 -max_buffer_percent 0.03} message]} {
+  if {![string match "*RSZ-0060*" $message] && ![string match "*Max buffer count reached*" $message]} { error $message }
+  puts "hold: pass $pass, the repair reached its buffer count"
+}
 hold_read "repaired, new nets on wire load,"
 
 # only the new cells move in legalization
