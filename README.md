@@ -8,7 +8,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 Release 1.0 (3ba167f) is the last finished and signed-off layout: one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, with both levels passing their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks; Release 1.0 below). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS). Release 1.0 has two faults, mended in the RTL since: an APB access set up while the APB side is still in reset, or held through it, completes with read data 0 and no error; and two queued keypoints whose forward windows lie two or more rows apart, the later one lower, stop both streams.
 
-Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build of ee4f1b6 (574b057 with the top's flow stages on fourteen threads) ran every stage from an empty folder: the tile passed its release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three. A build of 1244ba8, which carries them, stopped in the top's grid stage on the tie cells that 79357fe adds; d64f9b6 mended that but placed the top worse, and 45ee485 repairs the ties after global placement instead. On that build the patch stage left hold -2.6 ps at the banks' SRAM write data; bdcaf4c adds a hold stage at the top, and the build goes on from it (The build of bdcaf4c below). No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build of ee4f1b6 (574b057 with the top's flow stages on fourteen threads) ran every stage from an empty folder: the tile passed its release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three. A build of 1244ba8, which carries them, stopped in the top's grid stage on the tie cells that 79357fe adds; d64f9b6 mended that but placed the top worse, and 45ee485 repairs the ties after global placement instead. On that build the patch stage left hold -2.6 ps at the banks' SRAM write data; 2d2cf13 adds a hold stage at the top, and the build goes on from it (The build of 2d2cf13 below). No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
 
 ## Targets and results
 
@@ -51,22 +51,22 @@ Release 1.2 is the first commit after 574b057 whose build passes both release si
 - Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). On the routed build of ee4f1b6, `flat-timing-fault`'s hold fault, a `set_min_delay 200` through `u_tile5/res_data[57]`, made no miss. On the synthesized netlists of the 1244ba8 build with ideal clocks, OpenSTA's search of the whole design did not apply that exception, nor one to the merge register's `D` pin or from the tile register, while `report_checks -through` or `-to` read it (-166.1 ps at FF); `flat-timing` reads the worst path of each group from the whole-design search. 7f9f276 plants the fault as 200 ps of hold uncertainty at the clock pin of the merge register that `u_tile5/res_data[57]` feeds: on those netlists, -162.1 ps at FF into `u_merge/capture_max[5][15]`. A `set_min_delay` in a mode's constraints would likewise not reach `flat-timing`'s figures; the constraints of both levels have none.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
 - Flow, after a83180d: the top's patch stage of the a83180d build stopped with DRT-1231 (a pin without access point, `u_walker/qry_desc[168]`'s D pin, on a cell that the repair had not touched) eight minutes into pass 1's route around the standing wires. A pass that stops so now runs again with the wires of that cell and of the cells that touch it taken up too, from the third attempt also of those within 2 um more an attempt, up to five times (`flow/eco_patch.tcl`, `flow/patch_pass.tcl`). The retry has not run on a route: a run of pass 1 on the a83180d build's ECO database was killed by the kernel for memory beside the new build, in the route's first optimization iteration, before the point where the first run had stopped.
-- Flow, after 7112f71: the top's patch stage repairs hold with 4 ps of margin on wire-load timing of the new nets, and on the 45ee485 build its last pass read -2.6 ps at `u_bank4/u_sram/wd_in[55]`, which it had buffered at +2.6 ps. A hold stage between the top's swap and legalize stages (`flow/eco_hold.tcl`) reads the extracted route and, on a miss, buffers with 10 ps of margin where 3 ps of setup stays, routes the new nets and the nets of the cells beside them, and reads again. The swap stage now also puts a register that drives a slew miss on its SLVT twin (`u_bank0/sram_wdata[60]` into `u_bank4`'s scan input, 329.4 ps against 320).
+- Flow, after 7112f71: the top's patch stage repairs hold with 4 ps of margin on wire-load timing of the new nets, and on the 45ee485 build its last pass read -2.6 ps at `u_bank4/u_sram/wd_in[55]`, which it had buffered at +2.6 ps. A hold stage between the top's swap and legalize stages (`flow/eco_hold.tcl`) reads the extracted route and, on a miss, buffers the worst endpoints with 10 ps of margin where 3 ps of setup stays, up to 0.03% of the cells a pass, routes the new nets and the nets of the cells beside them, and reads again. The swap stage now also puts a register that drives a slew miss on its SLVT twin (`u_bank0/sram_wdata[60]` into `u_bank4`'s scan input, 329.4 ps against 320).
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 - Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 1.00 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
 
-### The build of bdcaf4c
+### The build of 2d2cf13
 
-The build runs in a fresh clone with the commands of the ee4f1b6 build below: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off and, beside it, the own checks. Both levels' flow stages keep ee4f1b6's thread counts (tile four, top fourteen). The folder started empty at 1244ba8; make, run again on it at d64f9b6, 45ee485, 7112f71, 446b1ef and bdcaf4c, ran each stage whose inputs had changed in content, and each stage records the commit it ran at (`runs/top.rst`, the sections on d64f9b6, 45ee485 and bdcaf4c).
+The build runs in a fresh clone with the commands of the ee4f1b6 build below: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off and, beside it, the own checks. Both levels' flow stages keep ee4f1b6's thread counts (tile four, top fourteen). The folder started empty at 1244ba8; make, run again on it at d64f9b6, 45ee485, 7112f71, 446b1ef, bdcaf4c and 2d2cf13, ran each stage whose inputs had changed in content, and each stage records the commit it ran at (`runs/top.rst`, the sections on d64f9b6, 45ee485 and bdcaf4c).
 
 - 1244ba8: the tile ran from synthesis to its views, and its release sign-off passed (`SIGNOFF PASS smu_tile`, 29 checks). The top's grid stage stopped on 43 tie cells that the floorplan's `repair_tie_fanout` had left in the die's corner (PSM-0069).
 - d64f9b6 set those ties unplaced at the end of the floorplan; its global placement missed setup by 41.9 ps after the tree and 41.7 ps after global route, and the run was stopped in detailed route.
 - 45ee485 puts the floorplan back as it was at ee4f1b6 and repairs the ties after global placement, in the top's scan stitch stage (`flow/top_scan_stitch.tcl`), which stops unless every tie drives one load. The top ran again from its floorplan: 42 ties with one load each, no overflow in global route, detailed route with 0 violations (1,246,297 um), ECO and patch (setup +1.5 ps, hold -2.6 ps at `u_bank4/u_sram/wd_in[55]`, three more endpoints down to -0.97 ps, 3 slew misses standing).
 - 7112f71 adds `directed_n` and changes no file that a flow stage reads; the tile's release sign-off passed again at it (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW). The top's clock pin stage ran at it (4,047 s, one leaf driver moved 5 um, 0 routing violations).
 - 446b1ef: the swap stage put the two slew-miss drivers and 6 cells of near-critical paths on SLVT (setup +4.6 ps, hold -2.5 ps, 0 slew, load or fanout misses). The first route of the new hold stage (1,523 endpoints under 10 ps, 1,419 hold buffers) stopped with DRT-1231 at `u_walker/u_line_rev/s[5]`'s `D` pin in its third iteration.
-- bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up. The hold stage started again at 02:35 (5,728 cells at or beside the new cells, 8,906 more nets taken up).
+- bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up; its route stopped so again in the third iteration, at `u_cfg_sync/committed[647]`'s `SI` pin. fd4eb01 and 2d2cf13 end the repair at about 100 buffers, worst endpoints first, as many cells as the patch stage's passes change; the hold stage started again at 04:26.
 - The tile's swap and legalize stages ran again at 446b1ef on their changed scripts and copied their databases unchanged; its finish stage and views did not run again, so the tile's final database is that of 1244ba8.
-- At this record's commit the top's hold stage was routing; its legalize and finish stages, GDS and views, the tile's release sign-off at bdcaf4c, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run.
+- At this record's commit the top's hold stage was running; its legalize and finish stages, GDS and views, the tile's release sign-off at 2d2cf13, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run.
 
 ### The build of ee4f1b6
 
@@ -86,7 +86,7 @@ What it reached (started 15:04:30; the flow ended at 20:08:30, the top's release
 - Own checks on this build: `make flat-timing` FLAT PASS, with the crossbar table met at SS and FF (worst setup +10.9 ps into `u_tile3` from `u_bank3` at SS, worst hold +81.0 ps into `u_tile6` at FF), the clock spread through the hierarchy 46.9 ps at SS and 47.2 ps at FF, whole-design setup +9.7 and +199.2 ps and hold +8.9 and +3.0 ps at SS and FF. `make targets` TARGETS PASS (SLVT 9.66% tile, 17.85% top, 13.71% in all; channels 11.796 to 11.844 um). `scan-sim-tile`, `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496), `xcheck`, `view-arcs` and `spef-ports-fault` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults. `flat-timing-fault` fails: its period and wire faults are refused, but its planted hold fault (`set_min_delay 200` through `u_tile5/res_data[57]`) made no hold miss on this build (no path in the `path delay` group for hold; `u_tile5` keeps +168.5 ps of hold at FF); the cause is not traced (`signoff/pending`). `view-compare` ran beside the sign-off and had not ended its last session (FF, shift mode, through the views) at this record's commit, so it has no result for this build.
 - `make handoff` was not run, since the top's verdict is FAIL.
 
-The build of the commits that carry 23318f4, 35b30c4 and 79357fe is The build of bdcaf4c above; a first build of 755a136 reached the tile's views before its folder was lost with the machine.
+The build of the commits that carry 23318f4, 35b30c4 and 79357fe is The build of 2d2cf13 above; a first build of 755a136 reached the tile's views before its folder was lost with the machine.
 
 ## Release 1.0
 
@@ -106,7 +106,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of bdcaf4c, which carries the mends, has not reached it (The build of bdcaf4c above), so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
+- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of 2d2cf13, which carries the mends, has not reached it (The build of 2d2cf13 above), so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
