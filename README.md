@@ -64,7 +64,7 @@ The build runs in a fresh clone with the commands of the ee4f1b6 build below: `m
 - 45ee485 puts the floorplan back as it was at ee4f1b6 and repairs the ties after global placement, in the top's scan stitch stage (`flow/top_scan_stitch.tcl`), which stops unless every tie drives one load. The top ran again from its floorplan: 42 ties with one load each, no overflow in global route, detailed route with 0 violations (1,246,297 um), ECO and patch (setup +1.5 ps, hold -2.6 ps at `u_bank4/u_sram/wd_in[55]`, three more endpoints down to -0.97 ps, 3 slew misses standing).
 - 7112f71 adds `directed_n` and changes no file that a flow stage reads; the tile's release sign-off passed again at it (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW). The top's clock pin stage ran at it (4,047 s, one leaf driver moved 5 um, 0 routing violations).
 - 446b1ef: the swap stage put the two slew-miss drivers and 6 cells of near-critical paths on SLVT (setup +4.6 ps, hold -2.5 ps, 0 slew, load or fanout misses). The first route of the new hold stage (1,523 endpoints under 10 ps, 1,419 hold buffers) stopped with DRT-1231 at `u_walker/u_line_rev/s[5]`'s `D` pin in its third iteration.
-- bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up; its route stopped so again in the third iteration, at `u_cfg_sync/committed[647]`'s `SI` pin. fd4eb01 and 2d2cf13 end the repair at about 100 buffers, worst endpoints first, as many cells as the patch stage's passes change; the hold stage started again at 04:26.
+- bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up; its route stopped so again in the third iteration, at `u_cfg_sync/committed[647]`'s `SI` pin. fd4eb01 and 2d2cf13 end the repair at about 100 buffers, worst endpoints first, as many cells as the patch stage's passes change. The hold stage at 2d2cf13 (101 buffers) stopped with DRT-1231 at the same `SI` pin in the route's third iteration; its second attempt, with that cell's and its neighbours' nets taken up, started at 05:34.
 - The tile's swap and legalize stages ran again at 446b1ef on their changed scripts and copied their databases unchanged; its finish stage and views did not run again, so the tile's final database is that of 1244ba8.
 - At this record's commit the top's hold stage was running; its legalize and finish stages, GDS and views, the tile's release sign-off at 2d2cf13, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run.
 
