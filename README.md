@@ -66,7 +66,7 @@ The build runs in a fresh clone with the commands of the ee4f1b6 build below: `m
 - 446b1ef: the swap stage put the two slew-miss drivers and 6 cells of near-critical paths on SLVT (setup +4.6 ps, hold -2.5 ps, 0 slew, load or fanout misses). The first route of the new hold stage (1,523 endpoints under 10 ps, 1,419 hold buffers) stopped with DRT-1231 at `u_walker/u_line_rev/s[5]`'s `D` pin in its third iteration.
 - bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up; its route stopped so again in the third iteration, at `u_cfg_sync/committed[647]`'s `SI` pin. fd4eb01 and 2d2cf13 end the repair at about 100 buffers, worst endpoints first, as many cells as the patch stage's passes change. The hold stage at 2d2cf13 (101 buffers) stopped with DRT-1231 at the same `SI` pin in the route's third iteration; its second attempt, with that cell's and its neighbours' nets taken up, started at 05:34.
 - The tile's swap and legalize stages ran again at 446b1ef on their changed scripts and copied their databases unchanged; its finish stage and views did not run again, so the tile's final database is that of 1244ba8.
-- At this record's commit the top's hold stage was running; its legalize and finish stages, GDS and views, the tile's release sign-off at 2d2cf13, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run.
+- At this record's commit the top's hold stage was in its second route attempt; its legalize and finish stages, GDS and views, the tile's release sign-off at 2d2cf13, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run. The cause of the repeated DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin is not traced (`runs/top.rst`, release-1.2 at bdcaf4c).
 
 ### The build of ee4f1b6
 
@@ -106,7 +106,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of 2d2cf13, which carries the mends, has not reached it (The build of 2d2cf13 above), so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
+- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of 2d2cf13, which carries the mends, has not reached it (The build of 2d2cf13 above): the top's new hold stage, which the patch stage's hold -2.6 ps at the banks' SRAM write data asks for, has three times stopped in its route with DRT-1231 (a pin without access point, twice at `u_cfg_sync/committed[647]`'s `SI`), cause not traced, so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
