@@ -64,9 +64,9 @@ The build runs in a fresh clone with the commands of the ee4f1b6 build below: `m
 - 45ee485 puts the floorplan back as it was at ee4f1b6 and repairs the ties after global placement, in the top's scan stitch stage (`flow/top_scan_stitch.tcl`), which stops unless every tie drives one load. The top ran again from its floorplan: 42 ties with one load each, no overflow in global route, detailed route with 0 violations (1,246,297 um), ECO and patch (setup +1.5 ps, hold -2.6 ps at `u_bank4/u_sram/wd_in[55]`, three more endpoints down to -0.97 ps, 3 slew misses standing).
 - 7112f71 adds `directed_n` and changes no file that a flow stage reads; the tile's release sign-off passed again at it (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW). The top's clock pin stage ran at it (4,047 s, one leaf driver moved 5 um, 0 routing violations).
 - 446b1ef: the swap stage put the two slew-miss drivers and 6 cells of near-critical paths on SLVT (setup +4.6 ps, hold -2.5 ps, 0 slew, load or fanout misses). The first route of the new hold stage (1,523 endpoints under 10 ps, 1,419 hold buffers) stopped with DRT-1231 at `u_walker/u_line_rev/s[5]`'s `D` pin in its third iteration.
-- bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up; its route stopped so again in the third iteration, at `u_cfg_sync/committed[647]`'s `SI` pin. fd4eb01 and 2d2cf13 end the repair at about 100 buffers, worst endpoints first, as many cells as the patch stage's passes change. The hold stage at 2d2cf13 (101 buffers) stopped with DRT-1231 at the same `SI` pin in the route's third iteration; its second attempt, with that cell's and its neighbours' nets taken up, started at 05:34.
+- bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up; its route stopped so again in the third iteration, at `u_cfg_sync/committed[647]`'s `SI` pin. fd4eb01 and 2d2cf13 end the repair at about 100 buffers, worst endpoints first, as many cells as the patch stage's passes change. The hold stage at 2d2cf13 (101 buffers) stopped with DRT-1231 at the same `SI` pin in the route's third iteration; its second attempt, with that cell's and its neighbours' nets taken up, routed to 0 violations (06:39). Its pass 2 read setup +4.0 ps and hold -0.5 ps at one endpoint (`u_bank5/u_sram/wd_in[53]`), 0 slew, load or fanout misses, and buffered again (133 cells new).
 - The tile's swap and legalize stages ran again at 446b1ef on their changed scripts and copied their databases unchanged; its finish stage and views did not run again, so the tile's final database is that of 1244ba8.
-- At this record's commit the top's hold stage was in its second route attempt; its legalize and finish stages, GDS and views, the tile's release sign-off at 2d2cf13, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run. The cause of the repeated DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin is not traced (`runs/top.rst`, release-1.2 at bdcaf4c).
+- At this record's commit the top's hold stage was routing its pass 2, and the tile's release sign-off at 2d2cf13 was running; its legalize and finish stages, GDS and views, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run. The cause of the repeated DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin is not traced (`runs/top.rst`, release-1.2 at bdcaf4c).
 
 ### The build of ee4f1b6
 
@@ -106,7 +106,7 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of 2d2cf13, which carries the mends, has not reached it (The build of 2d2cf13 above): the top's new hold stage, which the patch stage's hold -2.6 ps at the banks' SRAM write data asks for, has three times stopped in its route with DRT-1231 (a pin without access point, twice at `u_cfg_sync/committed[647]`'s `SI`), cause not traced, so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
+- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of 2d2cf13, which carries the mends, has not reached it (The build of 2d2cf13 above): the top's new hold stage, which the patch stage's hold -2.6 ps at the banks' SRAM write data asks for, stopped three times in its route with DRT-1231 (a pin without access point, twice at `u_cfg_sync/committed[647]`'s `SI`; cause not traced) before its retry routed clean, and its second pass had not ended, so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
