@@ -8,7 +8,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 Release 1.0 (3ba167f) is the last finished and signed-off layout: one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, with both levels passing their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks; Release 1.0 below). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS). Release 1.0 has two faults, mended in the RTL since: an APB access set up while the APB side is still in reset, or held through it, completes with read data 0 and no error; and two queued keypoints whose forward windows lie two or more rows apart, the later one lower, stop both streams.
 
-Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build of ee4f1b6 (574b057 with the top's flow stages on fourteen threads) ran every stage from an empty folder: the tile passed its release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three. A build of 1244ba8, which carries them, stopped in the top's grid stage on the tie cells that 79357fe adds; d64f9b6 mended that but placed the top worse, and 45ee485 repairs the ties after global placement instead. On that build the patch stage left hold -2.6 ps at the banks' SRAM write data; 2d2cf13 adds a hold stage at the top, and the build goes on from it (The build of 2d2cf13 below). No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build of ee4f1b6 (574b057 with the top's flow stages on fourteen threads) ran every stage from an empty folder: the tile passed its release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three. A build of 1244ba8, which carries them, stopped in the top's grid stage on the tie cells that 79357fe adds; d64f9b6 mended that but placed the top worse, and 45ee485 repairs the ties after global placement instead. On that build the patch stage left hold -2.6 ps at the banks' SRAM write data; 55b1622 to 2d2cf13 add a hold stage at the top, and the build goes on from it (The build of 2d2cf13 below). No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
 
 ## Targets and results
 
