@@ -66,7 +66,8 @@ The build runs in a fresh clone with the commands of the ee4f1b6 build below: `m
 - 446b1ef: the swap stage put the two slew-miss drivers and 6 cells of near-critical paths on SLVT (setup +4.6 ps, hold -2.5 ps, 0 slew, load or fanout misses). The first route of the new hold stage (1,523 endpoints under 10 ps, 1,419 hold buffers) stopped with DRT-1231 at `u_walker/u_line_rev/s[5]`'s `D` pin in its third iteration.
 - bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up; its route stopped so again in the third iteration, at `u_cfg_sync/committed[647]`'s `SI` pin. fd4eb01 and 2d2cf13 end the repair at about 100 buffers, worst endpoints first, as many cells as the patch stage's passes change. The hold stage at 2d2cf13 (101 buffers) stopped with DRT-1231 at the same `SI` pin in the route's third iteration; its second attempt, with that cell's and its neighbours' nets taken up, routed to 0 violations (06:39). Its pass 2 read setup +4.0 ps and hold -0.5 ps at one endpoint (`u_bank5/u_sram/wd_in[53]`), 0 slew, load or fanout misses, and buffered again (133 cells new).
 - The tile's swap and legalize stages ran again at 446b1ef on their changed scripts and copied their databases unchanged; its finish stage and views did not run again, so the tile's final database is that of 1244ba8.
-- At this record's commit the top's hold stage was routing its pass 2, and the tile's release sign-off at 2d2cf13 was running; its legalize and finish stages, GDS and views, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run. The cause of the repeated DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin is not traced (`runs/top.rst`, release-1.2 at bdcaf4c).
+- The tile's release sign-off at 2d2cf13 (06:39:43 to 07:02:46, four cores): `SIGNOFF PASS smu_tile`, 29 checks, every figure as at 7112f71 (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW; mutants 96.7% and 95.0% of control mutants; `keypoint_cycles` 24).
+- At this record's commit the top's hold stage was routing its pass 2; its legalize and finish stages, GDS and views, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run. The cause of the repeated DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin is not traced (`runs/top.rst`, release-1.2 at bdcaf4c).
 
 ### The build of ee4f1b6
 
