@@ -1,3 +1,5 @@
+# Not in the build: the top's hold stage (flow/eco_hold.tcl) makes this move before its own route. It runs
+# as the top's clock pin stage in the flow of bac1ac6 (make top-final at that commit).
 # Clock pin stage of the top, between the patch and the swap: sign-off holds every register clock pin to
 # 60 ps of slew at TT, a corner that the flow does not load, and no earlier stage checks the clock pins
 # once the ECO stage has balanced the groups on the route. The release build's patch.odb left one pin

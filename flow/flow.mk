@@ -169,10 +169,10 @@ $(eval $(call stage,top,cts,flow/cts.tcl,$(FLOW_OUT)/top/place.odb $(TOP_SDC) fl
 $(eval $(call stage,top,groute,flow/groute.tcl,$(FLOW_OUT)/top/cts.odb $(TOP_SDC)))
 $(eval $(call stage,top,droute,flow/droute.tcl,$(FLOW_OUT)/top/groute.odb $(TOP_SDC)))
 $(eval $(call stage,top,eco,flow/eco.tcl,$(FLOW_OUT)/top/droute.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_route.tcl $(TOP_SDC)))
-$(eval $(call stage,top,patch,flow/eco_patch.tcl,$(FLOW_OUT)/top/eco.odb flow/patch_pass.tcl flow/extract.tcl $(TOP_SDC)))
-$(eval $(call stage,top,clocks,flow/eco_clocks.tcl,$(FLOW_OUT)/top/patch.odb flow/extract.tcl $(TOP_SDC)))
-$(eval $(call stage,top,swap,flow/eco_swap.tcl,$(FLOW_OUT)/top/clocks.odb flow/extract.tcl $(TOP_SDC)))
-$(eval $(call stage,top,hold,flow/eco_hold.tcl,$(FLOW_OUT)/top/swap.odb flow/extract.tcl $(TOP_SDC)))
+# After its ECO stage the top has one stage of repairs on the route, the hold stage, which also makes the
+# repairs of the tile's patch and swap stages and moves late leaf clock drivers, one route a pass
+# (flow/eco_hold.tcl; flow/eco_clocks.tcl is no longer in the build)
+$(eval $(call stage,top,hold,flow/eco_hold.tcl,$(FLOW_OUT)/top/eco.odb flow/extract.tcl $(TOP_SDC)))
 $(eval $(call stage,top,legalize,flow/eco_legalize.tcl,$(FLOW_OUT)/top/hold.odb $(TOP_SDC),legal.odb))
 $(eval $(call stage,top,finish,flow/finish.tcl,$(FLOW_OUT)/top/legal.odb $(TOP_SDC),final.odb))
 $(FLOW_OUT)/top/final_report.hash: $(FLOW_OUT)/top/final.odb flow/report.tcl flow/load.tcl $(TOP_SDC) flow/layout_png.py FLOW_FORCE
