@@ -19,8 +19,8 @@ set level $::env(FLOW_LEVEL)
 
 if {![info exists ::env(FLOW_HOLD_PASS)]} {
   set build [file dirname $flow]/build/flow/$level
-  # two passes that may route and a last one that only reads and swaps in place
-  set passes 3
+  # three passes that may route and a last one that only reads and swaps in place
+  set passes 4
   set file [open $build/hold.hash]
   set key [string trim [read $file]]
   close $file
@@ -252,15 +252,22 @@ dict for {name pins} $over {
 # Buffers for the limits that the twins leave; setup, where it misses, by sizing. New nets are timed on
 # wire load until they are routed: on the 45ee485 build a hold endpoint read +2.6 ps so was 5.1 ps worse
 # routed, so hold takes 10 ps of margin, and a hold buffer goes in only where the path keeps the 3 ps of
-# setup above. The hold repair takes the worst endpoints first and stops at 0.03% of the cells in buffers
-# (101 on the 2d2cf13 build): with all 1,523 endpoints under 10 ps buffered (1,419 buffers, 446b1ef build)
-# the route read 17,457 violations after its first iteration and did not end clean.
-repair_design -slew_margin 10 -cap_margin 10
+# setup above. The router's first two iterations pass over the whole die and route again nets that no
+# repair touched, so an endpoint that no buffer protects can lose a few ps to a pass's route: on the
+# 2d2cf13 build the pass after 101 buffers read -0.5 ps at u_bank5/u_sram/wd_in[53], and +1.24 and
+# +1.35 ps at the next endpoints. The repair takes the worst endpoints first and stops at 0.2% of the
+# cells in buffers, about 330 at the top (0.03% stopped both levels at 101, the resizer's least count); with
+# all 1,523 endpoints under 10 ps buffered (1,419 buffers, 446b1ef build) the route read 17,457 violations
+# after its first iteration and did not end clean.
+# Each repair runs only on a miss: an endpoint within the hold margin but above 0 ps gets no buffer.
+if {[llength [electrical_misses]]} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
 }
 # the resizer ends a repair that reaches the buffer count with RSZ-0060, an error; any other error stops
-if {[catch {repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -max_buffer_percent 0.03} message]} {
+if {[sta::worst_slack -min] < 0 && [catch {repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -max_buffer_percent 0.2} message]} {
   if {![string match "*RSZ-0060*" $message] && ![string match "*Max buffer count reached*" $message]} { error $message }
   puts "hold: pass $pass, the repair reached its buffer count"
 }
