@@ -7,8 +7,9 @@
 # - repair_design buffers what the twins leave, setup is sized where it misses;
 # - hold buffers go in with 10 ps of margin where the path keeps 3 ps of setup, worst endpoints first.
 # Only new, moved or resized cells are placed, and only their nets and those of the cells beside them are
-# routed again; the next pass reads that route. The last pass routes nothing: it makes only the SLVT swaps
-# and writes hold.odb with the misses that remain.
+# routed again; the next pass reads that route. The last pass routes nothing: it makes only the swaps in
+# place, the SLVT twins above and, for a hold miss, LVT twins on the missing paths, and writes hold.odb with
+# the misses that remain.
 # Each route of an ECO at the top takes about as long as the whole route (35 to 70 minutes, most of it the
 # router's passes over the whole die), so the repairs of the patch, clock pin and swap stages, which routed
 # four times between them, are made here (flow/eco_patch.tcl, eco_clocks.tcl and eco_swap.tcl still serve
@@ -210,12 +211,47 @@ proc unchanged {inst} {
   return [expr {$now eq $master || $now eq [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]}]
 }
 
+# The last pass routes nothing, so a hold miss that it reads is met, where it can be, by putting the SLVT
+# cells of the missing paths back on their LVT twins; the swaps are undone if they cost a setup miss or a
+# slew, load or fanout miss.
+proc hold_in_place {} {
+  global pass
+  set setup [sta::worst_slack -max]
+  set electrical [llength [electrical_misses]]
+  set swapped {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master] || [regexp {^(clkbuf|clkbal|clkload|delaybuf)} [$inst getName]]} continue
+      if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} continue
+      set twin_master [[ord::get_db] findMaster $twin]
+      if {$twin_master eq "NULL"} continue
+      $inst swapMaster $twin_master
+      lappend swapped [list $inst $master]
+    }
+  }
+  if {![llength $swapped]} { return 0 }
+  if {[sta::worst_slack -max] < min(0.0, $setup) || [llength [electrical_misses]] > $electrical} {
+    puts [format "hold: pass %d, %d cells of hold misses back on LVT cost setup (WNS %.1f ps) or a limit; undone" \
+      $pass [llength $swapped] [sta::worst_slack -max]]
+    foreach entry $swapped {
+      lassign $entry inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    return 0
+  }
+  puts [format "hold: pass %d, %d cells of hold misses back on LVT, hold WNS %.1f ps" $pass [llength $swapped] [sta::worst_slack -min]]
+  return [llength $swapped]
+}
+
 set swapped [swap_in_place]
 if {$::env(FLOW_HOLD_LAST)} {
-  hold_read "last, after $swapped SLVT swaps,"
+  set back [expr {[sta::worst_slack -min] < 0 ? [hold_in_place] : 0}]
+  hold_read "last, after $swapped SLVT swaps and $back back on LVT,"
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
   puts "hold: last pass, the misses above stand"
-  if {$swapped} {
+  if {$swapped || $back} {
     write_db $build/hold.odb
   } else {
     file copy -force $build/$source.odb $build/hold.odb
