@@ -8,7 +8,7 @@ The block is hardened on ASAP7 at 1.066 GHz (938 ps) as two levels: the top `smu
 
 Release 1.0 (3ba167f) is the last finished and signed-off layout: one commit's `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in a fresh clone from an empty build folder, with both levels passing their release sign-off: the tile `smu_tile` (`SIGNOFF PASS`, 29 checks) and the top `smu_top` (`SIGNOFF PASS`, 31 checks; Release 1.0 below). Flat timing of both levels together (`make flat-timing`) puts the clock through the hierarchy at 53.6 ps at SS and 56.2 ps at FF, within 100 ps, and every crossbar entry meets setup and hold at SS and FF (worst +6.2 ps of setup into `u_tile3` at SS). Release 1.0 has two faults, mended in the RTL since: an APB access set up while the APB side is still in reset, or held through it, completes with read data 0 and no error; and two queued keypoints whose forward windows lie two or more rows apart, the later one lower, stop both streams.
 
-Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the patch stage's handling of a pin without access point. Its build of ee4f1b6 (574b057 with the top's flow stages on fourteen threads) ran every stage from an empty folder: the tile passed its release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on four checks (crossings, slack, electrical, record; The build of ee4f1b6 below). 23318f4, 35b30c4 and 79357fe mend the causes of the first three. A build of 1244ba8, which carries them, stopped in the top's grid stage on the tie cells that 79357fe adds; d64f9b6 mended that but placed the top worse, and 45ee485 repairs the ties after global placement instead. On that build the patch stage left hold -2.6 ps at the banks' SRAM write data; 55b1622 to 2d2cf13 add a hold stage at the top, and the build goes on from it (The build of 2d2cf13 below). No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
+Release 1.2 (Release 1.2 below) mends both faults and changes the shift-mode constraints of both levels, the flat-timing and hand-off checks, the tile's timing views and the flat reference of `make view-compare` and `make flat-timing`, and the top's flow after its ECO stage. The one earlier build of it that reached the top's release sign-off, of ee4f1b6, failed on four checks, whose causes 23318f4, 35b30c4 and 79357fe mend (Earlier builds of release 1.2 below). The release build (The release build below) started from an empty folder in this session's clone; its tile passed its release sign-off, and its top is in the flow. No layout of the release 1.2 RTL is signed off, and the figures below are those of release 1.0 unless a row says otherwise.
 
 ## Targets and results
 
@@ -50,44 +50,24 @@ Release 1.2 is the first commit after 574b057 whose build passes both release si
 - Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, and the routed ones stay those of release 1.0.
 - Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). On the routed build of ee4f1b6, `flat-timing-fault`'s hold fault, a `set_min_delay 200` through `u_tile5/res_data[57]`, made no miss. On the synthesized netlists of the 1244ba8 build with ideal clocks, OpenSTA's search of the whole design did not apply that exception, nor one to the merge register's `D` pin or from the tile register, while `report_checks -through` or `-to` read it (-166.1 ps at FF); `flat-timing` reads the worst path of each group from the whole-design search. 7f9f276 plants the fault as 200 ps of hold uncertainty at the clock pin of the merge register that `u_tile5/res_data[57]` feeds: on those netlists, -162.1 ps at FF into `u_merge/capture_max[5][15]`. A `set_min_delay` in a mode's constraints would likewise not reach `flat-timing`'s figures; the constraints of both levels have none.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
-- Flow, after a83180d: the top's patch stage of the a83180d build stopped with DRT-1231 (a pin without access point, `u_walker/qry_desc[168]`'s D pin, on a cell that the repair had not touched) eight minutes into pass 1's route around the standing wires. A pass that stops so now runs again with the wires of that cell and of the cells that touch it taken up too, from the third attempt also of those within 2 um more an attempt, up to five times (`flow/eco_patch.tcl`, `flow/patch_pass.tcl`). The retry has not run on a route: a run of pass 1 on the a83180d build's ECO database was killed by the kernel for memory beside the new build, in the route's first optimization iteration, before the point where the first run had stopped.
-- Flow, after 7112f71: the top's patch stage repairs hold with 4 ps of margin on wire-load timing of the new nets, and on the 45ee485 build its last pass read -2.6 ps at `u_bank4/u_sram/wd_in[55]`, which it had buffered at +2.6 ps. A hold stage between the top's swap and legalize stages (`flow/eco_hold.tcl`) reads the extracted route and, on a miss, buffers the worst endpoints with 10 ps of margin where 3 ps of setup stays, up to 0.03% of the cells a pass, routes the new nets and the nets of the cells beside them, and reads again. The swap stage now also puts a register that drives a slew miss on its SLVT twin (`u_bank0/sram_wdata[60]` into `u_bank4`'s scan input, 329.4 ps against 320).
+- Flow, after the ECO stage: at the top one hold stage (`flow/eco_hold.tcl`) makes every repair on the route, in passes of one route each. A pass moves a leaf clock driver with a register clock pin over 55 ps to the middle of its registers, puts the driver of a slew, load or fanout miss and the cells of paths within 3 ps of setup on their SLVT twins (same outline and pins, so their wires stand), runs `repair_design` and setup sizing where a miss is left, and inserts hold buffers with 10 ps of margin where 3 ps of setup stays, worst endpoints first, up to 0.2% of the cells; only new, moved or resized cells are placed, their nets and those of the cells beside them are routed again, and the next pass reads that route. After at most three routes the last pass routes nothing and only swaps in place: SLVT twins as above and, for a hold miss, the SLVT cells of its path back on LVT, undone if that costs setup or a limit. A route that stops with DRT-1231 (a pin without access point) runs again with that cell's and its neighbours' nets taken up, up to three times, and a pass that a run wrote on the same inputs is kept when the stage runs again. The stage replaces the top's patch, clock pin and swap stages, which run in the flow of bac1ac6 (`flow/eco_clocks.tcl` is outside the build; `flow/eco_patch.tcl`, `flow/patch_pass.tcl` and `flow/eco_swap.tcl` still serve the tile): each route of an ECO at the top took about as long as the whole route (release 1.0: detailed route 4,404 s, clock pin stage 3,151 s for the nets of one driver), since the router's first two iterations pass over the whole die, and the top routed five times after its ECO stage.
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
 - Views, after a83180d (`runs/views.rst`, last section; `doc/specification.rst`, Tile timing views): the view session set the SDC's 4 fF on every output, which `write_timing_model` added to each load of its tables (late clock-to-output arcs 9.7 to 12.2 ps slow at SS), and `write_timing_model` timed its loads on the net as first reduced. Clock to output, early and late, is now measured at each port with no load and at each load of the tables. The clock pin takes the capacitance range that bounds the top's clock buffers on the routed pin net (6.90 to 8.65 fF at SS, 8.32 to 9.46 before). Flat sessions dropped the coupling capacitances of the tile's port nets; `make flat-timing` and `make view-compare` now read a copy of the tile SPEF with those grounded (`flow/spef_ports.py`, planted fault `make spef-ports-fault`). On the routed tile of the a83180d build, `make view-arcs` passes with a late limit of 2.0 ps (was 15.0); in a wrapper the views read no check more than 1.00 ps kinder or 1.90 ps harsher than flat timing with `BUFx4f` or `BUFx12f` on the clock pin. `views/smu_tile_ss.lib` and `smu_tile_ff.lib` are written by this tree from that tile. Not yet run on a routed top.
 
-### The build of 2d2cf13
+### The release build
 
-The build runs in a fresh clone with the commands of the ee4f1b6 build below: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off and, beside it, the own checks. Both levels' flow stages keep ee4f1b6's thread counts (tile four, top fourteen). The folder started empty at 1244ba8; make, run again on it at d64f9b6, 45ee485, 7112f71, 446b1ef, bdcaf4c and 2d2cf13, ran each stage whose inputs had changed in content, and each stage records the commit it ran at (`runs/top.rst`, the sections on d64f9b6, 45ee485 and bdcaf4c).
+The build runs in a fresh clone from an empty build folder: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off with `make signoff-top -o signoff-tile SIGNOFF_FLAGS=--release SIGNOFF_CORES=9` (the recipe of `make signoff` without a second run of the tile's sign-off), beside it `signoff run signoff/smu_top.toml --only exceptions --record` to renew `runs/signoff.csv` and the own checks that `make signoff` runs, then `make handoff`. The flow's stages run on four threads at the tile and fourteen at the top (`flow/load.tcl`), fixed so that runs repeat exactly. make, run again on the same folder, goes on from the first stage whose inputs changed in content, and each stage records the commit it ran at.
 
-- 1244ba8: the tile ran from synthesis to its views, and its release sign-off passed (`SIGNOFF PASS smu_tile`, 29 checks). The top's grid stage stopped on 43 tie cells that the floorplan's `repair_tie_fanout` had left in the die's corner (PSM-0069).
-- d64f9b6 set those ties unplaced at the end of the floorplan; its global placement missed setup by 41.9 ps after the tree and 41.7 ps after global route, and the run was stopped in detailed route.
-- 45ee485 puts the floorplan back as it was at ee4f1b6 and repairs the ties after global placement, in the top's scan stitch stage (`flow/top_scan_stitch.tcl`), which stops unless every tie drives one load. The top ran again from its floorplan: 42 ties with one load each, no overflow in global route, detailed route with 0 violations (1,246,297 um), ECO and patch (setup +1.5 ps, hold -2.6 ps at `u_bank4/u_sram/wd_in[55]`, three more endpoints down to -0.97 ps, 3 slew misses standing).
-- 7112f71 adds `directed_n` and changes no file that a flow stage reads; the tile's release sign-off passed again at it (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW). The top's clock pin stage ran at it (4,047 s, one leaf driver moved 5 um, 0 routing violations).
-- 446b1ef: the swap stage put the two slew-miss drivers and 6 cells of near-critical paths on SLVT (setup +4.6 ps, hold -2.5 ps, 0 slew, load or fanout misses). The first route of the new hold stage (1,523 endpoints under 10 ps, 1,419 hold buffers) stopped with DRT-1231 at `u_walker/u_line_rev/s[5]`'s `D` pin in its third iteration.
-- bdcaf4c also takes up the wires of the nets of every cell beside a new cell, and runs a route that stops with DRT-1231 again with more of them taken up; its route stopped so again in the third iteration, at `u_cfg_sync/committed[647]`'s `SI` pin. fd4eb01 and 2d2cf13 end the repair at about 100 buffers, worst endpoints first, as many cells as the patch stage's passes change. The hold stage at 2d2cf13 (101 buffers) stopped with DRT-1231 at the same `SI` pin in the route's third iteration; its second attempt, with that cell's and its neighbours' nets taken up, routed to 0 violations (06:39). Its pass 2 read setup +4.0 ps and hold -0.5 ps at one endpoint (`u_bank5/u_sram/wd_in[53]`), 0 slew, load or fanout misses, and buffered again (133 cells new).
-- The tile's swap and legalize stages ran again at 446b1ef on their changed scripts and copied their databases unchanged; its finish stage and views did not run again, so the tile's final database is that of 1244ba8.
-- The tile's release sign-off at 2d2cf13 (06:39:43 to 07:02:46, four cores): `SIGNOFF PASS smu_tile`, 29 checks, every figure as at 7112f71 (setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25%; 8.72 mW; mutants 96.7% and 95.0% of control mutants; `keypoint_cycles` 24).
-- At this record's commit the top's hold stage was routing its pass 2; its legalize and finish stages, GDS and views, the top's release sign-off (with `signoff run --only exceptions --record` beside it, to renew `excepted_endpoints`), the own checks that read the top and `make handoff` had not run. The cause of the repeated DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin is not traced (`runs/top.rst`, release-1.2 at bdcaf4c).
+This build started at 06:22:35 in a fresh clone of bac1ac6, whose flow is 2d2cf13's, from an empty folder: the folder of the 2d2cf13 build was lost with its machine while the top's hold stage routed its second pass. make ran again at 6cf14c0 from 06:28:58 (the tile's detailed route, 50 s in, started again), and the clone moved to 34256f4 and 4437631, which change only the top's hold stage, before the top reached it (`runs/top.rst`, release-1.2 at 4437631).
 
-### The build of ee4f1b6
+- Tile, stage seconds: synthesis 56, floorplan 8, grid 13, scan 8, global placement 57, scan stitch 8, placement 20, tree 33, global route 121, detailed route 823, ECO 41 and patch 36 (both with nothing to repair: setup +16.1 ps, hold +2.1 ps), swap 37, legalize 11, finish 13. Its LEF and its SS and FF Liberty equal `views/`.
+- Tile release sign-off (ended 07:12:50, four cores): `SIGNOFF PASS smu_tile`, 29 checks (`lock`, `rebuilt` 3 of 3 and `record` 15 of 15 among them). Setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW; 19,713 synthesized and 20,803 placed cells; mutants 96.7% and 95.0% of control mutants; `keypoint_cycles` 24.
+- Top, stage seconds so far: synthesis 283, floorplan 13, grid 169, scan 15; global placement started at 07:05.
+- Not yet run: the rest of the top's flow, the top's release sign-off and the `record` run beside it, the own checks that read the top (`make flat-timing` with the crossbar table, `flat-timing-fault`, `scan-sim-top`, `xcheck`, `targets`), and `make handoff`. `view-compare` stays the miss that `signoff/pending` lists and is not run on this build.
 
-ee4f1b6 is 574b057 with the top's flow stages on fourteen threads in place of eight (`flow/load.tcl`); the tile keeps four, and each count stays fixed, so that runs repeat exactly. At eight threads the top's stages after its global route took longer than one working session of the build machine, and the build folder was lost with its machine between sessions; the builds of 574b057 reached, at most, the whole route of the top's ECO stage (`runs/top.rst`, Release 1.2).
+### Earlier builds of release 1.2
 
-The build runs in a fresh clone of ee4f1b6 from an empty build folder: `make -j2 signoff-tile top-final top-gds top-views SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`, then the top's release sign-off with `make signoff-top -o signoff-tile SIGNOFF_FLAGS=--release SIGNOFF_CORES=10` (the recipe of `make signoff`, without a second run of the tile's sign-off) and, beside it, the own checks that `make signoff` runs. make, run again on the same folder, goes on from the first stage whose inputs changed in content. A build of a later commit that changes only documents is the same build.
-
-What it reached (started 15:04:30; the flow ended at 20:08:30, the top's release sign-off at 21:03:53):
-
-- Tile: `SIGNOFF PASS smu_tile` in release mode (29 checks, `rebuilt` 3 of 3, `lock` and `record` 15 of 15 among them, 836 s on four cores): setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW. Its routed database equals that of the 574b057 builds byte for byte, and its SS and FF Liberty equal `views/`.
-- Top flow, on fourteen threads, with the figures of the 574b057 builds at every stage that both ran: synthesis to global route with no overflow (359 endpoints repaired, 471 hold buffers), detailed route with 0 violations (2,927 s, 1,247,327 um of wire), ECO (3,606 s: 762 delay buffers in the clock balance, the whole design routed again to 0 violations), patch (4,846 s, three passes, no cell without access point, so its retry after DRT-1231 did not run), clock pins (305 s, worst register clock pin 53.1 ps), swap, legalize and finish: 162,525 cells, 17.9% SLVT, setup +9.5 ps at SS and hold +3.9 ps at FF in the flow's own report, 15 max-slew misses standing.
-- Top release sign-off (`signoff run --release`, ten cores, 3,317 s): `SIGNOFF FAIL smu_top (not signed off): 27 passed; failed: crossings, slack, electrical, record`. Setup +9.5, +146.9 and +203.7 ps at SS, TT and FF in function mode, +656.9, +740.5 and +788.4 ps in shift mode; hold +8.9, +8.7 and +3.9 ps in function mode, +1.4, +2.4 and -1.1 ps in shift mode; IR drop 0.99% (6.92 mV); 199.1 mW; 144,412 synthesized and 162,525 placed cells; `keypoint_cycles` 24; frame latency 4.83 us; 1,252,579 um of wire. The four failures:
-  - crossings: 5 reset crossings unlisted in shift mode (`rst_n`, `presetn` and `u_rst_apb.rst_core_n` into their synchronizers). The entries named function mode only; since the shift-mode change the clocks reach these synchronizers in shift mode too. 23318f4 lists them in both modes; `signoff run --only crossings` with it passes on this build (10 of 10).
-  - slack: hold in shift mode at FF, `scan_en` to `u_apb_regs/reg_f[366]` `SE`, -1.07 ps, 2 of 51,106 endpoints. The flow's stages timed `scan_en` against `clk` only, so no stage repaired its hold at the `pclk` registers. 35b30c4 times it against both clocks, as the shift constraints do; the flow's session then reads that pin at -0.19 ps on this build's final database, where it had no check before.
-  - electrical: 13 to 15 pins over the 320 ps slew limit at each corner and mode, worst 389.6 ps at FF: the `A2` pins in `u_walker/u_line_rev` on one net, which the walker's single tie cell `u_walker/_61957_` drove over 284 um of wire to 25 loads. Synthesis maps each module's constants to one tie cell, and no stage split its fanout. 79357fe runs `repair_tie_fanout` in the top's floorplan: on this build's synthesized netlist, 43 tie cells with one load each.
-  - record: `excepted_endpoints` 52,576 against the 3,115 that `runs/signoff.csv` took from the early run on the synthesized netlist; the file is to be renewed with `--record` from the passing build.
-- Own checks on this build: `make flat-timing` FLAT PASS, with the crossbar table met at SS and FF (worst setup +10.9 ps into `u_tile3` from `u_bank3` at SS, worst hold +81.0 ps into `u_tile6` at FF), the clock spread through the hierarchy 46.9 ps at SS and 47.2 ps at FF, whole-design setup +9.7 and +199.2 ps and hold +8.9 and +3.0 ps at SS and FF. `make targets` TARGETS PASS (SLVT 9.66% tile, 17.85% top, 13.71% in all; channels 11.796 to 11.844 um). `scan-sim-tile`, `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496), `xcheck`, `view-arcs` and `spef-ports-fault` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults. `flat-timing-fault` fails: its period and wire faults are refused, but its planted hold fault (`set_min_delay 200` through `u_tile5/res_data[57]`) made no hold miss on this build (no path in the `path delay` group for hold; `u_tile5` keeps +168.5 ps of hold at FF); the cause is not traced (`signoff/pending`). `view-compare` ran beside the sign-off and had not ended its last session (FF, shift mode, through the views) at this record's commit, so it has no result for this build.
-- `make handoff` was not run, since the top's verdict is FAIL.
-
-The build of the commits that carry 23318f4, 35b30c4 and 79357fe is The build of 2d2cf13 above; a first build of 755a136 reached the tile's views before its folder was lost with the machine.
+The build of ee4f1b6 (574b057 with the top on fourteen threads) ran every stage from an empty folder: its tile passed the release sign-off, `make flat-timing` passed with the crossbar table met at SS and FF, and the top's release sign-off failed on `crossings` (5 reset crossings unlisted in shift mode), `slack` (hold -1.07 ps in shift mode at FF, `scan_en` into `u_apb_regs/reg_f[366]` `SE`, which no stage timed against `pclk`), `electrical` (15 pins over 320 ps of slew on the walker's one tie net) and `record` (`excepted_endpoints` 52,576 against the early run's 3,115). 23318f4, 35b30c4 and 79357fe mend the first three, and the release build renews the record. `flat-timing-fault`'s hold fault of then, a `set_min_delay` through `u_tile5/res_data[57]`, made no miss there; 7f9f276 plants it as hold uncertainty at the merge register instead (Release 1.2 above). The builds of 1244ba8 to 2d2cf13 in one folder stopped in the top's grid stage on the new tie cells (mended in 45ee485), placed the top worse at d64f9b6, and reached the top's hold stage, whose routes stopped with DRT-1231 until a retry routed clean; that folder was lost. `runs/top.rst` records each (the sections release-1.2 at a83180d to bdcaf4c).
 
 ## Release 1.0
 
@@ -107,11 +87,11 @@ RTL freeze is declared at 61c0256 (see the specification's Floorplan and RTL fre
 
 Open:
 
-- Release 1.2: the top's release sign-off of the ee4f1b6 build failed (The build of ee4f1b6 above), and the build of 2d2cf13, which carries the mends, has not reached it (The build of 2d2cf13 above): the top's new hold stage, which the patch stage's hold -2.6 ps at the banks' SRAM write data asks for, stopped three times in its route with DRT-1231 (a pin without access point, twice at `u_cfg_sync/committed[647]`'s `SI`; cause not traced) before its retry routed clean, and its second pass had not ended, so the top is not signed off; its tile passed its release sign-off with release 1.0's figures, and no figure of the top in the table is yet of its RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
+- Release 1.2: no build of its RTL has passed the top's release sign-off. The release build (above) is in the top's flow; the top's hold stage, new at 6cf14c0 to 4437631, has run only on the tile's ECO database, with its limits raised to force each repair. The cause of the DRT-1231 stops of the earlier hold stage's routes at pins that no repair touched (twice at `u_cfg_sync/committed[647]`'s `SI`) is not traced; the stage's retry takes it. No figure of the top in the table is yet of the release 1.2 RTL, constraints, views or checks. The top's routed figures in `runs/signoff.csv` are those of release 1.0, and `excepted_endpoints` (3,115 from the early run) is to be renewed from the routed build, which read 52,576 at ee4f1b6.
 - The queue bound of the first stream-order rule (specification, Stream order) is a limit that the sources must keep: a source that waits at a map row for a keypoint five places behind a forward walk that needs that row or a later one stops both streams, on any core with finite queues. The model refuses such a case; the bench has none.
 - `directed_f` and `directed_g` have reverse windows that reach view-0 row `rq + 5`, beyond the fourth stream-order rule; the model's matches for them are still those of the design, and their files are kept as they are.
 - The GDS and SPEF that the flow writes carry their write dates (the GDS headers, the SPEF `*DATE` line), so their sha256 in `views/MANIFEST` changes from build to build although the layout and the parasitics do not; `strmcmp` and a compare without the date line show them equal (Release 1.0 above).
-- `make view-compare` fails on release 1.0's build, and the views of the a83180d build are the same. The views and the flat reference changed after a83180d (Release 1.2 above) for the causes found in a wrapper around the tile (`runs/views.rst`, last two sections): the lumped clock pin, the late clock-to-output arcs and their slews, and the port nets' coupling dropped from flat timing. No top was compared through the new views; the shift-mode misses at `scan_in` were not traced. On release 1.0's build, with the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the build of 3ba167f (4,695 s) and on the first release build (4,464 s), it finds the same 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the swap stage keeps a 3 ps margin for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
+- `make view-compare` fails on release 1.0's build, and the views of the a83180d build are the same. The views and the flat reference changed after a83180d (Release 1.2 above) for the causes found in a wrapper around the tile (`runs/views.rst`, last two sections): the lumped clock pin, the late clock-to-output arcs and their slews, and the port nets' coupling dropped from flat timing. No top was compared through the new views; the shift-mode misses at `scan_in` were not traced. On release 1.0's build, with the comparison as corrected in 8a2bcb7 and b8a6491, which changes no flow stage and was run by hand on the build of 3ba167f (4,695 s) and on the first release build (4,464 s), it finds the same 18 misses against its tolerance (1.0 ps kinder, 5.0 ps harsher): the inputs read 1.6 to 2.3 ps kinder for setup (`op_*`, `cfg_temp`, `rst_n`, at SS and FF; the top's hold stage keeps a 3 ps margin of setup for it) and `scan_in` up to 5.5 ps in shift mode; hold through the tiles' outputs reads up to 2.7 ps kinder (`res_*`) and 1.5 ps (`scan_out`); setup at `res_*` and `scan_out` reads up to 15.3 and 14.5 ps harsher, hold at `res_*` 6.9 ps. For hold every compared input reads harsher through the view, by at most 4.2 ps. The comparison as of the release read 52 misses; 34 of them were its own: it read vertex slack at a tile input's loads, which at `u_tile2/op_valid` gave 211.96 ps of hold at SS where the worst path through the pin reads 159.03 ps (the view 157.21 ps), and in shift mode OpenSTA passed no clock through the clock gates, whose `SE` `scan_en` holds at 1, so each tile's `scan_in[0]` was timed only through the view (`runs/top.rst`). Flat timing, which reads the tiles' netlists, passes and is the check that hold and the crossbar rest on (`signoff/pending`).
 - Hold margins are small: flat timing of the release build reads the design's worst hold at +2.7 ps at FF inside `u_tile6` (a scan path), the tile alone +2.1 ps, and sign-off of the top +3.9 ps.
 - The ECO stage's clock balance puts each delay chain beside its leaf buffer. Where a leaf stands far from its tree driver, the wire into the chain's first buffer stays long: on the release build the wire from `clkbuf_6_26__f_clk_regs` into `clkbal_3547` read 71.6 ps and 215.9 ps of slew at FF on the route, and the ECO stage's hold repair, which had timed the chain without that wire, left -43.4 ps on 216 merge and crossbar endpoints that the patch stage then covered with 401 hold buffers (`runs/top.rst`). The skew between those groups stays in the routed top.
 - The crossbar path into the tiles carries three to five of the tile's own hold buffers at each operand input (about 120 ps at SS on `u_tile1/op_data[27]`), which its 0 ps minimum input delay asks for. Flat timing of top-route-h at FF reads the worst crossbar hold path (`u_bank4/rdata[80]` into `u_tile6`) with the bank's clock 71 ps ahead of the tile register's after pessimism removal: without those buffers (about 40 ps at FF) it would keep about 12 ps. A minimum input delay budget above about 10 ps would therefore move the buffers to the top, not remove them, so the budget stays at 0 ps.
