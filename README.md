@@ -48,7 +48,7 @@ Release 1.2 is the first commit after 574b057 whose build passes both release si
 - RTL, `smu_apb_regs`: an access set up while the APB side was still in reset completed with read data 0 and no error. The response is now decided again in each wait cycle.
 - Tests: directed cases `directed_i` to `directed_m` stop the map on the RTL of release 1.0 and pass now (`directed_m` landed at 7e7f612, after the a83180d build started, and kills the last mutant that survived in the release logic: the top's mutation run there catches 30 of 30 and 20 of 20 control mutants); `rst_apb` sets up accesses on the last two edges of a minimum `presetn` and on the first four edges after it, and fails on the RTL of release 1.0 (96 failures in four positions). `directed_n` (7112f71) follows the resets with one keypoint whose forward and reverse walks score every sample at the lowest score at `T = 1`, so a weight sum or position sum that a reset did not empty moves the walk's position: with the reset value of `u_tile0`'s reverse position sum set to all ones, every bench run passed before it, and now `directed` fails in its one beat (`doc/verification.rst`, Mutants). Every bench run passes on the RTL (`runs/bench.rst`); `FIGURE keypoint_cycles` is 24 and the frame run's latency 4.83 us.
 - Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, and the routed ones stay those of release 1.0.
-- Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). On the routed build of ee4f1b6, `flat-timing-fault`'s hold fault, a `set_min_delay 200` through `u_tile5/res_data[57]`, made no miss. On the synthesized netlists of the 1244ba8 build with ideal clocks, OpenSTA's search of the whole design did not apply that exception, nor one to the merge register's `D` pin or from the tile register, while `report_checks -through` or `-to` read it (-166.1 ps at FF); `flat-timing` reads the worst path of each group from the whole-design search. 7f9f276 plants the fault as 200 ps of hold uncertainty at the clock pin of the merge register that `u_tile5/res_data[57]` feeds: on those netlists, -162.1 ps at FF into `u_merge/capture_max[5][15]`. A `set_min_delay` in a mode's constraints would likewise not reach `flat-timing`'s figures; the constraints of both levels have none.
+- Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). On the routed build of ee4f1b6, `flat-timing-fault`'s hold fault, a `set_min_delay 200` through `u_tile5/res_data[57]`, made no miss. On the synthesized netlists of the 1244ba8 build with ideal clocks, OpenSTA's search of the whole design did not apply that exception, nor one to the merge register's `D` pin or from the tile register, while `report_checks -through` or `-to` read it (-166.1 ps at FF); `flat-timing` reads the worst path of each group from the whole-design search. 7f9f276 plants the fault as 200 ps of hold uncertainty at the clock pin of the merge register that `u_tile5/res_data[57]` feeds: on those netlists, -162.1 ps at FF into `u_merge/capture_max[5][15]`, and on the release build's routed netlists -162.2 ps at FF, so `flat-timing-fault` refuses its period, wire and hold faults there. A `set_min_delay` in a mode's constraints would likewise not reach `flat-timing`'s figures; the constraints of both levels have none.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
 - Flow, after the ECO stage: at the top one hold stage (`flow/eco_hold.tcl`) makes every repair on the route, in passes of one route each. A pass moves a leaf clock driver with a register clock pin over 55 ps to the middle of its registers, puts the driver of a slew, load or fanout miss and the cells of paths within 3 ps of setup on their SLVT twins (same outline and pins, so their wires stand), runs `repair_design` and setup sizing where a miss is left, and inserts hold buffers with 10 ps of margin where 3 ps of setup stays, worst endpoints first, up to 0.2% of the cells; only new, moved or resized cells are placed, their nets and those of the cells beside them are routed again, and the next pass reads that route. After at most three routes the last pass routes nothing and only swaps in place: SLVT twins as above and, for a hold miss, the SLVT cells of its path back on LVT, undone if that costs setup or a limit. A route that stops with DRT-1231 (a pin without access point) runs again with that cell's and its neighbours' nets taken up, up to three times, and a pass that a run wrote on the same inputs is kept when the stage runs again. The stage replaces the top's patch, clock pin and swap stages, which run in the flow of bac1ac6 (`flow/eco_clocks.tcl` is outside the build; `flow/eco_patch.tcl`, `flow/patch_pass.tcl` and `flow/eco_swap.tcl` still serve the tile): each route of an ECO at the top took about as long as the whole route (release 1.0: detailed route 4,404 s, clock pin stage 3,151 s for the nets of one driver), since the router's first two iterations pass over the whole die, and the top routed five times after its ECO stage.
 - Synthesis of the top at a83180d gives 144,412 cells (141,366 at release 1.0); the release logic has 360 ps of setup slack at SS on the synthesized netlist with ideal clocks.
@@ -63,7 +63,7 @@ This build started at 06:22:35 in a fresh clone of bac1ac6, whose flow is 2d2cf1
 - Tile, stage seconds: synthesis 56, floorplan 8, grid 13, scan 8, global placement 57, scan stitch 8, placement 20, tree 33, global route 121, detailed route 823, ECO 41 and patch 36 (both with nothing to repair: setup +16.1 ps, hold +2.1 ps), swap 37, legalize 11, finish 13. Its LEF and its SS and FF Liberty equal `views/`.
 - Tile release sign-off (ended 07:12:50, four cores): `SIGNOFF PASS smu_tile`, 29 checks (`lock`, `rebuilt` 3 of 3 and `record` 15 of 15 among them). Setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW; 19,713 synthesized and 20,803 placed cells; mutants 96.7% and 95.0% of control mutants; `keypoint_cycles` 24.
 - Top, stage seconds so far: synthesis 283, floorplan 13, grid 169, scan 15, global placement 1,887, scan stitch 14 (42 tie cells, one load each), placement 118, tree 425, global route 1,146 (no overflow, setup +20.56 ps after repair), detailed route 2,899 (0 violations, 1,246,297 um), each with the figures of the 45ee485 build; ECO 3,751 (as at 45ee485: setup +1.3 ps, hold -17.4 ps, 3 slew, load or fanout misses). The hold stage's pass 1 put the two drivers of those misses and 6 cells of near-critical paths on SLVT, moved `clkbuf_split_2` (57.1 ps at `u_walker/u_line_rev/point_x[2]`) and inserted 352 hold buffers; its route stopped with DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin, as both routes of the 2d2cf13 build's hold stage had, and its second attempt routed to 0 violations. Pass 2 read setup +5.4 ps, hold -6.4 ps at 3 endpoints, 0 slew, load or fanout misses and the worst register clock pin at 54.9 ps, inserted 353 hold buffers, and its route stopped with DRT-1231 at `u_bank5/rdata[87]`'s `SE` pin before its second attempt routed clean. Pass 3 read setup +4.0 ps, hold +3.7 ps and no miss: hold 9,454 s, legalize 55 (nothing to move), finish 61. Final report: setup +4.0 ps at SS, hold +3.7 ps at FF, 163,939 cells, 17.7% SLVT, 6,973 hold buffers. The flow ended at 12:39:22, and the top's release sign-off started at 12:39:46.
-- Own checks beside the top's sign-off: `scan-sim-tile` (chains of 942 and 941 flops), `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496, on the routed netlists), `xcheck`, `targets` (SLVT 9.66% tile, 17.69% top, 13.65% in all; channels 11.796 to 11.844 um), `spef-ports-fault` and `view-arcs` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults (`make -j1 -k`, rc 0, 12:47:20). `make flat-timing` on sign-off's netlists and SPEF: FLAT PASS, the crossbar table met at SS and FF (worst setup +35.6 ps into `u_tile3` from `u_bank3` at SS, worst hold +82.2 ps into `u_tile6` from `u_bank4` at FF), the clock spread through the hierarchy 46.8 ps at SS and 47.2 ps at FF, whole-design setup +5.4 and +197.4 ps and hold +10.3 and +3.0 ps at SS and FF.
+- Own checks beside the top's sign-off: `scan-sim-tile` (chains of 942 and 941 flops), `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496, on the routed netlists), `xcheck`, `targets` (SLVT 9.66% tile, 17.69% top, 13.65% in all; channels 11.796 to 11.844 um), `spef-ports-fault` and `view-arcs` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults (`make -j1 -k`, rc 0, 12:47:20). `make flat-timing` on sign-off's netlists and SPEF (rc 0 with `flat-timing-fault`, which refuses its three faults, at 13:03:55): FLAT PASS, the crossbar table met at SS and FF (worst setup +35.6 ps into `u_tile3` from `u_bank3` at SS, worst hold +82.2 ps into `u_tile6` from `u_bank4` at FF), the clock spread through the hierarchy 46.8 ps at SS and 47.2 ps at FF, whole-design setup +5.4 and +197.4 ps and hold +10.3 and +3.0 ps at SS and FF.
 - `view-compare` stays the miss that `signoff/pending` lists and was not run on this build.
 
 ### Earlier builds of release 1.2
