@@ -18,7 +18,7 @@ smu_top,bench_keypoint_cycles,24
 smu_top,cell_area_um2,20409.1
 smu_top,core_area_um2,149490
 smu_top,die_area_um2,151165
-smu_top,excepted_endpoints,3115
+smu_top,excepted_endpoints,52576
 smu_top,exceptions,15
 smu_top,hold_slack_ns,0.004143
 smu_top,max_delays_ns,10.938
