@@ -62,7 +62,7 @@ This build started at 06:22:35 in a fresh clone of bac1ac6, whose flow is 2d2cf1
 
 - Tile, stage seconds: synthesis 56, floorplan 8, grid 13, scan 8, global placement 57, scan stitch 8, placement 20, tree 33, global route 121, detailed route 823, ECO 41 and patch 36 (both with nothing to repair: setup +16.1 ps, hold +2.1 ps), swap 37, legalize 11, finish 13. Its LEF and its SS and FF Liberty equal `views/`.
 - Tile release sign-off (ended 07:12:50, four cores): `SIGNOFF PASS smu_tile`, 29 checks (`lock`, `rebuilt` 3 of 3 and `record` 15 of 15 among them). Setup +16.1, +78.7 and +110.6 ps at SS, TT and FF in function mode, +3,975.3, +4,237.3 and +4,376.4 ps in shift mode; hold +12.5, +7.6 and +2.1 ps in both modes; IR drop 0.25% (1.74 mV); 8.72 mW; 19,713 synthesized and 20,803 placed cells; mutants 96.7% and 95.0% of control mutants; `keypoint_cycles` 24.
-- Top, stage seconds so far: synthesis 283, floorplan 13, grid 169, scan 15, global placement 1,887, scan stitch 14 (42 tie cells, one load each), placement 118, tree 425, global route 1,146 (no overflow, setup +20.56 ps after repair), detailed route 2,899 (0 violations, 1,246,297 um), each with the figures of the 45ee485 build; ECO 3,751 (as at 45ee485: setup +1.3 ps, hold -17.4 ps, 3 slew, load or fanout misses). The hold stage's pass 1 put the two drivers of those misses and 6 cells of near-critical paths on SLVT, moved `clkbuf_split_2` (57.1 ps at `u_walker/u_line_rev/point_x[2]`) and inserted 352 hold buffers; its route stopped with DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin, as both routes of the 2d2cf13 build's hold stage had, and its second attempt routed to 0 violations. Pass 2 read setup +5.4 ps, hold -6.4 ps at 3 endpoints, 0 slew, load or fanout misses and the worst register clock pin at 54.9 ps, inserted 353 hold buffers, and its route stopped with DRT-1231 at `u_bank5/rdata[87]`'s `SE` pin before its second attempt routed clean. Pass 3 read setup +4.0 ps, hold +3.7 ps and no miss: hold 9,454 s, legalize 55 (nothing to move), finish 61. Final report: setup +4.0 ps at SS, hold +3.7 ps at FF, 163,939 cells, 17.7% SLVT, 6,973 hold buffers. The flow ended at 12:39:22.
+- Top, stage seconds: synthesis 283, floorplan 13, grid 169, scan 15, global placement 1,887, scan stitch 14 (42 tie cells, one load each), placement 118, tree 425, global route 1,146 (no overflow, setup +20.56 ps after repair), detailed route 2,899 (0 violations, 1,246,297 um), each with the figures of the 45ee485 build; ECO 3,751 (as at 45ee485: setup +1.3 ps, hold -17.4 ps, 3 slew, load or fanout misses). The hold stage's pass 1 put the two drivers of those misses and 6 cells of near-critical paths on SLVT, moved `clkbuf_split_2` (57.1 ps at `u_walker/u_line_rev/point_x[2]`) and inserted 352 hold buffers; its route stopped with DRT-1231 at `u_cfg_sync/committed[647]`'s `SI` pin, as both routes of the 2d2cf13 build's hold stage had, and its second attempt routed to 0 violations. Pass 2 read setup +5.4 ps, hold -6.4 ps at 3 endpoints, 0 slew, load or fanout misses and the worst register clock pin at 54.9 ps, inserted 353 hold buffers, and its route stopped with DRT-1231 at `u_bank5/rdata[87]`'s `SE` pin before its second attempt routed clean. Pass 3 read setup +4.0 ps, hold +3.7 ps and no miss: hold 9,454 s, legalize 55 (nothing to move), finish 61. Final report: setup +4.0 ps at SS, hold +3.7 ps at FF, 163,939 cells, 17.7% SLVT, 6,973 hold buffers. The flow ended at 12:39:22.
 - Top release sign-off (`make signoff-top -o signoff-tile SIGNOFF_FLAGS=--release SIGNOFF_CORES=9`, 12:39:46 to 13:27:50): `SIGNOFF PASS smu_top`, 31 checks (`lock`, `rebuilt`, `crossings` 10 of 10, `slack` 36 of 36, `electrical` 13 of 13, `clocks` 16 of 16 and `record` 18 of 18 among them). Setup +4.0, +145.7 and +203.4 ps at SS, TT and FF in function mode, +655.8, +740.0 and +786.9 ps in shift mode; hold +10.3, +8.7 and +3.7 ps in both modes; worst register clock pin 44.3 ps at TT; worst slew 311.6 ps against 320 at SS; IR drop 0.99% (6.92 mV); 199.3 mW (142.1 mW in macros); 144,412 synthesized and 163,939 placed cells; 1,256,914 um of wire, router violations 0; mutants 30 of 30 and 20 of 20; `keypoint_cycles` 24; frame latency 4.83 us. Beside it, `signoff run signoff/smu_top.toml --only exceptions --record` wrote `excepted_endpoints` 52,576 into `runs/signoff.csv` (13:23:02), which the sign-off's `record` check then read.
 - `make handoff`: HANDOFF PASS, 18 files in `build/handoff`, commits smu_tile 6cf14c0 and smu_top 4437631 (the commits at which each level's finish stage ran), both verdicts PASS; `handoff-fault`, `cell-count` (COUNT PASS, 144,412 synthesized, 163,939 routed), `hold-classes` (HOLDS PASS, 12,694 hold buffers in 7,752 chains) and `hold-classes-fault` pass (13:28:08). This build changed no file in `views/` (its tile LEF and SS and FF Liberty equal those there); the `rebuilt` checks passed (tile 3 of 3, top 1 of 1), and the manifest of this build is the one that `make handoff` writes in `build/handoff`.
 - Own checks beside the top's sign-off: `scan-sim-tile` (chains of 942 and 941 flops), `scan-sim-top` (16 chains of 1,878 to 1,879 flops and one of 1,496, on the routed netlists), `xcheck`, `targets` (SLVT 9.66% tile, 17.69% top, 13.65% in all; channels 11.796 to 11.844 um), `spef-ports-fault` and `view-arcs` pass, and `scan-sim-fault`, `xcheck-fault`, `targets-fault` and `view-arcs-fault` refuse their faults (`make -j1 -k`, rc 0, 12:47:20). `make flat-timing` on sign-off's netlists and SPEF (rc 0 with `flat-timing-fault`, which refuses its three faults, at 13:03:55): FLAT PASS, the crossbar table met at SS and FF (worst setup +35.6 ps into `u_tile3` from `u_bank3` at SS, worst hold +82.2 ps into `u_tile6` from `u_bank4` at FF), the clock spread through the hierarchy 46.8 ps at SS and 47.2 ps at FF, whole-design setup +5.4 and +197.4 ps and hold +10.3 and +3.0 ps at SS and FF.
