@@ -47,7 +47,7 @@ Release 1.2 is the first commit after 574b057 whose build passes both release si
 - RTL, `smu_walker`: forward walks issue from the head of the keypoint FIFO while a row start waited for the pins of every admitted keypoint, so a later keypoint whose forward window lay two or more rows below the head's could pin the slot that the head needed and stop both streams. The walker now releases such a pin, and the row is masked for that keypoint (specification, Row residency). The specification's Stream order says that the map source waits for no keypoint beyond those of its first rule, bounds those by the core's queue, and states its fourth rule in map order. The change was reviewed as the architecture was (`doc/design_review.rst`, R3-1 to R3-6). The reference model applies the release and refuses a case that breaks the queue bound; no earlier case changes.
 - RTL, `smu_apb_regs`: an access set up while the APB side was still in reset completed with read data 0 and no error. The response is now decided again in each wait cycle.
 - Tests: directed cases `directed_i` to `directed_m` stop the map on the RTL of release 1.0 and pass now (`directed_m` landed at 7e7f612, after the a83180d build started, and kills the last mutant that survived in the release logic: the top's mutation run there catches 30 of 30 and 20 of 20 control mutants); `rst_apb` sets up accesses on the last two edges of a minimum `presetn` and on the first four edges after it, and fails on the RTL of release 1.0 (96 failures in four positions). `directed_n` (7112f71) follows the resets with one keypoint whose forward and reverse walks score every sample at the lowest score at `T = 1`, so a weight sum or position sum that a reset did not empty moves the walk's position: with the reset value of `u_tile0`'s reverse position sum set to all ones, every bench run passed before it, and now `directed` fails in its one beat (`doc/verification.rst`, Mutants). Every bench run passes on the RTL (`runs/bench.rst`); `FIGURE keypoint_cycles` is 24 and the frame run's latency 4.83 us.
-- Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, and the routed ones stay those of release 1.0.
+- Constraints: shift mode of both levels leaves `scan_en` free with its 5 ns budget, so the registers behind the clock gates are timed in shift mode (528 in the tile had no check) and `scan_en` is timed to every scan flop and clock gate, against both clocks at the top. The tile's sign-off on them passed every check but `record`, whose two figures `runs/signoff.csv` now holds; the figures of the top that the change moves are entered there from its early run and its synthesis, the routed ones stay those of release 1.0, and `excepted_endpoints` (52,576) is the release 1.2 build's routed count, written by `signoff run --only exceptions --record`; the release sign-off of that build read every figure within its tolerance (18 of 18).
 - Checks: `make flat-timing` fails on a negative setup or hold of any path group at SS or FF and on a netlist without a clock tree (`flat-timing-fault` plants a hold miss into the merge); `make handoff` fails unless both verdicts are PASS and every file equals the one that sign-off read, and names the commit at which the build's finish stage ran (`handoff-fault` plants an OPEN verdict and a changed view). On the routed build of ee4f1b6, `flat-timing-fault`'s hold fault, a `set_min_delay 200` through `u_tile5/res_data[57]`, made no miss. On the synthesized netlists of the 1244ba8 build with ideal clocks, OpenSTA's search of the whole design did not apply that exception, nor one to the merge register's `D` pin or from the tile register, while `report_checks -through` or `-to` read it (-166.1 ps at FF); `flat-timing` reads the worst path of each group from the whole-design search. 7f9f276 plants the fault as 200 ps of hold uncertainty at the clock pin of the merge register that `u_tile5/res_data[57]` feeds: on those netlists, -162.1 ps at FF into `u_merge/capture_max[5][15]`, and on the release build's routed netlists -162.2 ps at FF, so `flat-timing-fault` refuses its period, wire and hold faults there. A `set_min_delay` in a mode's constraints would likewise not reach `flat-timing`'s figures; the constraints of both levels have none.
 - The post-route extraction already gives every cut the kit's resistance: `flow/extract.tcl` and `flow/report.tcl` source the platform's `setRC.tcl`, whose via resistances reach the extraction; a tile SPEF extracted with them set again is byte for byte the flow's, and its total resistance equals sign-off's.
 - Flow, after the ECO stage: at the top one hold stage (`flow/eco_hold.tcl`) makes every repair on the route, in passes of one route each. A pass moves a leaf clock driver with a register clock pin over 55 ps to the middle of its registers, puts the driver of a slew, load or fanout miss and the cells of paths within 3 ps of setup on their SLVT twins (same outline and pins, so their wires stand), runs `repair_design` and setup sizing where a miss is left, and inserts hold buffers with 10 ps of margin where 3 ps of setup stays, worst endpoints first, up to 0.2% of the cells; only new, moved or resized cells are placed, their nets and those of the cells beside them are routed again, and the next pass reads that route. After at most three routes the last pass routes nothing and only swaps in place: SLVT twins as above and, for a hold miss, the SLVT cells of its path back on LVT, undone if that costs setup or a limit. A route that stops with DRT-1231 (a pin without access point) runs again with that cell's and its neighbours' nets taken up, up to three times, and a pass that a run wrote on the same inputs is kept when the stage runs again. The stage replaces the top's patch, clock pin and swap stages, which run in the flow of bac1ac6 (`flow/eco_clocks.tcl` is outside the build; `flow/eco_patch.tcl`, `flow/patch_pass.tcl` and `flow/eco_swap.tcl` still serve the tile): each route of an ECO at the top took about as long as the whole route (release 1.0: detailed route 4,404 s, clock pin stage 3,151 s for the nets of one driver), since the router's first two iterations pass over the whole die, and the top routed five times after its ECO stage.
