@@ -127,7 +127,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 | `make view-compare` | slack through every tile pin with the tiles flat and through their views, at SS and FF, against the views' tolerance |
 | `make cases`, `make model-test` | the reference model's cases and its own tests |
 
-`bash .ci/run` passed from a fresh clone of d5450c3 with CI set and an empty HOME (rc 0, 1,908 s on four cores at the lowest priority, beside the release build's global placement to global route). Its early run of the top on the new constraints reads 37,885 timed endpoints, 15 exceptions and 3,115 excepted endpoints. `make handoff` on the release build (3ba167f) wrote 18 files with both verdicts PASS into `build/handoff`; `views/` keeps the tile's LEF and SS and FF Liberty, the top's LEF and the manifest, which sign-off's `rebuilt` check compares with a fresh build (the GDS, netlists and SPEF are too large to keep and are named in the manifest by their hashes). The manifest and the LEF files are release 1.0's; the two Liberty files are this tree's, written from the routed tile of the a83180d build, so the manifest's hashes of them are not theirs.
+`bash .ci/run` passed from a fresh clone of ca5b845 with CI set and an empty HOME (rc 0, 1,501 s), and from one of d5450c3 (1,908 s on four cores at the lowest priority, beside the release build's global placement to global route). Its early run of the top on the new constraints reads 37,885 timed endpoints, 15 exceptions and 3,115 excepted endpoints. `make handoff` on the release build (3ba167f) wrote 18 files with both verdicts PASS into `build/handoff`; `views/` keeps the tile's LEF and SS and FF Liberty, the top's LEF and the manifest, which sign-off's `rebuilt` check compares with a fresh build (the GDS, netlists and SPEF are too large to keep and are named in the manifest by their hashes). The manifest and the LEF files are release 1.0's; the two Liberty files are this tree's, written from the routed tile of the a83180d build, so the manifest's hashes of them are not theirs.
 
 Each of the own checks has a `-fault` target that plants a fault and expects the check to fail. `build/` is where every stage writes; each stage reruns when the content of its inputs changes.
 
